@@ -5,6 +5,7 @@
 
 import math
 import random
+import sys
 import unittest
 from fractions import Fraction
 from unittest import mock
@@ -542,5 +543,16 @@ class MutantTests(unittest.TestCase):
         self.assert_caught(check_stream_model, model.BlockSequencer, "next_block", broken_sequencer_plan)
 
 
+def print_figures():
+    case = unittest.TestCase()
+    worst = check_score_error(case)
+    (low, low_x), (high, high_x) = check_rsqrt_exhaustive(case)
+    print(f"worst score error      {worst:.2f} LSB over 2,500 blocks")
+    print(f"estimate over 1/sqrt   {low:.6f} (x = {low_x}) to {high:.6f} (x = {high_x})")
+
+
 if __name__ == "__main__":
-    unittest.main()
+    if sys.argv[1:] == ["figures"]:
+        print_figures()
+    else:
+        unittest.main()
