@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# me_top.toml
+# Sign-off configuration of the top level
+# ------------------------------------------------------------------
+
+include = "signoff/me_top.limits.toml"
+design  = "designs/me_top.json"
+
+[files]
+synth = "build/synth/me_top/synth.v"
+def   = "build/views/me_top/6_final.def"
+gds   = "build/views/me_top/6_final.gds"
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The engine is hardened on its own and placed four times.
+[[macro]]
+name = "me_engine"
+lef  = "build/views/me_engine/me_engine.lef"
+gds  = "build/views/me_engine/6_final.gds"
+lib  = { slow = "build/views/me_engine/me_engine_slow.lib", typical = "build/views/me_engine/me_engine_typ.lib", fast = "build/views/me_engine/me_engine_fast.lib" }
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/me_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/me_top.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after placement; the RTL ties scan_out low"
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+# Resets in functional mode: each raw pin reaches only its synchronizer
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted at once and released through me_reset_sync in clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+modes  = ["func"]
+reason = "control reset pin, asserted at once and released through me_reset_sync in ctl_clk"
+
+# Resets in shift mode
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ctl_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses every reset synchronizer in shift, so the raw pins drive the clears; the pins are held inactive while shifting"
