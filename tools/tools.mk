@@ -1,0 +1,54 @@
+# ------------------------------------------------------------------
+# tools.mk
+# Commands of the synthesis, layout and equivalence tools
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Versions, which key the stages' stamps
+# ------------------------------------------------------------------
+
+SYNTH_VERSION  := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
+EQUIV_VERSION  := $(shell eqcheck --version 2>/dev/null)
+SIM_VERSION    := $(shell poppy --version 2>/dev/null)
+
+TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+
+# run_synthesis LEVEL,OUT_DIR,SDC,SOURCES,BLACKBOXES,RESETS
+run_synthesis = SYNTH_THREADS=$(THREADS) \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" \
+	SYNTH_BLACKBOXES="$(strip $(5))" \
+	SYNTH_RESETS="$(strip $(6))" \
+	SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	gatesyn tools/synth.tcl $(1) $(2) $(3) $(4)
+
+SYNTH_SCRIPTS := tools/synth.tcl
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+
+# The flow's make takes laypnr in place of OpenROAD.
+LAYOUT_EXE     := $(shell command -v laypnr 2>/dev/null)
+FLOW_TOOL_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# run_layout_script SCRIPT,LOG: a plain OpenROAD script on laypnr.
+# Its databases are readable by laypnr alone, so layouts leave as DEF.
+run_layout_script = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+
+# ------------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------------
+
+# run_equivalence LEVEL,NETLIST,WORK_DIR,STAGES,CLOCKS,BLACKBOXES,SOURCES
+run_equivalence = EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	python3 tools/eqcheck --top $(1) --netlist $(2) --work $(3) --stages $(4) \
+	$(foreach clock,$(5),--clock $(clock)) \
+	$(foreach box,$(6),--blackbox $(box)) \
+	$(7)
+
+EQUIV_SCRIPTS := tools/eqcheck
