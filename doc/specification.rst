@@ -1,0 +1,676 @@
+.. ------------------------------------------------------------------
+.. specification.rst
+.. Design specification of the motion estimator
+.. ------------------------------------------------------------------
+
+==========================================
+Barbizon-ME Motion Estimator Specification
+==========================================
+
+----------
+1 Overview
+----------
+
+Barbizon-ME scores candidate motion vectors for each 16x16 block of the current frame against a
+search window of the previous frame by zero-mean normalized cross-correlation. It returns the best
+vector of each block with its score and the number of candidates scored. The design is built in
+IHP SG13G2 with a core clock ``clk`` of 118 MHz (8.474 ns) and an asynchronous control clock
+``ctl_clk`` of 25 MHz.
+
+The design has two levels. The partition ``me_engine`` holds one correlation engine and is placed
+four times, as ``u_engine0`` to ``u_engine3``. The top level ``me_top`` holds the search window in
+eight 512x64 SRAM banks, the read crossbar, the loader, the reference-statistics unit, the
+candidate dispatcher, the result merge and the register port. Pixels enter on a 128-bit stream,
+candidates on a 32-bit stream, and results leave on a 64-bit stream, all three on the north edge
+in the order that the vector-field processor's routing fixes. Ports, words and registers are
+defined in the Barbizon-ME Interface Specification.
+
+The units and their first size estimates are listed in the following table.
+
+======================  ======  ==========================================================  ============
+Unit                    Level   Function                                                    Cells (est.)
+======================  ======  ==========================================================  ============
+read sequencer          engine  window reads of the candidate in the engine's frame slots   600
+MAC lanes (8)           engine  per lane c, c*c and c*r, summed and accumulated             7,500
+normalization           engine  covariance, variance product, reciprocal square root        4,500
+best-score compare      engine  best score of the engine's candidates of one block          500
+reference queue         engine  one 256x64 SRAM, eight reference blocks of 32 words         1 macro
+ports and queues        engine  candidate queue, block statistics, result, return check     1,900
+window banks            top     eight 512x64 SRAMs, data registered at the pins             8 macros
+read crossbar           top     bank selects, request and return stations                   3,500
+loader                  top     pixel input, window writes, reference staging               5,500
+reference statistics    top     sum and sum of squares of each reference block              2,500
+dispatcher and merge    top     candidate assignment, block hazards, per-block best         2,000
+register port           top     control registers and the crossing into the core            1,500
+======================  ======  ==========================================================  ============
+
+The estimates add up to 15,000 cells per engine and 13,000 at the top, 28,000 unique cells and
+about 73,000 placed with the four engines.
+
+------------
+2 Parameters
+------------
+
+The sizing parameter is ``LANES``, the number of multiply-accumulate lanes of each engine. It is
+set in the shared package ``me_pkg`` and nowhere else, and no instance overrides a parameter. Every
+window read returns two adjacent 64-bit words of one row, and any 8 consecutive pixels lie in two
+adjacent words, so a read can fill at most 8 lanes. A 16-pixel row must split into whole reads,
+which leaves 4 and 8 as the accepted values.
+
+``LANES`` is 8. It is confirmed by the first synthesis of the engine, counted without the
+synthesis tool's buffers, as the value whose engine cell count lies nearest 15,000. Halving the
+lanes removes about a quarter of the engine, so the count at 4 lanes is about 0.75 times the count
+at 8. The rule therefore picks 4 lanes only when the 8-lane count exceeds 17,140, which is 14% over
+the estimate. The throughput limit follows the parameter as ``256/LANES + 8`` cycles per candidate
+and is locked again if ``LANES`` changes.
+
+The derived parameters are listed below.
+
+==================  ================  ========  ==============================================
+Name                Rule              Value     Meaning
+==================  ================  ========  ==============================================
+``LANES``           chosen            8         multiply-accumulate lanes per engine
+``READS_PER_CAND``  256 / LANES       32        window reads per candidate
+``GAP_CYCLES``      fixed             8         cycles per frame without a read
+``FRAME_CYCLES``    READS + GAP       40        cycles per candidate and engine
+``CAND_QUEUE``      fixed             4         candidate queue entries per engine
+``STRIP_SLOTS``     fixed             24        strip slots of the window ring
+``REF_SLOTS``       fixed             8         reference blocks per engine queue
+==================  ================  ========  ==============================================
+
+--------------
+3 Data formats
+--------------
+
+Pixels are 8-bit unsigned values. A window word holds 8 pixels and a pixel beat 16, with pixel j
+in bits ``[8j+7:8j]``, so pixel 0 is the leftmost. A candidate carries a signed horizontal offset
+dx in -88 to +88 and a signed vertical offset dy in -32 to +32, and a value outside its range is
+clamped to the range. The score is a signed 16-bit value with 14 fraction bits, so +1.0 is 16384,
+and it always lies in -16384 to +16384. Blocks are numbered from 0 after the core reset, wrapping
+at 65,536. Within a block, candidates are numbered by their sequence number, from 0 for the first
+in the candidate stream.
+
+The bit fields of the candidate word, the pixel beat, the result word and the engine's words are
+given in the Barbizon-ME Interface Specification, section 3.
+
+------------
+4 Arithmetic
+------------
+
+4.1 Sums
+========
+
+For a candidate at (dx, dy), the candidate pixel ``c[i][j]`` (i, j in 0 to 15) is the window
+pixel at window row ``dy + 32 + i`` and window column ``dx + 88 + j``, and ``r[i][j]`` is the
+reference pixel. Every engine forms the sums below over the 256 pixels, and the
+reference-statistics unit forms Sr and Srr once per block.
+
+::
+
+    Sc  = sum c            Scc = sum c*c          Scr = sum c*r
+    Sr  = sum r            Srr = sum r*r
+    cov = 256*Scr - Sc*Sr          signed, |cov| < 2^32
+    vc  = 256*Scc - Sc*Sc          unsigned, < 2^32
+    vr  = 256*Srr - Sr*Sr          unsigned, < 2^32
+
+4.2 Score
+=========
+
+The score scales the covariance by the reciprocal square root of the 64-bit variance product. The
+reciprocal square root comes from a seed table on the normalized product and one Newton step, with
+no divider. Every shift drops bits, that is, it rounds toward minus infinity.
+
+::
+
+    if vc == 0 or vr == 0:  score = 0
+    P     = vc * vr                                  64 bits
+    s     = smallest even s >= 0 with (P << s) >= 2^62     0 to 62
+    Pn    = P << s                                   64 bits
+    idx   = Pn[63:58]                                16 to 63
+    x     = Pn[63:46]                                18 bits, x / 2^16 in [1, 4)
+    y0    = SEED[idx]                                16 bits
+    t     = (y0 * y0) >> 16
+    u     = (x * t) >> 16
+    w     = 3*65536 - u
+    y1    = (y0 * w) >> 17
+    yb    = y1 + (y1 >> 10)
+    q     = (cov * yb) >>> (33 - s/2)                arithmetic shift
+    score = min(max(q, -16384), 16384)
+
+The normalization may be sequential, but it accepts one candidate per frame. The widths of the
+intermediate values below are the largest over every 18-bit x, taken from the model's exhaustive
+check (``python3 -m unittest discover -s model``, test ``test_rsqrt_exhaustive``).
+
+======  =========  ========  ================================================
+Value   Largest    Bits      Note
+======  =========  ========  ================================================
+y0      64535      16        SEED[16]
+t       63549      16
+u       67519      17
+w       133059     18        never negative
+y1      65513      16
+yb      65576      17        one bit wider than y1
+q                  50        signed product of 33 and 17 bits before the shift
+======  =========  ========  ================================================
+
+4.3 Seed table
+==============
+
+``SEED[i]`` is the nearest integer to ``65536 * sqrt(32 / (2i + 1))``, the reciprocal square root
+at the middle of the interval that idx selects. Only entries 16 to 63 are used. The table below
+is generated by the model (``python3 model/me_model.py seed-rst``), and the RTL takes the same
+values from ``python3 model/me_model.py seed-sv`` or ``python3 model/seed_table.py``, whose output
+says that it is generated.
+
+==========  ======  ====  =====  ======  ====
+idx         SEED    hex   idx    SEED    hex
+==========  ======  ====  =====  ======  ====
+16          64535   FC17  40     41192   A0E8
+17          62664   F4C8  41     40693   9EF5
+18          60947   EE13  42     40211   9D13
+19          59364   E7E4  43     39746   9B42
+20          57898   E22A  44     39297   9981
+21          56535   DCD7  45     38863   97CF
+22          55265   D7E1  46     38443   962B
+23          54076   D33C  47     38036   9494
+24          52961   CEE1  48     37642   930A
+25          51912   CAC8  49     37260   918C
+26          50923   C6EB  50     36889   9019
+27          49989   C345  51     36529   8EB1
+28          49104   BFD0  52     36179   8D53
+29          48265   BC89  53     35840   8C00
+30          47467   B96B  54     35509   8AB5
+31          46707   B673  55     35188   8974
+32          45983   B39F  56     34875   883B
+33          45292   B0EC  57     34571   870B
+34          44630   AE56  58     34274   85E2
+35          43997   ABDD  59     33985   84C1
+36          43390   A97E  60     33703   83A7
+37          42808   A738  61     33427   8293
+38          42248   A508  62     33159   8187
+39          41710   A2EE  63     32897   8081
+==========  ======  ====  =====  ======  ====
+
+4.4 Bias and accuracy
+=====================
+
+A Newton step from below never overshoots, so the unbiased estimate y1 lies below the reciprocal
+square root for most x. The bias term ``y1 >> 10`` lifts it above. Over all 196,608 values of x the
+biased estimate ``yb / 65536`` lies between 1.000610 and 1.001002 times ``1 / sqrt(x / 65536)``,
+never below and at most 0.11% above. Because x is truncated from Pn, the estimate is also never
+below the reciprocal square root of the exact product. The figures come from the model's
+exhaustive check (``python3 model/test_me_model.py figures``).
+
+Two rules follow. A positive covariance never scores below the floor of the exact value, and a
+negative one never above it. An exact match (C = R), a brightness offset (C = R + k) and a positive
+scaling (C = a*R + b with a > 0) therefore score exactly +16384, and an inverted block
+(C = 255 - R) scores exactly -16384, since the clamp removes the small excess. A candidate or a
+reference without variance scores 0. Over the 2,500 random blocks of the model's test
+``test_score_error`` the largest difference from the exact score times 16384 is 16.88 LSB (the same
+``figures`` run), which the test bounds by 0.11% of the exact value plus one LSB.
+
+4.5 Best candidate
+==================
+
+The best candidate of a block has the highest score. Equal scores go to the candidate that came
+first in the candidate stream, that is, the lowest sequence number. Each engine keeps the best of
+its own candidates with its sequence number, and the merge compares the engines' bests by score
+and then by sequence number. An engine that scored no candidate of a block reports a count of 0,
+and the merge ignores its other fields.
+
+----------------------------------
+5 Window storage and the bank map
+----------------------------------
+
+5.1 Strips and the window ring
+==============================
+
+The window of the block at frame column X and row Y spans frame columns X-88 to X+103 and rows
+Y-32 to Y+47, 192 by 80 pixels. It is stored as 12 strips of 16 columns by 80 rows, which start at
+columns X-88+16k, 8 columns off the block grid, so every window is exactly 12 consecutive strips.
+Window column wc lies in strip ``wc div 16`` of the window, column ``wc mod 16`` of that strip, and
+window row wr is strip row wr.
+
+The strips sit in a ring of 24 slots, two windows' worth. Strip number k since the core reset
+goes to slot ``k mod 24``. The first block of a block row brings 12 strips and every other block
+brings 1, and ``BLOCKS_PER_ROW`` sets the row length. A block's window is the 12 most recent strips
+once its own have been loaded, and the slot of the first of them is the block's base slot. The
+ring lets the loader fill up to one whole window ahead of the engines.
+
+5.2 Bank map
+============
+
+Strip row r of slot s, half h (pixels 0 to 7 or 8 to 15 of the strip row) is stored as one 64-bit
+word in bank ``2*(r mod 4) + h`` at address ``24*(r div 4) + s``. Banks 2p and 2p+1 form pair p.
+The highest address is 479, so 32 words of each bank are unused. A pixel beat of a strip writes one
+word to each bank of its row's pair, at the same address.
+
+5.3 Reads
+=========
+
+A read covers ``LANES`` consecutive pixels of one window row, from window column ``f``. They lie in
+two adjacent words, one even and one odd, which are one read of pair ``wr mod 4``. The odd word
+comes from the strip of the first pixel and the even word from the strip of the last pixel, so
+the two slots are:
+
+- odd bank 2p+1: slot ``(base + f div 16) mod 24``;
+- even bank 2p: slot ``(base + (f + LANES - 1) div 16) mod 24``.
+
+The two slots differ by one when the first word is odd (``(f div 8)`` odd and f not a multiple of
+8), and the ring then wraps from slot 23 to slot 0. When f is a multiple of 8 a single word holds
+all pixels and both addresses lie in one strip. Lane l takes pixel ``(f + l) mod 8`` of the odd
+word if ``(f + l) div 8`` is odd and of the even word otherwise. When the first word is odd, the
+lower lanes therefore come from ``rret_data[127:64]`` and the upper lanes from
+``rret_data[63:0]``.
+
+The following table works one read through the wrap: base slot 20, dx = -31, dy = 0, candidate
+row 0, first read part, as ``candidate_reads`` in the model gives it.
+
+================================  ====================================================
+Item                              Value
+================================  ====================================================
+window row, first column f        32, 57
+pair                              0 (banks 0 and 1)
+first word                        7, odd
+odd address (bank 1)              24*8 + 23 = 215
+even address (bank 0)             24*8 + 0 = 192, slot 24 wrapped to 0
+lanes 0 to 6                      bank 1 word, pixels 1 to 7
+lane 7                            bank 0 word, pixel 0
+================================  ====================================================
+
+With the strips offset from the block grid, dx = +88 reads window columns 176 to 191 and dx = -88
+columns 0 to 15, so every read stays inside the block's 12 strips. An RTL assertion checks that
+every read address lies in its block's window.
+
+5.4 Reference queue
+===================
+
+The reference block of block b is written to slot ``b mod 8`` of every engine's reference queue as
+32 words, row r and half h at address ``32*slot + 2*r + h``.
+
+-----------------------------------------
+6 Read crossbar and the six-cycle latency
+-----------------------------------------
+
+Reads are scheduled by time division, so no two engines address one bank in the same cycle and
+the read path has no arbitration. A 4-bit counter t in the top counts every clk cycle from the
+core reset. In a cycle with t = T the bank select of pair p takes the request station of engine
+``(p - floor(T/2)) mod 4``, so engine e owns pair ``(e + floor(T/2)) mod 4`` for two cycles at a
+time.
+
+The engine learns T through ``xb_phase``. The top drives the port from a register that holds
+t + 3, so the engine's input register holds t + 2 (mod 16) in every cycle. An engine that forms a
+read in cycle n takes T from that register and issues it for pair ``(e + floor(T/2)) mod 4``, and
+in cycle n+2, when its request reaches the bank select, t equals T. The stages of a read are
+listed below.
+
+=====  ==============================================================  ========================
+Cycle  Register holding the read                                       Placed
+=====  ==============================================================  ========================
+n      formed by the read sequencer                                    engine
+n+1    engine output register (``rreq_``)                              engine, north edge
+n+2    request station; the bank select drives the SRAM pins           top, channel
+n+3    SRAM read, address sampled at the end of n+2                    bank
+n+4    bank data register with that bank's valid and tag               top, at the bank's pins
+n+5    pair select and the engine's return station                     top, channel
+n+6    engine input register (``rret_``)                               engine, north edge
+=====  ==============================================================  ========================
+
+Each half of the return carries its own valid bit and a tag ``{bank[2:0], T[3:0]}`` through the
+same registers as its data. The engine checks both halves against the read it formed six cycles
+earlier, counts each bank's returns and each bank's tag or valid mismatches in its status words,
+and an RTL assertion fails on a mismatch. A return one cycle late, or a whole phase of 16 cycles
+late, or from the wrong bank, therefore never passes. The top checks ``rreq_pair`` against the
+owner with an assertion.
+
+A window write to pair p takes a cycle in which the bank select serves the station of the pair's
+owner and that station holds no valid request. The loader keeps a queue of two beats for each
+pair, and reads never wait. Reference words reach an engine through its return station, in a
+cycle in which that station carries no read data, with ``rret_ref_valid`` set. The engine writes
+the word into its reference queue in the cycle after it sits in ``rret_``, and reads the queue
+in the cycle after a read's data sits in ``rret_``. The queue's busy cycles are thus exactly the
+cycles that follow read data, and its free cycles exactly those in which a reference word can
+arrive. An RTL assertion checks that a reference write never meets a reference read.
+
+----------------------------------------
+7 Candidate schedule and throughput
+----------------------------------------
+
+7.1 Frames
+==========
+
+Every engine works in frames of ``FRAME_CYCLES`` = 40 cycles, counted from its own reset release.
+Engine e makes no read in frame cycles ``e*FRAME_CYCLES/4`` to ``e*FRAME_CYCLES/4 + 7`` (cycles 0,
+10, 20 and 30 onward), and these gaps give the loader its write slots. A candidate that is ready at
+a frame's start is read in that frame. In each other cycle the engine reads the next pending row
+part, in row order, that lies in the pair it owns. Because the sums do not depend on order, the row
+order never delays a start.
+
+Ownership repeats every 8 cycles, 2 cycles for each pair. The 8 consecutive gap cycles remove
+exactly 2 cycles of each pair, so the 32 other cycles of a frame hold exactly 8 cycles of each
+pair. A candidate's 16 rows fall 4 on each pair, 8 reads each at 8 lanes, so every candidate
+finishes its 32 reads in its own frame. At 4 lanes the frame of 72 cycles holds 16 cycles of each
+pair for 64 reads. The model's test ``test_read_schedule`` checks both for every engine and phase.
+
+7.2 Throughput budget
+=====================
+
+A 1080p frame holds 120 by 68 blocks (1080/16 = 67.5, rounded up), which is 8,160 blocks. At 60
+frames per second and 118 MHz that allows 118,000,000 / (8,160 * 60) = 241 cycles per block. Four
+engines at 40 cycles per candidate score 4 * 241 / 40 = 24.1 candidates per block, so the
+sustained target is 24 candidates per block, using 240 cycles or 6 frames. The budget of one block
+at 8 lanes and 24 candidates is listed below.
+
+==============================  ============================================  ===============  =====
+Resource                        Demand per block                              Capacity         Use
+==============================  ============================================  ===============  =====
+pixel input beats               87.3 window (131 strips per 120-block row)    240              43%
+                                plus 16 reference
+reference staging (one block)   4 x 32 words over about 190 cycles            240              79%
+window write slots              87.3                                          192 (32/frame)   45%
+reference writes per engine     32 words                                      48 (8/frame)     67%
+crossbar reads per engine       6 x 32                                        6 x 32           100%
+==============================  ============================================  ===============  =====
+
+A row of 120 blocks brings 12 + 119 = 131 strips of 80 beats, 87.3 beats per block. Each engine
+accepts 8 reference words per frame, so one reference block takes 4 frames per engine, and with the
+four engines' free cycles 10 cycles apart the staging buffer is busy for about 4 * 40 + 3 * 10 =
+190 cycles. Every pair has 2 free cycles in each engine's gap, 32 write slots per frame.
+
+7.3 Block hazards
+=================
+
+The dispatcher sends a block's candidates only once the loader reports the block's window strips
+and reference block written. A strip slot is rewritten only after every block that reads it has
+returned its results, and a reference slot only after its block's results have left every engine.
+The dispatcher sends every block's header and end-of-block marker to every engine, so an engine
+that scored no candidate of a block still reports it, and the merge emits results in block order.
+Which engine scores which candidate is free and never changes a result.
+
+At a block-row change the first block needs 16 + 12 * 80 = 976 beats. The eight reference slots
+let the loader start them about 1,700 cycles before the engines need the block, so at full input
+rate (976 cycles) the row change costs nothing. At 50% input rate (1,952 cycles) the engines wait
+about 250 cycles at each row change, which adds about 0.9% over a 120-block row. The loader keeps
+up at any input rate above about 58% (976 / 1,700).
+
+------------------------------
+8 Clocks, resets and modes
+------------------------------
+
+8.1 Clocks
+==========
+
+The two clocks are listed below. They are asynchronous to each other, and the register port is
+the only crossing.
+
+===========  =========  ========  ===========================================================
+Clock        Frequency  Period    Clocks
+===========  =========  ========  ===========================================================
+``clk``      118 MHz    8.474 ns  all datapath logic of both levels, the core registers
+``ctl_clk``  25 MHz     40 ns     the register port's control side only
+===========  =========  ========  ===========================================================
+
+Wide registers with an enable (reference staging, accumulators, queues, status counters and
+result registers) sit behind ``me_clock_gate`` instances, the kit's gate with test enable, whose
+test enable is tied to ``scan_en``.
+
+8.2 Resets
+==========
+
+Each reset is asserted asynchronously and released through ``me_reset_sync`` in its own domain.
+The engine synchronizes the top's core reset again with its own ``me_reset_sync``, so every engine
+leaves reset 2 cycles after the top. No port accepts or offers a transfer while the logic behind it
+is in reset. The action of each reset is listed below, and the Barbizon-ME Interface
+Specification, section 8, gives the outcome of a reset that cuts a transfer.
+
+=============  =============================================================  ============
+Reset          Clears                                                         Minimum
+=============  =============================================================  ============
+``rst_n``      engines, crossbar, loader, dispatcher, merge, core registers   200 ns
+``ctl_rst_n``  STATUS and the handshake's control state                       200 ns
+=============  =============================================================  ============
+
+The minimum length of 200 ns is 5 ``ctl_clk`` periods and 23.6 ``clk`` periods, and both clocks
+run during a reset. It is set by the slowest chain that a core reset must complete before it ends.
+The control side needs one period to sample the raw core reset, two through its synchronizer and
+one to clear its request toggle, and the core's own synchronizer then needs two ``clk`` cycles to
+see the toggle at 0. That is 160 ns plus 17 ns, which 200 ns covers with one ``ctl_clk`` period to
+spare. Every core flop is cleared by the asynchronous assertion itself. The control reset needs
+two ``ctl_clk`` edges for its own release, far less than 200 ns.
+
+8.3 Modes
+=========
+
+The two modes are listed below. ``test_mode`` is set by case analysis and makes each reset
+synchronizer pass its raw reset pin, so that shifting through the synchronizer flops never clears
+a chain.
+
+=========  =========  ===========  ===========  ===================================================
+Mode       test_mode  clk          ctl_clk      Notes
+=========  =========  ===========  ===========  ===================================================
+``func``   0          8.474 ns     40 ns        ``scan_en`` low
+``shift``  1          40 ns        40 ns        ``scan_en`` timed as an input, 10 ns port delays
+=========  =========  ===========  ===========  ===================================================
+
+Every flop is a scan flop after the flow's swap. The top has 9 scan ports. Chains 0 to 7 run on
+``clk``, and chain 2e + k runs through engine e's chain k and then the top's own ``clk`` flops.
+Chain 8 runs on ``ctl_clk``. No chain mixes clocks or ends on a synchronizer's first stage. In the
+RTL the scan outputs are tied to 0, and the flow stitches the chains.
+
+------------
+9 Floorplan
+------------
+
+9.1 Engine
+==========
+
+The engine outline follows from its estimate of 15,000 cells, counted at 52% utilization as
+standard-cell plus SRAM area over core area. The average cell area is taken as 18.8 um2, from a mix
+in which 15% of the cells are scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the rest average
+about 10.9 um2, between ``sg13g2_nand2_1`` (7.26 um2) and ``sg13g2_xor2_1`` (14.5 um2). The areas
+are the kit's Liberty figures, and the mix is an estimate until the first synthesis.
+
+==========================================  ===================
+Item                                        Value
+==========================================  ===================
+standard cells, 15,000 x 18.8 um2           282,000 um2
+reference SRAM, 784.48 x 118.78 um          93,181 um2
+core area at 52%, 375,181 / 0.52            721,502 um2
+width (SRAM plus 17.76 um each side)        820 um
+height, 721,502 / 820                       880 um
+==========================================  ===================
+
+The reference SRAM lies along the south edge with its pins facing north, and the logic above it
+has 761 um of rows. All signal pins are on the north edge. The engine has 328 signal pins, counted
+from its port list.
+
+9.2 Top
+=======
+
+The die is about twice as wide as tall, with north on a long side. From south to north it holds
+the engine row, a pin-escape channel, the south bank row, the crossbar channel, the north bank row
+and the north strip, as listed below.
+
+=====================  ===================  ===========================================================
+Region                 Width x height (um)  Contents
+=====================  ===================  ===========================================================
+engine row             3,400 x 880          4 x 820 + 3 x 40, engines at a pitch of 860 um
+pin-escape channel     3,400 x 40           wiring from the engines' pins to the gaps and TopMetal1
+south bank row         3,400 x 191.34       banks 1, 3, 5, 7, one over each engine, pins facing north
+crossbar channel       3,400 x 300          data registers, bank selects, stations, dispatcher, merge
+north bank row         3,400 x 191.34       banks 0, 2, 4, 6 in the same columns, pins facing south
+north strip            3,400 x 152.32       port registers, loader, reference statistics, register port
+die                    3,460 x 1,815        30 um margins, aspect ratio 1.9
+=====================  ===================  ===========================================================
+
+Engine e and pair p = e share column e, so pair p is bank 2p in the north row and bank 2p+1 in the
+south row. The register port sits at the west end of the north strip. The sizes are derived as
+follows:
+
+- The width is 4 * 820 + 3 * 40 = 3,400 um of engines and plain channels, plus two 30 um margins,
+  3,460 um.
+- A 512x64 bank is 784.48 x 191.34 um. Centred over an engine, banks at the engine pitch of 860 um
+  leave gaps of 860 - 784.48 = 75.52 um, which are the 76 um bank gaps.
+- The height is 880 + 40 + 191.34 + 300 + 191.34 + 150 = 1,752.68 um plus two margins, 1,812.68 um,
+  rounded up to 1,815 um. The extra 2.32 um goes to the north strip.
+- The north strip holds about 9,500 cells (loader, reference statistics and register port), about
+  179,000 um2 in 3,400 x 152 um, 35% of its area.
+
+9.3 Routing budget
+==================
+
+Each engine's pins cross the south bank row, which blocks Metal1 to Metal4. Over a bank, TopMetal1
+at its minimum width and spacing (3.28 um pitch) gives 784.48 / 3.28 = 239 tracks. One 76 um gap
+gives 158 Metal2 tracks (0.48 um) and 180 Metal4 tracks (0.42 um), of which about two thirds are
+usable after the global router's usual reduction. That is about 470 tracks for each engine, which
+its 328 pins use to 70%.
+
+In any cycle the four returns and the four requests all cross the middle of the channel. A return
+from the bank data registers carries 2 x (64 + 1 + 7) = 144 wires and a request 21, so 660
+crossbar wires cross, plus about 220 wires of the candidate, result and loader buses. Metal3 and
+Metal5 at 0.42 um give 1,428 tracks across the 300 um channel and Metal5 gives another 911 over the
+two bank rows, about 1,560 after the same reduction. The crossing therefore uses about 56%. The
+long return runs go on Metal5 over the bank rows, where only a few power stripes cross, and
+repeaters stand only in the channel. The global route of the top is held to 80% at every column
+boundary.
+
+------------------
+10 Timing budgets
+------------------
+
+10.1 Bank read
+==============
+
+The bank read binds the clock. The SRAM's clock-to-output is taken from the kit's Liberty of the
+512x64 macro at the slow corner (1.08 V, 125 C), where it lies between 6.42 and 6.73 ns on a rising
+output and between 6.31 and 6.59 ns on a falling one over the table's clock slews and loads. The
+budget below uses a clock slew of 0.19 ns and a load of 34 fF, which covers a data register close
+to the pins.
+
+===========================================================  ==========
+Item                                                         ns
+===========================================================  ==========
+period                                                       8.474
+SRAM clock-to-output, rising, 0.19 ns clock slew, 34 fF      6.548
+late derate of 5%                                            0.327
+setup uncertainty                                            0.250
+data register setup (scan flop, the kit's Liberty, slow)     0.340
+left for the output wire and the clock skew                  1.009
+===========================================================  ==========
+
+About 1.0 ns is left. The 64 data registers and the valid and tag registers of each bank therefore
+sit within 100 um of its pins, with no logic between, and the SRAM clock arrives no later than
+theirs. The long-haul cycles n+2 and n+4 carry up to about 3.5 mm of repeated wire each, with
+about 7 ns available.
+
+10.2 Engine ports
+=================
+
+Every engine port is registered inside the engine, and every engine port meets a top station
+within its own column. The budget is therefore written once, as delays in percent of the period,
+and holds for all four placements. Each registered port gets 50% of the period outside the engine
+(4.237 ns at 118 MHz, 20 ns in shift), as input delay on inputs and output delay on outputs, with
+minimum delays of 0 ns.
+
+The split is derived from the longest outside path. From an engine pin to a station in the channel
+above the same column the wire runs at most 40 + 191.34 + 300 = 531 um north and 860 um along the
+column, about 1.4 mm. The figures below take 0.6 ns per mm of repeated wire at the slow corner,
+0.5 ns of flop clock-to-output and 0.3 ns of clock skew between the levels, all three estimates
+until the first routed top, with the kit's scan-flop setup and the setup uncertainty.
+
+========================  ======================================  ========  ======  ========
+Port direction            Outside the engine                      Outside   Budget  Margin
+========================  ======================================  ========  ======  ========
+output (to a station)     wire 0.84, setup 0.34, unc. 0.25,       1.73 ns   50%     2.51 ns
+                          skew 0.30
+input (from a station)    clock-to-output 0.50, wire 0.84         1.34 ns   50%     2.90 ns
+========================  ======================================  ========  ======  ========
+
+Inside the engine the port flops sit at the north edge, so an output needs about 0.7 ns and an
+input about 1.1 ns, each far inside its 4.237 ns. Both sides keep over 2.5 ns of margin, which
+would absorb a wire three times slower than estimated.
+
+10.3 Top-level ports
+====================
+
+North inputs have 3.4 ns of input delay, which leaves about 4.8 ns to the first register after
+the setup uncertainty, and north outputs have 3.8 ns of output delay. The register port has 20 ns
+of input and output delay on ``ctl_clk``, and scan ports 10 ns in shift. Every north port goes
+straight to or from a register in the north strip.
+
+--------
+11 Power
+--------
+
+Engines carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1. The top carries
+power on TopMetal2, joined to the engines by a macro grid, and its Metal1 rails in the channel and
+the north strip reach TopMetal2 through vertical TopMetal1 straps. The banks' Metal4 supply pins are
+crossed by a few Metal5 stripes, which leave most Metal5 tracks over the banks to the crossbar. The
+SRAMs' ``A_DLY`` pins are tied high. TopMetal2 lines wider than 5 um keep 5 um apart where they run
+side by side for over 50 um.
+
+The drops of the two levels add, so the static IR-drop limit of 3% per rail is shared out as listed
+below.
+
+=======  ===========  =====================
+Level    Limit        At 1.2 V nominal
+=======  ===========  =====================
+engine   1.5%         18 mV
+top      1.5%         18 mV
+total    3%           36 mV
+=======  ===========  =====================
+
+The activity for the power analysis comes from the testbench's workload run.
+
+---------------------
+12 Verification plan
+---------------------
+
+The model in ``model/`` is the reference for the arithmetic and the block behaviour, and its tests
+(``python3 -m unittest discover -s model``) run every check once against a model with a known fault
+as well. The self-checking testbench of ``me_top`` is written from this specification and the
+interface specification, checks every result against a model of the specification, and tests the
+engines where they stand. Its runs, selected by ``+test=NAME``, are listed below.
+
+=====================  ============================================================================
+Run                    Stimulus and pass condition
+=====================  ============================================================================
+``+test=workload``     24 candidates per block at ``BLOCKS_PER_ROW`` 120, across a block-row
+                       change, at ``px_valid`` 100% and 50%. Every result matches the model. At
+                       100% it prints ``FIGURE cycles_per_candidate X``, the sustained cycles per
+                       candidate and engine, which the limits hold to 40. The 50% run prints its
+                       figure too (section 7.3). The run gives the activity for power.
+``+test=latency``      Window words that hold their own bank number and address. All 32 bank and
+                       engine combinations return in exactly six cycles, shown at the engine ports
+                       (a request on ``rreq_`` in cycle m returns on ``rret_`` in cycle m+4 with
+                       tag ``{bank, T}``) and through the status registers (returns counted per
+                       bank, no mismatch).
+``+test=residues``     dx over all residues mod 8, including an odd first word at the slot 23 to 0
+                       wrap, and dx = -88, -81, +81, +88 with dy = -32 and +32, on the first block
+                       of a row and in steady state with the loader at full lead.
+``+test=scores``       C = R, C = R + 20, C = 2R + 3 and C = 255 - R (expects -16384), zero
+                       variance in candidate and reference, out-of-range candidates that clamp,
+                       and equal scores at different vectors for the tie rule.
+``+test=stalls``       Random gaps on ``px_valid`` and ``cand_valid`` and random low ``res_ready``.
+                       No result is lost, repeated or reordered, and every result matches.
+``+test=core_reset``   ``rst_n`` alone in mid-traffic, and in each ``clk`` cycle of an open register
+                       read and an open write. Outcomes as the interface specification's section 8
+                       states, and an access in the first cycle after the reset ends.
+``+test=ctl_reset``    ``ctl_rst_n`` alone in mid-traffic, with the streams running on, and in each
+                       ``ctl_clk`` cycle of an open read and an open write. Outcomes as stated, and
+                       an access in the first cycle after the reset ends.
+``+test=reset_sweep``  Both resets at the minimum length of 200 ns, alone and together, from a
+                       random start state, each followed by full traffic that matches the model.
+``+test=regs``         Every register's reset value and access type, unmapped addresses, a
+                       ``CONTROL`` clear against a counter increment, and ``BLOCKS_PER_ROW`` written
+                       while blocks are in flight.
+=====================  ============================================================================
+
+Alongside the testbench, RTL assertions check the per-half tags and valids, that a reference write
+never meets a reference read, that every read stays in its block's window, and that ``rreq_pair``
+matches the owner. A scan shift simulation runs a 0011 flush pattern through every chain, and a
+short four-state simulation shows that no control output is unknown after reset. The floorplan is
+checked by a global route of the top with the engine abstracts (no overflow, at most 80% use at
+every column boundary), by the power grid check on each net and by the static IR drop of each
+level. None of these runs has been made yet, and every figure above that is not marked as coming
+from the model is an estimate.
