@@ -516,14 +516,13 @@ def seed_case_body():
 
 
 def seed_rst_table():
-    rows = [(index, SEED[index]) for index in range(16, 64)]
-    lines = ["+-------+--------+--------+-------+--------+--------+",
-             "| idx   | SEED   | hex    | idx   | SEED   | hex    |",
-             "+=======+========+========+=======+========+========+"]
-    half = len(rows) // 2
-    for (a, sa), (b, sb) in zip(rows[:half], rows[half:]):
-        lines.append(f"| {a:<5d} | {sa:<6d} | {sa:04X}   | {b:<5d} | {sb:<6d} | {sb:04X}   |")
-        lines.append("+-------+--------+--------+-------+--------+--------+")
+    rule = "=====  ======  ====  =====  ======  ===="
+    lines = [rule, "idx    SEED    hex   idx    SEED    hex", rule]
+    for index in range(16, 40):
+        other = index + 24
+        lines.append(f"{index:<5d}  {SEED[index]:<6d}  {SEED[index]:04X}  "
+                     f"{other:<5d}  {SEED[other]:<6d}  {SEED[other]:04X}")
+    lines.append(rule)
     return "\n".join(lines)
 
 
