@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------
+# rows.tcl
+# Placement rows cut around macros
+# ------------------------------------------------------------------
+
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 20

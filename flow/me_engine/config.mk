@@ -1,0 +1,78 @@
+# ------------------------------------------------------------------
+# config.mk
+# Engine partition settings by flow stage
+# ------------------------------------------------------------------
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR  := $(abspath $(LEVEL_DIR)/../..)
+COMMON    := $(REPO_DIR)/flow/common
+
+export DESIGN_NAME     = me_engine
+export DESIGN_NICKNAME = me_engine
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------
+# Libraries and constraints
+# ------------------------------------------------------------------
+
+export MEMORY = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(MEMORY).lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(MEMORY).gds
+export CORNERS              = slow fast
+
+export SDC_FILE       ?= $(REPO_DIR)/constraints/me_engine.func.sdc
+export LEVEL_SDC_FILE ?= $(SDC_FILE)
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# 820 um wide, so that a 784.48 um bank sits over each engine column
+# at an 860 um pitch; the height gives 52% utilization of standard
+# cells plus memory on the first synthesis (derived in the runs record).
+export DIE_AREA  = 0 0 820.32 880.74
+export CORE_AREA = 2.88 3.78 817.44 876.96
+
+export MAKE_TRACKS        = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL      = $(COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 10 10
+export TAPCELL_TCL         = $(COMMON)/rows.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON)/grid_check.tcl
+
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+# Timing-driven placement and the scan flops don't mix on this kit.
+export PLACE_DENSITY         = 0.60
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The kit's fanout limit of 8 also binds the tree's leaves.
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------
+# Routing and abstract
+# ------------------------------------------------------------------
+
+export FILL_CELLS      = sg13g2_fill_1 sg13g2_fill_2
+export ABSTRACT_SOURCE ?= 4_cts
