@@ -1,0 +1,165 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Faults found in the plan and their fixes
+.. ------------------------------------------------------------------
+
+==========================
+Barbizon-ME Design Review
+==========================
+
+-----------------
+1 Faults found
+-----------------
+
+The design review of the plan worked concrete cases through it and recomputed its budgets, by
+reading and arithmetic only, before any design work. Every fault was shown with a failing case and
+fixed in the plan, and the Barbizon-ME Motion Estimator Specification carries the fixed version.
+The faults are listed below with the test or run that covers each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A 16-pixel candidate row was assumed to lie in two adjacent words. At dx = +3 it covers
+       window columns 91 to 106, which are words 11, 12 and 13, and one pair read cannot return
+       them. Every dx that is not a multiple of 8 fails the same way.
+     - high
+     - A read covers 8 consecutive pixels, which always lie in one even and one odd word. A row
+       takes two reads at 8 lanes and four at 4, and each read carries an address for each bank.
+     - Model test ``test_read_mapping`` (every residue mod 8, odd first word at the slot 23 to 0
+       wrap), ``+test=residues``
+   * - 2
+     - A score in signed Q1.15 cannot hold +1.0. An exact match, a brightness offset or a positive
+       scaling of the reference scores exactly 1.0, which wraps to -1.0 and loses the compare.
+     - high
+     - The score has 14 fraction bits and is clamped to -16384 to +16384. The biased reciprocal
+       square root makes these cases score exactly +16384, and C = 255 - R exactly -16384.
+     - Model test ``test_exact_scores``, ``+test=scores`` (C = R, R + 20, 2R + 3, 255 - R, and
+       clamped candidates for the tie rule)
+   * - 3
+     - With strips on the 16-column block grid a window touches 13 strips. At dx = +81 to +88 on
+       the first block of a row the engine reads a strip that is not yet written, or one that the
+       loader is rewriting.
+     - high
+     - Strips start at column X-88+16k, 8 columns off the block grid, so every window is exactly
+       12 strips.
+     - ``+test=residues`` (dx = -88, -81, +81, +88 on a row's first block and in steady state
+       with the loader at full lead), model test ``test_window_bounds``, RTL assertion that every
+       read stays in its window
+   * - 4
+     - A reference buffer of four beats drains four beats per frame, and the in-order pixel
+       stream holds window beats behind a block's reference beats. That takes about 229 of 241
+       cycles per block at full input rate and exceeds the block period at 50%.
+     - medium
+     - The loader stages a whole reference block of 16 beats. The stream order per block is
+       fixed as reference beats, then strips.
+     - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change. The 50% figure
+       is reported against the estimate of the specification's section 7.3.
+   * - 5
+     - In shift mode the reset synchronizer flops sit in the chains. A 0 shifted into a second
+       stage clears every flop of its domain, the chains included.
+     - high
+     - ``test_mode`` (1 in shift, by case analysis) makes each reset synchronizer pass its raw
+       reset pin.
+     - Scan shift simulation of every chain with a 0011 flush pattern, which fails with
+       ``test_mode`` at 0 and passes at 1
+   * - 6
+     - One tag covered both banks of a pair, so a return from one bank one cycle late, or a
+       whole phase late, still matched, and the latency run could pass without six cycles from
+       every bank.
+     - medium
+     - Each bank's half carries its own valid bit and tag (bank number and request phase). The
+       engine checks both halves and counts returns and mismatches per bank.
+     - ``+test=latency`` (all 32 bank and engine combinations, window words holding their own
+       bank number and address), RTL assertion per half
+   * - 7
+     - A core reset a few ns after the core raises the acknowledge of an open register read
+       leaves a pulse shorter than a control period. The host sees an acknowledge during the
+       reset, or the access silently repeats.
+     - medium
+     - Toggle handshake, with the core reset state synchronized into ``ctl_clk``. An access waits
+       while the core is in reset, and one open at the reset is closed with read data 0 and a
+       sticky abort bit.
+     - ``+test=core_reset`` (``rst_n`` in each ``clk`` cycle of an open read and an open write)
+   * - 8
+     - About 610 crossbar wires and 220 other bus wires cross the middle of a 220 um channel in
+       one cycle, against 1,046 Metal3 and Metal5 tracks, 707 after the router's usual reduction.
+     - high
+     - The channel is 300 um high, the long returns run on Metal5 over both bank rows,
+       repeaters stand only in the channel and few Metal5 power stripes cross the banks.
+     - Flow run: global route of the top floorplan with the engine abstracts, with no overflow
+       and at most 80% use of Metal3 and Metal5 at every column boundary
+   * - 9
+     - About 400 engine pins must cross the south bank row, which blocks Metal1 to Metal4, with
+       no channel between it and the engines. About 470 tracks serve them, and 400 on the
+       platform's TopMetal1 grid.
+     - high
+     - A 40 um pin-escape channel, TopMetal1 at the kit's 3.28 um pitch, no separate
+       reference-write port and one statistics header per block bring the engine to 328 pins,
+       about 70% of the tracks.
+     - The same global route, with at most 80% use in the bank-row and gap tiles, and no opens
+       in sign-off routing
+   * - 10
+     - The top's grid had only horizontal layers. Metal1 rails 3.78 um apart cannot each meet a
+       TopMetal2 strap, so most rails float.
+     - high
+     - Vertical TopMetal1 straps in the channel and the north strip join the Metal1 rails to
+       TopMetal2.
+     - Flow run: power grid check on each net of the top, and static IR drop of the routed top
+       at most 1.5%
+   * - 11
+     - If the first engine synthesis comes in about 15% over its estimate, the nearest-size rule
+       picks 4 lanes, and the locked throughput limit of 40 cycles then fails.
+     - medium
+     - The limit is 256/LANES + 8 cycles and is locked again if ``LANES`` changes.
+     - Flow run: cell count of the first engine synthesis at 8 lanes without synthesis buffers,
+       and ``+test=workload``
+   * - 12
+     - The reference queue is read in step with returning data, so its free cycles are not the
+       gap. Reference writes offered in the gap meet only 4 or 5 free cycles per frame.
+     - medium
+     - Reference words ride the engine's return bus in its idle cycles, and the engine times
+       its reference reads so that these are exactly the queue's free cycles.
+     - RTL assertion that a reference write never meets a reference read, and
+       ``+test=workload`` with full reference traffic
+
+------------------------------
+2 Register-port cases
+------------------------------
+
+A second review of the register port found the two cases below, which are design requirements of
+``me_reg_port`` and are stated in the Barbizon-ME Interface Specification, section 8.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 18 18
+
+   * - #
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A core reset alone clears the core's acknowledge toggle. If that makes the toggles equal,
+       the control side sees a false acknowledge of a write that never happened. A request toggle
+       still open after the reset reads as a new request, and the core repeats an old write.
+     - The control side accepts an acknowledge only if the core reset state is still clear two
+       ``ctl_clk`` cycles later. During a core reset it clears its request toggle too, and the
+       core takes requests only once both toggles are known to be 0.
+     - ``+test=core_reset`` (each ``clk`` cycle of an open read and write), ``+test=reset_sweep``
+     - Specified. RTL and testbench runs not yet made.
+   * - 2
+     - A control reset alone clears the held write flag, address and data while the core is
+       capturing them, so the core writes a mixture of old and new address or data.
+     - The held write flag, address and data are kept out of ``ctl_rst_n`` and loaded again only
+       when the core has no request outstanding. The control reset does not change the request
+       toggle either.
+     - ``+test=ctl_reset`` (each ``ctl_clk`` cycle of an open read and write),
+       ``+test=reset_sweep``
+     - Specified. RTL and testbench runs not yet made.
