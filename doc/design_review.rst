@@ -20,7 +20,7 @@ The faults are listed below with the test or run that covers each one.
    :header-rows: 1
    :widths: 4 34 8 30 24
 
-   * - #
+   * - No.
      - Failing case
      - Severity
      - Fix
@@ -140,7 +140,7 @@ A second review of the register port found the two cases below, which are design
    :header-rows: 1
    :widths: 4 30 30 18 18
 
-   * - #
+   * - No.
      - Failing case
      - Fix
      - Covered by

@@ -92,8 +92,9 @@ For each block, in block order, the pixel stream carries 16 reference beats (row
 to bottom). The first block of a block row brings 12 strips and every other block brings 1.
 ``BLOCKS_PER_ROW`` sets the row length, and block 0 after the core reset starts a row. Strip number
 k since the core reset (counting from 0) goes to slot ``k mod 24``, and a block's window is the 12
-most recent strips once its own have arrived. The pixel stream can run up to eight blocks ahead of
-the results, after which ``px_ready`` falls.
+most recent strips once its own have arrived. The pixel stream can run ahead of the results by as
+many blocks as the eight reference slots and the loader's staging buffer hold, after which
+``px_ready`` falls.
 
 2.4 Result stream
 =================
@@ -406,8 +407,8 @@ in flight                                   the loader takes the first pixel bea
                                             The current row keeps its length.
 candidates ahead of their pixels            The candidates wait with ``cand_ready`` low until the block's
                                             window and reference block are written.
-pixels ahead of their candidates            The pixel stream runs up to eight blocks ahead, then
-                                            ``px_ready`` falls.
+pixels ahead of their candidates            The pixel stream runs ahead as far as the reference slots
+                                            and the staging buffer allow, then ``px_ready`` falls.
 equal scores in one block                   The candidate that came first in the candidate stream wins,
                                             whichever engines scored them.
 two host accesses                           Never meet, because an access starts only after the last one's

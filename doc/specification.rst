@@ -197,7 +197,7 @@ idx         SEED    hex   idx    SEED    hex
 A Newton step from below never overshoots, so the unbiased estimate y1 lies below the reciprocal
 square root for most x. The bias term ``y1 >> 10`` lifts it above. Over all 196,608 values of x the
 biased estimate ``yb / 65536`` lies between 1.000610 and 1.001002 times ``1 / sqrt(x / 65536)``,
-never below and at most 0.11% above. Because x is truncated from Pn, the estimate is also never
+never below and at most 0.10% above. Because x is truncated from Pn, the estimate is also never
 below the reciprocal square root of the exact product. The figures come from the model's
 exhaustive check (``python3 model/test_me_model.py figures``).
 
@@ -387,9 +387,12 @@ The dispatcher sends every block's header and end-of-block marker to every engin
 that scored no candidate of a block still reports it, and the merge emits results in block order.
 Which engine scores which candidate is free and never changes a result.
 
-At a block-row change the first block needs 16 + 12 * 80 = 976 beats. The eight reference slots
-let the loader start them about 1,700 cycles before the engines need the block, so at full input
-rate (976 cycles) the row change costs nothing. At 50% input rate (1,952 cycles) the engines wait
+At a block-row change the first block needs 16 + 12 * 80 = 976 beats. The loader can take them
+once its staging buffer has passed on the previous block's reference, which needs that block's
+reference slot, so the block eight before it must have left the engines. That point lies about
+8 * 240 - 220 = 1,700 cycles before the engines need the new block, the 220 cycles being the
+staging time and the results' latency. At full input rate (976 cycles) the row change therefore
+costs nothing. At 50% input rate (1,952 cycles) the engines wait
 about 250 cycles at each row change, which adds about 0.9% over a 120-block row. The loader keeps
 up at any input rate above about 58% (976 / 1,700).
 
@@ -521,7 +524,7 @@ follows:
 
 Each engine's pins cross the south bank row, which blocks Metal1 to Metal4. Over a bank, TopMetal1
 at its minimum width and spacing (3.28 um pitch) gives 784.48 / 3.28 = 239 tracks. One 76 um gap
-gives 158 Metal2 tracks (0.48 um) and 180 Metal4 tracks (0.42 um), of which about two thirds are
+gives 158 Metal2 tracks (0.48 um) and 181 Metal4 tracks (0.42 um), of which about two thirds are
 usable after the global router's usual reduction. That is about 470 tracks for each engine, which
 its 328 pins use to 70%.
 
@@ -529,7 +532,7 @@ In any cycle the four returns and the four requests all cross the middle of the 
 from the bank data registers carries 2 x (64 + 1 + 7) = 144 wires and a request 21, so 660
 crossbar wires cross, plus about 220 wires of the candidate, result and loader buses. Metal3 and
 Metal5 at 0.42 um give 1,428 tracks across the 300 um channel and Metal5 gives another 911 over the
-two bank rows, about 1,560 after the same reduction. The crossing therefore uses about 56%. The
+two bank rows, about 1,580 after the same reduction. The crossing therefore uses about 56%. The
 long return runs go on Metal5 over the bank rows, where only a few power stripes cross, and
 repeaters stand only in the channel. The global route of the top is held to 80% at every column
 boundary.
