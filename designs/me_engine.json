@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/me_engine/config.mk",
     "sdc": [
-      "constraints/me_engine.func.sdc",
-      "constraints/me_engine.shift.sdc"
+      "constraints/me_engine.func.sdc"
     ]
   },
   "goal": {

@@ -90,8 +90,7 @@
   "flow": {
     "config": "flow/me_top/config.mk",
     "sdc": [
-      "constraints/me_top.func.sdc",
-      "constraints/me_top.shift.sdc"
+      "constraints/me_top.func.sdc"
     ]
   },
   "goal": {

@@ -187,11 +187,15 @@ def pin_face(lef, master, orient):
 
 
 def core_box(layout):
+    """Rows and macros together: rows are cut where a macro stands."""
     rows = layout["rows"]
     if not rows:
         return None
     boxes = [(x, y, x + count_x * step_x if count_x > 1 else x + step_x, y + (count_y * step_y if count_y > 1 else 3.78))
              for _, x, y, count_x, count_y, step_x, step_y in rows]
+    for master, placed in (layout["components"] or {}).values():
+        if placed and LEF_CACHE.get(master, (0, 0, "CORE"))[2] == "BLOCK":
+            boxes.append(footprint(LEF_CACHE, master, placed))
     return (min(box[0] for box in boxes), min(box[1] for box in boxes), max(box[2] for box in boxes), max(box[3] for box in boxes))
 
 

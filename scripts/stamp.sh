@@ -22,6 +22,7 @@ done
 
 mkdir -p "$(dirname "$stamp")"
 next=$(mktemp "$stamp.XXXXXX")
+chmod 644 "$next"
 
 {
     printf '%s\n' "${words[@]+"${words[@]}"}"
