@@ -45,6 +45,8 @@
       "rtl/me_ref_stats.sv",
       "rtl/me_dispatcher.sv",
       "rtl/me_merge_result_fifo.sv",
+      "rtl/me_merge.sv",
+      "rtl/me_core_regs.sv",
       "rtl/me_reg_port.sv",
       "rtl/me_top.sv",
       "tb/me_tb_pkg.sv",

@@ -41,6 +41,43 @@ name = "shift"
 sdc  = ["constraints/me_top.shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets the limits leave open
+# ------------------------------------------------------------------
+
+# Scan ports in functional mode keep the shift mode's quarter of their
+# clock's period: chain 8 on ctl_clk, the others on clk.
+[[timing.port]]
+name      = "scan_in[8]"
+modes     = ["func"]
+input_ns  = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 15.0
+
+[[timing.port]]
+name      = "scan_out[8]"
+modes     = ["func"]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 15.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.1]
+output_ns = [0.0, 2.1]
+driver    = "sg13g2_buf_2"
+load_ff   = 15.0
+
+# Every other port has a quarter of the 40 ns period in shift mode.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 15.0
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
@@ -73,3 +110,18 @@ scheme = "other"
 from   = ["rst_n", "ctl_rst_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses every reset synchronizer in shift, so the raw pins drive the clears; the pins are held inactive while shifting"
+
+# Register port handshake: each toggle enters the other clock through a
+# two-stage me_sync
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.request_toggle", "u_reg_port.done_toggle"]
+reason = "request and acknowledge toggles of the register port, each held until the other side answers"
+
+# The held fields are loaded a ctl_clk cycle before the request toggle flips
+# and hold until the acknowledge returns; the read data is loaded with the
+# acknowledge toggle. Each is taken only behind the synchronized toggle.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.rdata_hold"]
+reason = "held write flag, address, write data and read data of the register port, stable while the synchronized toggle selects them"
