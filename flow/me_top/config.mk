@@ -1,0 +1,79 @@
+# ------------------------------------------------------------------
+# config.mk
+# Top level settings by flow stage
+# ------------------------------------------------------------------
+
+LEVEL_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+REPO_DIR  := $(abspath $(LEVEL_DIR)/../..)
+COMMON    := $(REPO_DIR)/flow/common
+
+export DESIGN_NAME     = me_top
+export DESIGN_NICKNAME = me_top
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------
+# Libraries and constraints
+# ------------------------------------------------------------------
+
+# The engine's views come from its own placed run, one Liberty file
+# per corner (flow/common/abstract.tcl).
+export ENGINE_VIEWS ?= $(REPO_DIR)/build/place/me_engine/views
+export BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK).lef $(ENGINE_VIEWS)/me_engine.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib \
+                              $(ENGINE_VIEWS)/me_engine_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib \
+                              $(ENGINE_VIEWS)/me_engine_fast.lib
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(BANK).gds
+export CORNERS              = slow fast
+
+export SDC_FILE       ?= $(REPO_DIR)/constraints/me_top.func.sdc
+export LEVEL_SDC_FILE ?= $(SDC_FILE)
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+# 30 um margins around four 820.32 um engine columns at an 860 um pitch;
+# the height stacks the engine, 40 um escape channel, two 191.34 um
+# bank rows around the 300 um crossbar channel, and the north strip.
+export DIE_AREA  = 0 0 3460.32 1814.82
+export CORE_AREA = 30.24 30.24 3430.08 1784.58
+
+export MAKE_TRACKS        = $(COMMON)/tracks.tcl
+export FASTROUTE_TCL      = $(COMMON)/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+
+export POST_FLOORPLAN_TCL  = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS      = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO    = 5 5
+export TAPCELL_TCL         = $(LEVEL_DIR)/rows.tcl
+export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(COMMON)/grid_check.tcl
+
+export REMOVE_ABC_BUFFERS = 1
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.50
+export GPL_TIMING_DRIVEN     = 0
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
