@@ -1,0 +1,76 @@
+.. ------------------------------------------------------------------
+.. synthesis.rst
+.. First synthesis of the engine and the lane count
+.. ------------------------------------------------------------------
+
+==================================
+Run record: first engine synthesis
+==================================
+
+1. Run
+======
+
+The engine was synthesized from the RTL of commit ``f1dd36f``, the first
+commit that holds ``rtl/me_engine.sv``, with ``make synth`` (target
+``build/synth/me_engine/synth.v``). Synthesis reads the slow corner
+(1.08 V, 125 C) of the standard cells and of the 256x64 SRAM, with the
+technology LEF for the wire estimate and the functional constraints at
+8.474 ns. Cells are counted in the netlist by ``scripts/count_cells.py``,
+and the count without synthesis buffers is the one held against the
+planned 15,000 cells.
+
+The same RTL was synthesized a second time with ``LANES`` set to 4 in a
+scratch copy of ``me_pkg.sv`` under ``build/synth/lanes/``, with the same
+script and settings. The repository's ``rtl/`` was not changed.
+
+2. Cell counts
+==============
+
+The counts of both builds are given below.
+
+==========================  ==========  ==========
+Figure                      LANES = 8   LANES = 4
+==========================  ==========  ==========
+Cells                       12,557      9,971
+Synthesis buffers           447         339
+Cells without buffers       12,110      9,632
+Registers                   2,194       1,993
+Clock gates                 37          37
+Area, um2 (with the SRAM)   299,386     267,046
+Distance from 15,000        2,890       5,368
+==========================  ==========  ==========
+
+The count at 8 lanes lies nearer 15,000, so ``LANES`` stays 8 by the
+plan's rule, and the locked throughput limit of 40 cycles per candidate
+needs no change. The decision is the lead's.
+
+3. Timing at 8.474 ns
+=====================
+
+Two slack figures come out of synthesis, and they differ in what they
+assume. The synthesis tool's estimate of the layout (wires, clock tree and
+port buffers) meets the clock with 0.18 ns to spare at 8 lanes and 0.21 ns
+at 4. Its plain timing report, with ideal clocks, wires by fanout alone
+and no repair, gives the figures below.
+
+=======================  ==========  ==========
+Figure                   LANES = 8   LANES = 4
+=======================  ==========  ==========
+Worst setup slack, ns    -0.928      -0.369
+Total negative, ns       -15.57      -8.48
+=======================  ==========  ==========
+
+The worst path at 8 lanes runs in the normalization unit, from
+``u_norm.operand_a[2]`` to ``u_norm.high[33]``, through 36 gates of the
+product's adder tree (``build/synth/me_engine/timing.rpt``). Placement and
+repair are expected to take most of the 0.93 ns back, since the layout
+estimate meets the clock, but the path has little margin and is the first
+to watch after placement.
+
+4. Not checked here
+===================
+
+The counts hold before scan insertion, which replaces every flop by a
+larger scan flop, and before the clock tree and repair buffers. Hold
+timing is not judged by synthesis. The top level was not part of this
+record.
