@@ -8,8 +8,8 @@ design  = "designs/me_engine.json"
 
 [files]
 synth = "build/synth/me_engine/synth.v"
-def   = "build/views/me_engine/6_final.def"
-gds   = "build/views/me_engine/6_final.gds"
+def   = "build/place/me_engine/views/me_engine.def"
+gds   = "build/place/me_engine/views/me_engine.gds"
 
 # ------------------------------------------------------------------
 # Macros

@@ -8,8 +8,8 @@ design  = "designs/me_top.json"
 
 [files]
 synth = "build/synth/me_top/synth.v"
-def   = "build/views/me_top/6_final.def"
-gds   = "build/views/me_top/6_final.gds"
+def   = "build/place/me_top/views/me_top.def"
+gds   = "build/place/me_top/views/me_top.gds"
 
 # ------------------------------------------------------------------
 # Macros
@@ -24,9 +24,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # The engine is hardened on its own and placed four times.
 [[macro]]
 name = "me_engine"
-lef  = "build/views/me_engine/me_engine.lef"
-gds  = "build/views/me_engine/6_final.gds"
-lib  = { slow = "build/views/me_engine/me_engine_slow.lib", typical = "build/views/me_engine/me_engine_typ.lib", fast = "build/views/me_engine/me_engine_fast.lib" }
+lef  = "build/place/me_engine/views/me_engine.lef"
+gds  = "build/place/me_engine/views/me_engine.gds"
+lib  = { slow = "build/place/me_engine/views/me_engine_slow.lib", typical = "build/place/me_engine/views/me_engine_typ.lib", fast = "build/place/me_engine/views/me_engine_fast.lib" }
 
 # ------------------------------------------------------------------
 # Modes
