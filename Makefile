@@ -97,7 +97,7 @@ flow_variable = $$($(call flow_make,$(1)) print-$(2) | sed -n 's/^$(2): //p')
 
 place-engine: build/place/me_engine/placed.def
 
-build/place/me_engine/inputs.sha256: FORCE
+build/place/me_engine/inputs.sha256: FORCE build/synth/me_engine/synth.v
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" -- \
 	    build/synth/me_engine/synth.v flow/me_engine $(wildcard flow/common) \
 	    constraints scripts/export_layout.tcl
@@ -125,7 +125,7 @@ build/place/me_engine/placed.def: build/place/me_engine/inputs.sha256 build/synt
 
 eqcheck: build/eqcheck/me_engine/passed
 
-build/eqcheck/me_engine/inputs.sha256: FORCE
+build/eqcheck/me_engine/inputs.sha256: FORCE build/place/me_engine/placed.def build/synth/me_engine/synth.v
 	@scripts/stamp.sh $@ "$(EQUIV_VERSION)" "$(SYNTH_VERSION)" "$(THREADS)" "$(EQUIV_WALL_S)" -- \
 	    build/place/me_engine/placed.v build/synth/me_engine/stages $(RTL_me_engine) $(EQUIV_SCRIPTS)
 
