@@ -49,7 +49,8 @@ CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
 .PHONY: FORCE all help synth check bench place-engine eqcheck early signoff \
-	floorplan-check floorplan-bad-case lock-design-bench clean
+	early-engine early-top floorplan-check floorplan-bad-case lock-design-bench \
+	lock-design-bench-engine lock-design-bench-top clean
 
 all: synth
 
@@ -141,15 +142,23 @@ build/eqcheck/me_engine/passed: build/eqcheck/me_engine/inputs.sha256 build/plac
 
 signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
 
-lock-design-bench:
+lock-design-bench: lock-design-bench-engine lock-design-bench-top
+
+lock-design-bench-engine:
 	$(call signoff_run,me_engine) --only $(CHECK_GROUPS) --out build/signoff-ci-engine
+
+lock-design-bench-top:
 	$(call signoff_run,me_top) --only $(CHECK_GROUPS) --out build/signoff-ci-top
 
 bench:
 	$(call signoff_run,me_top) --only design,bench --out build/signoff-bench-top
 
-early: build/place/me_engine/placed.def build/synth/me_top/synth.v
+early: early-engine early-top
+
+early-engine: build/place/me_engine/placed.def
 	$(call signoff_run,me_engine) --early build/place/me_engine/placed.def --out build/signoff-early-engine
+
+early-top: build/synth/me_top/synth.v
 	$(call signoff_run,me_top) --early build/synth/me_top/synth.v --out build/signoff-early-top
 
 signoff:
@@ -181,4 +190,4 @@ check: lock-design-bench place-engine eqcheck early floorplan-check floorplan-ba
 	@echo "make check: all passed"
 
 clean:
-	rm -rf build/synth build/place build/eqcheck build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
+	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/eqcheck build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
