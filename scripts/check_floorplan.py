@@ -39,6 +39,7 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate|inv)\w*")
 CLOCK_GATE = re.compile(r"sg13g2_s?lgcp\w*")
 FILL = re.compile(r"sg13g2_(fill|decap|antennanp)\w*")
+BUFFER = re.compile(r"sg13g2_buf_\d+")
 
 failures = []
 notes = []
@@ -224,13 +225,16 @@ def check_utilization(layout, lef, synth, level):
     unknown = sorted({master for master in masters if master not in lef})
     if unknown:
         return result("utilization", False, f"cells without a LEF size: {', '.join(unknown[:5])}")
-    area = sum(lef[master][0] * lef[master][1] for master in masters if not FILL.fullmatch(master))
+    # The flow removes synthesis buffers before it places (REMOVE_ABC_BUFFERS),
+    # so they are left out of the netlist's area.
+    area = sum(lef[master][0] * lef[master][1] for master in masters
+               if not FILL.fullmatch(master) and not (synth and BUFFER.fullmatch(master)))
     share = area / core_area
     if level != "me_engine":
         return result("utilization", True, f"{share:.1%} of the core, from the {source} (no target at this level)")
     low, high = ENGINE_UTILIZATION - UTILIZATION_TOLERANCE, ENGINE_UTILIZATION + UTILIZATION_TOLERANCE
     result("utilization", low <= share <= high,
-           f"{share:.1%} of {core_area:,.0f} um2 from the {source}, target {ENGINE_UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%} points")
+           f"{share:.1%} of {core_area:,.0f} um2 from the {source} without synthesis buffers, target {ENGINE_UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%} points")
     if layout["components"] and synth:
         placed = sum(lef[m][0] * lef[m][1] for m, _ in layout["components"].values() if m in lef and not FILL.fullmatch(m))
         print(f"     placed cells fill {placed / core_area:.1%} of the core")
