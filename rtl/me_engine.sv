@@ -5,7 +5,9 @@
 
 module me_engine
   import me_pkg::*;
-(
+#(
+  localparam int REF_GROUP_W = REF_ADDR_W + $clog2(8 / LANES)
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -86,8 +88,7 @@ module me_engine
   logic [PHASE_W-1:0]     read_phase;
   logic                   read_odd_first;
   logic [2:0]             read_offset;
-  logic [REF_ADDR_W-1:0]  read_ref_addr;
-  logic                   read_ref_upper;
+  logic [REF_GROUP_W-1:0] read_ref_group;
   logic                   read_last;
   logic                   entry_pop;
 
@@ -139,6 +140,7 @@ module me_engine
   logic              candidate_pop;
   logic              header_pop;
   logic              end_pop;
+  logic              status_clear;
   logic              frame_last;
 
   me_engine_cand_queue u_cand_queue (
@@ -153,13 +155,15 @@ module me_engine
     .candidate_pop (candidate_pop),
     .header_pop    (header_pop),
     .end_pop       (end_pop),
-    .entry_pop     (entry_pop)
+    .entry_pop     (entry_pop),
+    .status_clear  (status_clear)
   );
 
   // ------------------------------------------------------------------
   // Read sequencer
   // ------------------------------------------------------------------
 
+  logic        return_expected;
   logic [15:0] retired_reference_sum;
   logic [31:0] retired_reference_variance;
   logic [7:0]  retired_dx;
@@ -183,8 +187,7 @@ module me_engine
     .read_phase                 (read_phase),
     .read_odd_first             (read_odd_first),
     .read_offset                (read_offset),
-    .read_ref_addr              (read_ref_addr),
-    .read_ref_upper             (read_ref_upper),
+    .read_ref_group             (read_ref_group),
     .read_last                  (read_last),
     .retired_reference_sum      (retired_reference_sum),
     .retired_reference_variance (retired_reference_variance),
@@ -201,12 +204,14 @@ module me_engine
     .clk             (clk),
     .rst_n           (engine_rst_n),
     .scan_en         (scan_en),
-    .read_valid      (read_valid),
-    .read_pair       (read_pair),
+    .request_valid   (rreq_valid),
+    .request_pair    (rreq_pair),
     .read_phase      (read_phase),
     .return_valid    (return_valid),
     .return_tag_even (return_tag_even),
     .return_tag_odd  (return_tag_odd),
+    .return_expected (return_expected),
+    .status_clear    (status_clear),
     .status_select   (status_select),
     .sts_data        (sts_data)
   );
@@ -215,10 +220,9 @@ module me_engine
   // Lanes and reference queue
   // ------------------------------------------------------------------
 
-  logic [63:0]           select_word;
-  logic                  ref_read_valid;
-  logic [REF_ADDR_W-1:0] ref_read_addr;
-  logic                  ref_read_upper;
+  logic [63:0]            select_word;
+  logic [REF_GROUP_W-1:0] ref_read_group;
+  logic                   ref_read_returned;
   logic [8*LANES-1:0]    reference_pixels;
   logic                  sums_ready;
   logic [15:0]           candidate_sum;
@@ -232,15 +236,14 @@ module me_engine
     .read_valid        (read_valid),
     .read_odd_first    (read_odd_first),
     .read_offset       (read_offset),
-    .read_ref_addr     (read_ref_addr),
-    .read_ref_upper    (read_ref_upper),
+    .read_ref_group    (read_ref_group),
     .read_last         (read_last),
+    .return_expected   (return_expected),
     .return_data       (return_data),
     .reference_valid   (reference_valid),
     .select_word       (select_word),
-    .ref_read_valid    (ref_read_valid),
-    .ref_read_addr     (ref_read_addr),
-    .ref_read_upper    (ref_read_upper),
+    .ref_read_group    (ref_read_group),
+    .ref_read_returned (ref_read_returned),
     .reference_pixels  (reference_pixels),
     .sums_ready        (sums_ready),
     .candidate_sum     (candidate_sum),
@@ -255,9 +258,9 @@ module me_engine
     .reference_valid  (reference_valid),
     .reference_addr   (reference_addr),
     .write_word       (select_word),
-    .read_valid       (ref_read_valid),
-    .read_addr        (ref_read_addr),
-    .read_upper       (ref_read_upper),
+    .read_valid       (return_expected),
+    .read_group       (ref_read_group),
+    .read_returned    (ref_read_returned),
     .reference_pixels (reference_pixels)
   );
 

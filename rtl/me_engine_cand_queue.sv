@@ -23,10 +23,14 @@ module me_engine_cand_queue
   output logic                   candidate_pop,
   output logic                   header_pop,
   output logic                   end_pop,
-  output logic                   entry_pop
+  output logic                   entry_pop,
+
+  // Status clear takes no entry
+  output logic                   status_clear
 );
 
-  localparam int POINTER_W = $clog2(CAND_QUEUE);
+  localparam int                     POINTER_W  = $clog2(CAND_QUEUE);
+  localparam logic [CAND_KIND_W-1:0] KIND_CLEAR = 2'd3;
 
   logic [CAND_KIND_W-1:0] kinds       [CAND_QUEUE];
   logic [CAND_W-1:0]      entries     [CAND_QUEUE];
@@ -35,6 +39,10 @@ module me_engine_cand_queue
   logic [POINTER_W:0]     fill;
   logic                   head_valid;
   logic [CAND_KIND_W-1:0] head_kind;
+  logic                   entry_write;
+
+  assign status_clear = entry_valid && entry_kind == KIND_CLEAR;
+  assign entry_write  = entry_valid && entry_kind != KIND_CLEAR;
 
   // Head decode
   assign head_valid    = fill != '0;
@@ -43,7 +51,7 @@ module me_engine_cand_queue
   assign candidate_pop = head_valid && head_kind == KIND_CAND && frame_last;
   assign header_pop    = head_valid && head_kind == KIND_HEADER;
   assign end_pop       = head_valid && head_kind == KIND_END;
-  assign entry_pop     = candidate_pop || (head_valid && head_kind != KIND_CAND);
+  assign entry_pop     = candidate_pop || header_pop || end_pop;
 
   // Pointers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -52,13 +60,13 @@ module me_engine_cand_queue
       read_index  <= '0;
       fill        <= '0;
     end else begin
-      if (entry_valid) begin
+      if (entry_write) begin
         write_index <= write_index + 1'b1;
       end
       if (entry_pop) begin
         read_index <= read_index + 1'b1;
       end
-      fill <= fill + (POINTER_W + 1)'(entry_valid) - (POINTER_W + 1)'(entry_pop);
+      fill <= fill + (POINTER_W + 1)'(entry_write) - (POINTER_W + 1)'(entry_pop);
     end
   end
 
@@ -69,7 +77,7 @@ module me_engine_cand_queue
     logic [CAND_KIND_W-1:0] kind;
     logic [CAND_W-1:0]      data;
 
-    assign write_entry = entry_valid && write_index == POINTER_W'(slot);
+    assign write_entry = entry_write && write_index == POINTER_W'(slot);
 
     me_clock_gate u_gate_entry (
       .clk         (clk),
@@ -94,10 +102,6 @@ module me_engine_cand_queue
 
   // Credit protocol keeps the queue from overflowing
   assert property (@(posedge clk) disable iff (!rst_n)
-    entry_valid |-> fill != (POINTER_W + 1)'(CAND_QUEUE));
-
-  // An unknown kind is dropped
-  assert property (@(posedge clk) disable iff (!rst_n)
-    head_valid |-> head_kind != 2'd3);
+    entry_write |-> fill != (POINTER_W + 1)'(CAND_QUEUE));
 
 endmodule

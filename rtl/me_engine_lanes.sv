@@ -5,29 +5,30 @@
 
 module me_engine_lanes
   import me_pkg::*;
-(
+#(
+  localparam int REF_GROUP_W = REF_ADDR_W + $clog2(8 / LANES)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
 
   // Read formed this cycle
-  input  logic                  read_valid,
-  input  logic                  read_odd_first,
-  input  logic [2:0]            read_offset,
-  input  logic [REF_ADDR_W-1:0] read_ref_addr,
-  input  logic                  read_ref_upper,
-  input  logic                  read_last,
+  input  logic                   read_valid,
+  input  logic                   read_odd_first,
+  input  logic [2:0]             read_offset,
+  input  logic [REF_GROUP_W-1:0] read_ref_group,
+  input  logic                   read_last,
 
   // Return register
-  input  logic [127:0]          return_data,
-  input  logic                  reference_valid,
+  input  logic                   return_expected,
+  input  logic [127:0]           return_data,
+  input  logic                   reference_valid,
 
   // Reference queue
-  output logic [63:0]           select_word,
-  output logic                  ref_read_valid,
-  output logic [REF_ADDR_W-1:0] ref_read_addr,
-  output logic                  ref_read_upper,
-  input  logic [8*LANES-1:0]    reference_pixels,
+  output logic [63:0]            select_word,
+  output logic [REF_GROUP_W-1:0] ref_read_group,
+  output logic                   ref_read_returned,
+  input  logic [8*LANES-1:0]     reference_pixels,
 
   // Sums of the candidate
   output logic                  sums_ready,
@@ -43,44 +44,35 @@ module me_engine_lanes
   // Read record until the data returns
   // ------------------------------------------------------------------
 
-  logic                  record_valid      [1:RETURN_DELAY];
-  logic                  record_odd_first  [1:RETURN_DELAY];
-  logic [2:0]            record_offset     [1:RETURN_DELAY];
-  logic [REF_ADDR_W-1:0] record_ref_addr   [1:RETURN_DELAY];
-  logic                  record_ref_upper  [1:RETURN_DELAY];
-  logic                  record_last       [1:RETURN_DELAY];
+  // The return check holds the read's valid bit
+  logic                   record_odd_first [1:RETURN_DELAY];
+  logic [2:0]             record_offset    [1:RETURN_DELAY];
+  logic [REF_GROUP_W-1:0] record_ref_group [1:RETURN_DELAY];
+  logic                   record_last      [1:RETURN_DELAY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int stage = 1; stage <= RETURN_DELAY; stage++) begin
-        record_valid[stage]     <= 1'b0;
         record_odd_first[stage] <= 1'b0;
         record_offset[stage]    <= '0;
-        record_ref_addr[stage]  <= '0;
-        record_ref_upper[stage] <= 1'b0;
+        record_ref_group[stage] <= '0;
         record_last[stage]      <= 1'b0;
       end
     end else begin
-      record_valid[1]     <= read_valid;
       record_odd_first[1] <= read_odd_first;
       record_offset[1]    <= read_offset;
-      record_ref_addr[1]  <= read_ref_addr;
-      record_ref_upper[1] <= read_ref_upper;
+      record_ref_group[1] <= read_ref_group;
       record_last[1]      <= read_valid && read_last;
       for (int stage = 2; stage <= RETURN_DELAY; stage++) begin
-        record_valid[stage]     <= record_valid[stage - 1];
         record_odd_first[stage] <= record_odd_first[stage - 1];
         record_offset[stage]    <= record_offset[stage - 1];
-        record_ref_addr[stage]  <= record_ref_addr[stage - 1];
-        record_ref_upper[stage] <= record_ref_upper[stage - 1];
+        record_ref_group[stage] <= record_ref_group[stage - 1];
         record_last[stage]      <= record_last[stage - 1];
       end
     end
   end
 
-  assign ref_read_valid = record_valid[RETURN_DELAY];
-  assign ref_read_addr  = record_ref_addr[RETURN_DELAY];
-  assign ref_read_upper = record_ref_upper[RETURN_DELAY];
+  assign ref_read_group = record_ref_group[RETURN_DELAY];
 
   // ------------------------------------------------------------------
   // Pixel select
@@ -101,7 +93,7 @@ module me_engine_lanes
   assign first_word       = select_odd_first ? return_data[127:64] : return_data[63:0];
   assign second_word      = select_odd_first ? return_data[63:0] : return_data[127:64];
   assign word_pair        = {second_word, first_word};
-  assign select_load      = record_valid[RETURN_DELAY] || reference_valid;
+  assign select_load      = return_expected || reference_valid;
 
   me_clock_gate u_gate_select (
     .clk         (clk),
@@ -142,7 +134,7 @@ module me_engine_lanes
       pixels_valid  <= 1'b0;
       pixels_last   <= 1'b0;
     end else begin
-      select_valid  <= record_valid[RETURN_DELAY];
+      select_valid  <= return_expected;
       select_last   <= record_last[RETURN_DELAY];
       waiting_valid <= select_valid;
       waiting_last  <= select_last;
@@ -150,6 +142,8 @@ module me_engine_lanes
       pixels_last   <= waiting_last;
     end
   end
+
+  assign ref_read_returned = waiting_valid;
 
   me_clock_gate u_gate_waiting (
     .clk         (clk),

@@ -5,7 +5,9 @@
 
 module me_engine_read_seq
   import me_pkg::*;
-(
+#(
+  localparam int REF_GROUP_W = REF_ADDR_W + $clog2(8 / LANES)
+) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
@@ -26,8 +28,7 @@ module me_engine_read_seq
   output logic [PHASE_W-1:0]     read_phase,
   output logic                   read_odd_first,
   output logic [2:0]             read_offset,
-  output logic [REF_ADDR_W-1:0]  read_ref_addr,
-  output logic                   read_ref_upper,
+  output logic [REF_GROUP_W-1:0] read_ref_group,
   output logic                   read_last,
 
   // Candidate whose reads ended with the last frame
@@ -42,7 +43,6 @@ module me_engine_read_seq
   localparam int PART_W       = $clog2(PARTS);
   localparam int PAIR_READS   = READS_PER_CAND / PAIRS;
   localparam int COUNT_W      = $clog2(PAIR_READS) + 1;
-  localparam int WORD_GROUPS  = 8 / LANES;
   localparam int FRAME_W      = $clog2(FRAME_CYCLES);
   localparam int GAP_STEP     = FRAME_CYCLES / 4;
 
@@ -216,7 +216,6 @@ module me_engine_read_seq
   logic [5:0]             slot_sum_odd;
   logic [4:0]             slot_even;
   logic [4:0]             slot_odd;
-  logic                   reference_half;
 
   assign owned_pair = 2'(engine_id + phase[3:1]);
   assign count      = pair_count[owned_pair];
@@ -246,15 +245,8 @@ module me_engine_read_seq
   assign read_phase     = phase;
   assign read_odd_first = context_odd_first[part];
   assign read_offset    = context_offset[part];
-  assign reference_half = part[PART_W-1];
-  assign read_ref_addr  = {context_reference_slot, row_index, reference_half};
+  assign read_ref_group = {context_reference_slot, row_index, part};
   assign read_last      = frame_last;
-
-  if (WORD_GROUPS > 1) begin : g_reference_upper
-    assign read_ref_upper = part[0];
-  end else begin : g_reference_whole
-    assign read_ref_upper = 1'b0;
-  end
 
   // Pair counters
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,7 +5,9 @@
 
 module me_engine_ref_queue
   import me_pkg::*;
-(
+#(
+  localparam int REF_GROUP_W = REF_ADDR_W + $clog2(8 / LANES)
+) (
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  scan_en,
@@ -15,23 +17,20 @@ module me_engine_ref_queue
   input  logic [REF_ADDR_W-1:0] reference_addr,
   input  logic [63:0]           write_word,
 
-  // Read data in the return register
-  input  logic                  read_valid,
-  input  logic [REF_ADDR_W-1:0] read_addr,
-  input  logic                  read_upper,
+  // Read data in the return register, and its lane group
+  input  logic                   read_valid,
+  input  logic [REF_GROUP_W-1:0] read_group,
 
-  // Reference pixels, three cycles later
-  output logic [8*LANES-1:0]    reference_pixels
+  // Memory data of that read two cycles later, pixels three cycles later
+  input  logic                   read_returned,
+  output logic [8*LANES-1:0]     reference_pixels
 );
 
   logic                  memory_enable;
   logic                  memory_write;
   logic [REF_ADDR_W-1:0] memory_addr;
   logic [63:0]           memory_data;
-  logic                  read_issued;
-  logic                  read_returned;
-  logic                  upper_issued;
-  logic                  upper_returned;
+  logic [8*LANES-1:0]    memory_pixels;
   logic                  clk_pixels;
 
   // Memory pins, one cycle after the return register
@@ -43,7 +42,7 @@ module me_engine_ref_queue
     end else begin
       memory_enable <= reference_valid || read_valid;
       memory_write  <= reference_valid;
-      memory_addr   <= reference_valid ? reference_addr : read_addr;
+      memory_addr   <= reference_valid ? reference_addr : read_group[REF_GROUP_W-1 -: REF_ADDR_W];
     end
   end
 
@@ -57,19 +56,26 @@ module me_engine_ref_queue
     .rdata (memory_data)
   );
 
-  // Read tracking
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_issued    <= 1'b0;
-      read_returned  <= 1'b0;
-      upper_issued   <= 1'b0;
-      upper_returned <= 1'b0;
-    end else begin
-      read_issued    <= read_valid;
-      read_returned  <= read_issued;
-      upper_issued   <= read_upper;
-      upper_returned <= upper_issued;
+  // Lane group within the word
+  if (LANES < 8) begin : g_group
+    localparam int GROUP_W = REF_GROUP_W - REF_ADDR_W;
+
+    logic [GROUP_W-1:0] group_issued;
+    logic [GROUP_W-1:0] group_returned;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_issued   <= '0;
+        group_returned <= '0;
+      end else begin
+        group_issued   <= read_group[GROUP_W-1:0];
+        group_returned <= group_issued;
+      end
     end
+
+    assign memory_pixels = (8 * LANES)'(memory_data >> (8 * LANES * int'(group_returned)));
+  end else begin : g_word
+    assign memory_pixels = memory_data;
   end
 
   // Read data register
@@ -84,7 +90,7 @@ module me_engine_ref_queue
     if (!rst_n) begin
       reference_pixels <= '0;
     end else begin
-      reference_pixels <= (8 * LANES)'(memory_data >> (upper_returned ? 8 * LANES : 0));
+      reference_pixels <= memory_pixels;
     end
   end
 

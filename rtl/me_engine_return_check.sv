@@ -10,17 +10,19 @@ module me_engine_return_check
   input  logic               rst_n,
   input  logic               scan_en,
 
-  // Read formed this cycle
-  input  logic               read_valid,
-  input  logic [1:0]         read_pair,
+  // Read in the request register, and its phase one cycle before
+  input  logic               request_valid,
+  input  logic [1:0]         request_pair,
   input  logic [PHASE_W-1:0] read_phase,
 
   // Registered return, six cycles after the read
   input  logic [1:0]         return_valid,
   input  logic [TAG_W-1:0]   return_tag_even,
   input  logic [TAG_W-1:0]   return_tag_odd,
+  output logic               return_expected,
 
   // Status port
+  input  logic               status_clear,
   input  logic [3:0]         status_select,
   output logic [15:0]        sts_data
 );
@@ -31,20 +33,23 @@ module me_engine_return_check
   // Expected tags
   // ------------------------------------------------------------------
 
+  // The request register is the first stage
   logic               expect_valid [1:RETURN_DELAY];
   logic [1:0]         expect_pair  [1:RETURN_DELAY];
   logic [PHASE_W-1:0] expect_phase [1:RETURN_DELAY];
 
+  assign expect_valid[1] = request_valid;
+  assign expect_pair[1]  = request_pair;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= RETURN_DELAY; stage++) begin
+      expect_phase[1] <= '0;
+      for (int stage = 2; stage <= RETURN_DELAY; stage++) begin
         expect_valid[stage] <= 1'b0;
         expect_pair[stage]  <= '0;
         expect_phase[stage] <= '0;
       end
     end else begin
-      expect_valid[1] <= read_valid;
-      expect_pair[1]  <= read_pair;
       expect_phase[1] <= read_phase;
       for (int stage = 2; stage <= RETURN_DELAY; stage++) begin
         expect_valid[stage] <= expect_valid[stage - 1];
@@ -53,6 +58,8 @@ module me_engine_return_check
       end
     end
   end
+
+  assign return_expected = expect_valid[RETURN_DELAY];
 
   // ------------------------------------------------------------------
   // Compare each half
@@ -99,15 +106,17 @@ module me_engine_return_check
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_counter
     logic        clk_return;
     logic        clk_mismatch;
+    logic        return_enable;
     logic        mismatch_enable;
     logic [15:0] returns;
     logic [15:0] mismatches;
 
-    assign mismatch_enable = bank_mismatched[bank] && mismatches != 16'hFFFF;
+    assign return_enable   = bank_returned[bank] || status_clear;
+    assign mismatch_enable = (bank_mismatched[bank] && mismatches != 16'hFFFF) || status_clear;
 
     me_clock_gate u_gate_return (
       .clk         (clk),
-      .enable      (bank_returned[bank]),
+      .enable      (return_enable),
       .test_enable (scan_en),
       .gated_clk   (clk_return)
     );
@@ -119,9 +128,11 @@ module me_engine_return_check
       .gated_clk   (clk_mismatch)
     );
 
-    // Returns wrap
+    // Returns wrap; a clear wins over an increment
     always_ff @(posedge clk_return or negedge rst_n) begin
       if (!rst_n) begin
+        returns <= '0;
+      end else if (status_clear) begin
         returns <= '0;
       end else begin
         returns <= returns + 1'b1;
@@ -131,6 +142,8 @@ module me_engine_return_check
     // Mismatches saturate
     always_ff @(posedge clk_mismatch or negedge rst_n) begin
       if (!rst_n) begin
+        mismatches <= '0;
+      end else if (status_clear) begin
         mismatches <= '0;
       end else begin
         mismatches <= mismatches + 1'b1;
