@@ -114,9 +114,11 @@ module me_engine_best
     end
   end
 
+  // Clock gates stay open in reset, so that every gated register sees the
+  // reset even where the reset falls before the first clock edge.
   me_clock_gate u_gate_best (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_best)
   );
@@ -164,7 +166,7 @@ module me_engine_best
 
   me_clock_gate u_gate_result (
     .clk         (clk),
-    .enable      (block_done),
+    .enable      (block_done || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_result)
   );

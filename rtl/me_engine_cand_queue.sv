@@ -79,9 +79,11 @@ module me_engine_cand_queue
 
     assign write_entry = entry_write && write_index == POINTER_W'(slot);
 
+    // Clock gates stay open in reset, so that every gated register sees the
+    // reset even where the reset falls before the first clock edge.
     me_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (write_entry),
+      .enable      (write_entry || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );

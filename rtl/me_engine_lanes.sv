@@ -8,9 +8,9 @@ module me_engine_lanes
 #(
   localparam int REF_GROUP_W = REF_ADDR_W + $clog2(8 / LANES)
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Read formed this cycle
   input  logic                   read_valid,
@@ -31,10 +31,10 @@ module me_engine_lanes
   input  logic [8*LANES-1:0]     reference_pixels,
 
   // Sums of the candidate
-  output logic                  sums_ready,
-  output logic [15:0]           candidate_sum,
-  output logic [23:0]           candidate_squares,
-  output logic [23:0]           cross_sum
+  output logic                   sums_ready,
+  output logic [15:0]            candidate_sum,
+  output logic [23:0]            candidate_squares,
+  output logic [23:0]            cross_sum
 );
 
   localparam int RETURN_DELAY = 6;
@@ -95,9 +95,11 @@ module me_engine_lanes
   assign word_pair        = {second_word, first_word};
   assign select_load      = return_expected || reference_valid;
 
+  // Clock gates stay open in reset, so that every gated register sees the
+  // reset even where the reset falls before the first clock edge.
   me_clock_gate u_gate_select (
     .clk         (clk),
-    .enable      (select_load),
+    .enable      (select_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_select)
   );
@@ -147,7 +149,7 @@ module me_engine_lanes
 
   me_clock_gate u_gate_waiting (
     .clk         (clk),
-    .enable      (select_valid),
+    .enable      (select_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_waiting)
   );
@@ -162,7 +164,7 @@ module me_engine_lanes
 
   me_clock_gate u_gate_window (
     .clk         (clk),
-    .enable      (waiting_valid),
+    .enable      (waiting_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_window)
   );
@@ -189,7 +191,7 @@ module me_engine_lanes
 
   me_clock_gate u_gate_products (
     .clk         (clk),
-    .enable      (pixels_valid),
+    .enable      (pixels_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_products)
   );
@@ -263,7 +265,7 @@ module me_engine_lanes
 
   me_clock_gate u_gate_sums (
     .clk         (clk),
-    .enable      (product_valid),
+    .enable      (product_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_sums)
   );

@@ -166,9 +166,11 @@ module me_engine_norm (
 
   logic clk_multiplier;
 
+  // Clock gates stay open in reset, so that every gated register sees the
+  // reset even where the reset falls before the first clock edge.
   me_clock_gate u_gate_multiplier (
     .clk         (clk),
-    .enable      (load_step || digit_step),
+    .enable      (load_step || digit_step || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_multiplier)
   );
@@ -235,7 +237,7 @@ module me_engine_norm (
 
   me_clock_gate u_gate_captured (
     .clk         (clk),
-    .enable      (step == STEP_IDLE && start),
+    .enable      (step == STEP_IDLE && start || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_captured)
   );
@@ -252,7 +254,7 @@ module me_engine_norm (
 
   me_clock_gate u_gate_covariance (
     .clk         (clk),
-    .enable      (step == STEP_VARIANCE),
+    .enable      (step == STEP_VARIANCE || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_covariance)
   );
@@ -282,7 +284,7 @@ module me_engine_norm (
 
   me_clock_gate u_gate_mantissa (
     .clk         (clk),
-    .enable      (step == STEP_NORMALIZE),
+    .enable      (step == STEP_NORMALIZE || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_mantissa)
   );
@@ -297,7 +299,7 @@ module me_engine_norm (
 
   me_clock_gate u_gate_estimate (
     .clk         (clk),
-    .enable      (step == STEP_SEED),
+    .enable      (step == STEP_SEED || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_estimate)
   );

@@ -97,10 +97,12 @@ module me_engine_ports
     end
   end
 
-  // Request fields hold between reads
+  // Request fields hold between reads. Like every clock gate of the
+  // engine, this one stays open in reset, so that the register is cleared
+  // even where the reset falls before the first clock edge.
   me_clock_gate u_gate_request (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (read_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_request)
   );

@@ -76,9 +76,11 @@ module me_engine_read_seq
   logic [15:0] reference_sum;
   logic [31:0] reference_variance;
 
+  // Clock gates stay open in reset, so that every gated register sees the
+  // reset even where the reset falls before the first clock edge.
   me_clock_gate u_gate_statistics (
     .clk         (clk),
-    .enable      (header_pop),
+    .enable      (header_pop || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_statistics)
   );
@@ -156,7 +158,7 @@ module me_engine_read_seq
 
   me_clock_gate u_gate_context (
     .clk         (clk),
-    .enable      (candidate_pop),
+    .enable      (candidate_pop || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_context)
   );
@@ -271,7 +273,7 @@ module me_engine_read_seq
 
   me_clock_gate u_gate_retire (
     .clk         (clk),
-    .enable      (frame_last && active),
+    .enable      (frame_last && active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_retire)
   );

@@ -8,14 +8,14 @@ module me_engine_ref_queue
 #(
   localparam int REF_GROUP_W = REF_ADDR_W + $clog2(8 / LANES)
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Reference word in the return register
-  input  logic                  reference_valid,
-  input  logic [REF_ADDR_W-1:0] reference_addr,
-  input  logic [63:0]           write_word,
+  input  logic                   reference_valid,
+  input  logic [REF_ADDR_W-1:0]  reference_addr,
+  input  logic [63:0]            write_word,
 
   // Read data in the return register, and its lane group
   input  logic                   read_valid,
@@ -48,12 +48,12 @@ module me_engine_ref_queue
 
   // The write word reaches the pins through the engine's select register
   me_sram_256x64 u_memory (
-    .clk   (clk),
-    .enable(memory_enable),
-    .write (memory_write),
-    .addr  (memory_addr),
-    .wdata (write_word),
-    .rdata (memory_data)
+    .clk    (clk),
+    .enable (memory_enable),
+    .write  (memory_write),
+    .addr   (memory_addr),
+    .wdata  (write_word),
+    .rdata  (memory_data)
   );
 
   // Lane group within the word
@@ -78,10 +78,12 @@ module me_engine_ref_queue
     assign memory_pixels = memory_data;
   end
 
-  // Read data register
+  // Read data register. Its clock gate stays open in reset, so that the
+  // register is cleared even where the reset falls before the first clock
+  // edge.
   me_clock_gate u_gate_pixels (
     .clk         (clk),
-    .enable      (read_returned),
+    .enable      (read_returned || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_pixels)
   );

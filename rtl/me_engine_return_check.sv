@@ -114,16 +114,18 @@ module me_engine_return_check
     assign return_enable   = bank_returned[bank] || status_clear;
     assign mismatch_enable = (bank_mismatched[bank] && mismatches != 16'hFFFF) || status_clear;
 
+    // Clock gates stay open in reset, so that every gated register sees the
+    // reset even where the reset falls before the first clock edge.
     me_clock_gate u_gate_return (
       .clk         (clk),
-      .enable      (return_enable),
+      .enable      (return_enable || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_return)
     );
 
     me_clock_gate u_gate_mismatch (
       .clk         (clk),
-      .enable      (mismatch_enable),
+      .enable      (mismatch_enable || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_mismatch)
     );
