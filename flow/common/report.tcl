@@ -7,12 +7,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 set stem $::env(REPORT_STAGE)
 load_design $stem.odb $stem.sdc
-if { [string match "3_*" $stem] } {
-  estimate_parasitics -placement
-} else {
+if { ![string match "3_*" $stem] } {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
 }
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

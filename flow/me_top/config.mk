@@ -34,11 +34,12 @@ export LEVEL_SDC_FILE ?= $(SDC_FILE)
 # Floorplan
 # ------------------------------------------------------------------
 
-# 30 um margins around four 820.32 um engine columns at an 860 um pitch;
-# the height stacks the engine, 40 um escape channel, two 191.34 um
-# bank rows around the 300 um crossbar channel, and the north strip.
-export DIE_AREA  = 0 0 3460.32 1814.82
-export CORE_AREA = 30.24 30.24 3430.08 1784.58
+# 30 um margins around four 820.32 um engine columns at an 860 um
+# pitch. The height stacks the 706.86 um engine, the 40 um escape
+# channel, two 191.34 um bank rows around the 300 um crossbar channel,
+# and a 150.5 um north strip.
+export DIE_AREA  = 0 0 3460.32 1640.52
+export CORE_AREA = 30.24 30.24 3430.08 1610.28
 
 export MAKE_TRACKS        = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL      = $(COMMON)/fastroute.tcl
