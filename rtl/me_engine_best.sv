@@ -72,21 +72,43 @@ module me_engine_best
       end_write_index <= '0;
       end_read_index  <= '0;
       end_fill        <= '0;
-      for (int entry = 0; entry < END_DEPTH; entry++) begin
-        end_slots[entry] <= '0;
-        end_marks[entry] <= '0;
-      end
     end else begin
       if (end_pop) begin
-        end_slots[end_write_index] <= end_slot;
-        end_marks[end_write_index] <= popped_count;
-        end_write_index            <= end_write_index + 1'b1;
+        end_write_index <= end_write_index + 1'b1;
       end
       if (block_done) begin
         end_read_index <= end_read_index + 1'b1;
       end
       end_fill <= end_fill + (END_W + 1)'(end_pop) - (END_W + 1)'(block_done);
     end
+  end
+
+  // Clock gates stay open in reset, so that every gated register sees the
+  // reset even where the reset falls before the first clock edge.
+  for (genvar entry = 0; entry < END_DEPTH; entry++) begin : g_end
+    logic                  clk_entry;
+    logic [REF_SLOT_W-1:0] slot;
+    logic [MARK_W-1:0]     mark;
+
+    me_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (end_pop && end_write_index == END_W'(entry) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (clk_entry)
+    );
+
+    always_ff @(posedge clk_entry or negedge rst_n) begin
+      if (!rst_n) begin
+        slot <= '0;
+        mark <= '0;
+      end else begin
+        slot <= end_slot;
+        mark <= popped_count;
+      end
+    end
+
+    assign end_slots[entry] = slot;
+    assign end_marks[entry] = mark;
   end
 
   // ------------------------------------------------------------------
@@ -99,23 +121,29 @@ module me_engine_best
   logic        [7:0]  best_dy;
   logic        [15:0] best_sequence;
   logic               take;
+  logic               clk_scored;
   logic               clk_best;
 
   // A score in the cycle a block closes already belongs to the next block
   assign take = score_valid && (block_done || scored == '0 || $signed(score) > best_score);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  me_clock_gate u_gate_scored (
+    .clk         (clk),
+    .enable      (score_valid || block_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_scored)
+  );
+
+  always_ff @(posedge clk_scored or negedge rst_n) begin
     if (!rst_n) begin
       scored <= '0;
     end else if (block_done) begin
       scored <= 16'(score_valid);
-    end else if (score_valid) begin
+    end else begin
       scored <= scored + 1'b1;
     end
   end
 
-  // Clock gates stay open in reset, so that every gated register sees the
-  // reset even where the reset falls before the first clock edge.
   me_clock_gate u_gate_best (
     .clk         (clk),
     .enable      (take || !rst_n),

@@ -161,13 +161,77 @@ module me_engine_norm (
   end
 
   // ------------------------------------------------------------------
+  // Operands of each multiply
+  // ------------------------------------------------------------------
+
+  logic signed [A_W-1:0]    load_a;
+  logic        [31:0]       load_b;
+  logic signed [HIGH_W-1:0] load_high;
+
+  always_comb begin
+    unique case (step)
+      STEP_IDLE: begin
+        load_a    = -A_W'(reference_sum);
+        load_b    = 32'(candidate_sum);
+        load_high = HIGH_W'({cross_sum, 8'd0});
+      end
+      STEP_VARIANCE: begin
+        load_a    = -A_W'(sum_captured);
+        load_b    = 32'(sum_captured);
+        load_high = HIGH_W'({squares_captured, 8'd0});
+      end
+      STEP_PRODUCT: begin
+        load_a    = A_W'(reference_variance);
+        load_b    = 32'(product_two);
+        load_high = '0;
+      end
+      STEP_SEED: begin
+        load_a    = A_W'(seed);
+        load_b    = 32'(seed);
+        load_high = '0;
+      end
+      STEP_SQUARE: begin
+        load_a    = A_W'(mantissa);
+        load_b    = 32'(high[15:0]);
+        load_high = '0;
+      end
+      STEP_NEWTON: begin
+        load_a    = newton_factor;
+        load_b    = 32'(estimate);
+        load_high = '0;
+      end
+      default: begin
+        load_a    = covariance;
+        load_b    = 32'(biased_estimate);
+        load_high = '0;
+      end
+    endcase
+  end
+
+  // ------------------------------------------------------------------
   // Multiplier registers
   // ------------------------------------------------------------------
 
+  logic clk_operand;
   logic clk_multiplier;
 
   // Clock gates stay open in reset, so that every gated register sees the
   // reset even where the reset falls before the first clock edge.
+  me_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (load_step || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_a <= '0;
+    end else begin
+      operand_a <= load_a;
+    end
+  end
+
   me_clock_gate u_gate_multiplier (
     .clk         (clk),
     .enable      (load_step || digit_step || !rst_n),
@@ -177,52 +241,17 @@ module me_engine_norm (
 
   always_ff @(posedge clk_multiplier or negedge rst_n) begin
     if (!rst_n) begin
-      operand_a <= '0;
       operand_b <= '0;
       high      <= '0;
       low       <= '0;
     end else if (digit_step) begin
+      operand_b <= operand_b >> 8;
       high      <= digit_sum >>> 8;
       low       <= {digit_sum[7:0], low[31:8]};
-      operand_b <= operand_b >> 8;
     end else begin
-      unique case (step)
-        STEP_IDLE: begin
-          operand_a <= -A_W'(reference_sum);
-          operand_b <= 32'(candidate_sum);
-          high      <= HIGH_W'({cross_sum, 8'd0});
-        end
-        STEP_VARIANCE: begin
-          operand_a <= -A_W'(sum_captured);
-          operand_b <= 32'(sum_captured);
-          high      <= HIGH_W'({squares_captured, 8'd0});
-        end
-        STEP_PRODUCT: begin
-          operand_a <= A_W'(reference_variance);
-          operand_b <= 32'(product_two);
-          high      <= '0;
-        end
-        STEP_SEED: begin
-          operand_a <= A_W'(seed);
-          operand_b <= 32'(seed);
-          high      <= '0;
-        end
-        STEP_SQUARE: begin
-          operand_a <= A_W'(mantissa);
-          operand_b <= 32'(high[15:0]);
-          high      <= '0;
-        end
-        STEP_NEWTON: begin
-          operand_a <= newton_factor;
-          operand_b <= 32'(estimate);
-          high      <= '0;
-        end
-        default: begin
-          operand_a <= covariance;
-          operand_b <= 32'(biased_estimate);
-          high      <= '0;
-        end
-      endcase
+      operand_b <= load_b;
+      high      <= load_high;
+      low       <= '0;
     end
   end
 
@@ -313,15 +342,28 @@ module me_engine_norm (
   end
 
   // Score register
+  logic clk_score;
+
+  me_clock_gate u_gate_score (
+    .clk         (clk),
+    .enable      (step == STEP_SCORE || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_score)
+  );
+
+  always_ff @(posedge clk_score or negedge rst_n) begin
+    if (!rst_n) begin
+      score <= '0;
+    end else begin
+      score <= clamped;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       score_valid <= 1'b0;
-      score       <= '0;
     end else begin
       score_valid <= step == STEP_SCORE;
-      if (step == STEP_SCORE) begin
-        score <= clamped;
-      end
     end
   end
 
