@@ -42,7 +42,7 @@ export DIE_AREA  = 0 0 3460.32 1640.52
 export CORE_AREA = 30.24 30.24 3430.08 1610.28
 
 export MAKE_TRACKS        = $(COMMON)/tracks.tcl
-export FASTROUTE_TCL      = $(COMMON)/fastroute.tcl
+export FASTROUTE_TCL      = $(LEVEL_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = TopMetal1
 

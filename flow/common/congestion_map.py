@@ -1,0 +1,64 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------
+# congestion_map.py
+# Global-route overflow drawn over the macros
+# ------------------------------------------------------------------
+
+"""Writes a PPM picture of a die: macros in grey, and each gcell edge
+that the global route overflowed in red (horizontal) or yellow
+(vertical), brighter for larger overflow. Convert it to PNG with any
+image tool."""
+
+import argparse
+import re
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--congestion", required=True)
+    parser.add_argument("--sizes", nargs="*", default=[], help="MASTER=WIDTHxHEIGHT")
+    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    text = open(arguments.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(
+        r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    scale = arguments.width / (die[2] - die[0])
+    height = int((die[3] - die[1]) * scale) + 1
+    pixels = [[(0, 0, 0)] * arguments.width for _ in range(height)]
+
+    def fill(x1, y1, x2, y2, colour):
+        for row in range(max(0, int(y1 * scale)), min(height, int(y2 * scale) + 1)):
+            for column in range(max(0, int(x1 * scale)), min(arguments.width, int(x2 * scale) + 1)):
+                pixels[height - 1 - row][column] = colour
+
+    sizes = {}
+    for item in arguments.sizes:
+        master, size = item.split("=")
+        width, tall = size.split("x")
+        sizes[master] = (float(width), float(tall))
+    components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"- \S+ (\S+) .*?\+ (?:FIXED|FIRM|PLACED) \( (-?\d+) (-?\d+) \)", components):
+        if match.group(1) in sizes:
+            x, y = int(match.group(2)) / units, int(match.group(3)) / units
+            width, tall = sizes[match.group(1)]
+            fill(x, y, x + width, y + tall, (90, 90, 90))
+
+    report = open(arguments.congestion).read()
+    for match in re.finditer(r"violation type: (\w+) congestion.*?congestion:(\d+)\s+bbox = "
+                             r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report, re.S):
+        level = min(255, 120 + 30 * int(match.group(2)))
+        colour = (level, 0, 0) if match.group(1) == "Horizontal" else (level, level, 0)
+        fill(*(float(value) for value in match.groups()[2:]), colour)
+
+    with open(arguments.out, "wb") as handle:
+        handle.write(b"P6 %d %d 255\n" % (arguments.width, height))
+        for row in pixels:
+            handle.write(bytes(value for pixel in row for value in pixel))
+
+
+if __name__ == "__main__":
+    main()
