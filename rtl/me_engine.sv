@@ -307,6 +307,6 @@ module me_engine
 
   // A retired candidate is scored before the sequencer replaces it
   assert property (@(posedge clk) disable iff (!engine_rst_n)
-    frame_last |-> !norm_busy && !score_valid);
+    !frame_last || (!norm_busy && !score_valid));
 
 endmodule

@@ -209,9 +209,9 @@ module me_engine_best
 
   // Checks
   assert property (@(posedge clk) disable iff (!rst_n)
-    end_pop |-> end_fill != (END_W + 1)'(END_DEPTH) || block_done);
+    !end_pop || end_fill != (END_W + 1)'(END_DEPTH) || block_done);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    end_fill != '0 |-> 3'(popped_count - end_marks[end_read_index]) <= 3'd3);
+    MARK_W'(popped_count - scored_count) <= MARK_W'(3));
 
 endmodule

@@ -104,6 +104,6 @@ module me_engine_cand_queue
 
   // Credit protocol keeps the queue from overflowing
   assert property (@(posedge clk) disable iff (!rst_n)
-    entry_write |-> fill != (POINTER_W + 1)'(CAND_QUEUE));
+    !entry_write || fill != (POINTER_W + 1)'(CAND_QUEUE));
 
 endmodule

@@ -369,6 +369,6 @@ module me_engine_norm (
 
   // One candidate per frame
   assert property (@(posedge clk) disable iff (!rst_n)
-    start |-> !busy);
+    !start || !busy);
 
 endmodule

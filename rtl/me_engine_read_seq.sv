@@ -308,19 +308,19 @@ module me_engine_read_seq
 
   // Every read stays in the block's window
   assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid |-> in_window(read_addr_even, context_base_slot) && in_window(read_addr_odd, context_base_slot));
+    !read_valid || (in_window(read_addr_even, context_base_slot) && in_window(read_addr_odd, context_base_slot)));
 
   // Every row part is read within its frame
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_frame_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      frame_last && active |-> pair_count[pair] == COUNT_W'(PAIR_READS) - COUNT_W'(pair == owned_pair && read_valid));
+      !(frame_last && active) || pair_count[pair] == COUNT_W'(PAIR_READS) - COUNT_W'(pair == owned_pair && read_valid));
   end
 
   // Offsets arrive clamped
   assert property (@(posedge clk) disable iff (!rst_n)
-    candidate_pop |-> $signed(head_dx) >= -88 && $signed(head_dx) <= 88 && $signed(head_dy) >= -32 && $signed(head_dy) <= 32);
+    !candidate_pop || ($signed(head_dx) >= -88 && $signed(head_dx) <= 88 && $signed(head_dy) >= -32 && $signed(head_dy) <= 32));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    candidate_pop |-> head_data[36:32] < 5'(STRIP_SLOTS));
+    !candidate_pop || head_data[36:32] < 5'(STRIP_SLOTS));
 
 endmodule
