@@ -18,6 +18,7 @@ module me_core_regs (
 
   // Registers and counters
   output logic [15:0]      blocks_per_row,
+  output logic             status_clear,
   input  logic [31:0]      blocks_done,
   input  logic [31:0]      candidates_in,
 
@@ -26,6 +27,7 @@ module me_core_regs (
   input  logic [3:0][15:0] sts_data
 );
 
+  localparam logic [15:0] ADDR_CONTROL        = 16'h0004;
   localparam logic [15:0] ADDR_BLOCKS_PER_ROW = 16'h0010;
   localparam logic [15:0] ADDR_SCRATCH        = 16'h0014;
   localparam logic [15:0] ADDR_BLOCKS_DONE    = 16'h0018;
@@ -76,6 +78,7 @@ module me_core_regs (
   // Writes
   // ================================================================
 
+  assign status_clear         = core_req & core_we & (core_addr == ADDR_CONTROL) & core_wdata[0];
   assign write_blocks_per_row = core_req & core_we & (core_addr == ADDR_BLOCKS_PER_ROW);
   assign write_scratch        = core_req & core_we & (core_addr == ADDR_SCRATCH);
 

@@ -27,6 +27,9 @@ module me_dispatcher (
   // Merge
   input  logic [3:0]        finished_count,
 
+  // Engine status clear from the CONTROL register
+  input  logic              status_clear,
+
   // Engine candidate ports
   output logic [3:0]        engine_cand_valid,
   output logic [1:0]        engine_cand_kind,
@@ -39,6 +42,8 @@ module me_dispatcher (
   localparam logic [1:0] STATE_IDLE       = 2'd0;
   localparam logic [1:0] STATE_CANDIDATES = 2'd1;
   localparam logic [1:0] STATE_END        = 2'd2;
+
+  localparam logic [1:0] KIND_CLEAR = 2'd3;
 
   localparam logic signed [7:0] DX_LIMIT = 8'sd88;
   localparam logic signed [7:0] DY_LIMIT = 8'sd32;
@@ -71,6 +76,7 @@ module me_dispatcher (
   logic [3:0][2:0]   credit;
   logic [3:0][2:0]   credit_next;
   logic [3:0]        credit_return;
+  logic [3:0]        credit_taken;
   logic [3:0]        has_credit;
   logic [3:0]        has_credit_next;
   logic              all_credit;
@@ -79,6 +85,8 @@ module me_dispatcher (
   logic              chosen_found;
 
   // Sends
+  logic              clear_pending;
+  logic              send_clear;
   logic              send_header;
   logic              send_candidate;
   logic              send_end;
@@ -184,9 +192,12 @@ module me_dispatcher (
     end
   end
 
+  // A status clear takes no credit
+  assign credit_taken = send_clear ? 4'd0 : send_valid;
+
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      credit_next[e]     = credit[e] + 3'(credit_return[e]) - 3'(send_valid[e]);
+      credit_next[e]     = credit[e] + 3'(credit_return[e]) - 3'(credit_taken[e]);
       has_credit_next[e] = (credit_next[e] != 3'd0);
     end
   end
@@ -218,9 +229,20 @@ module me_dispatcher (
   assign block_available  = (ready_count != block) & (stats_count != block) & (blocks_in_flight < 4'd8);
   assign dispatch_block   = block[2:0];
 
-  assign send_header    = (state == STATE_IDLE) & block_available & all_credit;
-  assign send_candidate = (state == STATE_CANDIDATES) & held & chosen_found;
-  assign send_end       = (state == STATE_END) & all_credit;
+  // A status clear takes no queue entry, so it needs no credit and goes
+  // out in the cycle after the write, ahead of any other word.
+  assign send_clear     = clear_pending;
+  assign send_header    = ~clear_pending & (state == STATE_IDLE) & block_available & all_credit;
+  assign send_candidate = ~clear_pending & (state == STATE_CANDIDATES) & held & chosen_found;
+  assign send_end       = ~clear_pending & (state == STATE_END) & all_credit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= status_clear;
+    end
+  end
 
   always_comb begin
     state_next = state;
@@ -266,7 +288,7 @@ module me_dispatcher (
     if (!rst_n) begin
       cand_ready <= 1'b0;
     end else begin
-      cand_ready <= ~held_next | ((state_next == STATE_CANDIDATES) & (|has_credit_next));
+      cand_ready <= ~held_next | (~status_clear & (state_next == STATE_CANDIDATES) & (|has_credit_next));
     end
   end
 
@@ -309,6 +331,11 @@ module me_dispatcher (
       send_valid = 4'b1111;
       send_kind  = KIND_END;
       send_data  = {45'd0, block[2:0]};
+    end
+    if (send_clear) begin
+      send_valid = 4'b1111;
+      send_kind  = KIND_CLEAR;
+      send_data  = '0;
     end
   end
 

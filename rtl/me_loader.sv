@@ -72,6 +72,8 @@ module me_loader (
   logic [3:0]     block_count_next;
   logic [15:0]    row_position_next;
   logic [15:0]    row_length_next;
+  logic [15:0]    length_sample;
+  logic           accept_block_start;
 
   // Block setup at the first reference beat
   logic           block_setup;
@@ -163,6 +165,10 @@ module me_loader (
   // ================================================================
 
   assign block_setup  = move & ~in_strips & (ref_beat == 4'd0);
+
+  // The row length is taken when the first beat of a block is transferred
+  // on the pins, which may be a cycle or more before the beat moves on.
+  assign accept_block_start = accept & ~in_strips_next & (ref_beat_next == 4'd0);
   assign first_of_row = (row_position == 16'd0);
   assign setup_length = (blocks_per_row == 16'd0) ? 16'd1 : blocks_per_row;
 
@@ -199,13 +205,13 @@ module me_loader (
       end
     end
 
-    // Row length is sampled with the first beat of a row's first block
+    // A row's first block starts a row of the length sampled with its beat
     if (block_setup) begin
       strips_left_next = first_of_row ? 4'(WINDOW_STRIPS) : 4'd1;
       if (first_of_row) begin
-        row_length_next = setup_length;
+        row_length_next = length_sample;
       end
-      if (first_of_row && setup_length == 16'd1) begin
+      if (first_of_row && length_sample == 16'd1) begin
         row_position_next = 16'd0;
       end else if (!first_of_row && row_position + 16'd1 >= row_length) begin
         row_position_next = 16'd0;
@@ -238,27 +244,31 @@ module me_loader (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_strips    <= 1'b0;
-      ref_beat     <= '0;
-      strip_row    <= '0;
-      strips_left  <= '0;
-      strip_number <= '0;
-      strip_slot   <= '0;
-      row_addr     <= '0;
-      block_count  <= '0;
-      row_position <= '0;
-      row_length   <= 16'd1;
+      in_strips     <= 1'b0;
+      ref_beat      <= '0;
+      strip_row     <= '0;
+      strips_left   <= '0;
+      strip_number  <= '0;
+      strip_slot    <= '0;
+      row_addr      <= '0;
+      block_count   <= '0;
+      row_position  <= '0;
+      row_length    <= 16'd1;
+      length_sample <= 16'd1;
     end else begin
-      in_strips    <= in_strips_next;
-      ref_beat     <= ref_beat_next;
-      strip_row    <= strip_row_next;
-      strips_left  <= strips_left_next;
-      strip_number <= strip_number_next;
-      strip_slot   <= strip_slot_next;
-      row_addr     <= row_addr_next;
-      block_count  <= block_count_next;
-      row_position <= row_position_next;
-      row_length   <= row_length_next;
+      in_strips     <= in_strips_next;
+      ref_beat      <= ref_beat_next;
+      strip_row     <= strip_row_next;
+      strips_left   <= strips_left_next;
+      strip_number  <= strip_number_next;
+      strip_slot    <= strip_slot_next;
+      row_addr      <= row_addr_next;
+      block_count   <= block_count_next;
+      row_position  <= row_position_next;
+      row_length    <= row_length_next;
+      if (accept_block_start) begin
+        length_sample <= setup_length;
+      end
     end
   end
 

@@ -95,6 +95,7 @@ module me_top (
   logic [31:0]         blocks_done;
   logic [31:0]         candidates_in;
   logic [15:0]         blocks_per_row;
+  logic                status_clear;
 
   // Register port, core side
   logic                core_req;
@@ -157,6 +158,7 @@ module me_top (
     .core_done      (core_done),
     .core_rdata     (core_rdata),
     .blocks_per_row (blocks_per_row),
+    .status_clear   (status_clear),
     .blocks_done    (blocks_done),
     .candidates_in  (candidates_in),
     .sts_sel        (sts_sel),
@@ -273,6 +275,7 @@ module me_top (
     .stats_sum          (stats_sum),
     .stats_variance     (stats_variance),
     .finished_count     (finished_count),
+    .status_clear       (status_clear),
     .engine_cand_valid  (engine_cand_valid),
     .engine_cand_kind   (engine_cand_kind),
     .engine_cand_data   (engine_cand_data),
