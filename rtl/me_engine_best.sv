@@ -27,6 +27,8 @@ module me_engine_best
   output logic [ENG_RES_W-1:0]  res_data
 );
 
+  // A reference slot is reused only after its block's result has left, so
+  // at most one end-of-block marker per slot can wait
   localparam int END_DEPTH = REF_SLOTS;
   localparam int END_W     = $clog2(END_DEPTH);
   localparam int MARK_W    = 3;
