@@ -121,8 +121,9 @@ module reg_port_tb;
     checks++;
     if (!condition) begin
       errors++;
-      if (errors <= 20) begin
-        $display("%0t ERROR [%s] %s", $time, name, text);
+      $display("%0t ERROR [%s] %s", $time, name, text);
+      if (errors >= 100) begin
+        $fatal(1, "reg_port_tb FAILED, stopped after %0d errors", errors);
       end
     end
   endfunction

@@ -8,7 +8,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl_dir=${RTL_DIR:-$root/rtl}
 work=${WORK_DIR:-$root/build/reg_port/verilator}
-seeds=${SEEDS:-"1 2 3 4"}
+seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 
 sources=(
   "$rtl_dir/me_sync.sv"
@@ -34,7 +34,7 @@ for seed in $seeds; do
     echo "seed $seed: $(grep 'checks,' "$log")"
   else
     echo "seed $seed: FAILED"
-    grep -E "ERROR|Error|FAILED|fatal" "$log" | head -20
+    grep -m 20 -E "ERROR|Error|FAILED|Fatal" "$log" || true
     status=1
   fi
 done
