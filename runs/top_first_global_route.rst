@@ -72,6 +72,15 @@ middle gaps and along the bank pin edges.
      - 1,409
      - +0.681
      - +0.100
+   * - t3
+     - 5,623
+     - +0.677
+     - +0.072
+
+Run t3 kept the cell rows 15 um away from the bank pin edges instead of
+5 um, to give the bank pins more room. Overflow rose to 5,623 tracks,
+because the channel lost 20 um of rows and its cells packed closer, so
+the 5 um halo stays.
 
 Track use across the floorplan's cut lines in run t2 is listed below
 (``flow/common/layer_use.py`` on the global routes).
