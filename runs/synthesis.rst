@@ -67,10 +67,35 @@ repair are expected to take most of the 0.93 ns back, since the layout
 estimate meets the clock, but the path has little margin and is the first
 to watch after placement.
 
-4. Not checked here
+4. Both levels with the whole RTL
+=================================
+
+Once the top's RTL was in, both levels were synthesized again from commit
+``8603990`` with the same script (``make synth``). The top reads
+``me_engine`` as a black box, so its count holds the top's own logic, the
+eight banks and the four engine instances.
+
+==========================  ==========  ==========
+Figure                      me_engine   me_top
+==========================  ==========  ==========
+Cells                       12,539      20,865
+Synthesis buffers           513         1,128
+Cells without buffers       12,026      19,737
+Registers                   2,175       8,474
+Worst setup slack, ns       -0.954      -1.393
+Total negative, ns          -15.41      -15.36
+Layout estimate, ns spare   0.22        0.19
+==========================  ==========  ==========
+
+The engine's count moved by less than 1% with the RTL changes since the
+first run, so the choice of 8 lanes stands. The top's worst path runs in
+the reference-statistics unit, from ``u_ref_stats.product_low[0]`` to
+``u_ref_stats.stats_variance[31]``. Both levels lie under their planned
+sizes of 30,000 and 26,000 cells in the locked limits.
+
+5. Not checked here
 ===================
 
 The counts hold before scan insertion, which replaces every flop by a
 larger scan flop, and before the clock tree and repair buffers. Hold
-timing is not judged by synthesis. The top level was not part of this
-record.
+timing is not judged by synthesis.
