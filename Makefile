@@ -91,7 +91,8 @@ build/synth/%/synth.v: build/synth/%/inputs.sha256
 
 FLOW_CONFIG_me_engine := flow/me_engine/config.mk
 FLOW_WORK_me_engine   := $(CURDIR)/build/place/me_engine/flow
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow runs its stages one at a time, apart from this make's jobs and options.
+flow_make = env -u MAKEFLAGS -u MFLAGS make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG_$(1)) WORK_HOME=$(FLOW_WORK_$(1)) \
 	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
 flow_variable = $$($(call flow_make,$(1)) print-$(2) | sed -n 's/^$(2): //p')
