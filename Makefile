@@ -49,7 +49,7 @@ CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
 .PHONY: FORCE all help synth check bench place-engine eqcheck early signoff \
-	early-engine early-top floorplan-check floorplan-bad-case lock-design-bench \
+	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top clean
 
 all: synth
@@ -175,6 +175,14 @@ floorplan-check: build/place/me_engine/placed.def
 	$(PYTHON) scripts/check_floorplan.py --level me_engine --def build/place/me_engine/placed.def \
 	    --config $(FLOW_CONFIG_me_engine) --synth build/synth/me_engine/synth.v
 	$(PYTHON) scripts/check_floorplan.py --level me_top --config flow/me_top/config.mk
+
+# The top is placed outside CI, so its placed DEF is given by hand:
+# make floorplan-check-top TOP_DEF=path/to/placed.def
+TOP_DEF ?=
+
+floorplan-check-top:
+	@test -n "$(TOP_DEF)" || { echo "give TOP_DEF, the placed DEF of me_top"; exit 1; }
+	$(PYTHON) scripts/check_floorplan.py --level me_top --def $(TOP_DEF) --config flow/me_top/config.mk
 
 # The check must fail on an engine pin placed on the south edge.
 floorplan-bad-case:

@@ -210,6 +210,8 @@ def bus_key(name):
 # ------------------------------------------------------------------
 
 def check_utilization(layout, lef, synth, level):
+    if level != "me_engine":
+        return skipped("utilization", "no utilization target at this level")
     core = core_box(layout)
     if core is None:
         return result("utilization", False, "the DEF has no rows, so the core area is unknown")
@@ -425,8 +427,8 @@ def check_scan(layout, lef, level):
     for head in heads:
         chain, net = [], pin_net.get(("PIN", head))
         while net is not None:
-            scan_loads = [(instance, pin) for instance, pin in sinks(net) if pin == "SCD" or instance == "PIN"]
-            scan_loads = [(i, p) for i, p in scan_loads if p == "SCD" or bus_key(p)[0] == "scan_out"]
+            scan_loads = [(instance, pin) for instance, pin in sinks(net)
+                          if pin == "SCD" or bus_key(pin)[0] == ("scan_out" if instance == "PIN" else "scan_in")]
             if len(scan_loads) != 1:
                 problems.append(f"{head} splits or stops after {len(chain)} flops")
                 break
@@ -434,6 +436,11 @@ def check_scan(layout, lef, level):
             if instance == "PIN":
                 chain.append(pin)
                 break
+            if pin != "SCD":
+                # A hardened block's own chain: on from its scan output of the same index
+                chain.append(f"{instance}/{pin}")
+                net = pin_net.get((instance, pin.replace("scan_in", "scan_out")))
+                continue
             if instance in visited:
                 problems.append(f"{head} meets {instance} twice")
                 break
@@ -445,6 +452,7 @@ def check_scan(layout, lef, level):
     wanted = ENGINE_CHAINS if level == "me_engine" else TOP_CHAINS
     for head, chain in chains:
         members = [name for name in chain if name in flops]
+        blocks = [name for name in chain if "/scan_in" in name]
         roots = {clock_root(name) for name in members}
         if not chain or chain[-1] in flops:
             problems.append(f"{head} reaches no scan output")
@@ -452,7 +460,8 @@ def check_scan(layout, lef, level):
             problems.append(f"{head} mixes clocks {sorted(map(str, roots))}")
         if members and re.search(r"stage1\b", members[-1]):
             problems.append(f"{head} ends on a synchronizer's first stage, {members[-1]}")
-        print(f"     {head}: {len(members)} flops, clock {', '.join(sorted(map(str, roots)))}, out at {chain[-1] if chain else '-'}")
+        print(f"     {head}: {len(members)} flops" + (f" and {', '.join(blocks)}" if blocks else "")
+              + f", clock {', '.join(sorted(map(str, roots)))}, out at {chain[-1] if chain else '-'}")
     missing = sorted(set(flops) - visited)
     if missing:
         problems.append(f"{len(missing)} flops on no chain, such as {', '.join(missing[:3])}")
