@@ -38,7 +38,6 @@ design_files = $(shell $(PYTHON) scripts/design_files.py designs/$(1).json $(2))
 
 RTL_me_engine := $(call design_files,me_engine,files)
 RTL_me_top    := $(call design_files,me_top,files)
-BENCH_FILES   := $(call design_files,me_top,bench)
 
 BLACKBOXES_me_engine :=
 BLACKBOXES_me_top    := me_engine
@@ -61,6 +60,7 @@ help:
 	@echo "make place-engine  the engine's flow through global placement"
 	@echo "make eqcheck       equivalence of the placed engine against its RTL"
 	@echo "make early         sign-off's early constraint checks on every level"
+	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make signoff       the whole sign-off (not ready: fails)"
 
 # ------------------------------------------------------------------
