@@ -18,6 +18,11 @@ gds   = "build/place/me_engine/views/me_engine.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The window banks stand in the top's RTL, which the testbench runs
+# around the engine.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
