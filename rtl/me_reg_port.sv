@@ -72,8 +72,6 @@ module me_reg_port (
   logic        request_sync;
   logic        request_seen;
   logic        request_new;
-  logic [1:0]  arm_delay;
-  logic        armed;
   logic        done_toggle;
   logic [31:0] rdata_hold;
 
@@ -89,12 +87,10 @@ module me_reg_port (
     .rst_n_out (ctl_reset_n)
   );
 
-  // The core reset gets its own reset synchronizer on ctl_clk, because it
-  // must clear the request toggle at the same moment as the core clears its
-  // toggles, and release it on a ctl_clk edge. Its output then passes a
-  // level synchronizer before any logic reads it, so the state machine never
-  // sees the asynchronous assertion, and it always sees the release two
-  // edges after the request toggle is free again.
+  // The core reset has its own reset synchronizer here, so that it clears
+  // the request toggle together with the core's toggles and releases it on
+  // a ctl_clk edge. Logic reads the core reset state only through the level
+  // synchronizer below, which sees the release two edges after the toggle.
   me_reset_sync u_core_reset_sync (
     .clk       (ctl_clk),
     .rst_n_in  (rst_n),
@@ -173,10 +169,9 @@ module me_reg_port (
   end
 
   // An acknowledge toggle counts only if the core reset state stays clear
-  // for the capture cycle and the two after it. A reset that cleared the
-  // acknowledge toggle or the read data just before the capture edge shows
-  // in core_running within those cycles, even if its synchronizer resolves
-  // late.
+  // for the capture cycle and the two after it. A core reset that cleared
+  // the toggle or rdata_hold just before the capture edge reaches
+  // core_running within those cycles, even if its synchronizer resolves late.
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       confirm_count <= 2'd0;
@@ -251,9 +246,11 @@ module me_reg_port (
     end
   end
 
-  // The request toggle flips one cycle after the held fields load, driven by
-  // a single flop, so that a control reset near either edge can never flip
-  // it without a whole load behind it.
+  // The request toggle is left alone by ctl_rst_n, because clearing it
+  // would look to the core like a new request and repeat the last access.
+  // It flips one cycle after the held fields load, driven by a single flop,
+  // so that a control reset near either edge never flips it without a whole
+  // load behind it.
   always_ff @(posedge ctl_clk or negedge core_reset_ctl_n) begin
     if (!core_reset_ctl_n) begin
       request_toggle <= 1'b0;
@@ -276,22 +273,11 @@ module me_reg_port (
     .q     (request_sync)
   );
 
-  // After a core reset, take requests only once the synchronized request
-  // toggle has been sampled at 0, so a toggle left over from before the
-  // reset can never start an access.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      arm_delay <= 2'b00;
-      armed     <= 1'b0;
-    end else begin
-      arm_delay <= {arm_delay[0], 1'b1};
-      if (arm_delay[1] && !request_sync) begin
-        armed <= 1'b1;
-      end
-    end
-  end
-
-  assign request_new = armed && (request_sync != request_seen);
+  // Both toggles are 0 when the core leaves reset. The request toggle is
+  // cleared with the core and flips again only after the control side has
+  // seen the core running, at least four ctl_clk edges after rst_n rises,
+  // so no toggle from before the reset can start an access.
+  assign request_new = (request_sync != request_seen);
 
   // Core request
   always_ff @(posedge clk or negedge core_rst_n) begin

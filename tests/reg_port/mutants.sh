@@ -27,7 +27,11 @@ state_on_core_reset	ctl_reset_idle	negedge ctl_reset_n) begin\n    if (!ctl_rese
 no_settle	first_cycle	reg_req && settled; => reg_req;
 toggle_without_reset	random_start	  always_ff @(posedge ctl_clk or negedge core_reset_ctl_n) begin\n    if (!core_reset_ctl_n) begin\n      request_toggle <= 1'b0;\n    end else if (request_launch) begin =>   always_ff @(posedge ctl_clk) begin\n    if (request_launch) begin
 expect_own_copy	port_recovers	done_expected <= !request_echo; => done_expected <= !done_expected;
-request_against_done	core_protocol	armed && (request_sync != request_seen) => armed && (request_sync != done_toggle)
+request_against_done	core_protocol	(request_sync != request_seen) => (request_sync != done_toggle)
+confirm_short	core_reset_outcome	CONFIRM_LAST  = 2'd2 => CONFIRM_LAST  = 2'd1
+confirm_long	latency	CONFIRM_LAST  = 2'd2 => CONFIRM_LAST  = 2'd3
+echo_bypass	core_reset_outcome	(request_echo == done_toggle_sync) => (request_toggle == done_toggle_sync)
+clear_any_address	core_reset_outcome	local_start && reg_we && (reg_addr == ADDR_STATUS) && reg_wdata[0] => local_start && reg_we && reg_wdata[0]
 reset_filter	core_reset_outcome	    .d     (core_reset_ctl_n),\n    .q     (core_running) =>     .d     (|core_reset_history),\n    .q     (core_running) ;; logic        core_running;\n => logic        core_running;\n  logic [7:0]  core_reset_history;\n  always_ff @(posedge ctl_clk) begin\n    core_reset_history <= {core_reset_history[6:0], core_reset_ctl_n};\n  end\n
 LIST
 

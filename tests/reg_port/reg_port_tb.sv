@@ -10,6 +10,7 @@ module reg_port_tb;
   localparam real CTL_PERIOD  = 40.0;
   localparam real CORE_PERIOD = 8.474;
   localparam real RESET_MIN   = 200.0;
+  localparam int  RESET_SKEW  = 4000;
   localparam int  ACK_LIMIT   = 200;
 
   localparam logic [15:0] ADDR_ID       = 16'h0000;
@@ -31,6 +32,8 @@ module reg_port_tb;
   logic        clk;
   logic        ctl_clk;
   logic        rst_n;
+  logic        rst_n_ctl_side;
+  logic        rst_n_core_side;
   logic        ctl_rst_n;
   logic        core_rst_n;
   logic        test_mode;
@@ -50,6 +53,7 @@ module reg_port_tb;
   logic [31:0] core_rdata;
   int          core_delay;
   int          core_delay_list[3] = '{1, 16, 0};
+  real         skew_list[3]       = '{0.5, 2.0, 4.0};
 
   initial begin
     clk = 1'b0;
@@ -69,10 +73,17 @@ module reg_port_tb;
     end
   end
 
+  // Reset tree skew. Each side sees the rst_n pin up to 4 ns late, a new
+  // amount for every reset, the same for assertion and release. This also
+  // stands in for a synchronizer that resolves one edge late.
+  real     ctl_side_skew  = 0.0;
+  real     core_side_skew = 0.0;
+  realtime core_side_reset_time;
+
   // Core reset as the top synchronizes it
   me_reset_sync u_core_reset_sync (
     .clk       (clk),
-    .rst_n_in  (rst_n),
+    .rst_n_in  (rst_n_core_side),
     .test_mode (test_mode),
     .rst_n_out (core_rst_n)
   );
@@ -81,7 +92,7 @@ module reg_port_tb;
     .ctl_clk    (ctl_clk),
     .ctl_rst_n  (ctl_rst_n),
     .test_mode  (test_mode),
-    .rst_n      (rst_n),
+    .rst_n      (rst_n_ctl_side),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -204,17 +215,41 @@ module reg_port_tb;
     #1;
   endtask
 
+  // Access engine. Every whole access runs in this one process, which keeps
+  // the tasks that ask for one small.
+  bit          command_valid;
+  bit          command_we;
+  logic [15:0] command_addr;
+  logic [31:0] command_wdata;
+  bit          result_got;
+  logic [31:0] result_rdata;
+  int          result_cycles;
+
+  initial begin
+    command_valid = 1'b0;
+    forever begin
+      wait (command_valid);
+      next_edge();
+      raise(command_we, command_addr, command_wdata);
+      wait_ack(result_got, result_rdata, result_cycles);
+      if (result_got) begin
+        wait_ack_low();
+      end
+      command_valid = 1'b0;
+    end
+  end
+
   // One whole access, started at the next ctl_clk edge
   task automatic access(input bit we, input logic [15:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output int cycles);
-    bit got;
-    next_edge();
-    raise(we, addr, wdata);
-    wait_ack(got, rdata, cycles);
-    check(got, "access_completes", $sformatf("no acknowledge for %s of 0x%04h", we ? "write" : "read", addr));
-    if (got) begin
-      wait_ack_low();
-    end
+    command_we    = we;
+    command_addr  = addr;
+    command_wdata = wdata;
+    command_valid = 1'b1;
+    wait (!command_valid);
+    rdata  = result_rdata;
+    cycles = result_cycles;
+    check(result_got, "access_completes", $sformatf("no acknowledge for %s of 0x%04h", we ? "write" : "read", addr));
   endtask
 
   task automatic write_reg(input logic [15:0] addr, input logic [31:0] wdata);
@@ -223,9 +258,10 @@ module reg_port_tb;
     access(1'b1, addr, wdata, rdata, cycles);
   endtask
 
+  // Reads carry random write data, which the port must ignore
   task automatic read_reg(input logic [15:0] addr, output logic [31:0] rdata);
     int cycles;
-    access(1'b0, addr, 32'd0, rdata, cycles);
+    access(1'b0, addr, $urandom, rdata, cycles);
   endtask
 
   task automatic expect_reg(input logic [15:0] addr, input logic [31:0] value, input string name);
@@ -301,9 +337,26 @@ module reg_port_tb;
   // Reset helpers
   // ================================================================
 
+  task automatic drive_core_reset(input logic value);
+    rst_n = value;
+    fork
+      begin
+        #(ctl_side_skew);
+        rst_n_ctl_side = value;
+      end
+      begin
+        #(core_side_skew);
+        rst_n_core_side = value;
+      end
+    join_none
+  endtask
+
   task automatic assert_resets(input int kind);
-    if (kind != RESET_CTL) begin
-      rst_n = 1'b0;
+    if (kind != RESET_CTL && rst_n) begin
+      ctl_side_skew        = $urandom_range(0, RESET_SKEW) * 0.001;
+      core_side_skew       = $urandom_range(0, RESET_SKEW) * 0.001;
+      core_side_reset_time = $realtime + core_side_skew;
+      drive_core_reset(1'b0);
     end
     if (kind != RESET_CORE) begin
       ctl_rst_n = 1'b0;
@@ -312,7 +365,9 @@ module reg_port_tb;
   endtask
 
   task automatic release_resets();
-    rst_n     = 1'b1;
+    if (!rst_n) begin
+      drive_core_reset(1'b1);
+    end
     ctl_rst_n = 1'b1;
   endtask
 
@@ -371,6 +426,8 @@ module reg_port_tb;
     int          cycles;
     int          shortest;
     int          longest;
+    int          bound;
+    int          latency_delays[2] = '{1, 16};
 
     core_delay = 0;
     expect_reg(ADDR_ID, ID_VALUE, "plain_access");
@@ -389,27 +446,23 @@ module reg_port_tb;
       expect_reg(ADDR_SCRATCH, value, "plain_access");
     end
 
-    // Latency of a core read, at the shortest and longest core answer
-    core_delay = 1;
-    shortest   = ACK_LIMIT;
-    longest    = 0;
-    repeat (8) begin
-      access(1'b0, ADDR_SCRATCH, 32'd0, rdata, cycles);
-      shortest = (cycles < shortest) ? cycles : shortest;
-      longest  = (cycles > longest) ? cycles : longest;
+    // Latency of a core read, at the shortest and longest core answer. The
+    // acknowledge toggle flips (4 + delay) clk periods after the request
+    // toggle at most, and seven more ctl_clk edges bring reg_ack.
+    foreach (latency_delays[i]) begin
+      core_delay = latency_delays[i];
+      bound      = 7 + int'($ceil((4 + core_delay) * CORE_PERIOD / CTL_PERIOD));
+      shortest   = ACK_LIMIT;
+      longest    = 0;
+      repeat (8) begin
+        access(1'b0, ADDR_SCRATCH, 32'd0, rdata, cycles);
+        shortest = (cycles < shortest) ? cycles : shortest;
+        longest  = (cycles > longest) ? cycles : longest;
+      end
+      check(longest <= bound, "latency", $sformatf("core read took %0d ctl_clk cycles, bound %0d", longest, bound));
+      $display("latency: core read, %0d-cycle core answer: %0d to %0d ctl_clk cycles from raising reg_req to reg_ack (bound %0d)",
+               core_delay, shortest, longest, bound);
     end
-    $display("latency: core read, 1-cycle core answer: %0d to %0d ctl_clk cycles from reg_req to reg_ack",
-             shortest, longest);
-    core_delay = 16;
-    shortest   = ACK_LIMIT;
-    longest    = 0;
-    repeat (8) begin
-      access(1'b0, ADDR_SCRATCH, 32'd0, rdata, cycles);
-      shortest = (cycles < shortest) ? cycles : shortest;
-      longest  = (cycles > longest) ? cycles : longest;
-    end
-    $display("latency: core read, 16-cycle core answer: %0d to %0d ctl_clk cycles from reg_req to reg_ack",
-             shortest, longest);
     access(1'b0, ADDR_ID, 32'd0, rdata, cycles);
     $display("latency: control register read: %0d ctl_clk cycles from reg_req to reg_ack", cycles);
     core_delay = 0;
@@ -424,7 +477,7 @@ module reg_port_tb;
     bit          got;
 
     value = $urandom;
-    rst_n = 1'b0;
+    assert_resets(RESET_CORE);
     wait_ctl_cycles(5);
     expect_reg(ADDR_STATUS, 32'd2, "core_wait");
     requests = core_requests;
@@ -436,7 +489,7 @@ module reg_port_tb;
     end
     check(core_requests == requests, "core_wait", "core_req while the core is in reset");
     #($urandom_range(0, 39999) * 0.001);
-    rst_n = 1'b1;
+    release_resets();
     wait_ack(got, rdata, cycles);
     check(got, "core_wait", "a waiting access never completed after the core reset");
     if (got) begin
@@ -528,6 +581,7 @@ module reg_port_tb;
                $sformatf("SCRATCH 0x%08h right after %s, expected 0x%08h", rdata, kind_name(kind), stored));
       default: expect_reg(ADDR_SCRATCH, ~value, "first_cycle");
     endcase
+    read_reg(ADDR_SCRATCH, rdata);
     expect_reg(ADDR_STATUS, 32'd0, "first_cycle");
   endtask
 
@@ -587,7 +641,7 @@ module reg_port_tb;
       end
     join
     finished   = got && (ack_time < reset_time);
-    done_first = core_served && done_seen && (done_time < reset_time);
+    done_first = core_served && done_seen && (done_time < core_side_reset_time);
     requests   = core_requests;
     core_delay = 0;
 
@@ -608,22 +662,27 @@ module reg_port_tb;
       if (status[0]) begin
         check(rdata == 32'd0, "core_reset_outcome", $sformatf("aborted read data 0x%08h after %s", rdata, where));
         write_reg(ADDR_STATUS, 32'd0);
-        expect_reg(ADDR_STATUS, 32'd1, "core_reset_outcome");
+        read_reg(ADDR_STATUS, status);
+        check(status[0], "core_reset_outcome", "writing 0 cleared ABORT");
+        write_reg(ADDR_ID, 32'hFFFF_FFFF);
+        read_reg(ADDR_STATUS, status);
+        check(status[0], "core_reset_outcome", "writing ID cleared ABORT");
         write_reg(ADDR_STATUS, 32'd1);
+        read_reg(ADDR_STATUS, status);
+        check(!status[0], "core_reset_outcome", "writing 1 left ABORT set");
       end else if (!we) begin
         check(rdata == old_value, "core_reset_outcome",
               $sformatf("read data 0x%08h, expected 0x%08h, after %s", rdata, old_value, where));
       end
-      expect_reg(ADDR_STATUS, 32'd0, "core_reset_outcome");
       check(core_commits - commits <= (done_first ? 1 : 0), "write_whole", {"write after the reset, ", where});
       expect_reg(ADDR_SCRATCH, 32'd0, "port_recovers");
       expect_reg(ADDR_BLOCKS, 32'd120, "port_recovers");
+      expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
     end else begin
       // Control reset: no acknowledge, the write whole or not at all
       if (got && !finished) begin
         check(1'b0, "ack_protocol", {"acknowledge after ", where});
       end
-      expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
       if (finished) begin
         outcome_finished++;
       end else if (core_commits != commits) begin
@@ -642,6 +701,7 @@ module reg_port_tb;
         expect_reg(ADDR_SCRATCH, 32'd0, "port_recovers");
         expect_reg(ADDR_BLOCKS, 32'd120, "port_recovers");
       end
+      expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
     end
     check(core_requests == requests + 2, "no_repeat", {"extra core request after ", where});
 
@@ -650,9 +710,83 @@ module reg_port_tb;
     expect_reg(ADDR_SCRATCH, new_value ^ 32'h5A5A_5A5A, "port_recovers");
   endtask
 
+  // Core reset that reaches the core side just before a ctl_clk edge and the
+  // control side just after it, at each of the first edges after the core
+  // answered. This is the order a late synchronizer would also produce.
+  realtime last_ctl_edge;
+
+  always @(posedge ctl_clk) begin
+    last_ctl_edge = $realtime;
+  end
+
+  task automatic test_skewed_reset(input bit we, input int edge_index, input real early, input real late);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    realtime     target;
+    int          commits;
+    int          cycles;
+    bit          got;
+    bit          done_first;
+    string       where;
+
+    value = $urandom | 32'h1;
+    write_reg(ADDR_SCRATCH, value);
+    commits = core_commits;
+    where   = $sformatf("rst_n %0.1f ns before ctl_clk edge %0d after the core answered a %s, control side %0.1f ns after it",
+                        early, edge_index, we ? "write" : "read", late);
+    next_edge();
+    raise(we, ADDR_SCRATCH, ~value);
+    fork
+      begin
+        for (int wait_cycles = 0; wait_cycles < 40 * ACK_LIMIT; wait_cycles++) begin
+          @(posedge clk);
+          if (core_done === 1'b1) begin
+            break;
+          end
+        end
+        #0.1;
+        target = last_ctl_edge + edge_index * CTL_PERIOD - early;
+        if (target > $realtime) begin
+          #(target - $realtime);
+        end
+        ctl_side_skew        = early + late;
+        core_side_skew       = 0.0;
+        core_side_reset_time = $realtime;
+        drive_core_reset(1'b0);
+        #(RESET_MIN);
+        release_resets();
+      end
+      begin
+        wait_ack(got, rdata, cycles);
+        if (got) begin
+          wait_ack_low();
+        end
+      end
+    join
+    done_first = done_seen && (done_time < core_side_reset_time);
+
+    check(got, "core_reset_outcome", {"no acknowledge, ", where});
+    read_reg(ADDR_STATUS, status);
+    if (status[0]) begin
+      check(rdata == 32'd0, "core_reset_outcome", $sformatf("aborted read data 0x%08h, %s", rdata, where));
+      write_reg(ADDR_STATUS, 32'd1);
+    end else begin
+      check(done_first, "core_reset_outcome", {"acknowledge without the core's answer, ", where});
+      if (!we) begin
+        check(rdata == value, "core_reset_outcome",
+              $sformatf("read data 0x%08h, expected 0x%08h, %s", rdata, value, where));
+      end
+    end
+    check(core_commits - commits <= ((we && done_first) ? 1 : 0), "write_whole", {"write after the reset, ", where});
+    expect_reg(ADDR_SCRATCH, 32'd0, "port_recovers");
+    expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
+  endtask
+
   // Every clk cycle of the access, until it finished before the reset
   task automatic sweep(input int kind, input bit we, input int delay);
     bit finished;
+    bit all_finished;
     int point;
     int done_points;
     point            = 0;
@@ -663,8 +797,14 @@ module reg_port_tb;
     outcome_written  = 0;
     outcome_dropped  = 0;
     while (done_points < 3 && point < 400) begin
-      sweep_point(kind, we, point, delay, finished);
-      done_points = finished ? done_points + 1 : 0;
+
+      // A core reset near the capture edge needs more than one try a cycle
+      all_finished = 1'b1;
+      for (int attempt = 0; attempt < ((kind == RESET_CORE) ? 2 : 1); attempt++) begin
+        sweep_point(kind, we, point, delay, finished);
+        all_finished = all_finished && finished;
+      end
+      done_points = all_finished ? done_points + 1 : 0;
       point++;
     end
     if (kind == RESET_CORE) begin
@@ -682,6 +822,13 @@ module reg_port_tb;
   // Sequence
   // ================================================================
 
+  // The whole run takes about 5 ms
+  initial begin
+    #(20.0e6);
+    check(1'b0, "watchdog", "the run did not end within 20 ms");
+    $fatal(1, "reg_port_tb FAILED");
+  end
+
   initial begin
     errors           = 0;
     checks           = 0;
@@ -696,6 +843,8 @@ module reg_port_tb;
     core_delay       = 0;
     test_mode        = 1'b1;
     rst_n            = 1'b1;
+    rst_n_ctl_side   = 1'b1;
+    rst_n_core_side  = 1'b1;
     ctl_rst_n        = 1'b1;
     reg_req          = 1'b0;
     reg_we           = 1'b0;
@@ -713,21 +862,29 @@ module reg_port_tb;
 
     test_start();
     test_plain();
-    test_core_wait(1'b0);
-    test_core_wait(1'b1);
-    test_ctl_reset_hold(RESET_CTL, 1'b0);
-    test_ctl_reset_hold(RESET_CTL, 1'b1);
-    test_ctl_reset_hold(RESET_BOTH, 1'b0);
-    test_ctl_reset_hold(RESET_BOTH, 1'b1);
+    for (int we = 0; we < 2; we++) begin
+      test_core_wait(we[0]);
+    end
+    for (int variant = 0; variant < 4; variant++) begin
+      test_ctl_reset_hold(variant[1] ? RESET_BOTH : RESET_CTL, variant[0]);
+    end
     for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
       for (int access_kind = 0; access_kind < 3; access_kind++) begin
         test_first_cycle(kind, access_kind);
       end
     end
+    for (int edge_index = 1; edge_index <= 6; edge_index++) begin
+      foreach (skew_list[i]) begin
+        for (int variant = 0; variant < 3; variant++) begin
+          test_skewed_reset(variant == 1, edge_index, skew_list[i], (variant == 2) ? 0.5 : skew_list[i]);
+        end
+      end
+    end
     foreach (core_delay_list[i]) begin
       for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
-        sweep(kind, 1'b0, core_delay_list[i]);
-        sweep(kind, 1'b1, core_delay_list[i]);
+        for (int we = 0; we < 2; we++) begin
+          sweep(kind, we[0], core_delay_list[i]);
+        end
       end
     end
 
