@@ -784,8 +784,50 @@ module me_top_tb;
       fail(problem);
   endtask
 
+  // The model's arithmetic against the reference model's own scores
+  localparam string SCORE_VECTORS = "tests/cases/score_vectors.txt";
+
+  task automatic check_arithmetic();
+    int     file;
+    string  line;
+    longint first;
+    longint second;
+    longint third;
+    int     expected;
+    int     seeds;
+    int     scores;
+    seeds = 0;
+    scores = 0;
+    file = $fopen(SCORE_VECTORS, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", SCORE_VECTORS));
+      return;
+    end
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line[0] == "#")
+        continue;
+      if ($sscanf(line, "seed %d %d", first, second) == 2) begin
+        seeds++;
+        if (seed_entry(int'(first)) != second)
+          fail($sformatf("seed %0d is %0d, the reference model has %0d", first, seed_entry(int'(first)), second));
+      end else if ($sscanf(line, "score %d %d %d %d", first, second, third, expected) == 4) begin
+        scores++;
+        if (score_of(first, second, third) != expected)
+          fail($sformatf("score of cov %0d vc %0d vr %0d is %0d, the reference model has %0d",
+                         first, second, third, score_of(first, second, third), expected));
+      end else begin
+        fail($sformatf("unparsed line in %s: %s", SCORE_VECTORS, line));
+      end
+    end
+    $fclose(file);
+    if (seeds != 48 || scores < 1000)
+      fail($sformatf("%s holds %0d seeds and %0d scores", SCORE_VECTORS, seeds, scores));
+    $display("scores: the model's arithmetic matches %0d seeds and %0d scores of the reference model", seeds, scores);
+  endtask
+
   task automatic test_scores();
     int limit;
+    check_arithmetic();
     set_rates(100, 100, 0, 100, 1'b0);
     set_blocks_per_row(8);
 
