@@ -55,7 +55,9 @@
       "tb/me_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/score_vectors.txt"
+    ],
     "seconds": 40,
     "instance": "dut.u_engine0",
     "plusargs": [
@@ -67,7 +69,8 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=reset_sweep",
-      "+test=regs"
+      "+test=regs",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",

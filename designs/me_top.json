@@ -67,7 +67,9 @@
       "tb/me_top_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/score_vectors.txt"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -78,7 +80,8 @@
       "+test=core_reset",
       "+test=ctl_reset",
       "+test=reset_sweep",
-      "+test=regs"
+      "+test=regs",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
