@@ -679,10 +679,26 @@ module reg_port_tb;
       expect_reg(ADDR_BLOCKS, 32'd120, "port_recovers");
       expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
     end else begin
-      // Control reset: no acknowledge, the write whole or not at all
+      // Control reset: no acknowledge, the write whole or not at all. A write
+      // cut off by a short reset can still land after it, so the port must
+      // finish it before the read below reaches the core.
       if (got && !finished) begin
         check(1'b0, "ack_protocol", {"acknowledge after ", where});
       end
+      if (kind == RESET_CTL) begin
+        read_reg(ADDR_SCRATCH, rdata);
+        check(rdata == ((we && core_commits != commits) ? new_value : old_value), "write_whole",
+              $sformatf("SCRATCH 0x%08h, old 0x%08h, new 0x%08h, after %s", rdata, old_value, new_value, where));
+        check(core_commits - commits <= (we ? 1 : 0), "write_whole",
+              $sformatf("%0d writes after %s", core_commits - commits, where));
+        expect_reg(ADDR_BLOCKS, {16'd0, blocks[15:0]}, "write_whole");
+      end else begin
+        expect_reg(ADDR_SCRATCH, 32'd0, "port_recovers");
+        check(core_commits - commits <= ((we && done_first) ? 1 : 0), "write_whole",
+              $sformatf("%0d writes after %s", core_commits - commits, where));
+        expect_reg(ADDR_BLOCKS, 32'd120, "port_recovers");
+      end
+      expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
       if (finished) begin
         outcome_finished++;
       end else if (core_commits != commits) begin
@@ -690,18 +706,6 @@ module reg_port_tb;
       end else begin
         outcome_dropped++;
       end
-      if (kind == RESET_CTL) begin
-        check(core_commits - commits <= (we ? 1 : 0), "write_whole",
-              $sformatf("%0d writes after %s", core_commits - commits, where));
-        expect_reg(ADDR_SCRATCH, (we && core_commits != commits) ? new_value : old_value, "write_whole");
-        expect_reg(ADDR_BLOCKS, {16'd0, blocks[15:0]}, "write_whole");
-      end else begin
-        check(core_commits - commits <= ((we && done_first) ? 1 : 0), "write_whole",
-              $sformatf("%0d writes after %s", core_commits - commits, where));
-        expect_reg(ADDR_SCRATCH, 32'd0, "port_recovers");
-        expect_reg(ADDR_BLOCKS, 32'd120, "port_recovers");
-      end
-      expect_reg(ADDR_STATUS, 32'd0, "port_recovers");
     end
     check(core_requests == requests + 2, "no_repeat", {"extra core request after ", where});
 
