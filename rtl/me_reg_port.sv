@@ -194,8 +194,8 @@ module me_reg_port (
   end
 
   // The read data of a core access is taken in the cycle the acknowledge
-  // toggle arrives. rdata_hold has then been stable for at least one
-  // ctl_clk period, because the core loads it with the toggle.
+  // toggle arrives. rdata_hold has then been stable since before the first
+  // synchronizer edge, because the core loads it together with the toggle.
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       reg_rdata <= 32'd0;
