@@ -1116,6 +1116,8 @@ module me_top_tb;
     assert_core_reset();
     model.plan_motion_blocks(next_blocks, 1, 30);
     if (check_status) begin
+      // CORE_IN_RESET shows the pin through a synchronizer
+      repeat (4) @(posedge ctl_clk);
       register_expect(ADDRESS_STATUS, 32'h2, "STATUS during core reset");
       register_expect(ADDRESS_ID, ID_VALUE, "ID during core reset");
     end
@@ -1176,14 +1178,15 @@ module me_top_tb;
     model.plan_motion_blocks(20, 10, 30);
     wait_results_at_least(3);
 
-    // Long control reset: the core keeps taking beats and sending results
+    // Long control reset, over a block's time: the core keeps taking beats
+    // and sending results
     results_before = results_received;
     pixels_before = pixels_accepted;
     candidates_before = candidates_accepted;
     @(negedge ctl_clk);
     reset_start = $realtime;
     assert_control_reset();
-    wait_until_reset_time(3000.0);
+    wait_until_reset_time(400.0 * period_ns);
     ctl_rst_n = 1'b1;
     if (results_received == results_before || pixels_accepted == pixels_before ||
         candidates_accepted == candidates_before)
@@ -1347,6 +1350,7 @@ module me_top_tb;
     #1;
     reset_start = $realtime;
     assert_core_reset();
+    repeat (4) @(posedge ctl_clk);
     register_expect(ADDRESS_STATUS, 32'h2, "STATUS during core reset");
     register_expect(ADDRESS_ID, ID_VALUE, "ID during core reset");
     start_access(1'b0, ADDRESS_SCRATCH, '0, 1'b0);

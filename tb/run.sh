@@ -11,6 +11,7 @@ build=build/tb
 logs=$build/logs
 seed=${SEED:-1}
 jobs=${JOBS:-3}
+random_start=${RANDOM_START:-0}
 tests=(workload stalls latency residues scores core_reset ctl_reset reset_sweep regs random)
 if [ $# -gt 0 ]; then
   tests=("$@")
@@ -57,14 +58,19 @@ fi
 # ------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------
-# Each run starts from random flop and memory contents.
+# Flops and memories start at 0, as in the sign-off runs; RANDOM_START=N
+# starts them from random contents drawn with seed N instead.
+start_state=()
+if [ "$random_start" != 0 ]; then
+  start_state=(+verilator+rand+reset+2 "+verilator+seed+$random_start")
+fi
+
 run_test() {
   local name=$1
   local log=$logs/$name.log
   local start end
   start=$(date +%s.%N)
-  "$build/obj/me_top_tb" "+test=$name" "+seed=$seed" \
-    +verilator+rand+reset+2 "+verilator+seed+$seed" +period_ns=8.474 > "$log" 2>&1
+  "$build/obj/me_top_tb" "+test=$name" "+seed=$seed" "${start_state[@]}" +period_ns=8.474 > "$log" 2>&1
   end=$(date +%s.%N)
   echo "$end - $start" | bc > "$log.seconds"
 }
