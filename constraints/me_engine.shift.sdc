@@ -40,11 +40,10 @@ set_max_fanout      8     [current_design]
 # Ports on clk
 # ------------------------------------------------------------------
 
-# Every port has a quarter of the 40 ns shift period on each side, as the
-# top's scan ports have.
+# Engine port budget in shift: half of the 40 ns period on each side.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_budget 10.0
+set port_budget 20.0
 
 # Scan
 set_input_delay  {*}$outside -max $port_budget [get_ports {scan_en scan_in*}]

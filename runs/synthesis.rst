@@ -41,8 +41,10 @@ Distance from 15,000        2,890       5,368
 ==========================  ==========  ==========
 
 The count at 8 lanes lies nearer 15,000, so ``LANES`` stays 8 by the
-plan's rule, and the locked throughput limit of 40 cycles per candidate
-needs no change. The decision is the lead's.
+rule of the specification (section 2, Parameters), and the locked
+throughput limit of 40 cycles per candidate needs no change. The count at
+4 lanes is 0.80 times the count at 8, a little above the specification's
+estimate of 0.75.
 
 3. Timing at 8.474 ns
 =====================

@@ -51,8 +51,8 @@ load_ff   = 15.0
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 driver    = "sg13g2_buf_2"
 load_ff   = 15.0
 
