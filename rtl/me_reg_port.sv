@@ -31,13 +31,18 @@ module me_reg_port (
   localparam logic [15:0] ADDR_STATUS = 16'h0008;
   localparam logic [31:0] ID_VALUE    = 32'h4D45_0100;
 
-  localparam logic [1:0] STATE_IDLE    = 2'd0;
-  localparam logic [1:0] STATE_OPEN    = 2'd1;
-  localparam logic [1:0] STATE_CONFIRM = 2'd2;
-  localparam logic [1:0] STATE_ACK     = 2'd3;
+  localparam logic [2:0] STATE_IDLE    = 3'd0;
+  localparam logic [2:0] STATE_OPEN    = 3'd1;
+  localparam logic [2:0] STATE_CONFIRM = 3'd2;
+  localparam logic [2:0] STATE_ACK     = 3'd3;
+  localparam logic [2:0] STATE_LOCAL   = 3'd4;
 
   // Checks of the core reset state after the acknowledge toggle is seen
   localparam logic [1:0] CONFIRM_LAST  = 2'd2;
+
+  // Wait of a control register access, so that reg_ack comes at least two
+  // cycles after reg_req is sampled, as for every other access
+  localparam logic [1:0] LOCAL_LAST    = 2'd1;
 
   logic        ctl_reset_n;
   logic        core_reset_ctl_n;
@@ -45,7 +50,7 @@ module me_reg_port (
   logic [1:0]  ctl_settle;
   logic        settled;
 
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic [1:0]  confirm_count;
   logic        abort;
   logic        request_toggle;
@@ -63,6 +68,7 @@ module me_reg_port (
   logic [31:0] local_rdata;
   logic        access_start;
   logic        local_start;
+  logic        local_finish;
   logic        core_start;
   logic        core_abort;
   logic        core_capture;
@@ -151,14 +157,17 @@ module me_reg_port (
   assign core_abort   = ((state == STATE_OPEN) || (state == STATE_CONFIRM)) && !core_running;
   assign core_capture = (state == STATE_OPEN) && core_running && (done_toggle_sync == done_expected);
   assign core_finish  = (state == STATE_CONFIRM) && core_running && (confirm_count == CONFIRM_LAST);
+  assign local_finish = (state == STATE_LOCAL) && (confirm_count == LOCAL_LAST);
   assign status_clear = local_start && reg_we && (reg_addr == ADDR_STATUS) && reg_wdata[0];
 
   // Access state
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       state <= STATE_IDLE;
-    end else if (local_start || core_abort || core_finish) begin
+    end else if (local_finish || core_abort || core_finish) begin
       state <= STATE_ACK;
+    end else if (local_start) begin
+      state <= STATE_LOCAL;
     end else if (core_start) begin
       state <= STATE_OPEN;
     end else if (core_capture) begin
@@ -175,9 +184,9 @@ module me_reg_port (
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       confirm_count <= 2'd0;
-    end else if (core_capture) begin
+    end else if (core_capture || local_start) begin
       confirm_count <= 2'd0;
-    end else if (state == STATE_CONFIRM) begin
+    end else if ((state == STATE_CONFIRM) || (state == STATE_LOCAL)) begin
       confirm_count <= confirm_count + 2'd1;
     end
   end
@@ -186,7 +195,7 @@ module me_reg_port (
   always_ff @(posedge ctl_clk or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       reg_ack <= 1'b0;
-    end else if (local_start || core_abort || core_finish) begin
+    end else if (local_finish || core_abort || core_finish) begin
       reg_ack <= 1'b1;
     end else if (!reg_req) begin
       reg_ack <= 1'b0;
@@ -200,11 +209,11 @@ module me_reg_port (
     if (!ctl_reset_n) begin
       reg_rdata <= 32'd0;
     end else if (local_start) begin
-      reg_rdata <= local_rdata;
+      reg_rdata <= reg_we ? 32'd0 : local_rdata;
     end else if (core_abort) begin
       reg_rdata <= 32'd0;
     end else if (core_capture) begin
-      reg_rdata <= rdata_hold;
+      reg_rdata <= held_we ? 32'd0 : rdata_hold;
     end
   end
 

@@ -640,7 +640,9 @@ module reg_port_tb;
         end
       end
     join
-    finished   = got && (ack_time < reset_time);
+    // The host samples reg_ack before a reset pulse that starts in the same
+    // time step, so an acknowledge seen then came first.
+    finished   = got && (ack_time <= reset_time);
     done_first = core_served && done_seen && (done_time < core_side_reset_time);
     requests   = core_requests;
     core_delay = 0;
