@@ -22,11 +22,11 @@ module me_ref_staging (
   output logic [63:0]  offer_data,
   output logic [7:0]   offer_addr,
 
-  // Half words of the first two rotations, for the block statistics
+  // Pixel pairs of the first four rotations, for the block statistics
   output logic         stats_valid,
   output logic         stats_first,
   output logic         stats_last,
-  output logic [31:0]  stats_word,
+  output logic [15:0]  stats_word,
 
   // Block fully written into every reference queue
   output logic         ref_written
@@ -45,7 +45,7 @@ module me_ref_staging (
   logic                   delivering_next;
   logic                   delivery_finish;
   logic                   stats_active;
-  logic                   stats_pass;
+  logic [1:0]             stats_pass;
   logic [2:0]             slot;
   logic [4:0]             word;
   logic [3:0][31:0]       received;
@@ -107,20 +107,20 @@ module me_ref_staging (
     if (!rst_n) begin
       delivering   <= 1'b0;
       stats_active <= 1'b0;
-      stats_pass   <= 1'b0;
+      stats_pass   <= '0;
       slot         <= '0;
       word         <= '0;
     end else begin
       delivering <= delivering_next;
       if (beat_write && beat_last) begin
         stats_active <= 1'b1;
-        stats_pass   <= 1'b0;
+        stats_pass   <= '0;
         slot         <= block_slot;
         word         <= '0;
       end else begin
         if (word == 5'd31) begin
-          stats_active <= stats_active & ~stats_pass;
-          stats_pass   <= ~stats_pass;
+          stats_active <= stats_active & (stats_pass != 2'd3);
+          stats_pass   <= stats_pass + 2'd1;
         end
         word <= word + 5'd1;
       end
@@ -180,11 +180,11 @@ module me_ref_staging (
   // Statistics words
   // ================================================================
 
-  // Pixels 0 to 3 of every word in the first rotation, 4 to 7 in the second
+  // Rotation r brings pixels 2r and 2r+1 of every word
   assign stats_valid = stats_active;
-  assign stats_first = ~stats_pass & (word == 5'd0);
-  assign stats_last  = stats_pass & (word == 5'd31);
-  assign stats_word  = head_word[32*stats_pass +: 32];
+  assign stats_first = (stats_pass == 2'd0) & (word == 5'd0);
+  assign stats_last  = (stats_pass == 2'd3) & (word == 5'd31);
+  assign stats_word  = head_word[16*stats_pass +: 16];
 
   // ================================================================
   // Written report

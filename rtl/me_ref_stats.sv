@@ -7,11 +7,11 @@ module me_ref_stats (
   input  logic         clk,
   input  logic         rst_n,
 
-  // Four pixels a cycle, 64 cycles per block
+  // Two pixels a cycle, 128 cycles per block
   input  logic         word_valid,
   input  logic         word_first,
   input  logic         word_last,
-  input  logic [31:0]  word_data,
+  input  logic [15:0]  word_data,
 
   // Statistics of the block, one pulse per block
   output logic         stats_valid,
@@ -22,12 +22,12 @@ module me_ref_stats (
   logic        input_valid;
   logic        input_first;
   logic        input_last;
-  logic [31:0] input_data;
-  logic [17:0] pixel;
-  logic [9:0]  word_sum_next;
-  logic [17:0] word_square_next;
-  logic [9:0]  word_sum;
-  logic [17:0] word_square;
+  logic [15:0] input_data;
+  logic [16:0] pixel;
+  logic [8:0]  word_sum_next;
+  logic [16:0] word_square_next;
+  logic [8:0]  word_sum;
+  logic [16:0] word_square;
   logic        word_held;
   logic        word_held_first;
   logic        word_held_last;
@@ -67,15 +67,15 @@ module me_ref_stats (
   end
 
   // ================================================================
-  // Stage 1: sums of four pixels
+  // Stage 1: sums of two pixels
   // ================================================================
 
   always_comb begin
     word_sum_next    = '0;
     word_square_next = '0;
-    for (int j = 0; j < 4; j++) begin
-      pixel            = {10'd0, input_data[8*j +: 8]};
-      word_sum_next    = word_sum_next + pixel[9:0];
+    for (int j = 0; j < 2; j++) begin
+      pixel            = {9'd0, input_data[8*j +: 8]};
+      word_sum_next    = word_sum_next + pixel[8:0];
       word_square_next = word_square_next + pixel * pixel;
     end
   end
@@ -123,7 +123,7 @@ module me_ref_stats (
   // Stage 3: sum squared, one bit a cycle
   // ================================================================
 
-  // Blocks are at least 64 cycles apart here, so 16 cycles of shift and
+  // Blocks are at least 128 cycles apart here, so 16 cycles of shift and
   // add are ample. The sums are held, so the next block may start.
   assign partial       = {1'b0, product_high} + (product_low[0] ? {1'b0, multiplicand} : 17'd0);
   assign multiply_last = multiply_busy & (multiply_step == 4'd15);

@@ -83,7 +83,7 @@ module me_top (
   logic                stats_word_valid;
   logic                stats_word_first;
   logic                stats_word_last;
-  logic [31:0]         stats_word;
+  logic [15:0]         stats_word;
   logic                stats_valid;
   logic [15:0]         stats_sum;
   logic [31:0]         stats_variance;
