@@ -72,9 +72,11 @@ module me_bank (
   // Data register at the pins
   // ================================================================
 
+  // Clock gates stay open in reset, so that gated registers clear from any
+  // start state in simulation as in silicon.
   me_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (read_valid),
+    .enable      (read_valid | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );

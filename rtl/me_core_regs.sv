@@ -82,9 +82,11 @@ module me_core_regs (
   assign write_blocks_per_row = core_req & core_we & (core_addr == ADDR_BLOCKS_PER_ROW);
   assign write_scratch        = core_req & core_we & (core_addr == ADDR_SCRATCH);
 
+  // Clock gates stay open in reset, so that gated registers clear from any
+  // start state in simulation as in silicon.
   me_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (write_blocks_per_row),
+    .enable      (write_blocks_per_row | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
@@ -99,7 +101,7 @@ module me_core_regs (
 
   me_clock_gate u_scratch_gate (
     .clk         (clk),
-    .enable      (write_scratch),
+    .enable      (write_scratch | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (scratch_clk)
   );
@@ -146,7 +148,7 @@ module me_core_regs (
 
   me_clock_gate u_rdata_gate (
     .clk         (clk),
-    .enable      (capture),
+    .enable      (capture | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (rdata_clk)
   );

@@ -139,9 +139,11 @@ module me_dispatcher (
 
     assign entry_load = stats_valid & (stats_count[2:0] == 3'(i));
 
+    // Clock gates stay open in reset, so that gated registers clear from any
+    // start state in simulation as in silicon.
     me_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (entry_load | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -343,7 +345,7 @@ module me_dispatcher (
 
   me_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (send_any),
+    .enable      (send_any | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );

@@ -74,16 +74,18 @@ module me_loader_pair_queue (
   assign head_load      = head_from_tail | (push & ((count == 2'd0) | ((count == 2'd1) & pop)));
   assign tail_load      = push & ~pop & (count == 2'd1);
 
+  // Clock gates stay open in reset, so that gated registers clear from any
+  // start state in simulation as in silicon.
   me_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (head_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   me_clock_gate u_tail_gate (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (tail_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (tail_clk)
   );

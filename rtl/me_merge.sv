@@ -145,9 +145,11 @@ module me_merge (
 
   assign result_load = pair_valid;
 
+  // Clock gates stay open in reset, so that gated registers clear from any
+  // start state in simulation as in silicon.
   me_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (result_load),
+    .enable      (result_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -182,7 +184,7 @@ module me_merge (
 
   me_clock_gate u_done_gate (
     .clk         (clk),
-    .enable      (result_sent),
+    .enable      (result_sent | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (done_clk)
   );
@@ -197,7 +199,7 @@ module me_merge (
 
   me_clock_gate u_candidates_gate (
     .clk         (clk),
-    .enable      (candidate_accepted),
+    .enable      (candidate_accepted | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (candidates_clk)
   );

@@ -32,9 +32,11 @@ module me_merge_result_fifo (
 
     assign entry_load = push & (write_index == 3'(i));
 
+    // Clock gates stay open in reset, so that gated registers clear from any
+    // start state in simulation as in silicon.
     me_clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (entry_load | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

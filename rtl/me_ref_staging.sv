@@ -68,9 +68,11 @@ module me_ref_staging (
   assign tail_next = delivering ? beats[0] : beat_data;
   assign head_word = beats[0][64*word[0] +: 64];
 
+  // Clock gates stay open in reset, so that gated registers clear from any
+  // start state in simulation as in silicon.
   me_clock_gate u_beats_gate (
     .clk         (clk),
-    .enable      (shift),
+    .enable      (shift | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (beats_clk)
   );
@@ -161,7 +163,7 @@ module me_ref_staging (
 
   me_clock_gate u_offer_gate (
     .clk         (clk),
-    .enable      (offer_load),
+    .enable      (offer_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (offer_clk)
   );

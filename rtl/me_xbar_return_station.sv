@@ -71,9 +71,11 @@ module me_xbar_return_station (
 
   assign data_load = return_busy | take_ref;
 
+  // Clock gates stay open in reset, so that gated registers clear from any
+  // start state in simulation as in silicon.
   me_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (data_load),
+    .enable      (data_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
