@@ -71,37 +71,63 @@ south    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]``,      
 
 All three streams are valid/ready. A transfer happens at a rising edge of ``clk`` with valid and
 ready both high. Valid never depends on ready. A beat or word counts only when it is transferred,
-so the design places no rule on an input valid between transfers. The design holds ``res_valid``
-and ``res_data`` stable from the cycle in which it raises ``res_valid`` until the transfer. While
-the core is in reset, ``px_ready``, ``cand_ready`` and ``res_valid`` are low.
+so the design places no rule on an input valid between transfers. ``cand_ready``, ``px_ready``,
+``res_valid`` and ``res_data`` are driven from flops, so none of them depends on an input in the
+same cycle.
+
+While the core is in reset, ``px_ready``, ``cand_ready`` and ``res_valid`` are low. They are
+cleared as soon as ``rst_n`` falls, because the core's reset synchronizer asserts at once. The
+core leaves reset at the second ``clk`` edge after ``rst_n`` rises, and ``px_ready`` and
+``cand_ready`` can rise at the third.
 
 2.2 Candidate stream
 ====================
 
 A block is a run of candidate words ended by the word with last = 1, and it holds 1 to 65,535
 candidates. The host must end every block by its 65,535th candidate. The n-th block of the
-candidate stream since the core reset belongs to the n-th block of the pixel stream. A block's
-candidates are taken only once its window and reference block are written, so ``cand_ready`` can
-stay low while the pixel stream catches up.
+candidate stream since the core reset belongs to the n-th block of the pixel stream.
+
+The dispatcher holds one candidate in its input register. ``cand_ready`` is high when that
+register will be empty in the next cycle, or when its candidate will surely leave for an engine
+then. The first candidate of a block is therefore taken as soon as the register is free, before
+the block's window and reference block are written, and waits there. The next one waits with
+``cand_ready`` low until the dispatcher has sent the block's header to the engines and an engine
+has a free queue entry. ``cand_ready`` is also low in the cycle in which a CONTROL clear reaches
+the core (section 4.4). CANDIDATES_IN counts the candidates transferred on the pins.
 
 2.3 Pixel stream
 ================
 
 For each block, in block order, the pixel stream carries 16 reference beats (rows 0 to 15 of the
 16x16 reference block) and then that block's new strips, each of 80 beats (strip rows 0 to 79, top
-to bottom). The first block of a block row brings 12 strips and every other block brings 1.
-``BLOCKS_PER_ROW`` sets the row length, and block 0 after the core reset starts a row. Strip number
-k since the core reset (counting from 0) goes to slot ``k mod 24``, and a block's window is the 12
-most recent strips once its own have arrived. The pixel stream can run ahead of the results by as
-many blocks as the eight reference slots and the loader's staging buffer hold, after which
-``px_ready`` falls.
+to bottom). The first block of a block row brings 12 strips and every other block brings 1. Block
+0 after the core reset starts a row. Strip number k since the core reset (counting from 0) goes to
+slot ``k mod 24``, and a block's window is the 12 most recent strips once its own have arrived.
+
+``BLOCKS_PER_ROW`` sets the row length. The loader samples it in the cycle in which the first
+beat of a block is transferred on the pins, and a row takes the value sampled with the first beat
+of its first block. A write of ``BLOCKS_PER_ROW`` therefore applies to a row only if it has reached
+the core before that beat is transferred, and a row that has started keeps its length.
+
+The loader holds one beat in its input register, and ``px_ready`` is high when that register
+will be empty in the next cycle or its beat can surely move on then. A reference beat moves on
+only while the reference staging ring is free and fewer than eight blocks are in flight, since a
+block shares its reference queue slot with the block eight before it. The ring is busy from a
+block's last reference beat until the block is in every engine's reference queue and its
+statistics are known (section 4.3). A strip beat moves on only while its pair's write queue of two
+beats has room and its strip slot is no longer read by an unfinished block. The pixel stream can
+therefore run ahead of the results by up to eight blocks, after which ``px_ready`` falls.
 
 2.4 Result stream
 =================
 
-One result word leaves for every block, in block order. A low ``res_ready`` holds the results in
-order and loses none. The candidate and pixel streams are then back-pressured, and nothing is
-dropped.
+One result word leaves for every block, in block order, from a single result register at the
+pins. The design raises ``res_valid`` with ``res_data`` and holds both stable until the transfer.
+After a transfer ``res_valid`` stays low for at least two cycles, because the merge takes the next
+block from the engines only once the result register is free, so results leave at most once every
+three cycles. A low ``res_ready`` holds the results in order and loses none. The candidate and
+pixel streams are then back-pressured, and nothing is dropped. BLOCKS_DONE counts the results
+transferred on the pins.
 
 ----------------
 3 Word formats
@@ -261,6 +287,21 @@ A reference word arrives with ``rret_ref_valid`` set, only in a cycle in which `
 register. The engine reads its reference queue in the cycle after a read's data sits in its input
 register, so reference writes and reads never meet.
 
+The top stages each block's 16 reference beats in a ring. Once the last beat is in, the ring turns
+by one beat every second cycle, so its head offers the block's 32 words in order, one a cycle,
+and starts again after word 31. Word w is row ``w div 2``, half ``w mod 2``, and goes to queue
+address ``32*slot + w``. Every engine takes the offered word in any cycle in which its return
+station carries no read data and it does not yet hold that word. An engine that has only its 8
+gap cycles per frame still sees 8 new words each frame, because the 40-cycle frame moves the
+32-word rotation on by 8, so it has the whole block within 4 frames.
+
+The reference-statistics unit reads the ring during its first four turns (128 cycles), two pixels
+of every word a turn, and forms Sr and vr about 21 cycles after the fourth turn. The ring holds
+the block until every engine holds all 32 words and the four turns are done. The block's
+reference counts as written 4 cycles later, once the last word has passed the offer, return and
+engine input registers, and the dispatcher starts the block only when its reference is written,
+its statistics are known and its window strips are in the banks.
+
 4.4 Candidate queue
 ===================
 
@@ -268,15 +309,21 @@ Every word of kind 0, 1 or 2 takes one entry of the engine's candidate queue, an
 pulses ``cand_credit`` once for each entry it frees. The top starts with ``CAND_QUEUE`` (4) credits
 per engine after the core reset and sends a word only while it holds a credit. Every engine
 receives the header and the end-of-block marker of every block, even if it gets no candidate of
-that block. A word of kind 3 takes no entry and returns no credit. It clears all 16 status
-counters in the cycle after it sits in the engine's input register.
+that block.
+
+A word of kind 3 takes no entry and returns no credit. The top sends it to all four engines at
+once, in the cycle after a CONTROL write with bit 0 set reaches the core, ahead of any other word.
+The engine clears all 16 status counters in the cycle after the word sits in its input register.
 
 4.5 Results and status
 ======================
 
 The engine raises ``res_valid`` for one cycle for each block, in block order, after the block's
-end-of-block marker. There is no ready, and the top takes every result. ``sts_data`` is registered
-and shows the word that ``sts_sel`` selects 2 cycles after ``sts_sel`` changes.
+end-of-block marker. There is no ready, and the top takes every result into a queue of eight per
+engine. ``sts_data`` is registered and shows the word that ``sts_sel`` selects 2 cycles after
+``sts_sel`` changes. The top sets ``sts_sel`` of all four engines when an ENGINE_STATUS access
+reaches the core and samples ``sts_data`` 4 cycles later, one cycle after it is valid, to cover
+the wire back from the engine.
 
 ----------------
 5 Register port
@@ -290,24 +337,54 @@ An access on ``ctl_clk`` runs in four steps:
 1. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds them.
 2. The port raises ``reg_ack`` when the access is done, with ``reg_rdata`` valid on a read.
 3. The host lowers ``reg_req``.
-4. The port lowers ``reg_ack``, and the next access may start.
+4. The port lowers ``reg_ack`` at the first edge that samples ``reg_req`` low, and the next access
+   may start.
 
-``reg_ack`` is driven from a flop and rises at least 2 ``ctl_clk`` cycles after ``reg_req``. An
-access to a control-domain register completes within 4 cycles. An access to a core register
-completes within 16 cycles while the core is out of reset, and waits with ``reg_ack`` low while the
-core is in reset. ``reg_rdata`` is 0 after a write.
+``reg_ack`` and ``reg_rdata`` are driven from flops. ``reg_rdata`` is 0 with the acknowledge of a
+write, whatever the address, and holds its value between accesses. The latency is counted in
+``ctl_clk`` edges, the edge that samples ``reg_req`` high being the first, as listed below. The
+core answer delay d is the number of ``clk`` cycles from ``core_req`` to ``core_done`` (section
+5.2), which is 5 in ``me_top``.
+
+=========================  ===================================================  ==============
+Access                     Edge that raises ``reg_ack``                         In ``me_top``
+=========================  ===================================================  ==============
+ID or STATUS               3, that is two cycles after the request is sampled   3
+core register              at most 7 + ceil((4 + d) x 8.474 / 40)               at most 9
+=========================  ===================================================  ==============
+
+The register-port testbench (``tests/reg_port/run.sh``, seed 1) measured 3 edges for ID and
+STATUS, 8 to 9 for a core read with d = 1 (bound 9) and 12 with d = 16 (bound 12). A core access
+waits with ``reg_ack`` low while the core is in reset.
 
 5.2 Crossing
 ============
 
 The control domain reaches the core registers through a toggle handshake, with a request toggle
 in ``ctl_clk`` and an acknowledge toggle in ``clk``, each synchronized by ``me_sync`` in the other
-domain. The write flag, address and data are held stable in ``ctl_clk`` registers while a request
-is open. The core side turns each change of the request toggle into a one-cycle ``core_req``
-pulse, and the core register block answers with a ``core_done`` pulse at most 16 ``clk`` cycles
-later, with ``core_rdata`` valid with it. The core side then captures the read data, holds it
-stable and changes the acknowledge toggle. The control side accepts the acknowledge only if the
-core reset state, synchronized into ``ctl_clk``, is still clear two cycles later.
+domain. The steps of a core access are listed below.
+
+1. The control side starts the access only when the core is running and the handshake is idle,
+   that is when its synchronized copy of its own request toggle equals the synchronized
+   acknowledge toggle. In that cycle it loads the held write flag, address and data.
+2. One cycle later a single flop flips the request toggle.
+3. The core side sees the change through its synchronizer, pulses ``core_req`` for one cycle and
+   loads ``core_we``, ``core_addr`` and ``core_wdata`` from the held fields at the same edge. They
+   stay stable until the next request.
+4. The core register block answers with a ``core_done`` pulse at most 16 ``clk`` cycles after
+   ``core_req``, with ``core_rdata`` valid with it. The core side then copies the request toggle
+   into the acknowledge toggle and captures the read data, which stays stable until the next
+   answer.
+5. The control side takes the read data in the cycle in which the synchronized acknowledge toggle
+   reaches the expected value. It accepts the acknowledge only if the synchronized core reset
+   state stays clear for that cycle and the two after it, and then raises ``reg_ack``.
+
+The held write flag, address and data have no reset, and they load only while no request is
+outstanding. The request toggle is cleared by the core reset through its own ``me_reset_sync`` in
+``ctl_clk`` and is left alone by ``ctl_rst_n``. The core side takes requests only once both
+toggles are 0 after a core reset, because the request toggle is held at 0 until two ``ctl_clk``
+edges after ``rst_n`` rises and flips again only after the control side has seen the core
+running.
 
 The module ``me_reg_port`` holds the control side and the crossing. Its core-side ports are listed
 below.
@@ -367,13 +444,16 @@ The STATUS bits are listed below.
 Bit    Name            Access  Reset  Description
 =====  ==============  ======  =====  ==================================================================
 0      ABORT           W1C     0      an access was completed by the control side because of a core reset
-1      CORE_IN_RESET   RO      live   the core reset pin, synchronized into ``ctl_clk``
+1      CORE_IN_RESET   RO      live   the core reset state, synchronized into ``ctl_clk``
 31:2   none            RO      0
 =====  ==============  ======  =====  ==================================================================
 
 A read of BLOCKS_PER_ROW returns the value written, 0 included. Writes to read-only registers and
 bits are ignored. The core reset sets the core registers to their reset values, and the control
-reset clears STATUS.ABORT.
+reset clears STATUS.ABORT. STATUS is read at the edge that samples the request. CORE_IN_RESET
+becomes 1 within three ``ctl_clk`` edges after ``rst_n`` falls and 0 four edges after ``rst_n``
+rises. A write to a core register takes effect in the ``clk`` cycle after ``core_req``, before
+``reg_ack`` rises.
 
 -----------------------
 7 Requests that meet
@@ -402,13 +482,18 @@ CONTROL clear and a status counter          The clear wins in that cycle, so the
 increment in the same cycle                 increment is lost. An increment in the next cycle counts.
 read of a counter and its increment         The order is free. The read returns the value before or after
                                             the increment, never a mixture of the two.
-BLOCKS_PER_ROW written while blocks are     The new value takes effect at the next block row start, when
-in flight                                   the loader takes the first pixel beat of a row's first block.
-                                            The current row keeps its length.
-candidates ahead of their pixels            The candidates wait with ``cand_ready`` low until the block's
-                                            window and reference block are written.
-pixels ahead of their candidates            The pixel stream runs ahead as far as the reference slots
-                                            and the staging buffer allow, then ``px_ready`` falls.
+BLOCKS_PER_ROW written while blocks are     The new value takes effect for the first row whose first
+in flight                                   block's first pixel beat is transferred after the write has
+                                            reached the core. The current row keeps its length.
+CONTROL clear and candidate words           The clear word goes to every engine in the cycle after the
+                                            write reaches the core, ahead of any other word, and
+                                            ``cand_ready`` is low in that cycle.
+candidates ahead of their pixels            The block's first candidate waits in the dispatcher's input
+                                            register, and the next ones wait with ``cand_ready`` low,
+                                            until the block's window and reference block are written
+                                            and its statistics are known.
+pixels ahead of their candidates            The pixel stream runs ahead as far as the eight reference
+                                            slots and the staging ring allow, then ``px_ready`` falls.
 equal scores in one block                   The candidate that came first in the candidate stream wins,
                                             whichever engines scored them.
 two host accesses                           Never meet, because an access starts only after the last one's
@@ -424,63 +509,76 @@ two host accesses                           Never meet, because an access starts
 
 Each reset is asserted asynchronously, released through a synchronizer in its own domain and must
 last at least 200 ns (5 ``ctl_clk`` periods, 24 ``clk`` periods). Both clocks run during a reset.
-The action of each reset alone is listed below.
+The design needs about 80 ns of ``rst_n``, two ``ctl_clk`` periods, so the minimum keeps a margin,
+and every reset test runs at exactly 200 ns. The action of each reset alone is listed below.
 
 =============  =================================================  ==============================================
 Reset          Clears                                             Ports during the reset
 =============  =================================================  ==============================================
 ``rst_n``      engines, crossbar, loader, dispatcher, merge,      ``px_ready``, ``cand_ready``, ``res_valid``
-               core registers                                     low; a core access waits with ``reg_ack`` low;
+               core registers, the request toggle                 low; a core access waits with ``reg_ack`` low;
                                                                   ID and STATUS answer
-``ctl_rst_n``  STATUS.ABORT and the handshake's control state     ``reg_ack`` low, no access accepted; the
-                                                                  streams and the core run on
+``ctl_rst_n``  STATUS.ABORT and the control side's access         ``reg_ack`` low, no access accepted; the
+               state, but neither the request toggle nor the      streams and the core run on
+               held write flag, address and data
 =============  =================================================  ==============================================
 
 After the core reset, every core register holds its reset value until the next write, the block
 and strip counts restart at 0, and the engines leave reset 2 ``clk`` cycles after the rest of the
-core. After the control reset, the port accepts a new access only once no request to the core is
-outstanding and its synchronizers have settled, so STATUS.CORE_IN_RESET is valid in every access.
-An access that the host raises in the first cycle after either reset ends waits for that point and
-then completes normally.
+core. After the control reset, the port accepts a new access two ``ctl_clk`` edges after the
+release, when its synchronizers have settled, so STATUS.CORE_IN_RESET is valid in every access. A
+core access also waits until the acknowledge toggle matches the request toggle, that is until an
+access cut off by the control reset has finished in the core. An access that the host raises in
+the first cycle after either reset ends waits for these points and then completes normally.
 
-The host treats ``ctl_rst_n`` as its own reset: it lowers ``reg_req`` while ``ctl_rst_n`` is low,
-and it starts a cut access again afterwards if it still needs it.
+The host treats ``ctl_rst_n`` as its own reset. It must lower ``reg_req`` while ``ctl_rst_n`` is
+low, because a request still high after the reset is taken as a new access. It starts a cut
+access again afterwards if it still needs it.
 
 8.2 Transfers cut by a reset
 ============================
 
-A register access is open from the cycle in which the control side sends it to the core until the
-control side accepts its acknowledge. The outcomes of a reset that meets an access are listed
-below, and they hold for a reset that starts in any cycle of the access.
+A register access is open from the edge that samples ``reg_req`` until ``reg_ack`` rises. The
+outcomes of a reset that meets an access are listed below, and they hold for a reset that starts
+in any cycle of the access. The core has taken an access at the ``clk`` edge that samples
+``core_done``.
 
 ===============================================  =========================================================
 Case                                             Outcome
 ===============================================  =========================================================
-core reset while a core access is open           The control side completes the access with ``reg_ack``,
-                                                 read data 0 and STATUS.ABORT set. A write then happens
-                                                 whole or not at all, and never after the reset ends.
-core reset within two cycles after the           The acknowledge is not accepted, and the access ends as
-acknowledge reaches the control side             in the row above. There is never a false acknowledge.
-core access requested while the core is in       The access waits and completes normally after the core
-reset                                            leaves reset. STATUS.ABORT is unchanged.
-control reset while an access is open            ``reg_ack`` stays low and the host sees no completion. A
-                                                 write that reached the core happens whole, once, with
-                                                 the held address and data. A write that did not reach the
-                                                 core never happens. Address and data are never a mixture
-                                                 of old and new.
+``rst_n`` falls before the core has taken the    The control side completes the access with ``reg_ack``,
+access                                           read data 0 and STATUS.ABORT set.
+``rst_n`` falls after the core has taken the     Either outcome may occur. The access is acknowledged
+access                                           normally with correct read data, within about three
+                                                 ``ctl_clk`` cycles of the reset, before the control side
+                                                 sees the reset, or it completes as in the row above.
+access raised while ``rst_n`` is low             An access raised within about two ``ctl_clk`` cycles after
+                                                 ``rst_n`` falls is started and then completes as in the
+                                                 first row. One raised later waits and completes normally
+                                                 after the core leaves reset, and STATUS.ABORT is unchanged.
+``ctl_rst_n`` while an access is open            ``reg_ack`` stays low and the host sees no completion. A
+                                                 write whose request toggle has flipped finishes whole in
+                                                 the core, once, with the held address and data, even
+                                                 after the reset has ended. A write not yet sent never
+                                                 happens. Address and data are never a mixture of old and
+                                                 new.
 both resets together                             Both domains clear. No write from before the resets
                                                  happens after them, and the next access completes
                                                  normally.
 ===============================================  =========================================================
 
-The two cases that the design review of the plan found in the register port are requirements of
-the design:
+A core reset clears every core register, so a write cut off by it leaves no trace after the
+reset, whichever way the access ends. There is never an acknowledge without the core's answer,
+and no access reaches the core twice.
+
+The two cases that the design review found in the register port are requirements of the design
+and are met as follows:
 
 1. A core reset alone never falsely completes a register write and never repeats an old one. The
-   control side accepts an acknowledge only if the core reset state is still clear two
-   ``ctl_clk`` cycles later. During a core reset it clears its request toggle too, and the core
-   takes requests only once both toggles are known to be 0.
+   control side accepts an acknowledge only if the core reset state stays clear for the capture
+   cycle and the two after it. The core reset clears the request toggle through its own
+   synchronizer in ``ctl_clk``, and the core takes requests only once both toggles are 0.
 2. A control reset alone never changes the address and data while the core captures them. The
-   held write flag, address and data are kept out of ``ctl_rst_n`` and are loaded again only when
-   the core has no request outstanding. The control reset must not change the request toggle
-   either, because the core would take the change as a new request and repeat the last access.
+   held write flag, address and data have no control reset and load only while no request is
+   outstanding. The request toggle flips one cycle after the load, from a single flop, and the
+   control reset leaves it alone, because the core would take a change as a new request.
