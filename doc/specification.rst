@@ -45,7 +45,11 @@ register port           top     control registers and the crossing into the core
 ======================  ======  ==========================================================  ============
 
 The estimates add up to 15,000 cells per engine and 13,000 at the top, 28,000 unique cells and
-about 73,000 placed with the four engines.
+about 73,000 placed with the four engines. The first synthesis of both levels with the whole RTL
+(run record "First engine synthesis", section 4, commit ``8603990``) gave 12,026 cells for the
+engine and 19,737 for the top's own logic, both without synthesis buffers and before scan
+insertion. The engine came in 20% under its estimate and the top 52% over it, so the design holds
+about 67,800 cells with the four engines, before scan and repair.
 
 ------------
 2 Parameters
@@ -57,12 +61,24 @@ window read returns two adjacent 64-bit words of one row, and any 8 consecutive 
 adjacent words, so a read can fill at most 8 lanes. A 16-pixel row must split into whole reads,
 which leaves 4 and 8 as the accepted values.
 
-``LANES`` is 8. It is confirmed by the first synthesis of the engine, counted without the
-synthesis tool's buffers, as the value whose engine cell count lies nearest 15,000. Halving the
-lanes removes about a quarter of the engine, so the count at 4 lanes is about 0.75 times the count
-at 8. The rule therefore picks 4 lanes only when the 8-lane count exceeds 17,140, which is 14% over
-the estimate. The throughput limit follows the parameter as ``256/LANES + 8`` cycles per candidate
-and is locked again if ``LANES`` changes.
+``LANES`` is 8. It is set by the first synthesis of the engine, counted without the synthesis
+tool's buffers, as the value whose engine cell count lies nearest 15,000. Before that synthesis,
+halving the lanes was estimated to remove about a quarter of the engine, so that the rule would
+pick 4 lanes only above 17,140 cells at 8 lanes. The first synthesis (run record "First engine
+synthesis", sections 2 and 4) gave the counts below.
+
+==========================  ============  ==========  ====================
+Build                       Commit        Cells       Distance from 15,000
+==========================  ============  ==========  ====================
+LANES = 8, engine RTL only  ``f1dd36f``   12,110      2,890
+LANES = 4, engine RTL only  ``f1dd36f``   9,632       5,368
+LANES = 8, whole RTL        ``8603990``   12,026      2,974
+==========================  ============  ==========  ====================
+
+The 8-lane count of 12,026 lies nearer 15,000 than the 4-lane count of 9,632, so ``LANES`` stays 8
+and the locked throughput limit of 40 cycles per candidate stands. The 4-lane engine is 0.80 times
+the 8-lane one, a little more than the estimate of 0.75. The throughput limit follows the
+parameter as ``256/LANES + 8`` cycles per candidate and is locked again if ``LANES`` changes.
 
 The derived parameters are listed below.
 
@@ -326,7 +342,10 @@ owner with an assertion.
 A window write to pair p takes a cycle in which the bank select serves the station of the pair's
 owner and that station holds no valid request. The loader keeps a queue of two beats for each
 pair, and reads never wait. Reference words reach an engine through its return station, in a
-cycle in which that station carries no read data, with ``rret_ref_valid`` set. The engine writes
+cycle in which that station carries no read data, with ``rret_ref_valid`` set. They come from a
+staging ring of 16 beats that offers each of the block's 32 words to all four engines in turn,
+and each engine takes the words it still lacks in its own free return cycles (Barbizon-ME Interface
+Specification, section 4.3). The engine writes
 the word into its reference queue in the cycle after it sits in ``rret_``, and reads the queue
 in the cycle after a read's data sits in ``rret_``. The queue's busy cycles are thus exactly the
 cycles that follow read data, and its free cycles exactly those in which a reference word can
@@ -374,8 +393,14 @@ crossbar reads per engine       6 x 32                                        6 
 
 A row of 120 blocks brings 12 + 119 = 131 strips of 80 beats, 87.3 beats per block. Each engine
 accepts 8 reference words per frame, so one reference block takes 4 frames per engine, and with the
-four engines' free cycles 10 cycles apart the staging buffer is busy for about 4 * 40 + 3 * 10 =
-190 cycles. Every pair has 2 free cycles in each engine's gap, 32 write slots per frame.
+four engines' free cycles 10 cycles apart the staging ring is busy for about 4 * 40 + 3 * 10 =
+190 cycles. The reference statistics are formed from the ring in its first 128 cycles, inside
+that time. Every pair has 2 free cycles in each engine's gap, 32 write slots per frame.
+
+The testbench's workload run (``+test=workload``, seed 1, commit ``f1420a1``) sends 24 candidates
+per block at ``BLOCKS_PER_ROW`` 120 with ``px_valid`` high in every cycle, across a block-row
+change, and prints ``FIGURE cycles_per_candidate 40.00`` (2,976 candidates in 29,760 cycles
+between the results of blocks 4 and 128). The target of 40 cycles is met exactly.
 
 7.3 Block hazards
 =================
@@ -388,13 +413,18 @@ that scored no candidate of a block still reports it, and the merge emits result
 Which engine scores which candidate is free and never changes a result.
 
 At a block-row change the first block needs 16 + 12 * 80 = 976 beats. The loader can take them
-once its staging buffer has passed on the previous block's reference, which needs that block's
-reference slot, so the block eight before it must have left the engines. That point lies about
-8 * 240 - 220 = 1,700 cycles before the engines need the new block, the 220 cycles being the
-staging time and the results' latency. At full input rate (976 cycles) the row change therefore
-costs nothing. At 50% input rate (1,952 cycles) the engines wait
-about 250 cycles at each row change, which adds about 0.9% over a 120-block row. The loader keeps
-up at any input rate above about 58% (976 / 1,700).
+once its staging ring has passed on the previous block's reference, which needs that block's
+reference slot, so the block eight before it must have left the engines. The eight reference
+slots therefore limit the loader's lead. By estimate that point lies about 8 * 240 - 220 = 1,700
+cycles before the engines need the new block, the 220 cycles being the staging time and the
+results' latency, so the row change costs nothing at full input rate (976 cycles), and the loader
+keeps up at any input rate above about 58% (976 / 1,700).
+
+At 50% input rate (1,952 cycles) the engines wait at each row change. The estimate was about
+250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
+``px_valid`` high in half the cycles, prints ``FIGURE cycles_per_candidate_half_input 40.53``
+(2,736 candidates in 27,720 cycles between the results of blocks 134 and 248), 1.3% over the
+limit of 40. The half-rate case is open.
 
 ------------------------------
 8 Clocks, resets and modes
@@ -429,17 +459,21 @@ Specification, section 8, gives the outcome of a reset that cuts a transfer.
 =============  =============================================================  ============
 Reset          Clears                                                         Minimum
 =============  =============================================================  ============
-``rst_n``      engines, crossbar, loader, dispatcher, merge, core registers   200 ns
-``ctl_rst_n``  STATUS and the handshake's control state                       200 ns
+``rst_n``      engines, crossbar, loader, dispatcher, merge, core registers,  200 ns
+               the register port's request toggle
+``ctl_rst_n``  STATUS and the register port's control state, but not the      200 ns
+               request toggle or the held write flag, address and data
 =============  =============================================================  ============
 
 The minimum length of 200 ns is 5 ``ctl_clk`` periods and 23.6 ``clk`` periods, and both clocks
-run during a reset. It is set by the slowest chain that a core reset must complete before it ends.
-The control side needs one period to sample the raw core reset, two through its synchronizer and
-one to clear its request toggle, and the core's own synchronizer then needs two ``clk`` cycles to
-see the toggle at 0. That is 160 ns plus 17 ns, which 200 ns covers with one ``ctl_clk`` period to
-spare. Every core flop is cleared by the asynchronous assertion itself. The control reset needs
-two ``ctl_clk`` edges for its own release, far less than 200 ns.
+run during a reset. Every flop is cleared by the asynchronous assertion itself, and the core reset
+clears the register port's request toggle at once, through the port's own ``me_reset_sync`` on
+``rst_n`` in ``ctl_clk``. The control side then sees the core reset through its level
+synchronizer within two ``ctl_clk`` edges, so the design needs about 80 ns of ``rst_n`` to have
+shown the reset to the control side before it ends. The minimum of 200 ns keeps a margin of three
+``ctl_clk`` periods over that. The control reset needs two ``ctl_clk`` edges for its own release,
+far less than 200 ns. Every reset test of the testbench and of the register-port testbench runs
+at exactly 200 ns.
 
 8.3 Modes
 =========
@@ -467,75 +501,99 @@ RTL the scan outputs are tied to 0, and the flow stitches the chains.
 9.1 Engine
 ==========
 
-The engine outline follows from its estimate of 15,000 cells, counted at 52% utilization as
-standard-cell plus SRAM area over core area. The average cell area is taken as 18.8 um2, from a mix
-in which 15% of the cells are scan flops (``sg13g2_sdfrbpq_1``, 63.5 um2) and the rest average
-about 10.9 um2, between ``sg13g2_nand2_1`` (7.26 um2) and ``sg13g2_xor2_1`` (14.5 um2). The areas
-are the kit's Liberty figures, and the mix is an estimate until the first synthesis.
+The engine outline follows from its first synthesis at 52% utilization, counted as standard-cell
+plus SRAM area over core area. The width is set by the reference SRAM, which lies along the south
+edge with its pins facing north, and the height by the area. The figures below come from the
+first synthesis (12,557 cells, commit ``f1dd36f``) and the engine's first placement (run record
+"Engine outline and first placement", run e1).
 
-==========================================  ===================
-Item                                        Value
-==========================================  ===================
-standard cells, 15,000 x 18.8 um2           282,000 um2
-reference SRAM, 784.48 x 118.78 um          93,181 um2
-core area at 52%, 375,181 / 0.52            721,502 um2
-width (SRAM plus 17.76 um each side)        820 um
-height, 721,502 / 820                       880 um
-==========================================  ===================
+==============================================  ======================
+Item                                            Value
+==============================================  ======================
+standard cells without synthesis buffers        202,250 um2
+reference SRAM, 784.48 x 118.78 um              93,181 um2
+core area at 52%                                568,135 um2
+core width (SRAM, 10 um halo, rows)             814.56 um
+core height, 185 rows of 3.78 um                699.30 um
+core utilization                                51.9%
+outline                                         820.32 x 706.86 um
+==============================================  ======================
 
-The reference SRAM lies along the south edge with its pins facing north, and the logic above it
-has 761 um of rows. All signal pins are on the north edge. The engine has 328 signal pins, counted
-from its port list.
+The plan's height of 880 um rested on 15,000 cells of 18.8 um2 each. The synthesis gave fewer and
+smaller cells (16.7 um2 on average), so the engine is 173 um lower. After the scan swap and
+placement the cells fill 60.3% of the core (run e1). All 328 signal pins are on the north edge, on
+Metal4 at a pitch of 2.34 um, grouped west to east as status, candidates, requests, phase, clock,
+reset and scan, returns, results and configuration.
 
 9.2 Top
 =======
 
 The die is about twice as wide as tall, with north on a long side. From south to north it holds
 the engine row, a pin-escape channel, the south bank row, the crossbar channel, the north bank row
-and the north strip, as listed below.
+and the north strip. The regions as placed by the top's floorplan scripts (run record "Top
+floorplan through global routing", runs t1 and t2) are listed below.
 
-=====================  ===================  ===========================================================
-Region                 Width x height (um)  Contents
-=====================  ===================  ===========================================================
-engine row             3,400 x 880          4 x 820 + 3 x 40, engines at a pitch of 860 um
-pin-escape channel     3,400 x 40           wiring from the engines' pins to the gaps and TopMetal1
-south bank row         3,400 x 191.34       banks 1, 3, 5, 7, one over each engine, pins facing north
-crossbar channel       3,400 x 300          data registers, bank selects, stations, dispatcher, merge
-north bank row         3,400 x 191.34       banks 0, 2, 4, 6 in the same columns, pins facing south
-north strip            3,400 x 152.32       port registers, loader, reference statistics, register port
-die                    3,460 x 1,815        30 um margins, aspect ratio 1.9
-=====================  ===================  ===========================================================
+=====================  =======================  ======================================================
+Region                 Width x height (um)      Contents
+=====================  =======================  ======================================================
+engine row             3,399.84 x 706.86        4 x 820.32 + 3 x 39.52, engines at a pitch of 859.84 um
+pin-escape channel     3,399.84 x 40            wiring from the engines' pins to the gaps and TopMetal1
+south bank row         3,399.84 x 191.34        banks 1, 3, 5, 7 in MX, one over each engine, pins north
+crossbar channel       3,399.84 x 300           data registers, bank selects, stations, dispatcher, merge
+north bank row         3,399.84 x 191.34        banks 0, 2, 4, 6 in R0 in the same columns, pins south
+north strip            3,399.84 x 150.50        port registers, loader, reference statistics, register port
+die                    3,460.32 x 1,640.52      30.24 um margins, aspect ratio 2.1
+=====================  =======================  ======================================================
 
 Engine e and pair p = e share column e, so pair p is bank 2p in the north row and bank 2p+1 in the
-south row. The register port sits at the west end of the north strip. The sizes are derived as
-follows:
+south row. The register port sits at the west end of the north strip. Standard-cell rows exist
+only in the channel and the north strip. The sizes are derived as follows:
 
-- The width is 4 * 820 + 3 * 40 = 3,400 um of engines and plain channels, plus two 30 um margins,
-  3,460 um.
-- A 512x64 bank is 784.48 x 191.34 um. Centred over an engine, banks at the engine pitch of 860 um
-  leave gaps of 860 - 784.48 = 75.52 um, which are the 76 um bank gaps.
-- The height is 880 + 40 + 191.34 + 300 + 191.34 + 150 = 1,752.68 um plus two margins, 1,812.68 um,
-  rounded up to 1,815 um. The extra 2.32 um goes to the north strip.
-- The north strip holds about 9,500 cells (loader, reference statistics and register port), about
-  179,000 um2 in 3,400 x 152 um, 35% of its area.
+- The width is 4 * 820.32 + 3 * 39.52 = 3,399.84 um of engines and plain channels, plus two
+  30.24 um margins, 3,460.32 um. The channels stay under the 40 um limit.
+- A 512x64 bank is 784.48 x 191.34 um. Centred over an engine, banks at the engine pitch of
+  859.84 um leave gaps of 75.36 um.
+- The height is 706.86 + 40 + 191.34 + 300 + 191.34 + 150 = 1,579.54 um plus two margins,
+  1,640.02 um, rounded up to 1,640.52 um. The extra 0.5 um goes to the north strip. The plan's die
+  of about 1,815 um high assumed an engine 880 um high.
 
 9.3 Routing budget
 ==================
 
 Each engine's pins cross the south bank row, which blocks Metal1 to Metal4. Over a bank, TopMetal1
-at its minimum width and spacing (3.28 um pitch) gives 784.48 / 3.28 = 239 tracks. One 76 um gap
-gives 158 Metal2 tracks (0.48 um) and 181 Metal4 tracks (0.42 um), of which about two thirds are
-usable after the global router's usual reduction. That is about 470 tracks for each engine, which
-its 328 pins use to 70%.
+at its minimum width and spacing (3.28 um pitch) gives 784.48 / 3.28 = 239 tracks. One 75.36 um
+gap gives 157 Metal2 tracks (0.48 um) and 179 Metal4 tracks (0.42 um), of which about two thirds
+are usable after the global router's usual reduction. That is about 460 tracks for each engine,
+which its 328 pins use to 71%.
 
 In any cycle the four returns and the four requests all cross the middle of the channel. A return
 from the bank data registers carries 2 x (64 + 1 + 7) = 144 wires and a request 21, so 660
 crossbar wires cross, plus about 220 wires of the candidate, result and loader buses. Metal3 and
 Metal5 at 0.42 um give 1,428 tracks across the 300 um channel and Metal5 gives another 911 over the
-two bank rows, about 1,580 after the same reduction. The crossing therefore uses about 56%. The
-long return runs go on Metal5 over the bank rows, where only a few power stripes cross, and
+two bank rows, about 1,580 after the same reduction. By this estimate the crossing uses about 56%.
+The long return runs go on Metal5 over the bank rows, where only a few power stripes cross, and
 repeaters stand only in the channel. The global route of the top is held to 80% at every column
 boundary.
+
+The first global routes of the top with the engine views of run e1 are listed below. Run t2 gave
+Metal2 and Metal3 an adjustment of 0.30 and TopMetal1 0.10, because the top's cells stand only in
+the channel and the north strip.
+
+=====  ========================  ========  ==========================  =============================
+Run    Settings                  Overflow  Metal3 and Metal5 at the    Hot spots
+                                 (tracks)  column boundaries
+=====  ========================  ========  ==========================  =============================
+t1     engine's adjustments      8,482     not measured                channel over the middle
+                                                                       columns, bank pin edges, gaps
+t2     top's own adjustments     1,409     Metal3 47 to 54%, Metal5    middle gaps, bank pin edges,
+                                           52 to 67%                   Metal4 of the middle gaps at
+                                                                       82% and 94%
+=====  ========================  ========  ==========================  =============================
+
+In run t2 Metal5 over the bank rows is at 4 to 20%, TopMetal1 over the south banks at 47 to 52%
+and Metal2 in the gaps at 43 to 68%. What overflow is left lies at the middle gaps, where the core
+clock and scan ports also enter, and along the bank pin edges. The targets of zero overflow and at
+most 80% use are not met yet.
 
 ------------------
 10 Timing budgets
@@ -570,10 +628,10 @@ about 7 ns available.
 =================
 
 Every engine port is registered inside the engine, and every engine port meets a top station
-within its own column. The budget is therefore written once, as delays in percent of the period,
-and holds for all four placements. Each registered port gets 50% of the period outside the engine
-(4.237 ns at 118 MHz, 20 ns in shift), as input delay on inputs and output delay on outputs, with
-minimum delays of 0 ns.
+within its own column. The budget is therefore written once and holds for all four placements.
+Each registered port gets about half of the period outside the engine (4.2 ns of 8.474 ns in
+``func``, 20 ns of 40 ns in ``shift``), as input delay on inputs and output delay on outputs, with
+minimum delays of 0 ns. The engine's constraints carry these values.
 
 The split is derived from the longest outside path. From an engine pin to a station in the channel
 above the same column the wire runs at most 40 + 191.34 + 300 = 531 um north and 860 um along the
@@ -584,13 +642,13 @@ until the first routed top, with the kit's scan-flop setup and the setup uncerta
 ========================  ======================================  ========  ======  ========
 Port direction            Outside the engine                      Outside   Budget  Margin
 ========================  ======================================  ========  ======  ========
-output (to a station)     wire 0.84, setup 0.34, unc. 0.25,       1.73 ns   50%     2.51 ns
+output (to a station)     wire 0.84, setup 0.34, unc. 0.25,       1.73 ns   4.2 ns  2.47 ns
                           skew 0.30
-input (from a station)    clock-to-output 0.50, wire 0.84         1.34 ns   50%     2.90 ns
+input (from a station)    clock-to-output 0.50, wire 0.84         1.34 ns   4.2 ns  2.86 ns
 ========================  ======================================  ========  ======  ========
 
 Inside the engine the port flops sit at the north edge, so an output needs about 0.7 ns and an
-input about 1.1 ns, each far inside its 4.237 ns. Both sides keep over 2.5 ns of margin, which
+input about 1.1 ns, each far inside its 4.2 ns. Both sides keep about 2.5 ns of margin, which
 would absorb a wire three times slower than estimated.
 
 10.3 Top-level ports
@@ -600,6 +658,30 @@ North inputs have 3.4 ns of input delay, which leaves about 4.8 ns to the first 
 the setup uncertainty, and north outputs have 3.8 ns of output delay. The register port has 20 ns
 of input and output delay on ``ctl_clk``, and scan ports 10 ns in shift. Every north port goes
 straight to or from a register in the north strip.
+
+10.4 Measured timing
+====================
+
+No level has been routed yet, so every slack below rests on placement or global-route parasitics,
+and the top's on the engine views of run e1 at the clock tree stage. All are at the slow corner
+with 5% OCV and are estimates of the routed figures. They are listed below.
+
+=====  ==========  ================================  ==========  =========  ========
+Run    Level       Stage                             WNS (ns)    TNS (ns)   Hold (ns)
+=====  ==========  ================================  ==========  =========  ========
+e1     me_engine   placement                         +0.200      0.000      not judged
+e1     me_engine   clock tree                        +0.932      0.000      +0.101
+t1     me_top      placement                         -1.198      -22.570    not judged
+t1     me_top      global route, after repair        +0.493      0.000      +0.100
+t2     me_top      global route, after repair        +0.681      0.000      +0.100
+=====  ==========  ================================  ==========  =========  ========
+
+The engine's worst path at placement runs from a lane product register through the sum over the
+eight lanes into the cross-product accumulator, logic alone. The top misses the clock at placement
+on two paths of about 30 gates, from the loader's beat register into the reference statistics and
+in the merge, which the repair after the clock tree closes without margin for routed wires. The
+statistics have since been rebuilt to sum two pixels a cycle (commit ``89dcb26``), and no run has
+timed that RTL yet. Hold at the fast corner and flat timing across both levels have not been run.
 
 --------
 11 Power
@@ -625,6 +707,13 @@ total    3%           36 mV
 
 The activity for the power analysis comes from the testbench's workload run.
 
+The top's grid as built has TopMetal2 straps 10 um wide at a pitch of 60 um with 20 um between a
+power and a ground strap, over the whole die, as the supply pins. TopMetal1 straps stand 20 to a
+column in the channel, the north strip and every gap between banks. Each bank takes three Metal5
+stripe pairs across its Metal4 pins. Both supply nets of each level pass the power grid check
+(``check_power_grid``) after the grid step and after the clock tree in run e1, and after the grid
+step and global routing in runs t1 and t2. Static IR drop has not been run on either level.
+
 ---------------------
 12 Verification plan
 ---------------------
@@ -633,21 +722,23 @@ The model in ``model/`` is the reference for the arithmetic and the block behavi
 (``python3 -m unittest discover -s model``) run every check once against a model with a known fault
 as well. The self-checking testbench of ``me_top`` is written from this specification and the
 interface specification, checks every result against a model of the specification, and tests the
-engines where they stand. Its runs, selected by ``+test=NAME``, are listed below.
+engines where they stand. Its runs, selected by ``+test=NAME``, are listed below with their results
+at commit ``f1420a1`` (``tb/run.sh``, seed 1, flops starting at 0). All ten pass.
 
 =====================  ============================================================================
-Run                    Stimulus and pass condition
+Run                    Stimulus, pass condition and result
 =====================  ============================================================================
 ``+test=workload``     24 candidates per block at ``BLOCKS_PER_ROW`` 120, across a block-row
-                       change, at ``px_valid`` 100% and 50%. Every result matches the model. At
-                       100% it prints ``FIGURE cycles_per_candidate X``, the sustained cycles per
-                       candidate and engine, which the limits hold to 40. The 50% run prints its
-                       figure too (section 7.3). The run gives the activity for power.
-``+test=latency``      Window words that hold their own bank number and address. All 32 bank and
-                       engine combinations return in exactly six cycles, shown at the engine ports
-                       (a request on ``rreq_`` in cycle m returns on ``rret_`` in cycle m+4 with
-                       tag ``{bank, T}``) and through the status registers (returns counted per
-                       bank, no mismatch).
+                       change, at ``px_valid`` 100% and then 50%. Every result matches the model.
+                       It prints ``FIGURE cycles_per_candidate 40.00`` at 100%, which the limits
+                       hold to 40, and ``FIGURE cycles_per_candidate_half_input 40.53`` at 50%
+                       (section 7.3). The run gives the activity for power.
+``+test=latency``      Window words that hold their own bank number and address, and mostly
+                       unaligned columns, so that each read needs both banks of its pair. The
+                       status words read through the register port show 768 returns from each bank
+                       at each engine and no tag or valid mismatch. Since every half is checked
+                       against the tag ``{bank, T}`` of the read formed six cycles earlier, this
+                       shows all 32 bank and engine combinations returning in exactly six cycles.
 ``+test=residues``     dx over all residues mod 8, including an odd first word at the slot 23 to 0
                        wrap, and dx = -88, -81, +81, +88 with dy = -32 and +32, on the first block
                        of a row and in steady state with the loader at full lead.
@@ -662,18 +753,27 @@ Run                    Stimulus and pass condition
 ``+test=ctl_reset``    ``ctl_rst_n`` alone in mid-traffic, with the streams running on, and in each
                        ``ctl_clk`` cycle of an open read and an open write. Outcomes as stated, and
                        an access in the first cycle after the reset ends.
-``+test=reset_sweep``  Both resets at the minimum length of 200 ns, alone and together, from a
-                       random start state, each followed by full traffic that matches the model.
+``+test=reset_sweep``  Both resets at the minimum length of 200 ns, alone and together, after
+                       random traffic, each followed by traffic that matches the model, and both
+                       resets together in each cycle of an open read and an open write.
 ``+test=regs``         Every register's reset value and access type, unmapped addresses, a
-                       ``CONTROL`` clear against a counter increment, and ``BLOCKS_PER_ROW`` written
-                       while blocks are in flight.
+                       ``CONTROL`` clear in traffic and at rest, ``BLOCKS_PER_ROW`` of 0 and
+                       ``BLOCKS_PER_ROW`` written while blocks are in flight.
+``+test=random``       24 blocks of 1 to 40 candidates (one of 300) at random stream rates and
+                       row lengths, with random and flat references, candidates out of range and
+                       junk in the candidate word's ignored bits.
 =====================  ============================================================================
 
-Alongside the testbench, RTL assertions check the per-half tags and valids, that a reference write
-never meets a reference read, that every read stays in its block's window, and that ``rreq_pair``
-matches the owner. A scan shift simulation runs a 0011 flush pattern through every chain, and a
-short four-state simulation shows that no control output is unknown after reset. The floorplan is
-checked by a global route of the top with the engine abstracts (no overflow, at most 80% use at
-every column boundary), by the power grid check on each net and by the static IR drop of each
-level. None of these runs has been made yet, and every figure above that is not marked as coming
-from the model is an estimate.
+The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
+state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
+an open read and write at core answer delays of 1, 16 and random, with up to 4 ns of skew between
+the reset's arrival in the two domains, and checks the latency bound of the interface
+specification's section 5.1. It passes on seeds 1 and 2 at commit ``f1420a1``.
+
+Alongside the testbenches, RTL assertions check the per-half tags and valids, that a reference
+write never meets a reference read, that a reference word takes only a free return cycle, that
+every read stays in its block's window, and that ``rreq_pair`` matches the owner. A scan shift
+simulation through every chain with a 0011 flush pattern, a short four-state simulation showing
+that no control output is unknown after reset, the global route of the top with zero overflow, the
+static IR drop of each level and flat timing across both levels are still to be run. Every figure
+above that names neither the model nor a run is an estimate.
