@@ -14,17 +14,19 @@ Barbizon-ME Design Review
 The design review of the plan worked concrete cases through it and recomputed its budgets, by
 reading and arithmetic only, before any design work. Every fault was shown with a failing case and
 fixed in the plan, and the Barbizon-ME Motion Estimator Specification carries the fixed version.
-The faults are listed below with the test or run that covers each one.
+The faults are listed below with the test or run that covers each one and its status. The
+testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all ten runs pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 28 7 24 20 17
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - 1
      - A 16-pixel candidate row was assumed to lie in two adjacent words. At dx = +3 it covers
        window columns 91 to 106, which are words 11, 12 and 13, and one pair read cannot return
@@ -34,6 +36,7 @@ The faults are listed below with the test or run that covers each one.
        takes two reads at 8 lanes and four at 4, and each read carries an address for each bank.
      - Model test ``test_read_mapping`` (every residue mod 8, odd first word at the slot 23 to 0
        wrap), ``+test=residues``
+     - Closed. Both pass.
    * - 2
      - A score in signed Q1.15 cannot hold +1.0. An exact match, a brightness offset or a positive
        scaling of the reference scores exactly 1.0, which wraps to -1.0 and loses the compare.
@@ -42,6 +45,7 @@ The faults are listed below with the test or run that covers each one.
        square root makes these cases score exactly +16384, and C = 255 - R exactly -16384.
      - Model test ``test_exact_scores``, ``+test=scores`` (C = R, R + 20, 2R + 3, 255 - R, and
        clamped candidates for the tie rule)
+     - Closed. Both pass.
    * - 3
      - With strips on the 16-column block grid a window touches 13 strips. At dx = +81 to +88 on
        the first block of a row the engine reads a strip that is not yet written, or one that the
@@ -52,6 +56,7 @@ The faults are listed below with the test or run that covers each one.
      - ``+test=residues`` (dx = -88, -81, +81, +88 on a row's first block and in steady state
        with the loader at full lead), model test ``test_window_bounds``, RTL assertion that every
        read stays in its window
+     - Closed. All pass, and the assertion never fires.
    * - 4
      - A reference buffer of four beats drains four beats per frame, and the in-order pixel
        stream holds window beats behind a block's reference beats. That takes about 229 of 241
@@ -59,8 +64,10 @@ The faults are listed below with the test or run that covers each one.
      - medium
      - The loader stages a whole reference block of 16 beats. The stream order per block is
        fixed as reference beats, then strips.
-     - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change. The 50% figure
-       is reported against the estimate of the specification's section 7.3.
+     - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change
+     - Open. Full rate gives 40.00 cycles per candidate, within the limit of 40. Half rate gives
+       40.53, over it, because the eight reference slots limit the loader's lead at a block-row
+       change.
    * - 5
      - In shift mode the reset synchronizer flops sit in the chains. A 0 shifted into a second
        stage clears every flop of its domain, the chains included.
@@ -69,6 +76,7 @@ The faults are listed below with the test or run that covers each one.
        reset pin.
      - Scan shift simulation of every chain with a 0011 flush pattern, which fails with
        ``test_mode`` at 0 and passes at 1
+     - Open. The bypass is in ``me_reset_sync``, but the simulation has not been run.
    * - 6
      - One tag covered both banks of a pair, so a return from one bank one cycle late, or a
        whole phase late, still matched, and the latency run could pass without six cycles from
@@ -78,6 +86,7 @@ The faults are listed below with the test or run that covers each one.
        engine checks both halves and counts returns and mismatches per bank.
      - ``+test=latency`` (all 32 bank and engine combinations, window words holding their own
        bank number and address), RTL assertion per half
+     - Closed. 768 returns from every bank at every engine, no mismatch.
    * - 7
      - A core reset a few ns after the core raises the acknowledge of an open register read
        leaves a pulse shorter than a control period. The host sees an acknowledge during the
@@ -86,7 +95,9 @@ The faults are listed below with the test or run that covers each one.
      - Toggle handshake, with the core reset state synchronized into ``ctl_clk``. An access waits
        while the core is in reset, and one open at the reset is closed with read data 0 and a
        sticky abort bit.
-     - ``+test=core_reset`` (``rst_n`` in each ``clk`` cycle of an open read and an open write)
+     - ``+test=core_reset`` (``rst_n`` in each ``clk`` cycle of an open read and an open write),
+       the register-port testbench's sweeps
+     - Closed. Both pass.
    * - 8
      - About 610 crossbar wires and 220 other bus wires cross the middle of a 220 um channel in
        one cycle, against 1,046 Metal3 and Metal5 tracks, 707 after the router's usual reduction.
@@ -95,6 +106,8 @@ The faults are listed below with the test or run that covers each one.
        repeaters stand only in the channel and few Metal5 power stripes cross the banks.
      - Flow run: global route of the top floorplan with the engine abstracts, with no overflow
        and at most 80% use of Metal3 and Metal5 at every column boundary
+     - Open. Run t2 overflows 1,409 tracks. Metal3 and Metal5 stay at 47 to 67% at the column
+       boundaries. It waits for a top global route with zero overflow.
    * - 9
      - About 400 engine pins must cross the south bank row, which blocks Metal1 to Metal4, with
        no channel between it and the engines. About 470 tracks serve them, and 400 on the
@@ -105,6 +118,8 @@ The faults are listed below with the test or run that covers each one.
        about 70% of the tracks.
      - The same global route, with at most 80% use in the bank-row and gap tiles, and no opens
        in sign-off routing
+     - Open. In run t2 Metal4 in the two middle gaps is at 82% and 94%. It waits for a top
+       global route with zero overflow, and the top has not been routed in detail.
    * - 10
      - The top's grid had only horizontal layers. Metal1 rails 3.78 um apart cannot each meet a
        TopMetal2 strap, so most rails float.
@@ -113,6 +128,8 @@ The faults are listed below with the test or run that covers each one.
        TopMetal2.
      - Flow run: power grid check on each net of the top, and static IR drop of the routed top
        at most 1.5%
+     - Partly closed. ``check_power_grid`` passes on both nets of both levels (runs e1, t1 and
+       t2). IR drop has not been run.
    * - 11
      - If the first engine synthesis comes in about 15% over its estimate, the nearest-size rule
        picks 4 lanes, and the locked throughput limit of 40 cycles then fails.
@@ -120,6 +137,8 @@ The faults are listed below with the test or run that covers each one.
      - The limit is 256/LANES + 8 cycles and is locked again if ``LANES`` changes.
      - Flow run: cell count of the first engine synthesis at 8 lanes without synthesis buffers,
        and ``+test=workload``
+     - Closed. 12,026 cells at 8 lanes lie nearer 15,000 than 9,632 at 4 lanes, so ``LANES``
+       stays 8 and the limit stays 40, which the workload run meets.
    * - 12
      - The reference queue is read in step with returning data, so its free cycles are not the
        gap. Reference writes offered in the gap meet only 4 or 5 free cycles per frame.
@@ -128,13 +147,15 @@ The faults are listed below with the test or run that covers each one.
        its reference reads so that these are exactly the queue's free cycles.
      - RTL assertion that a reference write never meets a reference read, and
        ``+test=workload`` with full reference traffic
+     - Closed. The assertion never fires in the ten runs.
 
 ------------------------------
 2 Register-port cases
 ------------------------------
 
-A second review of the register port found the two cases below, which are design requirements of
-``me_reg_port`` and are stated in the Barbizon-ME Interface Specification, section 8.2.
+A second review, of the register port, found the two cases below. They are design requirements
+of ``me_reg_port``, and the Barbizon-ME Interface Specification, section 8.2, states the outcome
+of every reset that cuts an access.
 
 .. list-table::
    :header-rows: 1
@@ -146,20 +167,21 @@ A second review of the register port found the two cases below, which are design
      - Covered by
      - Status
    * - 1
-     - A core reset alone clears the core's acknowledge toggle. If that makes the toggles equal,
-       the control side sees a false acknowledge of a write that never happened. A request toggle
-       still open after the reset reads as a new request, and the core repeats an old write.
-     - The control side accepts an acknowledge only if the core reset state is still clear two
-       ``ctl_clk`` cycles later. During a core reset it clears its request toggle too, and the
-       core takes requests only once both toggles are known to be 0.
-     - ``+test=core_reset`` (each ``clk`` cycle of an open read and write), ``+test=reset_sweep``
-     - Specified. RTL and testbench runs not yet made.
+     - A core reset alone clears the core's acknowledge toggle. If the toggles then match, the
+       control side takes a write as done that never happened. A request toggle still flipped
+       after the reset looks to the core like a new request, and an old write is done again.
+     - The control side accepts an acknowledge only if the core reset state stays clear for the
+       capture cycle and the two after it. The core reset clears the request toggle through its
+       own synchronizer in ``ctl_clk``, and the core takes requests only once both toggles are 0.
+     - Register-port testbench sweeps of ``rst_n`` and of both resets over every ``clk`` cycle
+       of an open access, ``+test=core_reset``, ``+test=reset_sweep``
+     - Fixed in the design. All pass.
    * - 2
-     - A control reset alone clears the held write flag, address and data while the core is
+     - A control reset alone changes the held write flag, address and data while the core is
        capturing them, so the core writes a mixture of old and new address or data.
-     - The held write flag, address and data are kept out of ``ctl_rst_n`` and loaded again only
-       when the core has no request outstanding. The control reset does not change the request
-       toggle either.
-     - ``+test=ctl_reset`` (each ``ctl_clk`` cycle of an open read and write),
-       ``+test=reset_sweep``
-     - Specified. RTL and testbench runs not yet made.
+     - The held write flag, address and data have no control reset and load only while no
+       request is outstanding. The request toggle flips one cycle after the load, from a single
+       flop, and the control reset leaves it alone.
+     - Register-port testbench sweeps of ``ctl_rst_n`` and of both resets over every ``clk``
+       cycle of an open access, ``+test=ctl_reset``, ``+test=reset_sweep``
+     - Fixed in the design. All pass.
