@@ -1,0 +1,209 @@
+.. ------------------------------------------------------------------
+.. integration.rst
+.. Notes for placing the motion estimator in the chip
+.. ------------------------------------------------------------------
+
+==================================
+Barbizon-ME Integration Notes
+==================================
+
+Barbizon-ME is delivered as one hard block, ``me_top``, 3460.32 x 1640.52 um in IHP SG13G2, that
+holds four placements of the hardened partition ``me_engine`` and eight 512x64 window banks. Its
+three streams face the vector-field processor on the north edge, the register port the host on the
+west edge, and the clock, reset and test ports enter from the south. The design is not signed off
+yet. The routed top, its GDS and flat timing across both levels are open, so every position and
+figure below comes from the floorplan scripts and the runs named with it.
+
+----------------
+1 Hand-off items
+----------------
+
+The items that the chip team and the memory team receive are listed below with their state.
+
+=====================================  ==========================================================
+Item                                   State
+=====================================  ==========================================================
+assembled GDS of ``me_top``            not delivered, because the top has not been routed
+engine abstract (LEF, Liberty for      written by the engine's flow from its clock tree stage
+the slow and fast corners)             (run e1), with placement parasitics, so an estimate
+engine port budgets                    delivered (section 4)
+north-edge pin list                    as planned (section 3), not yet from a placed top
+bank map                               delivered (section 2)
+top constraints                        delivered, one set for ``func`` and one for ``shift``
+top netlist                            synthesis netlist only, before scan insertion
+top LEF, Liberty and SPEF              not delivered, because the top has not been routed
+=====================================  ==========================================================
+
+---------------------------
+2 Outline, macros and banks
+---------------------------
+
+The engines stand in a row along the south edge, with the two bank rows and the crossbar channel
+between them and the north strip. The macro positions below are the lower-left corners placed by
+the top's floorplan script, as run t2 placed them (run record "Top floorplan through global
+routing"). Positions are in um from the die's lower-left corner.
+
+==========================================  ===========  ==================  ===========
+Instance                                    Master       Position (um)       Orientation
+==========================================  ===========  ==================  ===========
+``u_engine0``                               me_engine    30.24, 30.24        R0
+``u_engine1``                               me_engine    890.08, 30.24       R0
+``u_engine2``                               me_engine    1749.92, 30.24      R0
+``u_engine3``                               me_engine    2609.76, 30.24      R0
+banks 1, 3, 5, 7 (south row, pins north)    512x64       x, 777.10           MX
+banks 0, 2, 4, 6 (north row, pins south)    512x64       x, 1268.44          R0
+==========================================  ===========  ==================  ===========
+
+Banks 2p and 2p+1 stand in column p at x = 48.16, 908.00, 1767.84 and 2627.68 um for p = 0 to
+3. The engines are 820.32 x 706.86 um with channels of 39.52 um between them, and a bank is
+784.48 x 191.34 um. Bank b is the instance ``u_xbar.g_bank[b].u_bank.u_sram.u_macro`` of
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, and engine e's reference memory is the 256x64 macro in
+``u_engine<e>.u_ref_queue``.
+
+The bank contents are mapped as listed below. Window row r (0 to 79) of strip slot s (0 to 23),
+half h (pixels 0 to 7 or 8 to 15 of the strip row), is one 64-bit word, pixel j of the word in
+bits ``[8j+7:8j]``.
+
+==========================  ===============================================================
+Item                        Mapping
+==========================  ===============================================================
+bank                        2 * (r mod 4) + h
+address                     24 * (r div 4) + s, 0 to 479
+unused addresses            480 to 511 of every bank
+pair p                      banks 2p and 2p+1, written together at one address
+reference memory, engine e  slot b mod 8 of block b, row r, half h at 32 * slot + 2r + h
+==========================  ===============================================================
+
+Every macro has ``A_DLY`` tied high, its byte mask tied to all ones and its BIST port unused
+and tied inactive. The design has no memory test logic of its own.
+
+----------
+3 Pins
+----------
+
+All three streams sit on the north edge in the vector-field processor's order, west to east,
+each bus with its bits ascending. The top's pin script spreads the 230 north pins evenly on Metal4
+over the core width and snaps them to the 0.48 um track grid, at a pitch of about 14.80 um. The
+positions below are as planned, computed from that rule, and hold until a placed top gives them.
+Run t2 placed the pins at these positions.
+
+====================  =============  =======================
+Ports                 Pin indices    x as planned (um)
+====================  =============  =======================
+``cand_valid``        0              35.04
+``cand_ready``        1              49.92
+``cand_data[0:31]``   2 to 33        64.80 to 523.68
+``px_valid``          34             538.56
+``px_ready``          35             553.44
+``px_data[0:127]``    36 to 163      568.32 to 2448.00
+``res_valid``         164            2462.88
+``res_ready``         165            2477.76
+``res_data[0:63]``    166 to 229     2492.64 to 3425.28
+====================  =============  =======================
+
+The register port's 85 pins sit on Metal3 on the west edge over the north strip, from 5 to 145 um
+below the core's top, in the order ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_we``,
+``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata`` from north to south. The 22 pins ``clk``,
+``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]`` sit on Metal2 on the
+south edge, in the 39.52 um channel between ``u_engine1`` and ``u_engine2``.
+
+--------------------
+4 Timing at the pins
+--------------------
+
+The block's constraints expect the environment listed below. Every input is taken as driven by
+``sg13g2_buf_2`` and every output loads 15 fF. Minimum delays are 0 ns.
+
+==============================================  =========  ==============  ===============
+Ports                                           Clock      Input delay     Output delay
+==============================================  =========  ==============  ===============
+north stream ports                              clk        3.4 ns          3.8 ns
+register port                                   ctl_clk    20 ns           20 ns
+``scan_in[7:0]``, ``scan_out[7:0]`` in func     clk        2.1 ns          2.1 ns
+``scan_in[8]``, ``scan_out[8]`` in func         ctl_clk    10 ns           10 ns
+every port in shift                             both       10 ns           10 ns
+==============================================  =========  ==============  ===============
+
+The engine's own budget gives each registered port 4.2 ns outside the engine in ``func`` and
+20 ns in ``shift``, input and output alike. It holds for all four placements, because every engine
+port meets a top station within its own column. Every engine signal pin is on the engine's north
+edge, on Metal4 at a pitch of 2.34 um.
+
+-------------------
+5 Clocks and resets
+-------------------
+
+The block needs the clocks and resets listed below. Both clocks must run during either reset.
+
+==============  ===========================================================================
+Signal          Requirement
+==============  ===========================================================================
+``clk``         118 MHz (8.474 ns), setup uncertainty 0.25 ns and hold 0.05 ns; 25 MHz in
+                shift. The block builds its own clock tree from the south pin.
+``ctl_clk``     25 MHz (40 ns), asynchronous to ``clk``, the same uncertainties
+``rst_n``       active low, asserted asynchronously, at least 200 ns; released through a
+                synchronizer in each domain, so it needs no timing to either clock
+``ctl_rst_n``   active low, asserted asynchronously, at least 200 ns, released through a
+                synchronizer in ``ctl_clk``
+==============  ===========================================================================
+
+Either reset can be applied alone, and the two need no order. The core reset clears the engines,
+the crossbar, the loader, the dispatcher, the merge and the core registers, and the streams stop
+while it is low. The control reset clears only the register port's control side and leaves the
+streams running. The host must lower ``reg_req`` while ``ctl_rst_n`` is low. The Barbizon-ME
+Interface Specification, section 8, gives the outcome of a reset that cuts a register access.
+
+----------------
+6 Scan and modes
+----------------
+
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift``
+``test_mode`` is held at 1, ``scan_en`` is timed as an input and both clocks run at 25 MHz. ``test_mode`` makes every
+reset synchronizer pass its raw reset pin, so that shifting never clears a chain, and ``scan_en``
+is the test enable of every clock gate. Every flop becomes a scan flop in the flow.
+
+The nine chains are listed below. In the RTL and the synthesis netlist the scan outputs are tied
+to 0, and the chains exist only in the layout netlist.
+
+======  ==========  ======================================================================
+Chain   Clock       Path
+======  ==========  ======================================================================
+2e + k  clk         engine e's chain k (e = 0 to 3, k = 0 or 1), then the top's own clk flops
+8       ctl_clk     the register port's control side
+======  ==========  ======================================================================
+
+No chain mixes clocks or ends on a synchronizer's first stage. The scan shift simulation through
+every chain has not been run yet.
+
+----------
+7 Power
+----------
+
+The block has one supply pair, VDD and VSS. Its supply pins are horizontal TopMetal2 straps
+10 um wide at a pitch of 60 um, one VDD and one VSS strap in each pitch with 20 um between them,
+which run across the whole die and end at its west and east edges. The chip grid connects to
+these straps. Straps wider than 5 um keep 20 um apart, above the 5 um that the kit's TM2.bR rule
+asks of lines running side by side for over 50 um. Inside the block TopMetal1 straps join the
+top's Metal1 rails to TopMetal2, and the engines join it through their TopMetal1 supply pins.
+
+The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
+The engine may drop 1.5% (18 mV at 1.2 V) below its TopMetal1 pins and the top 1.5% (18 mV)
+between its TopMetal2 pins and the engines' pins and its own cells. The chip grid must therefore
+deliver the nominal supply at the block's TopMetal2 straps, or carry its own drop outside this
+budget. Both supply nets of each level pass the power grid check, but static IR drop has not been
+run on either level.
+
+-------------------------
+8 Not yet delivered
+-------------------------
+
+The design is not signed off. The items below are open, and the chip team should plan with the
+estimates above until they close:
+
+- the routed top, with zero global-route overflow (run t2 still overflows 1,409 tracks);
+- the assembled GDS, DRC and LVS;
+- flat timing with extracted parasitics across both levels, at the slow and fast corners;
+- static IR drop of both levels;
+- the scan shift simulation through every chain and the four-state reset simulation;
+- the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40;
+- the top's LEF, Liberty and SPEF, and the engine abstract from a routed engine.
