@@ -200,10 +200,10 @@ run on either level.
 The design is not signed off. The items below are open, and the chip team should plan with the
 estimates above until they close:
 
-- the routed top, with zero global-route overflow (run t2 still overflows 1,409 tracks);
-- the assembled GDS, DRC and LVS;
-- flat timing with extracted parasitics across both levels, at the slow and fast corners;
-- static IR drop of both levels;
-- the scan shift simulation through every chain and the four-state reset simulation;
-- the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40;
-- the top's LEF, Liberty and SPEF, and the engine abstract from a routed engine.
+- the routed top, with zero global-route overflow (run t2 still overflows 1,409 tracks)
+- the assembled GDS, DRC and LVS
+- flat timing with extracted parasitics across both levels, at the slow and fast corners
+- static IR drop of both levels
+- the scan shift simulation through every chain and the four-state reset simulation
+- the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40
+- the top's LEF, Liberty and SPEF, and the engine abstract from a routed engine
