@@ -406,7 +406,7 @@ between the results of blocks 4 and 128). The target of 40 cycles is met exactly
 =================
 
 The dispatcher sends a block's candidates only once the loader reports the block's window strips
-and reference block written. A strip slot is rewritten only after every block that reads it has
+and reference block written and the block's statistics are known. A strip slot is rewritten only after every block that reads it has
 returned its results, and a reference slot only after its block's results have left every engine.
 The dispatcher sends every block's header and end-of-block marker to every engine, so an engine
 that scored no candidate of a block still reports it, and the merge emits results in block order.
