@@ -14,6 +14,12 @@ SIM_VERSION    := $(shell poppy --version 2>/dev/null)
 
 TOOL_COMMANDS := gatesyn laypnr eqcheck poppy
 
+# Fails when one of the commands is missing
+tools-present:
+	@for tool in $(TOOL_COMMANDS); do \
+		command -v $$tool > /dev/null || { echo "$$tool is not installed" >&2; exit 1; }; \
+	done
+
 # ------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------
@@ -35,6 +41,12 @@ SYNTH_SCRIPTS := tools/synth.tcl
 # The flow's make takes laypnr in place of OpenROAD.
 LAYOUT_EXE     := $(shell command -v laypnr 2>/dev/null)
 FLOW_TOOL_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# The engine's own tree. laypnr's tree builder spends skew on timing
+# unless -max_skew bounds it, and CTS_ARGS replaces the flow's cluster
+# size, so the kit's fanout limit of 8 is given again.
+FLOW_TOOL_VARS_me_engine_route = \
+	CTS_ARGS='-sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.2'
 
 # run_layout_script SCRIPT,LOG: a plain OpenROAD script on laypnr.
 # Its databases are readable by laypnr alone, so layouts leave as DEF.
