@@ -47,9 +47,9 @@ CLOCKS_me_engine     := clk
 CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
-.PHONY: FORCE all help synth check bench place-engine eqcheck early signoff \
+.PHONY: FORCE all help synth check bench place-engine route-engine views-engine eqcheck early signoff \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
-	lock-design-bench-engine lock-design-bench-top clean
+	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean
 
 all: synth
 
@@ -58,6 +58,8 @@ help:
 	@echo "make check         what CI runs"
 	@echo "make bench         the testbench on the RTL, by sign-off's design and bench checks"
 	@echo "make place-engine  the engine's flow through global placement"
+	@echo "make route-engine  the engine from synthesis to GDS (build/route/me_engine)"
+	@echo "make views-engine  the engine's LEF, Liberty per corner, DEF and GDS for the top"
 	@echo "make eqcheck       equivalence of the placed engine against its RTL"
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
@@ -94,7 +96,7 @@ FLOW_WORK_me_engine   := $(CURDIR)/build/place/me_engine/flow
 # The flow runs its stages one at a time, apart from this make's jobs and options.
 flow_make = env -u MAKEFLAGS -u MFLAGS make -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG_$(1)) WORK_HOME=$(FLOW_WORK_$(1)) \
-	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS)
+	NUM_CORES=$(THREADS) $(FLOW_TOOL_VARS) $(FLOW_TOOL_VARS_$(1))
 flow_variable = $$($(call flow_make,$(1)) print-$(2) | sed -n 's/^$(2): //p')
 
 place-engine: build/place/me_engine/placed.def
@@ -120,6 +122,162 @@ build/place/me_engine/placed.def: build/place/me_engine/inputs.sha256 build/synt
 	LAYOUT_DB=$$results/3_3_place_gp.odb LAYOUT_DEF=$(@D)/placed.def.tmp LAYOUT_NETLIST=$(@D)/placed.v \
 	    $(call run_layout_script,scripts/export_layout.tcl,$(@D)/export.log) > /dev/null
 	mv $(@D)/placed.def.tmp $@
+
+# ------------------------------------------------------------------
+# Engine from synthesis to GDS
+# ------------------------------------------------------------------
+
+# Each stage keeps its database in the flow's results. A stage runs
+# again when its scripts, its part of the settings or an earlier stage
+# change, and it drops the databases of the stages after it.
+ROUTE_DIR                  := build/route/me_engine
+FLOW_CONFIG_me_engine_route := $(FLOW_CONFIG_me_engine)
+FLOW_WORK_me_engine_route   := $(CURDIR)/$(ROUTE_DIR)/flow
+ROUTE_RESULTS              := $(FLOW_WORK_me_engine_route)/results/ihp-sg13g2/me_engine/base
+ROUTE_REPORTS              := $(FLOW_WORK_me_engine_route)/reports/ihp-sg13g2/me_engine/base
+ROUTE_LOGS                 := $(FLOW_WORK_me_engine_route)/logs/ihp-sg13g2/me_engine/base
+ROUTE_STAGES               := floorplan place cts grt route eco final
+
+# Settings sections of the flow configuration that each stage reads
+route_sections_floorplan := |config.mk|Libraries and constraints|Floorplan|
+route_sections_place     := |Placement|
+route_sections_cts       := |Clock tree|
+route_sections_grt       := |Global route|
+route_sections_route     := |Detailed route|
+route_sections_eco       := |ECO and fill|
+route_sections_final     := ||
+
+route_inputs_floorplan := build/synth/me_engine/synth.v constraints/me_engine.func.sdc \
+	flow/me_engine/floorplan.tcl flow/me_engine/pins.tcl flow/me_engine/macros.tcl \
+	flow/me_engine/pdn.tcl flow/common/scan_swap.tcl flow/common/rows.tcl \
+	flow/common/grid_check.tcl flow/common/tracks.tcl
+route_inputs_place     := flow/me_engine/place.tcl flow/common/scan_stitch.tcl
+route_inputs_cts       := flow/me_engine/cts_pre.tcl flow/me_engine/cts.tcl flow/common/post_cts.tcl
+route_inputs_grt       := flow/common/fastroute.tcl flow/common/report.tcl scripts/judge_global_route.py
+route_inputs_route     :=
+route_inputs_eco       := flow/me_engine/eco.tcl
+route_inputs_final     := flow/common/report.tcl
+
+# Databases that a stage writes, and those of every later stage
+route_outputs_floorplan := 1_synth.* 2_* 3_* 4_* 5_* 6_* route.guide
+route_outputs_place     := 3_* 4_* 5_* 6_* route.guide
+route_outputs_cts       := 4_* 5_* 6_* route.guide
+route_outputs_grt       := 5_* 6_* route.guide
+route_outputs_route     := 5_2_* 5_3_* 5_route.* 6_*
+route_outputs_eco       := 6_*
+route_outputs_final     := 6_final.* 6_1_merged.* 6_report*
+
+route_previous_place := floorplan
+route_previous_cts   := place
+route_previous_grt   := cts
+route_previous_route := grt
+route_previous_eco   := route
+route_previous_final := eco
+
+route_config_section = awk -v want='$(1)' \
+	'rule && /^\# [A-Za-z]/ { title = substr($$0, 3) } { rule = /^\# ---/ } \
+	index(want, "|" title "|") { print }' $(FLOW_CONFIG_me_engine)
+
+$(ROUTE_DIR)/stamps/%.sha256: FORCE
+	@mkdir -p $(@D)
+	@$(call route_config_section,$(route_sections_$*)) > $(@D)/$*.settings
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" \
+	    "$(if $(filter cts,$*),$(FLOW_TOOL_VARS_me_engine_route))" -- \
+	    $(@D)/$*.settings $(route_inputs_$*)
+
+# route_stage STAGE,TARGETS: run the flow to the stage's databases
+route_stage = cd $(ROUTE_RESULTS) && rm -f $(route_outputs_$(1)) && cd $(CURDIR) && \
+	$(call flow_make,me_engine_route) -o $(ROUTE_RESULTS)/1_2_yosys.v -o $(ROUTE_RESULTS)/1_2_yosys.sdc \
+	    SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/me_engine/synth.v \
+	    $(addprefix $(ROUTE_RESULTS)/,$(2)) > $(ROUTE_DIR)/$(1).log 2>&1 \
+	    || { tail -40 $(ROUTE_DIR)/$(1).log; exit 1; }
+
+# route_report STAGE: slack, area and worst paths of a stage's database
+route_report = $(call flow_make,me_engine_route) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1) run > $(ROUTE_DIR)/report_$(1).log 2>&1 \
+	    || { tail -40 $(ROUTE_DIR)/report_$(1).log; exit 1; }; \
+	cp $(ROUTE_REPORTS)/$(1)_summary.rpt $(ROUTE_DIR)/$(1)_summary.rpt; \
+	sed 's/^/  /' $(ROUTE_DIR)/$(1)_summary.rpt
+
+$(ROUTE_DIR)/floorplan.done: $(ROUTE_DIR)/stamps/floorplan.sha256 build/synth/me_engine/synth.v
+	@echo "me_engine: floorplan"
+	@test -n "$(LAYOUT_EXE)" || { echo "the layout tool is not installed"; exit 1; }
+	@mkdir -p $(ROUTE_RESULTS)
+	@cp build/synth/me_engine/synth.v $(ROUTE_RESULTS)/1_2_yosys.v
+	@cp $(call flow_variable,me_engine_route,SDC_FILE) $(ROUTE_RESULTS)/1_2_yosys.sdc
+	@$(call route_stage,floorplan,2_floorplan.odb 2_floorplan.sdc)
+	@touch $@
+
+$(ROUTE_DIR)/place.done: $(ROUTE_DIR)/stamps/place.sha256 $(ROUTE_DIR)/floorplan.done
+	@echo "me_engine: placement"
+	@$(call route_stage,place,3_place.odb 3_place.sdc)
+	@$(call route_report,3_place)
+	@touch $@
+
+$(ROUTE_DIR)/cts.done: $(ROUTE_DIR)/stamps/cts.sha256 $(ROUTE_DIR)/place.done
+	@echo "me_engine: clock tree"
+	@$(call route_stage,cts,4_cts.odb 4_cts.sdc)
+	@grep -h "FLW-097[0-9]" $(ROUTE_LOGS)/4_1_cts.log | sed 's/^/  /'
+	@$(call route_report,4_cts)
+	@touch $@
+
+# Detailed routing waits for zero overflow and nearly met setup.
+$(ROUTE_DIR)/grt.done: $(ROUTE_DIR)/stamps/grt.sha256 $(ROUTE_DIR)/cts.done
+	@echo "me_engine: global route"
+	@$(call route_stage,grt,5_1_grt.odb 5_1_grt.sdc)
+	@$(call route_report,5_1_grt)
+	@$(PYTHON) scripts/judge_global_route.py --log $(ROUTE_LOGS)/5_1_grt.log \
+	    --summary $(ROUTE_DIR)/5_1_grt_summary.rpt \
+	    --floor $(call flow_variable,me_engine_route,GRT_SLACK_FLOOR)
+	@touch $@
+
+$(ROUTE_DIR)/route.done: $(ROUTE_DIR)/stamps/route.sha256 $(ROUTE_DIR)/grt.done
+	@echo "me_engine: detailed route, antennas and filler cells"
+	@$(call route_stage,route,5_route.odb 5_route.sdc)
+	@touch $@
+
+$(ROUTE_DIR)/eco.done: $(ROUTE_DIR)/stamps/eco.sha256 $(ROUTE_DIR)/route.done
+	@echo "me_engine: ECO and metal fill"
+	@$(call route_stage,eco,6_1_fill.odb 6_1_fill.sdc)
+	@grep -h "FLW-098" $(ROUTE_LOGS)/6_1_fill.log | sed 's/^/  /'
+	@touch $@
+
+$(ROUTE_DIR)/final.done: $(ROUTE_DIR)/stamps/final.sha256 $(ROUTE_DIR)/eco.done
+	@echo "me_engine: final netlist, DEF and GDS"
+	@$(call route_stage,final,6_final.def 6_final.v 6_final.sdc 6_final.gds)
+	@$(call route_report,6_final)
+	@cp $(ROUTE_RESULTS)/6_final.def $(ROUTE_DIR)/me_engine.def
+	@cp $(ROUTE_RESULTS)/6_final.v $(ROUTE_DIR)/me_engine.v
+	@cp $(ROUTE_RESULTS)/6_final.gds $(ROUTE_DIR)/me_engine.gds
+	@touch $@
+
+route-engine: $(ROUTE_DIR)/final.done
+
+# ------------------------------------------------------------------
+# Engine views for the top
+# ------------------------------------------------------------------
+
+# Each corner's Liberty is written in a session of its own, from the
+# constraints without driving cells (flow/common/abstract.tcl).
+ENGINE_VIEWS := build/place/me_engine/views
+VIEW_CORNERS := slow typ fast
+
+$(ENGINE_VIEWS)/views.done: $(ROUTE_DIR)/final.done flow/common/abstract.tcl
+	@echo "me_engine: views"
+	@mkdir -p $(@D)
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call flow_make,me_engine_route) RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	        ABSTRACT_SOURCE=6_final CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner \
+	        run > $(ROUTE_DIR)/abstract_$$corner.log 2>&1 \
+	        || { tail -30 $(ROUTE_DIR)/abstract_$$corner.log; exit 1; }; \
+	    cp $(ROUTE_RESULTS)/me_engine_$$corner.lib $(@D)/me_engine_$$corner.lib; \
+	done
+	@cp $(ROUTE_RESULTS)/me_engine.lef $(@D)/me_engine.lef
+	@cp $(ROUTE_DIR)/me_engine.def $(ROUTE_DIR)/me_engine.gds $(@D)/
+	@ls $(@D)
+	@touch $@
+
+views-engine: $(ENGINE_VIEWS)/views.done
 
 # ------------------------------------------------------------------
 # Equivalence of the placed engine
@@ -191,11 +349,24 @@ floorplan-bad-case:
 	grep -q "FAIL pins: .*rreq_valid.*south" build/floorplan-bad-case.log
 	@echo "the floorplan check fails on tests/cases/floorplan/engine_pin_south.def, as it must"
 
+# The global-route gate must stop on overflow and on a slack below the floor.
+route-judge-bad-case:
+	@mkdir -p build/route
+	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/overflow.log \
+	    --summary tests/cases/global_route/summary.rpt --floor -1.0 > build/route/judge-bad-case.log 2>&1
+	grep -q "overflow left" build/route/judge-bad-case.log
+	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/no_overflow.log \
+	    --summary tests/cases/global_route/summary.rpt --floor -0.15 > build/route/judge-bad-case.log 2>&1
+	grep -q "below the floor" build/route/judge-bad-case.log
+	$(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/no_overflow.log \
+	    --summary tests/cases/global_route/summary.rpt --floor -1.0
+	@echo "the global-route gate stops on overflow and on slack below its floor, as it must"
+
 # ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-check: lock-design-bench place-engine eqcheck early floorplan-check floorplan-bad-case
+check: lock-design-bench place-engine eqcheck early floorplan-check floorplan-bad-case route-judge-bad-case
 	@echo "make check: all passed"
 
 clean:

@@ -23,8 +23,14 @@ close $source_sdc
 close $view_sdc
 
 load_design $stem.odb ${stem}_view.sdc
-estimate_parasitics -placement
-if { [string match "4_*" $stem] || [string match "5_*" $stem] } {
+
+# Extracted wires where the final stage wrote them, else estimates
+if { [file exists $::env(RESULTS_DIR)/$stem.spef] } {
+  read_spef $::env(RESULTS_DIR)/$stem.spef
+} else {
+  estimate_parasitics -placement
+}
+if { ![string match "3_*" $stem] } {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]

@@ -10,7 +10,18 @@ load_design $stem.odb $stem.sdc
 if { ![string match "3_*" $stem] } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Parasitics by stage: placement, global routes, or extracted wires
+if { [string match "5_1_*" $stem] } {
+  estimate_parasitics -global_routing
+} elseif { [string match "5_*" $stem] || [string match "6_*" $stem] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/${stem}_report.spef
+  read_spef $::env(RESULTS_DIR)/${stem}_report.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -65,15 +65,47 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
 # Clock tree
 # ------------------------------------------------------------------
 
-# The kit's fanout limit of 8 also binds the tree's leaves.
+# The kit's fanout limit of 8 also binds the tree's leaves. The skew
+# bound and the tree's other options come with the layout tool's
+# settings (tools/tools.mk), because they replace these.
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export PRE_CTS_TCL            = $(LEVEL_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------
-# Routing and abstract
+# Global route
 # ------------------------------------------------------------------
 
-export FILL_CELLS      = sg13g2_fill_1 sg13g2_fill_2
-export ABSTRACT_SOURCE ?= 4_cts
+# Detailed routing starts only from zero overflow and a worst setup
+# slack above this floor, in ns, at the slow corner.
+export GRT_SLACK_FLOOR              = -0.15
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------
+# ECO and fill
+# ------------------------------------------------------------------
+
+# The ECO runs on the routed database ahead of metal fill, so that
+# fill sees the final wires. The fill stage drops the route stage's
+# variables, so the ECO has its own.
+export PRE_DENSITY_FILL_TCL = $(LEVEL_DIR)/eco.tcl
+export ECO_SETUP_MARGIN     = 0.05
+export ECO_HOLD_MARGIN      = 0.05
+export ECO_ANTENNA_ROUNDS   = 5
+export ECO_FILL_CELLS       = $(FILL_CELLS)
+export USE_FILL             = 1
+
+# ------------------------------------------------------------------
+# Abstract
+# ------------------------------------------------------------------
+
+export ABSTRACT_SOURCE ?= 6_final
