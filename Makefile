@@ -18,6 +18,8 @@ EQUIV_WALL_S ?= 900
 
 export PDK_ROOT
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 # The platform's cells that synthesis must not pick (its DONT_USE_CELLS)
