@@ -49,7 +49,7 @@ CLOCKS_me_engine     := clk
 CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
-.PHONY: FORCE all help synth check bench place-engine route-engine views-engine eqcheck early signoff \
+.PHONY: FORCE all help synth check bench place-engine route-engine views-engine equivalence early signoff \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean
 
@@ -62,7 +62,7 @@ help:
 	@echo "make place-engine  the engine's flow through global placement"
 	@echo "make route-engine  the engine from synthesis to GDS (build/route/me_engine)"
 	@echo "make views-engine  the engine's LEF, Liberty per corner, DEF and GDS for the top"
-	@echo "make eqcheck       equivalence of the placed engine against its RTL"
+	@echo "make equivalence   equivalence of the placed engine against its RTL"
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make signoff       the whole sign-off (not ready: fails)"
@@ -285,16 +285,16 @@ views-engine: $(ENGINE_VIEWS)/views.done
 # Equivalence of the placed engine
 # ------------------------------------------------------------------
 
-eqcheck: build/eqcheck/me_engine/passed
+equivalence: build/equivalence/me_engine/passed
 
-build/eqcheck/me_engine/inputs.sha256: FORCE build/place/me_engine/placed.def build/synth/me_engine/synth.v
+build/equivalence/me_engine/inputs.sha256: FORCE build/place/me_engine/placed.def build/synth/me_engine/synth.v
 	@scripts/stamp.sh $@ "$(EQUIV_VERSION)" "$(SYNTH_VERSION)" "$(THREADS)" "$(EQUIV_WALL_S)" -- \
 	    build/place/me_engine/placed.v build/synth/me_engine/stages $(RTL_me_engine) $(EQUIV_SCRIPTS)
 
-build/eqcheck/me_engine/passed: build/eqcheck/me_engine/inputs.sha256 build/place/me_engine/placed.def
+build/equivalence/me_engine/passed: build/equivalence/me_engine/inputs.sha256 build/place/me_engine/placed.def
 	@echo "equivalence of the placed engine against its RTL"
 	rm -f $@
-	$(call run_equivalence,me_engine,build/place/me_engine/placed.v,build/eqcheck/me_engine/run,build/synth/me_engine/stages,$(CLOCKS_me_engine),$(BLACKBOXES_me_engine),$(RTL_me_engine))
+	$(call run_equivalence,me_engine,build/place/me_engine/placed.v,build/equivalence/me_engine/run,build/synth/me_engine/stages,$(CLOCKS_me_engine),$(BLACKBOXES_me_engine),$(RTL_me_engine))
 	touch $@
 
 # ------------------------------------------------------------------
@@ -368,8 +368,8 @@ route-judge-bad-case:
 # Continuous integration
 # ------------------------------------------------------------------
 
-check: lock-design-bench place-engine eqcheck early floorplan-check floorplan-bad-case route-judge-bad-case
+check: lock-design-bench place-engine equivalence early floorplan-check floorplan-bad-case route-judge-bad-case
 	@echo "make check: all passed"
 
 clean:
-	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/eqcheck build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
+	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/equivalence build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
