@@ -64,3 +64,13 @@ run_equivalence = EQUIV_THREADS=$(THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	$(7)
 
 EQUIV_SCRIPTS := tools/eqcheck
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+# run_simulation FILE_LIST,TOP,LOG: compile and run a testbench in four
+# states; the exit status is non-zero on an error or a failed assertion
+SIMULATE       := tools/simulate.sh
+run_simulation = SIM_THREADS=$(SIM_THREADS) $(SIMULATE) $(1) $(2) $(3)
+SIM_THREADS   ?= 1
