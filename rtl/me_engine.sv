@@ -164,7 +164,7 @@ module me_engine
   // ------------------------------------------------------------------
 
   logic        return_expected;
-  logic [15:0] retired_reference_sum;
+  logic signed [16:0] retired_sum_negated;
   logic [31:0] retired_reference_variance;
   logic [7:0]  retired_dx;
   logic [7:0]  retired_dy;
@@ -189,7 +189,7 @@ module me_engine
     .read_offset                (read_offset),
     .read_ref_group             (read_ref_group),
     .read_last                  (read_last),
-    .retired_reference_sum      (retired_reference_sum),
+    .retired_sum_negated        (retired_sum_negated),
     .retired_reference_variance (retired_reference_variance),
     .retired_dx                 (retired_dx),
     .retired_dy                 (retired_dy),
@@ -280,7 +280,7 @@ module me_engine
     .candidate_sum      (candidate_sum),
     .candidate_squares  (candidate_squares),
     .cross_sum          (cross_sum),
-    .reference_sum      (retired_reference_sum),
+    .reference_sum_negated (retired_sum_negated),
     .reference_variance (retired_reference_variance),
     .busy               (norm_busy),
     .score_valid        (score_valid),

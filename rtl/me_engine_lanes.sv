@@ -233,13 +233,16 @@ module me_engine_lanes
   end
 
   // ------------------------------------------------------------------
-  // Accumulate over the candidate's reads
+  // Sum over the lanes
   // ------------------------------------------------------------------
 
   logic [18:0] square_total;
   logic [18:0] product_total;
-  logic        restart;
-  logic        clk_sums;
+  logic [18:0] square_lanes;
+  logic [18:0] product_lanes;
+  logic        lanes_valid;
+  logic        lanes_last;
+  logic        clk_lanes;
 
   always_comb begin
     square_total  = '0;
@@ -250,39 +253,98 @@ module me_engine_lanes
     end
   end
 
-  // The first read of a candidate overwrites the sums of the one before
+  me_clock_gate u_gate_lanes (
+    .clk         (clk),
+    .enable      (product_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_lanes)
+  );
+
+  always_ff @(posedge clk_lanes or negedge rst_n) begin
+    if (!rst_n) begin
+      square_lanes  <= '0;
+      product_lanes <= '0;
+    end else begin
+      square_lanes  <= square_total;
+      product_lanes <= product_total;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      restart    <= 1'b1;
-      sums_ready <= 1'b0;
+      lanes_valid <= 1'b0;
+      lanes_last  <= 1'b0;
+    end else begin
+      lanes_valid <= product_valid;
+      lanes_last  <= product_last;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Accumulate over the candidate's reads
+  // ------------------------------------------------------------------
+
+  // The pixel sum is one stage shorter than the products, so its
+  // accumulator register lines up with the lane sums. The square and cross
+  // sums leave before their accumulator registers, so that the lane sum
+  // register costs the normalization no cycle.
+  logic        restart;
+  logic        pixel_restart;
+  logic [23:0] squares_held;
+  logic [23:0] cross_held;
+  logic        clk_pixel_total;
+  logic        clk_sums;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_restart <= 1'b1;
+      restart       <= 1'b1;
+      sums_ready    <= 1'b0;
     end else begin
       sums_ready <= product_valid && product_last;
       if (product_valid) begin
-        restart <= product_last;
+        pixel_restart <= product_last;
+      end
+      if (lanes_valid) begin
+        restart <= lanes_last;
       end
     end
   end
 
-  me_clock_gate u_gate_sums (
+  me_clock_gate u_gate_pixel_total (
     .clk         (clk),
     .enable      (product_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_pixel_total)
+  );
+
+  always_ff @(posedge clk_pixel_total or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_sum <= '0;
+    end else if (pixel_restart) begin
+      candidate_sum <= 16'(pixel_sum);
+    end else begin
+      candidate_sum <= candidate_sum + 16'(pixel_sum);
+    end
+  end
+
+  assign candidate_squares = (restart ? 24'd0 : squares_held) + 24'(square_lanes);
+  assign cross_sum         = (restart ? 24'd0 : cross_held) + 24'(product_lanes);
+
+  me_clock_gate u_gate_sums (
+    .clk         (clk),
+    .enable      (lanes_valid || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (clk_sums)
   );
 
   always_ff @(posedge clk_sums or negedge rst_n) begin
     if (!rst_n) begin
-      candidate_sum     <= '0;
-      candidate_squares <= '0;
-      cross_sum         <= '0;
-    end else if (restart) begin
-      candidate_sum     <= 16'(pixel_sum);
-      candidate_squares <= 24'(square_total);
-      cross_sum         <= 24'(product_total);
+      squares_held <= '0;
+      cross_held   <= '0;
     end else begin
-      candidate_sum     <= candidate_sum + 16'(pixel_sum);
-      candidate_squares <= candidate_squares + 24'(square_total);
-      cross_sum         <= cross_sum + 24'(product_total);
+      squares_held <= candidate_squares;
+      cross_held   <= cross_sum;
     end
   end
 

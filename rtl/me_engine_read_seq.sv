@@ -32,7 +32,7 @@ module me_engine_read_seq
   output logic                   read_last,
 
   // Candidate whose reads ended with the last frame
-  output logic [15:0]            retired_reference_sum,
+  output logic signed [16:0]     retired_sum_negated,
   output logic [31:0]            retired_reference_variance,
   output logic [7:0]             retired_dx,
   output logic [7:0]             retired_dy,
@@ -72,9 +72,9 @@ module me_engine_read_seq
   // Block statistics from the header
   // ------------------------------------------------------------------
 
-  logic        clk_statistics;
-  logic [15:0] reference_sum;
-  logic [31:0] reference_variance;
+  logic               clk_statistics;
+  logic signed [16:0] reference_sum_negated;
+  logic        [31:0] reference_variance;
 
   // Clock gates stay open in reset, so that every gated register sees the
   // reset even where the reset falls before the first clock edge.
@@ -87,11 +87,11 @@ module me_engine_read_seq
 
   always_ff @(posedge clk_statistics or negedge rst_n) begin
     if (!rst_n) begin
-      reference_sum      <= '0;
-      reference_variance <= '0;
+      reference_sum_negated <= '0;
+      reference_variance    <= '0;
     end else begin
-      reference_sum      <= head_data[15:0];
-      reference_variance <= head_data[47:16];
+      reference_sum_negated <= -17'(head_data[15:0]);
+      reference_variance    <= head_data[47:16];
     end
   end
 
@@ -134,7 +134,7 @@ module me_engine_read_seq
 
   logic        clk_context;
   logic        active;
-  logic [15:0] context_reference_sum;
+  logic signed [16:0] context_sum_negated;
   logic [31:0] context_reference_variance;
   logic [7:0]  context_dx;
   logic [7:0]  context_dy;
@@ -165,7 +165,7 @@ module me_engine_read_seq
 
   always_ff @(posedge clk_context or negedge rst_n) begin
     if (!rst_n) begin
-      context_reference_sum      <= '0;
+      context_sum_negated        <= '0;
       context_reference_variance <= '0;
       context_dx                 <= '0;
       context_dy                 <= '0;
@@ -181,7 +181,7 @@ module me_engine_read_seq
         context_offset[part]      <= '0;
       end
     end else begin
-      context_reference_sum      <= reference_sum;
+      context_sum_negated        <= reference_sum_negated;
       context_reference_variance <= reference_variance;
       context_dx                 <= head_dx;
       context_dy                 <= head_dy;
@@ -280,13 +280,13 @@ module me_engine_read_seq
 
   always_ff @(posedge clk_retire or negedge rst_n) begin
     if (!rst_n) begin
-      retired_reference_sum      <= '0;
+      retired_sum_negated        <= '0;
       retired_reference_variance <= '0;
       retired_dx                 <= '0;
       retired_dy                 <= '0;
       retired_sequence           <= '0;
     end else begin
-      retired_reference_sum      <= context_reference_sum;
+      retired_sum_negated        <= context_sum_negated;
       retired_reference_variance <= context_reference_variance;
       retired_dx                 <= context_dx;
       retired_dy                 <= context_dy;
