@@ -92,6 +92,7 @@ module me_loader (
   // Hazards
   logic [3:0]     blocks_ahead;
   logic [3:0]     blocks_ahead_next;
+  logic [5:0]     oldest_window_first;
   logic [5:0]     strip_distance;
   logic [5:0]     strip_distance_next;
   logic           ref_allowed;
@@ -123,10 +124,14 @@ module me_loader (
 
   // The pins feed this register on the ungated clock, so that a driver
   // changing px_data at the clock edge is sampled alike in every simulator.
+  // It loads whenever px_ready is high, whatever px_valid says: the beat in
+  // it then moves on in this cycle if it is valid, and a word loaded without
+  // px_valid is never marked valid. So px_valid, which arrives late from the
+  // pins, drives one flop and not the 128 enables.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
-    end else if (accept) begin
+    end else if (px_ready) begin
       beat_data <= px_data;
     end
   end
@@ -151,8 +156,19 @@ module me_loader (
   assign ref_allowed  = (blocks_ahead < 4'd8);
 
   // Strip k overwrites strip k-24, which the oldest unfinished block may
-  // still read. Window starts only grow with the block number.
-  assign strip_distance = strip_number - window_first[finished_count[2:0]];
+  // still read. Window starts only grow with the block number, so the
+  // window start is read from the table a cycle late: a stale entry is an
+  // older block's and only holds a strip back longer. A block's own entry
+  // is written at its first reference beat, 16 beats before its strips.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_window_first <= '0;
+    end else begin
+      oldest_window_first <= window_first[finished_count[2:0]];
+    end
+  end
+
+  assign strip_distance = strip_number - oldest_window_first;
   assign strip_allowed  = (strip_distance < 6'd24);
 
   assign destination_ok = in_strips ? (queue_has_space[strip_row[1:0]] & strip_allowed)
@@ -304,7 +320,7 @@ module me_loader (
   // as it is now.
   assign blocks_ahead_next   = block_count_next - finished_count;
   assign ref_allowed_next    = (blocks_ahead_next < 4'd8);
-  assign strip_distance_next = strip_number_next - window_first[finished_count[2:0]];
+  assign strip_distance_next = strip_number_next - oldest_window_first;
   assign strip_allowed_next  = (strip_distance_next < 6'd24);
 
   assign destination_ok_next = in_strips_next
@@ -403,6 +419,11 @@ module me_loader (
   // ================================================================
   // Checks
   // ================================================================
+
+  // A ready input register never holds a beat that stays
+  ready_beat_moves : assert property (
+    @(posedge clk) disable iff (!rst_n) px_ready && beat_valid |-> move
+  );
 
   strips_within_reach : assert property (
     @(posedge clk) disable iff (!rst_n) move && in_strips |-> strip_distance < 6'd24

@@ -74,6 +74,10 @@ module me_loader_pair_queue (
   assign head_load      = head_from_tail | (push & ((count == 2'd0) | ((count == 2'd1) & pop)));
   assign tail_load      = push & ~pop & (count == 2'd1);
 
+  // The head takes the tail exactly when the queue is full, since no push
+  // meets a full queue. Selecting by the count alone keeps the late grant
+  // off the 138 data selects; it only opens the clock gate.
+
   // Clock gates stay open in reset, so that gated registers clear from any
   // start state in simulation as in silicon.
   me_clock_gate u_head_gate (
@@ -95,7 +99,7 @@ module me_loader_pair_queue (
       head_addr      <= '0;
       head_data      <= '0;
       head_strip_end <= 1'b0;
-    end else if (head_from_tail) begin
+    end else if (count == 2'd2) begin
       head_addr      <= tail_addr;
       head_data      <= tail_data;
       head_strip_end <= tail_strip_end;

@@ -45,6 +45,9 @@ module me_ref_stats (
   logic [16:0] partial;
   logic        multiply_last;
   logic        variance_ready;
+  logic        low_ready;
+  logic [15:0] variance_low;
+  logic        variance_borrow;
 
   // ================================================================
   // Stage 0: input register
@@ -152,21 +155,30 @@ module me_ref_stats (
   end
 
   // ================================================================
-  // Stage 4: variance term
+  // Stage 4: variance term, low half then high half
   // ================================================================
 
+  // The 32-bit subtraction takes two cycles with the borrow in between;
+  // the operands hold until the next block, far away.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      variance_ready <= 1'b0;
-      stats_valid    <= 1'b0;
-      stats_sum      <= '0;
-      stats_variance <= '0;
+      variance_ready  <= 1'b0;
+      low_ready       <= 1'b0;
+      stats_valid     <= 1'b0;
+      variance_low    <= '0;
+      variance_borrow <= 1'b0;
+      stats_sum       <= '0;
+      stats_variance  <= '0;
     end else begin
       variance_ready <= multiply_last;
-      stats_valid    <= variance_ready;
+      low_ready      <= variance_ready;
+      stats_valid    <= low_ready;
       if (variance_ready) begin
+        {variance_borrow, variance_low} <= {1'b0, square_held[7:0], 8'd0} - {1'b0, product_low};
+      end
+      if (low_ready) begin
         stats_sum      <= multiplicand;
-        stats_variance <= {square_held, 8'd0} - {product_high, product_low};
+        stats_variance <= {square_held[23:8] - product_high - 16'(variance_borrow), variance_low};
       end
     end
   end
@@ -176,7 +188,7 @@ module me_ref_stats (
   // ================================================================
 
   blocks_far_apart : assert property (
-    @(posedge clk) disable iff (!rst_n) block_ready |-> !multiply_busy && !variance_ready
+    @(posedge clk) disable iff (!rst_n) block_ready |-> !multiply_busy && !variance_ready && !low_ready
   );
 
 endmodule
