@@ -4,13 +4,15 @@
 # Global-route overflow drawn over the macros
 # ------------------------------------------------------------------
 
-"""Writes a PPM picture of a die: macros in grey, and each gcell edge
-that the global route overflowed in red (horizontal) or yellow
-(vertical), brighter for larger overflow. Convert it to PNG with any
-image tool."""
+"""Writes a picture of a die: macros in grey, and each gcell edge that
+the global route overflowed in red (horizontal) or yellow (vertical),
+brighter for larger overflow. The picture is PNG where the output name
+ends in .png, else PPM."""
 
 import argparse
 import re
+import struct
+import zlib
 
 
 def main():
@@ -55,9 +57,23 @@ def main():
         fill(*(float(value) for value in match.groups()[2:]), colour)
 
     with open(arguments.out, "wb") as handle:
-        handle.write(b"P6 %d %d 255\n" % (arguments.width, height))
-        for row in pixels:
-            handle.write(bytes(value for pixel in row for value in pixel))
+        if arguments.out.endswith(".png"):
+            handle.write(png(pixels, arguments.width, height))
+        else:
+            handle.write(b"P6 %d %d 255\n" % (arguments.width, height))
+            for row in pixels:
+                handle.write(bytes(value for pixel in row for value in pixel))
+
+
+def png(pixels, width, height):
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    raw = b"".join(b"\0" + bytes(value for pixel in row for value in pixel) for row in pixels)
+    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
+    return b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) \
+        + chunk(b"IEND", b"")
 
 
 if __name__ == "__main__":
