@@ -36,10 +36,13 @@ export LEVEL_SDC_FILE ?= $(SDC_FILE)
 
 # 30 um margins around four 820.32 um engine columns at an 860 um
 # pitch. The height stacks the 706.86 um engine, the 40 um escape
-# channel, two 191.34 um bank rows around the 300 um crossbar channel,
-# and a 150.5 um north strip.
-export DIE_AREA  = 0 0 3460.32 1640.52
-export CORE_AREA = 30.24 30.24 3430.08 1610.28
+# channel, two 191.34 um bank rows around the 398.28 um crossbar
+# channel, and a 150.5 um north strip. Every bank's data reaches all
+# four return stations, so 512 bank bits cross each column boundary
+# beside the requests, loader and stream buses: 300 um of channel
+# overflowed at global route.
+export DIE_AREA  = 0 0 3460.32 1740.52
+export CORE_AREA = 30.24 30.24 3430.08 1710.28
 
 export MAKE_TRACKS        = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL      = $(LEVEL_DIR)/fastroute.tcl
@@ -60,9 +63,11 @@ export REMOVE_ABC_BUFFERS = 1
 # Placement
 # ------------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.50
-export GPL_TIMING_DRIVEN     = 0
-export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/place.tcl
+export PLACE_DENSITY                = 0.50
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
+export GPL_TIMING_DRIVEN            = 0
+export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/place.tcl
+export POST_RESIZE_TCL              = $(LEVEL_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------
 # Clock tree
@@ -72,6 +77,15 @@ export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
+
+# ------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------
+
+# make grt-top stops on overflow, on Metal3 or Metal5 over 80% at a
+# column boundary, and on setup below 5% of the period.
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grid_check.tcl
+export GRT_SLACK_FLOOR       = -0.42
 
 # ------------------------------------------------------------------
 # Routing

@@ -7,9 +7,9 @@
 # (banks 1, 3, 5, 7 mirrored so that their pins face north), crossbar
 # channel, north bank row (banks 0, 2, 4, 6, pins facing south) and
 # the north strip. Pair p sits in column p over engine p.
-set escape_channel  40.0
-set crossbar_channel 300.0
-set north_strip_min 150.0
+set escape_channel     40.0
+set north_strip        150.5
+set crossbar_channel_min 300.0
 set bank_pattern {g_bank\\?\[(\d+)\\?\]}
 
 set block [ord::get_db_block]
@@ -58,10 +58,10 @@ if { $engine_channel > 40.0 || $engine_channel < 0 } {
 # Rows from south to north
 set engine_y $core_bottom
 set south_bank_y [expr { $engine_y + $engine_height + $escape_channel }]
-set north_bank_y [expr { $south_bank_y + $bank_height + $crossbar_channel }]
-set north_strip [expr { $core_top - $north_bank_y - $bank_height }]
-if { $north_strip < $north_strip_min } {
-  utl::error FLW 964 "macros: north strip of $north_strip um, under $north_strip_min"
+set north_bank_y [expr { $core_top - $north_strip - $bank_height }]
+set crossbar_channel [expr { $north_bank_y - $south_bank_y - $bank_height }]
+if { $crossbar_channel < $crossbar_channel_min } {
+  utl::error FLW 964 "macros: crossbar channel of $crossbar_channel um, under $crossbar_channel_min"
 }
 
 proc snap { value } {
@@ -87,4 +87,4 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 966 "macros: channel between engines [format %.2f $engine_channel] um,\
-  north strip [format %.2f $north_strip] um"
+  crossbar channel [format %.2f $crossbar_channel] um"

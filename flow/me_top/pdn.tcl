@@ -38,15 +38,21 @@ set engine_channel [expr { ([$core dx] - 4 * $engine_width) / 3 }]
 set column_pitch [expr { ($engine_width + $engine_channel) / double($dbu) }]
 
 # Core grid
-# TopMetal1 straps repeat 20 times a column, so that one pair of them
-# falls in every channel between engines and gap between banks.
+# TopMetal1 strap pairs repeat 4 times a column, so that one pair falls
+# in every channel between engines and gap between banks, where it
+# joins the TopMetal2 straps over the bank rows to those over the
+# channel. Each strap joins every Metal1 rail through a via stack from
+# Metal2 to Metal5, which takes horizontal tracks from the crossbar
+# buses along its whole length, while the rails' own drop over 215 um
+# between straps stays far below a millivolt at the top's current.
+set straps_per_column 4
+set strap_spacing 6.0
 proc snap { value } {
   return [expr { round($value / 0.005) * 0.005 }]
 }
-set strap_pitch [snap [expr { $column_pitch / 20 }]]
+set strap_pitch [snap [expr { $column_pitch / $straps_per_column }]]
 set strap_offset [snap [expr { fmod(($engine_left - [$core xMin]) / double($dbu) \
   + $engine_width / double($dbu) + 8.0, $strap_pitch) }]]
-set strap_spacing [snap [expr { $strap_pitch / 2 - 4.0 }]]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch \

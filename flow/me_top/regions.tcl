@@ -1,0 +1,184 @@
+# ------------------------------------------------------------------
+# regions.tcl
+# Crossbar placement regions from the data flow
+# ------------------------------------------------------------------
+
+# Each engine's request and return stations stand in a band of the
+# channel over its own column, each pair's write queue in a band above
+# them, and each bank's data register in a band along the bank's pin
+# edge. A region also takes the logic in front of its registers (the
+# pair select ahead of a return station, the bank select ahead of an
+# SRAM's pins), which synthesis leaves without names, so that the long
+# wires of those cycles run between regions and not inside them.
+# Regions keep other cells out, so each band is sized to its cells.
+set bank_band 20.0
+set station_offset 150.0
+set station_band 60.0
+set queue_offset 260.0
+set queue_band 50.0
+set bank_pattern {^u_xbar\.g_bank\[(\d+)\]\.u_bank\.(data|read_valid|read_phase|u_data_gate)}
+set return_pattern {^u_xbar\.g_return\[(\d+)\]\.}
+set request_pattern {^u_xbar\.g_request\[(\d+)\]\.}
+set queue_pattern {^u_loader\.g_queue\[(\d+)\]\.}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Engine columns and bank edges
+set engines {}
+set banks [dict create]
+set channel_low 0
+set channel_high 1e12
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  if { $master_name eq "me_engine" } {
+    lappend engines [list [$box xMin] [$box xMax]]
+  } elseif { [string match "RM_IHPSG13_1P_512x64*" $master_name] } {
+    regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] match bank
+    dict set banks $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if { $bank % 2 } {
+      set channel_low [expr { max($channel_low, [$box yMax]) }]
+    } else {
+      set channel_high [expr { min($channel_high, [$box yMin]) }]
+    }
+  }
+}
+set engines [lsort -integer -index 0 $engines]
+if { [llength $engines] != 4 || [dict size $banks] != 8 } {
+  utl::error FLW 981 "regions: expected 4 engines and 8 banks"
+}
+
+# The channel's rows, which keep the macro halo from the bank edges
+set bank_top $channel_low
+set bank_bottom $channel_high
+set channel_low 1e12
+set channel_high 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $bank_top && [$box yMax] <= $bank_bottom } {
+    set channel_low [expr { min($channel_low, [$box yMin]) }]
+    set channel_high [expr { max($channel_high, [$box yMax]) }]
+  }
+}
+
+proc microns { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+# One region and group per box
+set regions [dict create]
+proc make_region { name x1 y1 x2 y2 } {
+  upvar regions regions
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  dict set regions $name $group
+}
+
+set station_low [expr { $channel_low + [microns $station_offset] }]
+set station_high [expr { $station_low + [microns $station_band] }]
+set queue_low [expr { $channel_low + [microns $queue_offset] }]
+set queue_high [expr { $queue_low + [microns $queue_band] }]
+if { $station_high > $queue_low || $queue_high > $channel_high - [microns $bank_band] } {
+  utl::error FLW 982 "regions: the channel is too low for the station and queue bands"
+}
+for { set column 0 } { $column < 4 } { incr column } {
+  lassign [lindex $engines $column] left right
+  make_region stations_$column $left $station_low $right $station_high
+  make_region queue_$column $left $queue_low $right $queue_high
+}
+dict for {bank box} $banks {
+  lassign $box left bottom right top
+  if { $bank % 2 } {
+    make_region bank_$bank $left $channel_low $right [expr { $channel_low + [microns $bank_band] }]
+  } else {
+    make_region bank_$bank $left [expr { $channel_high - [microns $bank_band] }] $right $channel_high
+  }
+}
+
+# Members by name
+set members [dict create]
+set registers [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [[$inst getMaster] isBlock] } {
+    if { [regexp {^u_xbar\.g_bank\[(\d+)\]\.} $name match bank] } {
+      dict lappend registers bank_$bank $inst
+    }
+    continue
+  }
+  set region ""
+  if { [regexp $bank_pattern $name match bank] } {
+    set region bank_$bank
+  } elseif { [regexp $return_pattern $name match engine] || [regexp $request_pattern $name match engine] } {
+    set region stations_$engine
+  } elseif { [regexp $queue_pattern $name match pair] } {
+    set region queue_$pair
+  }
+  if { $region ne "" } {
+    [dict get $regions $region] addInst $inst
+    dict incr members $region
+    if { [[$inst getMaster] isSequential] } {
+      dict lappend registers $region $inst
+    }
+  }
+}
+
+# Logic in front of each region's registers, back to the next register,
+# macro or port. A cell that feeds two regions joins neither.
+proc fan_in { inst } {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" } {
+      continue
+    }
+    if { [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] } {
+        set driver_inst [$driver getInst]
+        set master [$driver_inst getMaster]
+        if { ![$master isBlock] && ![$master isSequential] && [$driver_inst getGroup] eq "NULL" } {
+          lappend drivers $driver_inst
+        }
+      }
+    }
+  }
+  return $drivers
+}
+set claimed [dict create]
+dict for {region insts} $registers {
+  set seen [dict create]
+  set frontier $insts
+  while { [llength $frontier] > 0 } {
+    set next {}
+    foreach inst $frontier {
+      foreach driver [fan_in $inst] {
+        if { ![dict exists $seen $driver] } {
+          dict set seen $driver 1
+          lappend next $driver
+        }
+      }
+    }
+    set frontier $next
+  }
+  foreach inst [dict keys $seen] {
+    dict lappend claimed $inst $region
+  }
+}
+dict for {inst claimants} $claimed {
+  if { [llength $claimants] == 1 } {
+    [dict get $regions [lindex $claimants 0]] addInst $inst
+    dict incr members [lindex $claimants 0]
+  }
+}
+dict for {name group} $regions {
+  if { ![dict exists $members $name] } {
+    utl::error FLW 983 "regions: no cell matches region $name"
+  }
+  utl::info FLW 984 "regions: $name holds [dict get $members $name] cells"
+}
