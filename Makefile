@@ -49,7 +49,7 @@ CLOCKS_me_engine     := clk
 CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
-.PHONY: FORCE all help synth check bench place-engine route-engine views-engine equivalence early signoff \
+.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top equivalence early signoff \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean
 
@@ -62,6 +62,8 @@ help:
 	@echo "make place-engine  the engine's flow through global placement"
 	@echo "make route-engine  the engine from synthesis to GDS (build/route/me_engine)"
 	@echo "make views-engine  the engine's LEF, Liberty per corner, DEF and GDS for the top"
+	@echo "make place-top     the top's floorplan and placement on the engine views (build/place/me_top)"
+	@echo "make grt-top       the top's clock tree and global route; fails on overflow, layer use or slack"
 	@echo "make equivalence   equivalence of the placed engine against its RTL"
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
@@ -282,6 +284,88 @@ $(ENGINE_VIEWS)/views.done: $(ROUTE_DIR)/final.done flow/common/abstract.tcl
 views-engine: $(ENGINE_VIEWS)/views.done
 
 # ------------------------------------------------------------------
+# Top through placement and global route
+# ------------------------------------------------------------------
+
+# The top reads the engine's views from make views-engine, or from the
+# folder that TOP_ENGINE_VIEWS names (LEF, slow and fast Liberty).
+TOP_DIR               := build/place/me_top
+TOP_ENGINE_VIEWS      ?= $(ENGINE_VIEWS)
+TOP_VIEW_FILES        := $(addprefix $(TOP_ENGINE_VIEWS)/,me_engine.lef me_engine_slow.lib me_engine_fast.lib)
+top_views_made        := $(if $(filter $(ENGINE_VIEWS),$(TOP_ENGINE_VIEWS)),$(ENGINE_VIEWS)/views.done)
+FLOW_CONFIG_me_top    := flow/me_top/config.mk
+FLOW_WORK_me_top      := $(CURDIR)/$(TOP_DIR)/flow
+FLOW_TOOL_VARS_me_top  = ENGINE_VIEWS=$(abspath $(TOP_ENGINE_VIEWS))
+TOP_RESULTS           := $(FLOW_WORK_me_top)/results/ihp-sg13g2/me_top/base
+TOP_REPORTS           := $(FLOW_WORK_me_top)/reports/ihp-sg13g2/me_top/base
+TOP_LOGS              := $(FLOW_WORK_me_top)/logs/ihp-sg13g2/me_top/base
+
+# top_stage LOG,TARGETS: run the top's flow to the given databases
+top_stage = $(call flow_make,me_top) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc \
+	SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/me_top/synth.v \
+	$(addprefix $(TOP_RESULTS)/,$(2)) > $(TOP_DIR)/$(1).log 2>&1 || { tail -40 $(TOP_DIR)/$(1).log; exit 1; }
+
+# top_report STAGE: slack, area and worst paths of a stage's database
+top_report = $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
+	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1) run > $(TOP_DIR)/report_$(1).log 2>&1 \
+	    || { tail -40 $(TOP_DIR)/report_$(1).log; exit 1; }; \
+	cp $(TOP_REPORTS)/$(1)_summary.rpt $(TOP_REPORTS)/$(1)_setup.rpt $(TOP_REPORTS)/$(1)_hold.rpt $(TOP_DIR)/; \
+	sed 's/^/  /' $(TOP_DIR)/$(1)_summary.rpt
+
+# top_export STAGE,DEF: the stage's database as DEF and Verilog
+top_export = LAYOUT_DB=$(TOP_RESULTS)/$(1).odb LAYOUT_DEF=$(2).tmp LAYOUT_NETLIST=$(basename $(2)).v \
+	$(call run_layout_script,scripts/export_layout.tcl,$(TOP_DIR)/export_$(1).log) > /dev/null; \
+	mv $(2).tmp $(2)
+
+$(TOP_DIR)/inputs.sha256: FORCE build/synth/me_top/synth.v $(top_views_made)
+	@for view in $(TOP_VIEW_FILES); do \
+	    test -f $$view || { echo "missing engine view $$view: make views-engine, or give TOP_ENGINE_VIEWS"; exit 1; }; \
+	done
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" -- \
+	    build/synth/me_top/synth.v constraints/me_top.func.sdc flow/me_top flow/common \
+	    scripts/export_layout.tcl $(TOP_VIEW_FILES)
+
+$(TOP_DIR)/placed.def: $(TOP_DIR)/inputs.sha256
+	@echo "me_top: floorplan and placement"
+	@test -n "$(LAYOUT_EXE)" || { echo "the layout tool is not installed"; exit 1; }
+	@rm -rf $(FLOW_WORK_me_top) $(TOP_DIR)/placed.* $(TOP_DIR)/global_route.*
+	@mkdir -p $(TOP_RESULTS)
+	@cp build/synth/me_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	@cp $(call flow_variable,me_top,SDC_FILE) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(call top_stage,place,3_place.odb 3_place.sdc)
+	@grep -h "FLW-096[56]\|FLW-0984" $(TOP_LOGS)/2_2_floorplan_macro.log $(TOP_LOGS)/3_1_place_gp_skip_io.log | sed 's/^/  /'
+	@$(call top_report,3_place)
+	@$(call top_export,3_place,$@)
+
+place-top: $(TOP_DIR)/placed.def
+
+# Global route with the layer use at the floorplan's cut lines, a
+# congestion picture, and the gate on overflow, layer use and slack.
+$(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
+	flow/common/congestion_map.py scripts/judge_global_route.py
+	@echo "me_top: clock tree and global route"
+	@rm -f $@ $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	@$(call top_stage,global_route,5_1_grt.odb 5_1_grt.sdc)
+	@grep -h "CTS-0901" $(TOP_LOGS)/4_1_cts.log | sed 's/^/  /'
+	@grep -h "FLW-0931\|FLW-0991" $(TOP_LOGS)/2_4_floorplan_pdn.log $(TOP_LOGS)/5_1_grt.log | sed 's/^/  /'
+	@$(call top_report,5_1_grt)
+	@$(call top_export,5_1_grt,$(TOP_DIR)/global_route.def)
+	@$(PYTHON) flow/common/congestion_map.py --def $(TOP_DIR)/global_route.def \
+	    --congestion $(TOP_REPORTS)/congestion.rpt --out $(TOP_DIR)/congestion.png \
+	    --sizes me_engine=$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1x\2/p' $(TOP_ENGINE_VIEWS)/me_engine.lef) \
+	    RM_IHPSG13_1P_512x64_c2_bm_bist=784.48x191.34
+	@status=0; $(PYTHON) flow/common/layer_use.py --def $(TOP_DIR)/global_route.def \
+	    --guides $(TOP_RESULTS)/route.guide --engine-lef $(TOP_ENGINE_VIEWS)/me_engine.lef \
+	    > $(TOP_DIR)/layer_use.rpt || status=$$?; \
+	sed 's/^/  /' $(TOP_DIR)/layer_use.rpt; \
+	$(PYTHON) scripts/judge_global_route.py --log $(TOP_LOGS)/5_1_grt.log \
+	    --summary $(TOP_DIR)/5_1_grt_summary.rpt --floor $(call flow_variable,me_top,GRT_SLACK_FLOOR); \
+	test $$status -eq 0 || { echo "global route: Metal3 or Metal5 over its limit at a cut line"; exit 1; }
+	@touch $@
+
+grt-top: $(TOP_DIR)/global_route.done
+
+# ------------------------------------------------------------------
 # Equivalence of the placed engine
 # ------------------------------------------------------------------
 
@@ -336,12 +420,11 @@ floorplan-check: build/place/me_engine/placed.def
 	    --config $(FLOW_CONFIG_me_engine) --synth build/synth/me_engine/synth.v
 	$(PYTHON) scripts/check_floorplan.py --level me_top --config flow/me_top/config.mk
 
-# The top is placed outside CI, so its placed DEF is given by hand:
+# The top's placed DEF comes from make place-top, or is given by hand:
 # make floorplan-check-top TOP_DEF=path/to/placed.def
-TOP_DEF ?=
+TOP_DEF ?= $(TOP_DIR)/placed.def
 
-floorplan-check-top:
-	@test -n "$(TOP_DEF)" || { echo "give TOP_DEF, the placed DEF of me_top"; exit 1; }
+floorplan-check-top: $(TOP_DEF)
 	$(PYTHON) scripts/check_floorplan.py --level me_top --def $(TOP_DEF) --config flow/me_top/config.mk
 
 # The check must fail on an engine pin placed on the south edge.
@@ -372,4 +455,4 @@ check: lock-design-bench place-engine equivalence early floorplan-check floorpla
 	@echo "make check: all passed"
 
 clean:
-	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/equivalence build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
+	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/place/me_top build/equivalence build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
