@@ -62,9 +62,13 @@ proc scan_port_input_net { port_name } {
   return $net
 }
 
-# Pin that must be joined to a chain's last flop to reach an output port
+# Pin that must be joined to a chain's last flop to reach an output port.
+# A port that the RTL ties low got no port buffer, so one is added beside
+# its pin, for legalization to move onto a row: every port is then driven
+# by a buffer and not by the last flop.
 proc scan_port_output_target { port_name } {
-  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
   set net [$bterm getNet]
   if { $net ne "NULL" } {
     set driver [scan_driver_iterm $net]
@@ -75,7 +79,18 @@ proc scan_port_output_target { port_name } {
       }
     }
   }
-  return $bterm
+  set name [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_buffer]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  scan_reconnect $bterm $port_net
+  [$buffer findITerm X] connect $port_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr { max([$core xMin], min([$pin xMin], [$core xMax] - [[$buffer getMaster] getWidth])) }]
+  set y [expr { max([$core yMin], min([$pin yMin], [$core yMax] - [[$buffer getMaster] getHeight])) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
 }
 
 proc scan_output_net { iterm } {
