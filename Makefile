@@ -68,6 +68,8 @@ help:
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make signoff       the whole sign-off (not ready: fails)"
+	@echo "make own-signoff   the project's own sign-off scripts (scan flush, flat timing, floorplan and layout targets)"
+	@echo "make own-bad-cases each own sign-off script on its bad input, which it must fail"
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -456,3 +458,9 @@ check: lock-design-bench place-engine equivalence early floorplan-check floorpla
 
 clean:
 	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/place/me_top build/equivalence build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
+
+# ------------------------------------------------------------------
+# The project's own sign-off scripts
+# ------------------------------------------------------------------
+
+include scripts/signoff/signoff.mk

@@ -1,0 +1,278 @@
+# ------------------------------------------------------------------
+# signoff.mk
+# The project's own sign-off checks
+# ------------------------------------------------------------------
+
+.PHONY: own-signoff own-bad-cases own-cases \
+	own-scan-engine own-scan-top own-timing-engine own-timing-flat own-utilization \
+	own-channels own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top \
+	own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
+	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case
+
+OWN_DIR       := build/signoff/own
+OWN_CASES     := tests/cases/signoff
+OWN_THREADS   ?= 3
+own-%: THREADS = $(OWN_THREADS)
+own-%: SIM_THREADS = $(OWN_THREADS)
+
+# ------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------
+
+OWN_PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+OWN_CELL_LIB  := $(OWN_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+OWN_LEFS      := $(addprefix $(OWN_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+	RM_IHPSG13_1P_256x64_c2_bm_bist.lef RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+OWN_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+OWN_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The engine's routed layout and the top's, once it is routed
+OWN_ENGINE_NETLIST   ?= build/route/me_engine/me_engine.v
+OWN_ENGINE_FLOORPLAN ?= build/route/me_engine/flow/results/ihp-sg13g2/me_engine/base/2_floorplan.odb
+OWN_ENGINE_LEF       ?= build/place/me_engine/views/me_engine.lef
+OWN_TOP_DIR          ?= build/route/me_top
+OWN_TOP_NETLIST      ?= $(OWN_TOP_DIR)/me_top.v
+OWN_TOP_DEF          ?= $(OWN_TOP_DIR)/me_top.def
+OWN_TOP_GDS          ?= $(OWN_TOP_DIR)/me_top.gds
+
+# Sign-off runs, for their extracted parasitics and IR-drop figures
+OWN_ENGINE_SIGNOFF ?= build/signoff/me_engine
+OWN_TOP_SIGNOFF    ?= build/signoff/me_top
+
+# Hand-off list of the north-edge pins as built
+OWN_NORTH_PIN_LIST ?= $(OWN_DIR)/north_pins.csv
+
+# Corners: cell and SRAM Liberty, and the parasitics that sign-off extracts
+own_libs_slow := $(addprefix $(OWN_PLATFORM)/lib/,sg13g2_stdcell_slow_1p08V_125C.lib \
+	RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
+own_libs_fast := $(addprefix $(OWN_PLATFORM)/lib/,sg13g2_stdcell_fast_1p32V_m40C.lib \
+	RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib)
+own_spef_slow := parasitics/slow_1p08V_125C.spef
+own_spef_fast := parasitics/fast_1p32V_m40C.spef
+OWN_SESSIONS  := func:slow func:fast shift:slow shift:fast
+
+own_mode   = $(word 1,$(subst :, ,$(1)))
+own_corner = $(word 2,$(subst :, ,$(1)))
+
+# own_run NAME,LOG,COMMAND: run a check, keep its output in the log and
+# show its result line; no result line is a failure
+own_run = mkdir -p $(dir $(strip $(2))); status=0; ( $(3) ) > $(2) 2>&1 || status=$$?; \
+	grep -E "^(PASS|FAIL|SKIP) $(1):" $(2) | tail -1 | grep . \
+	    || { echo "FAIL $(1): no result line, see $(2)"; status=1; }; \
+	if [ $$status -ne 0 ] && grep -q "^PASS $(1):" $(2); then \
+	    echo "FAIL $(1): exit $$status after its result, see $(2)"; fi; \
+	exit $$status
+
+# own_expect_failure NAME,LOG,PATTERN,COMMAND: the check must fail with a
+# result line matching the pattern
+own_expect_failure = mkdir -p $(dir $(strip $(2))); \
+	if ( $(4) ) > $(2) 2>&1; then echo "$(1) passed on a bad input, see $(strip $(2))"; exit 1; fi; \
+	grep -E "$(strip $(3))" $(2) | tail -1 | grep . \
+	    || { echo "$(1) failed without the expected line, see $(strip $(2))"; exit 1; }
+
+# ------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------
+
+# own_scan TOP,NETLISTS,TEST_MODE,DIR: each step stops the check, since
+# the shell's exit on error does not hold inside a tested subshell
+own_scan = mkdir -p $(4) || exit 1; \
+	$(PYTHON) scripts/signoff/scan_shift.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
+	    --liberty $(OWN_CELL_LIB) --test-mode $(3) --out $(4) || exit 1; \
+	yosys -q -p "read_liberty -ignore_miss_func $(OWN_CELL_LIB); write_verilog -noattr $(4)/cells.v" \
+	    > $(4)/cells.log 2>&1 || { echo "FAIL scan_shift: no cell models from $(OWN_CELL_LIB), see $(4)/cells.log"; exit 1; }; \
+	status=0; $(call run_simulation,$(4)/files.f,scan_shift_tb,$(4)/simulation.log) || status=$$?; \
+	$(PYTHON) scripts/signoff/scan_shift.py judge --chains $(4)/chains.txt --log $(4)/simulation.log --status $$status
+
+own-scan-engine:
+	@$(call own_run,scan_shift,$(OWN_DIR)/scan-engine/check.log,\
+	    $(call own_scan,me_engine,$(OWN_ENGINE_NETLIST),1,$(OWN_DIR)/scan-engine))
+
+own-scan-top:
+	@$(call own_run,scan_shift,$(OWN_DIR)/scan-top/check.log,\
+	    $(call own_scan,me_top,$(OWN_ENGINE_NETLIST) $(OWN_TOP_NETLIST),1,$(OWN_DIR)/scan-top))
+
+# Fault 5 of the design review: with test_mode at 0 a 0 reaching the
+# reset synchronizer's second stage clears the domain, and the flush fails.
+# A netlist whose chain ends on a first stage, beside a flop on no chain,
+# fails the tracing.
+own-scan-bad-case:
+	@$(call own_expect_failure,scan_shift,$(OWN_DIR)/cases/scan_test_mode_0.log,\
+	    ^FAIL scan_shift: .*test_mode 0: chain,\
+	    $(call own_scan,me_engine,$(OWN_ENGINE_NETLIST),0,$(OWN_DIR)/cases/scan-test-mode-0))
+	@$(call own_expect_failure,scan_shift,$(OWN_DIR)/cases/scan_bad_chain.log,\
+	    chain 0 ends on a synchronizer's first stage,\
+	    $(PYTHON) scripts/signoff/scan_shift.py prepare --top scan_case --netlist $(OWN_CASES)/scan_bad_chain.v \
+	        --liberty $(OWN_CELL_LIB) --out $(OWN_DIR)/cases/scan-bad-chain)
+	@grep -E "^  [0-9]+ of [0-9]+ flops on no chain" $(OWN_DIR)/cases/scan_bad_chain.log
+	@echo "the scan shift check fails with test_mode at 0 and on $(OWN_CASES)/scan_bad_chain.v, as it must"
+
+# ------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------
+
+# own_timing_session LEVEL,DIR,SESSION,SDC,NETLISTS,SPEF,ENGINE_SPEF,DEF
+own_timing_session = FLAT_LEVEL=$(strip $(1)) FLAT_OUT=$(strip $(2)) FLAT_MODE=$(call own_mode,$(3)) \
+	FLAT_CORNER=$(call own_corner,$(3)) FLAT_LIBS="$(own_libs_$(call own_corner,$(3)))" \
+	FLAT_SDC=$(strip $(4)) FLAT_NETLISTS="$(strip $(5))" FLAT_SPEF=$(strip $(6)) \
+	FLAT_ENGINE_SPEF=$(strip $(7)) FLAT_DEF=$(strip $(8)) \
+	$(call run_layout_script,scripts/signoff/flat_timing.tcl,$(2)/$(subst :,_,$(3)).log) \
+	    > $(2)/$(subst :,_,$(3)).out 2>&1 || grep -h "^FAIL" $(2)/$(subst :,_,$(3)).out | sed 's/^/  /' || true;
+
+own_timing_summary = FLAT_SUMMARY=1 FLAT_LEVEL=$(strip $(1)) FLAT_OUT=$(strip $(2)) FLAT_SESSIONS="$(strip $(3))" \
+	tclsh scripts/signoff/flat_timing.tcl
+
+own-timing-engine:
+	@rm -rf $(OWN_DIR)/timing-engine; mkdir -p $(OWN_DIR)/timing-engine
+	@$(foreach session,$(OWN_SESSIONS),$(call own_timing_session,me_engine,$(OWN_DIR)/timing-engine,$(session),\
+	    constraints/me_engine.$(call own_mode,$(session)).sdc,$(OWN_ENGINE_NETLIST),\
+	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),,))
+	@$(call own_timing_summary,me_engine,$(OWN_DIR)/timing-engine,$(OWN_SESSIONS))
+
+own-timing-flat:
+	@rm -rf $(OWN_DIR)/timing-flat; mkdir -p $(OWN_DIR)/timing-flat
+	@$(foreach session,$(OWN_SESSIONS),$(call own_timing_session,me_top,$(OWN_DIR)/timing-flat,$(session),\
+	    constraints/me_top.$(call own_mode,$(session)).sdc,$(OWN_ENGINE_NETLIST) $(OWN_TOP_NETLIST),\
+	    $(OWN_TOP_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),\
+	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),$(OWN_TOP_DEF)))
+	@$(call own_timing_summary,me_top,$(OWN_DIR)/timing-flat,$(OWN_SESSIONS))
+
+# Constraints with 3 ns of setup uncertainty leave the engine negative slack.
+own-timing-bad-case:
+	@rm -rf $(OWN_DIR)/cases/timing; mkdir -p $(OWN_DIR)/cases/timing
+	@$(call own_timing_session,me_engine,$(OWN_DIR)/cases/timing,func:slow,$(OWN_CASES)/me_engine.late.sdc,\
+	    $(OWN_ENGINE_NETLIST),$(OWN_ENGINE_SIGNOFF)/$(own_spef_slow),,)
+	@$(call own_expect_failure,flat_timing,$(OWN_DIR)/cases/timing.log,^FAIL flat_timing: me_engine .*setup WNS -,\
+	    $(call own_timing_summary,me_engine,$(OWN_DIR)/cases/timing,func:slow))
+	@echo "the flat timing check fails on $(OWN_CASES)/me_engine.late.sdc, as it must"
+
+# ------------------------------------------------------------------
+# Floorplan and layout targets
+# ------------------------------------------------------------------
+
+own-utilization:
+	@$(call own_run,engine_utilization,$(OWN_DIR)/utilization.log,\
+	    UTILIZATION_DB=$(OWN_ENGINE_FLOORPLAN) \
+	    $(call run_layout_script,scripts/signoff/engine_utilization.tcl,$(OWN_DIR)/utilization.tool.log))
+
+own-utilization-bad-case:
+	@$(call own_expect_failure,engine_utilization,$(OWN_DIR)/cases/utilization.log,^FAIL engine_utilization: 78,\
+	    UTILIZATION_DEF=$(OWN_CASES)/engine_dense.def UTILIZATION_LEFS="$(OWN_LEFS)" \
+	    $(call run_layout_script,scripts/signoff/engine_utilization.tcl,$(OWN_DIR)/cases/utilization.tool.log))
+	@echo "the utilization check fails on $(OWN_CASES)/engine_dense.def, as it must"
+
+own-channels:
+	@$(call own_run,engine_channels,$(OWN_DIR)/channels.log,\
+	    $(PYTHON) scripts/signoff/engine_channels.py --def $(OWN_TOP_DEF) --lef $(OWN_ENGINE_LEF))
+
+own-channels-bad-case:
+	@$(call own_expect_failure,engine_channels,$(OWN_DIR)/cases/channels.log,^FAIL engine_channels: channels 59.68,\
+	    $(PYTHON) scripts/signoff/engine_channels.py --def $(OWN_CASES)/engines_wide_channel.def \
+	        --lef $(OWN_CASES)/engine_box.lef)
+	@echo "the channel check fails on $(OWN_CASES)/engines_wide_channel.def, as it must"
+
+own-topmetal2:
+	@$(call own_run,topmetal2_spacing,$(OWN_DIR)/topmetal2.log,\
+	    $(OWN_KLAYOUT_PYTHON) scripts/signoff/topmetal2_spacing.py --gds $(OWN_TOP_GDS) --layer-map $(OWN_LAYER_MAP))
+
+own-topmetal2-bad-case:
+	@$(call own_expect_failure,topmetal2_spacing,$(OWN_DIR)/cases/topmetal2.log,^FAIL topmetal2_spacing: .* 1 pairs closer,\
+	    $(OWN_KLAYOUT_PYTHON) scripts/signoff/topmetal2_spacing.py --def $(OWN_CASES)/topmetal2_close.def \
+	        --layer-map $(OWN_LAYER_MAP))
+	@echo "the TopMetal2 spacing check fails on $(OWN_CASES)/topmetal2_close.def, as it must"
+
+own-north-pins:
+	@$(call own_run,north_pins,$(OWN_DIR)/north_pins.log,\
+	    $(PYTHON) scripts/signoff/north_pins.py --def $(OWN_TOP_DEF) --list $(OWN_NORTH_PIN_LIST))
+
+own-north-pins-bad-case:
+	@$(call own_expect_failure,north_pins,$(OWN_DIR)/cases/north_pins.log,^FAIL north_pins: .*px_data.4. where px_data.3.,\
+	    $(PYTHON) scripts/signoff/north_pins.py --def $(OWN_CASES)/north_pins_swapped.def)
+	@echo "the north pin check fails on $(OWN_CASES)/north_pins_swapped.def, as it must"
+
+# ------------------------------------------------------------------
+# IR drop across the levels
+# ------------------------------------------------------------------
+
+own-ir-split:
+	@$(call own_run,ir_split,$(OWN_DIR)/ir_split.log,\
+	    $(PYTHON) scripts/signoff/ir_split.py --engine-report $(OWN_ENGINE_SIGNOFF)/report.json \
+	        --top-report $(OWN_TOP_SIGNOFF)/report.json \
+	        --engine-limits signoff/me_engine.limits.toml --top-limits signoff/me_top.limits.toml)
+
+own-ir-split-bad-case:
+	@$(call own_expect_failure,ir_split,$(OWN_DIR)/cases/ir_split.log,^FAIL ir_split: VDD 1.200 \+ 1.900,\
+	    $(PYTHON) scripts/signoff/ir_split.py --engine-report $(OWN_CASES)/ir_engine_report.json \
+	        --top-report $(OWN_CASES)/ir_top_report.json \
+	        --engine-limits signoff/me_engine.limits.toml --top-limits signoff/me_top.limits.toml)
+	@echo "the IR-drop split check fails on $(OWN_CASES)/ir_*_report.json, as it must"
+
+# ------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------
+
+# own_slew_session LEVEL,DIR,SESSION,SDC,NETLISTS,SPEF,ENGINE_SPEF
+own_slew_session = SLEW_LEVEL=$(strip $(1)) SLEW_OUT=$(strip $(2)) SLEW_MODE=$(call own_mode,$(3)) \
+	SLEW_CORNER=$(call own_corner,$(3)) SLEW_LIBS="$(own_libs_$(call own_corner,$(3)))" \
+	SLEW_SDC=$(strip $(4)) SLEW_NETLISTS="$(strip $(5))" SLEW_SPEF=$(strip $(6)) SLEW_ENGINE_SPEF=$(strip $(7)) \
+	$(call run_layout_script,scripts/signoff/clock_slew.tcl,$(2)/$(subst :,_,$(3)).log) \
+	    > $(2)/$(subst :,_,$(3)).out 2>&1 || grep -h "^FAIL" $(2)/$(subst :,_,$(3)).out | sed 's/^/  /' || true;
+
+own_slew_summary = SLEW_SUMMARY=1 SLEW_LEVEL=$(strip $(1)) SLEW_OUT=$(strip $(2)) SLEW_SESSIONS="$(strip $(3))" \
+	tclsh scripts/signoff/clock_slew.tcl
+
+own-clock-slew-engine:
+	@rm -rf $(OWN_DIR)/slew-engine; mkdir -p $(OWN_DIR)/slew-engine
+	@$(foreach session,$(OWN_SESSIONS),$(call own_slew_session,me_engine,$(OWN_DIR)/slew-engine,$(session),\
+	    constraints/me_engine.$(call own_mode,$(session)).sdc,$(OWN_ENGINE_NETLIST),\
+	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),))
+	@$(call own_slew_summary,me_engine,$(OWN_DIR)/slew-engine,$(OWN_SESSIONS))
+
+own-clock-slew-top:
+	@rm -rf $(OWN_DIR)/slew-top; mkdir -p $(OWN_DIR)/slew-top
+	@$(foreach session,$(OWN_SESSIONS),$(call own_slew_session,me_top,$(OWN_DIR)/slew-top,$(session),\
+	    constraints/me_top.$(call own_mode,$(session)).sdc,$(OWN_ENGINE_NETLIST) $(OWN_TOP_NETLIST),\
+	    $(OWN_TOP_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),\
+	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session)))))
+	@$(call own_slew_summary,me_top,$(OWN_DIR)/slew-top,$(OWN_SESSIONS))
+
+# A 50 ps clock-path limit, which the engine's tree does not meet
+own-clock-slew-bad-case:
+	@rm -rf $(OWN_DIR)/cases/slew; mkdir -p $(OWN_DIR)/cases/slew
+	@$(foreach session,func:slow func:fast,$(call own_slew_session,me_engine,$(OWN_DIR)/cases/slew,$(session),\
+	    $(OWN_CASES)/me_engine.clock_slew.sdc,$(OWN_ENGINE_NETLIST),\
+	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),))
+	@$(call own_expect_failure,clock_slew,$(OWN_DIR)/cases/slew.log,^FAIL clock_slew: me_engine: 2 of 2,\
+	    $(call own_slew_summary,me_engine,$(OWN_DIR)/cases/slew,func:slow func:fast))
+	@echo "the clock-pin slew check fails on $(OWN_CASES)/me_engine.clock_slew.sdc, as it must"
+
+# ------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------
+
+OWN_CHECKS := own-scan-engine own-scan-top own-timing-engine own-timing-flat own-utilization own-channels \
+	own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top
+OWN_BAD_CASES := own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
+	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case
+
+own-signoff:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "$$check"; \
+	    $(MAKE) --no-print-directory $$check | sed 's/^/  /' || failed=$$((failed + 1)); \
+	done; \
+	echo "own-signoff: $$(( $(words $(OWN_CHECKS)) - failed )) of $(words $(OWN_CHECKS)) checks passed or skipped with a reason"; \
+	test $$failed -eq 0
+
+own-bad-cases:
+	@failed=0; \
+	for case in $(OWN_BAD_CASES); do \
+	    echo "$$case"; \
+	    $(MAKE) --no-print-directory $$case | sed 's/^/  /' || failed=$$((failed + 1)); \
+	done; \
+	echo "own-bad-cases: $$(( $(words $(OWN_BAD_CASES)) - failed )) of $(words $(OWN_BAD_CASES)) checks failed on their bad input"; \
+	test $$failed -eq 0
+
+# Bad inputs, regenerated from their generator
+own-cases:
+	$(PYTHON) $(OWN_CASES)/make_signoff_cases.py
