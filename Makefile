@@ -62,6 +62,7 @@ help:
 	@echo "make place-engine  the engine's flow through global placement"
 	@echo "make route-engine  the engine from synthesis to GDS (build/route/me_engine)"
 	@echo "make views-engine  the engine's LEF, Liberty per corner, DEF and GDS for the top"
+	@echo "make signoff-engine  the engine's whole sign-off on those views (build/signoff/me_engine)"
 	@echo "make place-top     the top's floorplan and placement on the engine views (build/place/me_top)"
 	@echo "make grt-top       the top's clock tree and global route; fails on overflow, layer use or slack"
 	@echo "make equivalence   equivalence of the placed engine against its RTL"
@@ -284,6 +285,10 @@ $(ENGINE_VIEWS)/views.done: $(ROUTE_DIR)/final.done flow/common/abstract.tcl
 	@touch $@
 
 views-engine: $(ENGINE_VIEWS)/views.done
+
+# The whole sign-off of the engine on its final views (tens of minutes)
+signoff-engine: $(ENGINE_VIEWS)/views.done
+	$(call signoff_run,me_engine) --out build/signoff/me_engine
 
 # ------------------------------------------------------------------
 # Top through placement and global route
