@@ -55,22 +55,14 @@ module me_engine
   // Reset
   // ------------------------------------------------------------------
 
-  logic engine_rst_sync_n;
   logic engine_rst_n;
 
   me_reset_sync u_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (engine_rst_sync_n)
+    .rst_n_out (engine_rst_n)
   );
-
-  // The reset input joins the synchronizer's output, so that the engine's
-  // reset and the assertions' disable are low whenever the input is, also
-  // before the first edge of a simulation that starts from random flops
-  // with the input already low. In silicon the input clears the
-  // synchronizer at once, so nothing changes there.
-  assign engine_rst_n = engine_rst_sync_n & rst_n;
 
   // ------------------------------------------------------------------
   // Port registers

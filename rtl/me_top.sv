@@ -115,20 +115,12 @@ module me_top (
   // Core reset
   // ================================================================
 
-  logic core_rst_sync_n;
-
   me_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n)
+    .rst_n_out (core_rst_n)
   );
-
-  // The pin joins the synchronizer's output, so that the core reset is low
-  // whenever the pin is, also before the first edge of a simulation that
-  // starts from random flops with the pin already low. In silicon the pin
-  // clears the synchronizer at once, so nothing changes there.
-  assign core_rst_n = core_rst_sync_n & rst_n;
 
   // ================================================================
   // Register port and core registers
