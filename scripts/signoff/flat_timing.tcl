@@ -108,9 +108,9 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
     foreach miss [lrange $misses 0 19] {
       puts "  $miss"
     }
-    fail "$level over [llength [setting FLAT_SESSIONS]] sessions: $figure; [llength $misses] misses"
+    fail "$level in [llength [setting FLAT_SESSIONS]] mode and corner sessions: $figure; [llength $misses] misses"
   }
-  puts "PASS flat_timing: $level over [llength [setting FLAT_SESSIONS]] sessions: $figure"
+  puts "PASS flat_timing: $level in [llength [setting FLAT_SESSIONS]] mode and corner sessions: $figure"
   exit 0
 }
 

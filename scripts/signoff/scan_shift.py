@@ -354,11 +354,10 @@ class Flat:
 # Chains
 # ------------------------------------------------------------------
 
-def scan_continuations(flat, net):
+def scan_continuations(flat, net, seen):
     """Scan inputs and scan-out ports reached from a net through buffers and inverters"""
     found = []
     stack = [(net, 0)]
-    seen = set()
     while stack:
         net, parity = stack.pop()
         if net in seen:
@@ -421,9 +420,10 @@ def trace_chains(flat):
         index = int(scan_in.split("[")[1].rstrip("]")) if "[" in scan_in else 0
         members = []
         inversions = []
+        nets = set()
         net = flat.find(scan_in)
         while True:
-            found = scan_continuations(flat, net)
+            found = scan_continuations(flat, net, nets)
             if len(found) != 1:
                 where = members[-1][0] if members else scan_in
                 what = "breaks" if not found else "forks to " + ", ".join(item[1] for item in found[:3])
@@ -443,7 +443,7 @@ def trace_chains(flat):
             members.append((name, flat.leaves[name][0]))
             cell = flat.cells[flat.leaves[name][0]]
             net = flat.pin_net(name, "Q") or flat.pin_net(name, cell.outputs()[0])
-        chains.append({"index": index, "members": members, "inversions": inversions, "end": end})
+        chains.append({"index": index, "members": members, "inversions": inversions, "end": end, "nets": nets})
     return chains, on_chain, errors
 
 
@@ -453,6 +453,19 @@ def check_structure(flat, chains, on_chain, errors):
     off_chain = [path for path in flops if path not in on_chain]
     if off_chain:
         errors.append(f"{len(off_chain)} of {len(flops)} flops on no chain, such as {', '.join(off_chain[:3])}")
+    # At the top, chain 2e+k runs through chain k of engine e.
+    engines = sorted({path.split("/")[0] for path in flat.leaves if re.fullmatch(r"u_engine\d+/.*", path)})
+    for chain in chains:
+        index = chain["index"]
+        if index >= 2 * len(engines):
+            continue
+        engine, inner = f"u_engine{index // 2}", index % 2
+        ports = [flat.find(f"{engine}/scan_in[{inner}]"), flat.find(f"{engine}/scan_out[{inner}]")]
+        if any(port not in chain["nets"] for port in ports):
+            errors.append(f"chain {index} does not run through chain {inner} of {engine}")
+        strangers = {name.split("/")[0] for name, _ in chain["members"] if "/" in name} - {engine}
+        if strangers:
+            errors.append(f"chain {index} also holds flops of {', '.join(sorted(strangers))}")
     for chain in chains:
         index = chain["index"]
         if chain["end"] is not None and chain["end"] != f"scan_out[{index}]":

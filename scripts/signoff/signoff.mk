@@ -30,6 +30,7 @@ OWN_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 OWN_ENGINE_NETLIST   ?= build/route/me_engine/me_engine.v
 OWN_ENGINE_FLOORPLAN ?= build/route/me_engine/flow/results/ihp-sg13g2/me_engine/base/2_floorplan.odb
 OWN_ENGINE_LEF       ?= build/place/me_engine/views/me_engine.lef
+OWN_ENGINE_RESULTS   ?= build/route/me_engine/flow/results/ihp-sg13g2/me_engine/base
 OWN_TOP_DIR          ?= build/route/me_top
 OWN_TOP_NETLIST      ?= $(OWN_TOP_DIR)/me_top.v
 OWN_TOP_DEF          ?= $(OWN_TOP_DIR)/me_top.def
@@ -137,11 +138,13 @@ own-timing-flat:
 	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),$(OWN_TOP_DEF)))
 	@$(call own_timing_summary,me_top,$(OWN_DIR)/timing-flat,$(OWN_SESSIONS))
 
-# Constraints with 3 ns of setup uncertainty leave the engine negative slack.
+# Constraints with 3 ns of setup uncertainty leave the engine negative
+# slack. The case reads the flow's own netlist and extraction, which
+# always belong to one layout.
 own-timing-bad-case:
 	@rm -rf $(OWN_DIR)/cases/timing; mkdir -p $(OWN_DIR)/cases/timing
 	@$(call own_timing_session,me_engine,$(OWN_DIR)/cases/timing,func:slow,$(OWN_CASES)/me_engine.late.sdc,\
-	    $(OWN_ENGINE_NETLIST),$(OWN_ENGINE_SIGNOFF)/$(own_spef_slow),,)
+	    $(OWN_ENGINE_RESULTS)/6_final.v,$(OWN_ENGINE_RESULTS)/6_final.spef,,)
 	@$(call own_expect_failure,flat_timing,$(OWN_DIR)/cases/timing.log,^FAIL flat_timing: me_engine .*setup WNS -,\
 	    $(call own_timing_summary,me_engine,$(OWN_DIR)/cases/timing,func:slow))
 	@echo "the flat timing check fails on $(OWN_CASES)/me_engine.late.sdc, as it must"
@@ -236,12 +239,12 @@ own-clock-slew-top:
 	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session)))))
 	@$(call own_slew_summary,me_top,$(OWN_DIR)/slew-top,$(OWN_SESSIONS))
 
-# A 50 ps clock-path limit, which the engine's tree does not meet
+# A 50 ps clock-path limit, which the engine's tree does not meet, on the
+# flow's own netlist and extraction
 own-clock-slew-bad-case:
 	@rm -rf $(OWN_DIR)/cases/slew; mkdir -p $(OWN_DIR)/cases/slew
 	@$(foreach session,func:slow func:fast,$(call own_slew_session,me_engine,$(OWN_DIR)/cases/slew,$(session),\
-	    $(OWN_CASES)/me_engine.clock_slew.sdc,$(OWN_ENGINE_NETLIST),\
-	    $(OWN_ENGINE_SIGNOFF)/$(own_spef_$(call own_corner,$(session))),))
+	    $(OWN_CASES)/me_engine.clock_slew.sdc,$(OWN_ENGINE_RESULTS)/6_final.v,$(OWN_ENGINE_RESULTS)/6_final.spef,))
 	@$(call own_expect_failure,clock_slew,$(OWN_DIR)/cases/slew.log,^FAIL clock_slew: me_engine: 2 of 2,\
 	    $(call own_slew_summary,me_engine,$(OWN_DIR)/cases/slew,func:slow func:fast))
 	@echo "the clock-pin slew check fails on $(OWN_CASES)/me_engine.clock_slew.sdc, as it must"
