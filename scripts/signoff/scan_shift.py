@@ -681,7 +681,7 @@ def judge(arguments):
     done = re.search(r"FLUSH DONE test_mode (\d) errors (\d+)", text)
     if not done or len(found) != len(planned) or not planned:
         fail(f"the simulation log {log} has {len(found)} of {len(planned)} chain results"
-             f"{'' if done else ' and no end line'}")
+             f"{'' if done else ' and no end line'} (simulator exit {arguments.status})")
     lengths = ", ".join(length for _, length, _, _, _ in found)
     bad = [(index, mismatches, first) for index, _, _, mismatches, first in found if int(mismatches)]
     figure = f"{len(found)} chains ({lengths} flops), {PATTERN} flush with test_mode {done[1]}"
