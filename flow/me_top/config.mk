@@ -85,6 +85,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # make grt-top stops on overflow, on Metal3 or Metal5 over 80% at a
 # column boundary, and on setup below 5% of the period.
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grid_check.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export GRT_SLACK_FLOOR       = -0.42
 
 # ------------------------------------------------------------------

@@ -4,8 +4,8 @@
 # ------------------------------------------------------------------
 
 # Each engine's request and return stations stand in a band of the
-# channel over its own column, each pair's write queue in a band above
-# them, and each bank's data register in a band along the bank's pin
+# channel over the engine's own crossbar pins, each pair's write queue
+# in a band above them over the column, and each bank's data register in a band along the bank's pin
 # edge. A region also takes the logic in front of its registers (the
 # pair select ahead of a return station, the bank select ahead of an
 # SRAM's pins), which synthesis leaves without names, so that the long
@@ -13,7 +13,8 @@
 # Regions keep other cells out, so each band is sized to its cells.
 set bank_band 20.0
 set station_offset 150.0
-set station_band 60.0
+set station_band 80.0
+set station_margin 40.0
 set queue_offset 260.0
 set queue_band 50.0
 set bank_pattern {^u_xbar\.g_bank\[(\d+)\]\.u_bank\.(data|read_valid|read_phase|u_data_gate)}
@@ -33,7 +34,17 @@ foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set box [$inst getBBox]
   if { $master_name eq "me_engine" } {
-    lappend engines [list [$box xMin] [$box xMax]]
+    # Span of the crossbar pins (rreq_ and rret_) on the engine's edge
+    set pins_left 1e12
+    set pins_right 0
+    foreach iterm [$inst getITerms] {
+      if { [regexp {^(rreq|rret)_} [[$iterm getMTerm] getName]] } {
+        set pin_box [$iterm getBBox]
+        set pins_left [expr { min($pins_left, [$pin_box xMin]) }]
+        set pins_right [expr { max($pins_right, [$pin_box xMax]) }]
+      }
+    }
+    lappend engines [list [$box xMin] [$box xMax] $pins_left $pins_right]
   } elseif { [string match "RM_IHPSG13_1P_512x64*" $master_name] } {
     regexp {g_bank\\?\[(\d+)\\?\]} [$inst getName] match bank
     dict set banks $bank [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -86,8 +97,12 @@ if { $station_high > $queue_low || $queue_high > $channel_high - [microns $bank_
   utl::error FLW 982 "regions: the channel is too low for the station and queue bands"
 }
 for { set column 0 } { $column < 4 } { incr column } {
-  lassign [lindex $engines $column] left right
-  make_region stations_$column $left $station_low $right $station_high
+  lassign [lindex $engines $column] left right pins_left pins_right
+  if { $pins_right <= $pins_left } {
+    utl::error FLW 985 "regions: no crossbar pins on engine $column"
+  }
+  make_region stations_$column [expr { max($left, $pins_left - [microns $station_margin]) }] $station_low \
+    [expr { min($right, $pins_right + [microns $station_margin]) }] $station_high
   make_region queue_$column $left $queue_low $right $queue_high
 }
 dict for {bank box} $banks {
@@ -182,3 +197,4 @@ dict for {name group} $regions {
   }
   utl::info FLW 984 "regions: $name holds [dict get $members $name] cells"
 }
+
