@@ -11,6 +11,9 @@
 # SRAM's pins), which synthesis leaves without names, so that the long
 # wires of those cycles run between regions and not inside them.
 # Regions keep other cells out, so each band is sized to its cells.
+# The merge's last stage stands in the north strip next to the result
+# pins, so that the four result queues converge there and not in the
+# channel.
 set bank_band 20.0
 set station_offset 150.0
 set station_band 80.0
@@ -21,6 +24,8 @@ set bank_pattern {^u_xbar\.g_bank\[(\d+)\]\.u_bank\.(data|read_valid|read_phase|
 set return_pattern {^u_xbar\.g_return\[(\d+)\]\.}
 set request_pattern {^u_xbar\.g_request\[(\d+)\]\.}
 set queue_pattern {^u_loader\.g_queue\[(\d+)\]\.}
+set merge_pattern {^u_merge\.(?!g_engine)}
+set merge_margin 50.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -105,6 +110,34 @@ for { set column 0 } { $column < 4 } { incr column } {
     [expr { min($right, $pins_right + [microns $station_margin]) }] $station_high
   make_region queue_$column $left $queue_low $right $queue_high
 }
+
+# Merge next to the result pins, in the rows north of the north banks
+set pins_left 1e12
+set pins_right 0
+foreach bterm [$block getBTerms] {
+  if { [string match "res_*" [$bterm getName]] } {
+    set pin_box [$bterm getBBox]
+    set pins_left [expr { min($pins_left, [$pin_box xMin]) }]
+    set pins_right [expr { max($pins_right, [$pin_box xMax]) }]
+  }
+}
+set north_row_top 0
+dict for {bank box} $banks {
+  set north_row_top [expr { max($north_row_top, [lindex $box 3]) }]
+}
+set strip_low 1e12
+set strip_high 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMin] >= $north_row_top } {
+    set strip_low [expr { min($strip_low, [$box yMin]) }]
+    set strip_high [expr { max($strip_high, [$box yMax]) }]
+  }
+}
+set core [$block getCoreArea]
+make_region merge [expr { max([$core xMin], $pins_left - [microns $merge_margin]) }] $strip_low \
+  [expr { min([$core xMax], $pins_right + [microns $merge_margin]) }] $strip_high
+
 dict for {bank box} $banks {
   lassign $box left bottom right top
   if { $bank % 2 } {
@@ -132,6 +165,8 @@ foreach inst [$block getInsts] {
     set region stations_$engine
   } elseif { [regexp $queue_pattern $name match pair] } {
     set region queue_$pair
+  } elseif { [regexp $merge_pattern $name] } {
+    set region merge
   }
   if { $region ne "" } {
     [dict get $regions $region] addInst $inst
