@@ -38,24 +38,27 @@ set engine_channel [expr { ([$core dx] - 4 * $engine_width) / 3 }]
 set column_pitch [expr { ($engine_width + $engine_channel) / double($dbu) }]
 
 # Core grid
-# TopMetal1 strap pairs repeat 4 times a column, so that one pair falls
+# TopMetal1 strap pairs repeat twice a column, so that one pair falls
 # in every channel between engines and gap between banks, where it
 # joins the TopMetal2 straps over the bank rows to those over the
-# channel. Each strap joins every Metal1 rail through a via stack from
-# Metal2 to Metal5, which takes horizontal tracks from the crossbar
-# buses along its whole length, while the rails' own drop over 215 um
-# between straps stays far below a millivolt at the top's current.
-set straps_per_column 4
+# channel, and one over the middle of each column. Each strap joins
+# every Metal1 rail through a via stack from Metal2 to Metal5, which
+# takes horizontal tracks from the crossbar buses and, under the strap,
+# vertical ones along its whole length. So the straps are few and 2 um
+# wide: a rail's own drop over the 430 um between straps stays under a
+# millivolt at the top's current of about 0.1 uA per um of rail.
+set straps_per_column 2
+set strap_width 2.0
 set strap_spacing 6.0
 proc snap { value } {
   return [expr { round($value / 0.005) * 0.005 }]
 }
 set strap_pitch [snap [expr { $column_pitch / $straps_per_column }]]
 set strap_offset [snap [expr { fmod(($engine_left - [$core xMin]) / double($dbu) \
-  + $engine_width / double($dbu) + 8.0, $strap_pitch) }]]
+  + $engine_width / double($dbu) + 10.0, $strap_pitch) }]]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch $strap_pitch \
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -spacing $strap_spacing
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 10.0 -spacing 20.0 \
   -extend_to_boundary
