@@ -15,11 +15,17 @@ export PLATFORM        = ihp-sg13g2
 # Libraries and constraints
 # ------------------------------------------------------------------
 
+# The memory's timing comes from the kit's own Liberty. The platform's
+# copy gives the read data a capacitance limit of "6.4e-14" in a library
+# whose unit is the pF, which the flow's timer takes for next to nothing,
+# so repair gave up on every read data net. The kit's files state the
+# 0.064 pF that sign-off also holds.
 export MEMORY = RM_IHPSG13_1P_256x64_c2_bm_bist
+export MEMORY_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(MEMORY).lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(MEMORY)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS  = $(PLATFORM_DIR)/lib/$(MEMORY)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(MEMORY_LIB_DIR)/$(MEMORY)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(MEMORY_LIB_DIR)/$(MEMORY)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS  = $(MEMORY_LIB_DIR)/$(MEMORY)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(MEMORY).gds
 export CORNERS              = slow fast
 
