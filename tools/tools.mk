@@ -74,3 +74,10 @@ EQUIV_SCRIPTS := tools/eqcheck
 SIMULATE       := tools/simulate.sh
 run_simulation = SIM_THREADS=$(SIM_THREADS) $(SIMULATE) $(1) $(2) $(3)
 SIM_THREADS   ?= 1
+
+# run_xcheck MODE,WORK_DIR,SOURCES: the four-state reset check of the top,
+# on the RTL (SOURCES: another RTL folder, if any) or on the netlists
+# (SOURCES: the top's and the engine's)
+XCHECK_SIM     := poppy
+run_xcheck     = XCHECK_SIM=$(XCHECK_SIM) XCHECK_THREADS=$(SIM_THREADS) tools/xcheck.sh $(1) $(2) $(3)
+XCHECK_SCRIPTS := tools/xcheck.sh
