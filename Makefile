@@ -51,7 +51,8 @@ CLOCKS_me_top        := clk ctl_clk
 FORCE:
 .PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top equivalence early signoff \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
-	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean
+	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean \
+	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case
 
 all: synth
 
@@ -68,6 +69,7 @@ help:
 	@echo "make equivalence   equivalence of the placed engine against its RTL"
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
+	@echo "make xcheck        four-state check that no control output of the top is unknown after reset"
 	@echo "make signoff       the whole sign-off (not ready: fails)"
 	@echo "make own-signoff   the project's own sign-off scripts (scan flush, flat timing, floorplan and layout targets)"
 	@echo "make own-bad-cases each own sign-off script on its bad input, which it must fail"
@@ -455,14 +457,41 @@ route-judge-bad-case:
 	@echo "the global-route gate stops on overflow and on slack below its floor, as it must"
 
 # ------------------------------------------------------------------
+# Four-state reset check
+# ------------------------------------------------------------------
+
+# From unknown flops and memories, no control output of the top may be
+# unknown at a clock edge after both resets: the RTL, and the synthesized
+# top around the synthesized engine.
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	$(call run_xcheck,rtl,build/xcheck/rtl)
+
+xcheck-netlist: build/synth/me_top/synth.v build/synth/me_engine/synth.v
+	$(call run_xcheck,netlist,build/xcheck/netlist,build/synth/me_top/synth.v build/synth/me_engine/synth.v)
+
+# The check must fail on a copy of the RTL whose result valid has no reset.
+xcheck-bad-case:
+	rm -rf build/xcheck/bad_rtl build/xcheck/bad
+	mkdir -p build/xcheck
+	cp -r rtl build/xcheck/bad_rtl
+	sed -i '/if (!rst_n) begin/{n;/^ *res_valid *<= 1.b0;$$/d}' build/xcheck/bad_rtl/me_merge.sv
+	! cmp -s rtl/me_merge.sv build/xcheck/bad_rtl/me_merge.sv
+	! $(call run_xcheck,rtl,build/xcheck/bad,build/xcheck/bad_rtl) > build/xcheck/bad-case.log 2>&1
+	grep -q "res_valid is x" build/xcheck/bad/xcheck.log
+	@echo "the four-state check fails on a result valid without reset, as it must"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
-check: lock-design-bench place-engine equivalence early floorplan-check floorplan-bad-case route-judge-bad-case
+check: lock-design-bench place-engine equivalence early floorplan-check floorplan-bad-case route-judge-bad-case \
+	xcheck xcheck-bad-case
 	@echo "make check: all passed"
 
 clean:
-	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/place/me_top build/equivalence build/signoff-ci-* build/signoff-early-* build/signoff-bench-*
+	rm -rf build/synth build/place/me_engine/flow build/place/me_engine/placed.* build/place/me_top build/equivalence build/signoff-ci-* build/signoff-early-* build/signoff-bench-* build/xcheck
 
 # ------------------------------------------------------------------
 # The project's own sign-off scripts
