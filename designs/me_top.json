@@ -81,7 +81,8 @@
       "+test=ctl_reset",
       "+test=reset_sweep",
       "+test=regs",
-      "+test=random"
+      "+test=random",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",

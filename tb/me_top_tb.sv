@@ -129,6 +129,7 @@ module me_top_tb;
   int            bank_count = BANKS;
   int            word_count = 16;
   int            two = 2;
+  int            three = 3;
   int            four = 4;
   int            sixteen = 16;
   int            twenty_four = 24;
@@ -274,6 +275,9 @@ module me_top_tb;
   // ------------------------------------------------------------------
   // Candidate source
   // ------------------------------------------------------------------
+  // candidate_hold, when set, stops the stream before that candidate since reset
+  int candidate_hold = -1;
+
   initial begin
     int gap;
     gap = 0;
@@ -298,7 +302,8 @@ module me_top_tb;
       end else if (gap > 0) begin
         gap--;
         cand_data = candidate_random.word();
-      end else if (candidate_random.percent(candidate_rate)) begin
+      end else if ((candidate_hold < 0 || candidates_accepted < candidate_hold) &&
+                   candidate_random.percent(candidate_rate)) begin
         cand_valid = 1'b1;
         cand_data = model.candidate_queue[0];
       end
@@ -308,6 +313,10 @@ module me_top_tb;
   // ------------------------------------------------------------------
   // Result sink and checker
   // ------------------------------------------------------------------
+  // result_release, when set, takes that many more results and then holds
+  // res_ready low
+  int result_release = -1;
+
   initial begin
     int          stretch;
     logic [63:0] expected;
@@ -328,9 +337,13 @@ module me_top_tb;
         end
         result_cycles.push_back(cycle_count);
         results_received++;
+        if (result_release > 0)
+          result_release--;
       end
       @(negedge clk);
-      if (result_stretches) begin
+      if (result_release >= 0) begin
+        res_ready = (result_release > 0);
+      end else if (result_stretches) begin
         // Long stretches low, shorter ones high
         if (stretch == 0) begin
           res_ready = !res_ready;
@@ -580,13 +593,73 @@ module me_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Engine status counts
+  // ------------------------------------------------------------------
+  // Every candidate reads each pair 256 / LANES / 4 times, and each read
+  // returns from both banks of its pair
+  localparam int READS_PER_BANK = me_pkg::READS_PER_CAND / 4;
+
+  // Reads every status word once traffic has stopped. Each engine counts
+  // alike for all banks, the banks' counts add up to the reads of every
+  // candidate taken since the last clear, modulo the 16-bit wrap, and no
+  // tag or valid mismatch is counted.
+  task automatic check_status_counts(string what, int candidates);
+    logic [31:0] data;
+    int          returns [ENGINES][BANKS];
+    int          mismatches [ENGINES][BANKS];
+    int          total;
+    string       line;
+    for (int e = 0; e < engine_count; e++) begin
+      for (int k = 0; k < word_count; k++) begin
+        register_read(engine_status_address(e, k), data);
+        if (data[31:16] != 0)
+          fail($sformatf("%s: engine %0d status word %0d has upper bits set: %h", what, e, k, data));
+        if (k < BANKS)
+          returns[e][k] = int'(data[15:0]);
+        else
+          mismatches[e][k - BANKS] = int'(data[15:0]);
+      end
+    end
+    $display("%s: read returns and tag mismatches of each engine from each bank", what);
+    for (int e = 0; e < engine_count; e++) begin
+      line = $sformatf("  engine %0d returns   ", e);
+      for (int b = 0; b < bank_count; b++)
+        line = {line, $sformatf(" %6d", returns[e][b])};
+      $display("%s", line);
+      line = $sformatf("  engine %0d mismatches", e);
+      for (int b = 0; b < bank_count; b++)
+        line = {line, $sformatf(" %6d", mismatches[e][b])};
+      $display("%s", line);
+    end
+
+    for (int e = 0; e < engine_count; e++) begin
+      for (int b = 0; b < bank_count; b++) begin
+        if (returns[e][b] == 0)
+          fail($sformatf("%s: engine %0d has no read return from bank %0d", what, e, b));
+        if (returns[e][b] != returns[e][0])
+          fail($sformatf("%s: engine %0d has %0d read returns from bank %0d but %0d from bank 0",
+                         what, e, returns[e][b], b, returns[e][0]));
+        if (mismatches[e][b] != 0)
+          fail($sformatf("%s: engine %0d has %0d tag mismatches from bank %0d", what, e, mismatches[e][b], b));
+      end
+    end
+    for (int b = 0; b < bank_count; b++) begin
+      total = 0;
+      for (int e = 0; e < engine_count; e++)
+        total += returns[e][b];
+      if (total % 65536 != (READS_PER_BANK * candidates) % 65536)
+        fail($sformatf("%s: bank %0d has %0d read returns for %0d candidates, expected %0d modulo 65536",
+                       what, b, total, candidates, READS_PER_BANK * candidates));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: workload
   // ------------------------------------------------------------------
   // Sustained cycles per candidate and engine between two results
-  task automatic measure_window(int first, int last, string name);
+  task automatic measure_window(int first, int last, string name, output real figure);
     longint cycles;
     int     candidates;
-    real    figure;
     cycles = result_cycles[last] - result_cycles[first];
     candidates = 24 * (last - first);
     figure = real'(cycles) * 4.0 / real'(candidates);
@@ -600,7 +673,8 @@ module me_top_tb;
   // the window writes to 80 * (11 + B) / B beats a block against 192 write
   // slots, which four, six or eight blocks a row exceed or nearly fill.
   task automatic test_workload();
-    int row;
+    int  row;
+    real figure;
     row = BLOCKS_PER_ROW_RESET;
     if ($value$plusargs("blocks_per_row=%d", row)) begin
     end
@@ -609,15 +683,28 @@ module me_top_tb;
     for (int b = 0; b < row + 10; b++)
       model.plan_motion_block(24);
     wait_results(20000);
-    measure_window(4, row + 8, "cycles_per_candidate");
+    measure_window(4, row + 8, "cycles_per_candidate", figure);
+
+    // At full input rate the engines set the pace: one candidate per frame
+    if (figure > real'(me_pkg::FRAME_CYCLES))
+      fail($sformatf("workload: %0.2f cycles per candidate at full input rate, over the frame of %0d",
+                     figure, me_pkg::FRAME_CYCLES));
 
     set_rates(50, 100, 0, 100, 1'b0);
     for (int b = 0; b < row; b++)
       model.plan_motion_block(24);
     wait_results(20000);
     drain_check(300);
-    measure_window(row + 14, 2 * row + 8, "cycles_per_candidate_half_input");
+    measure_window(row + 14, 2 * row + 8, "cycles_per_candidate_half_input", figure);
     check_counters("workload");
+
+    // Full rate again until each engine has counted over 2^14 returns from
+    // every bank, so that the status counters carry into their upper bits
+    set_rates(100, 100, 0, 100, 1'b0);
+    for (int b = 0; b < 100; b++)
+      model.plan_motion_block(24);
+    finish_segment(20000, "workload");
+    check_status_counts("workload", candidates_accepted);
   endtask
 
   // ------------------------------------------------------------------
@@ -633,13 +720,66 @@ module me_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: backlog
+  // ------------------------------------------------------------------
+  // Waits until no stream has moved for the given number of cycles
+  task automatic wait_quiet(int cycles, string what);
+    int quiet;
+    int waited;
+    int moved;
+    int seen;
+    quiet = 0;
+    waited = 0;
+    seen = -1;
+    while (quiet < cycles && !finished) begin
+      @(posedge clk);
+      moved = pixels_accepted + candidates_accepted + results_received;
+      quiet = (moved == seen) ? quiet + 1 : 0;
+      seen = moved;
+      waited++;
+      if (waited > 40000)
+        fail($sformatf("%s: the streams never came to rest", what));
+    end
+  endtask
+
+  // Short blocks back to back: first in bursts whose pixels are all taken
+  // before their candidates start, then with results held back, so that
+  // the blocks in flight fill every queue behind the result port. The
+  // results are then let out one at a time, and each time the queues fill
+  // again one place further on.
+  task automatic test_backlog();
+    int sent;
+    set_rates(100, 100, 0, 100, 1'b0);
+    for (int round = 0; round < three; round++) begin
+      candidate_hold = candidates_accepted;
+      model.plan_motion_blocks(8, 1, 6);
+      wait_quiet(100, "backlog burst");
+      if (model.pixel_queue.size() != 0)
+        fail($sformatf("backlog: %0d pixel beats of eight blocks not taken while their candidates wait",
+                       model.pixel_queue.size()));
+      candidate_hold = -1;
+      finish_segment(20000, "backlog burst");
+    end
+
+    result_release = 0;
+    sent = results_received;
+    model.plan_motion_blocks(24, 4, 9);
+    for (int step = 0; step < 20; step++) begin
+      wait_quiet(300, "backlog");
+      if (results_received != sent + step)
+        fail($sformatf("backlog: %0d results taken, %0d let out", results_received - sent, step));
+      result_release = 1;
+      wait (result_release == 0 || finished);
+    end
+    result_release = -1;
+    finish_segment(20000, "backlog");
+  endtask
+
+  // ------------------------------------------------------------------
   // Test: latency
   // ------------------------------------------------------------------
   task automatic test_latency();
     logic [31:0] data;
-    int          returns [ENGINES][BANKS];
-    int          mismatches [ENGINES][BANKS];
-    string       line;
     int          dx;
     set_rates(100, 100, 0, 100, 1'b0);
     model.window_pattern = 1'b1;
@@ -656,40 +796,24 @@ module me_top_tb;
       end
       model.close_block(REFERENCE_GIVEN);
     end
+
+    // Return counts read in mid-traffic never exceed the reads of the
+    // candidates taken so far
+    wait_results_at_least(2);
+    for (int round = 0; round < two; round++) begin
+      for (int e = 0; e < engine_count; e++) begin
+        for (int k = 0; k < bank_count; k++) begin
+          register_read(engine_status_address(e, k), data);
+          if (data > READS_PER_BANK * candidates_accepted)
+            fail($sformatf("engine %0d counts %0d read returns from bank %0d after %0d candidates",
+                           e, data, k, candidates_accepted));
+        end
+      end
+    end
     wait_results(20000);
     drain_check(300);
 
-    // Status words through the register port
-    for (int e = 0; e < engine_count; e++) begin
-      for (int k = 0; k < word_count; k++) begin
-        register_read(engine_status_address(e, k), data);
-        if (data[31:16] != 0)
-          fail($sformatf("engine %0d status word %0d has upper bits set: %h", e, k, data));
-        if (k < BANKS)
-          returns[e][k] = int'(data[15:0]);
-        else
-          mismatches[e][k - BANKS] = int'(data[15:0]);
-      end
-    end
-    $display("latency: read returns and tag mismatches of each engine from each bank");
-    for (int e = 0; e < engine_count; e++) begin
-      line = $sformatf("  engine %0d returns   ", e);
-      for (int b = 0; b < bank_count; b++)
-        line = {line, $sformatf(" %6d", returns[e][b])};
-      $display("%s", line);
-      line = $sformatf("  engine %0d mismatches", e);
-      for (int b = 0; b < bank_count; b++)
-        line = {line, $sformatf(" %6d", mismatches[e][b])};
-      $display("%s", line);
-    end
-    for (int e = 0; e < engine_count; e++) begin
-      for (int b = 0; b < bank_count; b++) begin
-        if (returns[e][b] == 0)
-          fail($sformatf("engine %0d has no read return from bank %0d", e, b));
-        if (mismatches[e][b] != 0)
-          fail($sformatf("engine %0d has %0d tag mismatches from bank %0d", e, mismatches[e][b], b));
-      end
-    end
+    check_status_counts("latency", candidates_accepted);
 
     // CONTROL bit 0 clears every status counter
     register_write(ADDRESS_CONTROL, 32'h1);
@@ -775,6 +899,53 @@ module me_top_tb;
       end
     end
     model.set_region(16 * (block % 8), 16 * (block / 8) + dy, values);
+  endtask
+
+  // A two-level block whose variance (256 * Scc - Sc * Sc) lies in
+  // [2^level, 2^(level + 1)): count pixels of base + step among base, with
+  // step * step * count * (256 - count) in that range
+  localparam int CONTRAST_BLOCKS = 23;
+
+  logic [7:0] contrast_reference [CONTRAST_BLOCKS][BLOCK_SIZE][BLOCK_SIZE];
+
+  task automatic two_level_block(int level, int spread, bit invert, output logic [7:0] values [BLOCK_SIZE][BLOCK_SIZE]);
+    longint variance;
+    int     step;
+    int     count;
+    int     base;
+    int     position;
+    bit     found;
+    found = 1'b0;
+    step = 1;
+    count = 1;
+    for (int a = 1; a < 256 && !found; a++) begin
+      for (int k = 1; k <= 128 && !found; k++) begin
+        variance = longint'(a) * a * k * (256 - k);
+        if (variance >= (longint'(1) << level) && variance < (longint'(1) << (level + 1))) begin
+          step = a;
+          count = k;
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found)
+      fail($sformatf("bench: no two-level block of variance level %0d", level));
+    base = model.random.range(0, 255 - step);
+    for (int i = 0; i < sixteen; i++) begin
+      for (int j = 0; j < sixteen; j++) begin
+        position = (16 * i + j) * 97 + spread;
+        values[i][j] = 8'(base + (((position % 256 < count) ^ invert) ? step : 0));
+      end
+    end
+  endtask
+
+  // Candidate region at (0, +32) of block b of its row, with the same
+  // variance level as the reference and a varying overlap of their pixels
+  task automatic design_contrast(int block, int level);
+    logic [7:0] values [BLOCK_SIZE][BLOCK_SIZE];
+    two_level_block(level, 0, 1'b0, contrast_reference[block]);
+    two_level_block(level, model.random.range(0, 255), block % 3 == 1, values);
+    model.set_region(BLOCK_SIZE * block, model.block_y() + DY_LIMIT, values);
   endtask
 
   task automatic check_model(int score, int dx, int dy);
@@ -943,6 +1114,21 @@ module me_top_tb;
       endcase
     end
     finish_segment(20000, "scores");
+
+    // Low contrast: one candidate a block, so that its score leaves on the
+    // pins, with the variance product's leading bit pair swept from 7, the
+    // lowest that 8-bit pixels allow (255 * 255), to 29, the highest, since
+    // a variance of 8-bit pixels stays below 2^30
+    set_blocks_per_row(CONTRAST_BLOCKS);
+    for (int b = 0; b < CONTRAST_BLOCKS; b++)
+      design_contrast(b, 7 + b);
+    for (int b = 0; b < CONTRAST_BLOCKS; b++) begin
+      model.open_block();
+      model.block_reference = contrast_reference[b];
+      model.add_candidate(0, DY_LIMIT);
+      model.close_block(REFERENCE_GIVEN);
+    end
+    finish_segment(20000, "low contrast scores");
   endtask
 
   // ------------------------------------------------------------------
@@ -1129,6 +1315,94 @@ module me_top_tb;
     register_expect(ADDRESS_STATUS, 32'h0, "STATUS after core reset");
   endtask
 
+  // Transfer cycles counted from the release of the core reset
+  bit     trace_on = 1'b0;
+  longint trace_origin = 0;
+  longint trace_pixels[$];
+  longint trace_candidates[$];
+  longint trace_results[$];
+
+  always @(posedge clk) begin
+    if (trace_on && rst_n) begin
+      if (px_valid && px_ready)
+        trace_pixels.push_back(cycle_count - trace_origin);
+      if (cand_valid && cand_ready)
+        trace_candidates.push_back(cycle_count - trace_origin);
+      if (res_valid && res_ready)
+        trace_results.push_back(cycle_count - trace_origin);
+    end
+  end
+
+  function automatic string trace_difference(string stream, int cut, longint first[$], longint later[$]);
+    if (first.size() != later.size())
+      return $sformatf("%s transfers: %0d after the first reset, %0d after reset %0d",
+                       stream, first.size(), later.size(), cut + 1);
+    foreach (first[i])
+      if (first[i] != later[i])
+        return $sformatf("%s transfer %0d in cycle %0d after the first reset, %0d after reset %0d",
+                         stream, i, first[i], later[i], cut + 1);
+    return "";
+  endfunction
+
+  // Cuts the traffic with a core reset, plans the same blocks as the first
+  // time and records the transfers after the release
+  task automatic repeated_segment(int unsigned random_state);
+    @(posedge clk);
+    #1;
+    reset_start = $realtime;
+    assert_core_reset();
+    model.restart(mix(seed, 404, 0));
+    model.random.state = random_state;
+    model.plan_motion_blocks(8, 1, 12);
+    trace_pixels.delete();
+    trace_candidates.delete();
+    trace_results.delete();
+    wait_until_reset_time(reset_ns);
+    rst_n = 1'b1;
+    trace_origin = cycle_count;
+    trace_on = 1'b1;
+    wait_results(20000);
+    trace_on = 1'b0;
+    drain_check(300);
+    check_counters("repeated segment");
+  endtask
+
+  // The core reset clears every core flop, so the same traffic after each
+  // release moves in the same cycles, whatever the reset cut
+  task automatic check_repeatable_reset();
+    int unsigned random_state;
+    longint      first_pixels[$];
+    longint      first_candidates[$];
+    longint      first_results[$];
+    string       problem;
+    model.restart(mix(seed, 405, 0));
+    results_received = 0;
+    candidates_accepted = 0;
+    set_rates(100, 100, 0, 100, 1'b0);
+    random_state = model.random.state;
+    for (int cut = 0; cut < three; cut++) begin
+      model.plan_motion_blocks(6, 4, 30);
+      wait_results_at_least(results_received + 2);
+      repeat (model.random.range(1, 400)) @(posedge clk);
+      repeated_segment(random_state);
+      if (cut == 0) begin
+        first_pixels = trace_pixels;
+        first_candidates = trace_candidates;
+        first_results = trace_results;
+        continue;
+      end
+      problem = trace_difference("pixel", cut, first_pixels, trace_pixels);
+      if (problem == "")
+        problem = trace_difference("candidate", cut, first_candidates, trace_candidates);
+      if (problem == "")
+        problem = trace_difference("result", cut, first_results, trace_results);
+      if (problem != "")
+        fail({"core reset not repeatable: ", problem});
+    end
+    $display("core reset: the same traffic after %0d resets moved in the same cycles (%0d results, last in cycle %0d)",
+             three, first_results.size(), first_results[first_results.size() - 1]);
+  endtask
+
   task automatic test_core_reset();
     set_rates(100, 100, 0, 90, 1'b0);
     set_blocks_per_row(8);
@@ -1163,6 +1437,9 @@ module me_top_tb;
     sweep_core_reset(1'b1);
     register_write(ADDRESS_SCRATCH, 32'h1234_5678);
     register_expect(ADDRESS_SCRATCH, 32'h1234_5678, "SCRATCH after the sweep");
+
+    // The same blocks after three cuts in mid-traffic
+    check_repeatable_reset();
   endtask
 
   // ------------------------------------------------------------------
@@ -1289,6 +1566,7 @@ module me_top_tb;
     logic [31:0] data;
     logic [31:0] previous [BANKS];
     logic [15:0] unmapped [16];
+    logic [15:0] status_aliases [8];
     longint      cleared_at;
     int          total;
     int          row_one;
@@ -1336,6 +1614,8 @@ module me_top_tb;
     unmapped = '{16'h000C, 16'h0020, 16'h0024, 16'h0040, 16'h00FC, 16'h0200,
                  16'h0204, 16'h0400, 16'h1000, 16'h4014, 16'h8000, 16'hFFFC,
                  16'h0001, 16'h0012, 16'h0016, 16'h0103};
+    status_aliases = '{16'h0040, 16'h0200, 16'h0244, 16'h02DC, 16'h0500, 16'h1180,
+                       16'h8100, 16'hFFC0};
     foreach (unmapped[i]) begin
       register_write(unmapped[i], 32'hFFFF_FFFF);
       register_expect(unmapped[i], 32'h0, $sformatf("unmapped address %h", unmapped[i]));
@@ -1453,6 +1733,11 @@ module me_top_tb;
     end
     if (total == 0)
       fail("no engine status word counted a read return");
+
+    // Unmapped addresses that differ from a status word only in the page
+    // still read 0 while the counters hold counts
+    foreach (status_aliases[i])
+      register_expect(status_aliases[i], 32'h0, $sformatf("unmapped address %h with counts held", status_aliases[i]));
     register_write(ADDRESS_CONTROL, 32'h1);
     for (int e = 0; e < engine_count; e++)
       for (int k = 0; k < word_count; k++)
@@ -1517,6 +1802,7 @@ module me_top_tb;
       "workload":    test_workload();
       "stalls":      test_stalls();
       "latency":     test_latency();
+      "backlog":     test_backlog();
       "residues":    test_residues();
       "scores":      test_scores();
       "core_reset":  test_core_reset();
