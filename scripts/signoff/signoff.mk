@@ -43,11 +43,15 @@ OWN_TOP_SIGNOFF    ?= build/signoff/me_top
 # Hand-off list of the north-edge pins as built
 OWN_NORTH_PIN_LIST ?= $(OWN_DIR)/north_pins.csv
 
-# Corners: cell and SRAM Liberty, and the parasitics that sign-off extracts
-own_libs_slow := $(addprefix $(OWN_PLATFORM)/lib/,sg13g2_stdcell_slow_1p08V_125C.lib \
-	RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
-own_libs_fast := $(addprefix $(OWN_PLATFORM)/lib/,sg13g2_stdcell_fast_1p32V_m40C.lib \
-	RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib)
+# Corners: cell and SRAM Liberty, and the parasitics that sign-off extracts.
+# The SRAMs are timed by the kit's own Liberty, as in the flow.
+OWN_SRAM_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+own_libs_slow := $(OWN_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(addprefix $(OWN_SRAM_LIB)/,RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib \
+	RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib)
+own_libs_fast := $(OWN_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(addprefix $(OWN_SRAM_LIB)/,RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib \
+	RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib)
 own_spef_slow := parasitics/slow_1p08V_125C.spef
 own_spef_fast := parasitics/fast_1p32V_m40C.spef
 OWN_SESSIONS  := func:slow func:fast shift:slow shift:fast
