@@ -41,8 +41,8 @@ export LEVEL_SDC_FILE ?= $(SDC_FILE)
 # four return stations, so 512 bank bits cross each column boundary
 # beside the requests, loader and stream buses: 300 um of channel
 # overflowed at global route.
-export DIE_AREA  = 0 0 3460.32 1740.52
-export CORE_AREA = 30.24 30.24 3430.08 1710.28
+export DIE_AREA  = 0 0 3460.32 1782.52
+export CORE_AREA = 30.24 30.24 3430.08 1752.28
 
 export MAKE_TRACKS        = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL      = $(LEVEL_DIR)/fastroute.tcl

@@ -47,8 +47,8 @@ set column_pitch [expr { ($engine_width + $engine_channel) / double($dbu) }]
 # vertical ones along its whole length. So the straps are few and 2 um
 # wide: a rail's own drop over the 430 um between straps stays under a
 # millivolt at the top's current of about 0.1 uA per um of rail.
-set straps_per_column 2
-set strap_width 2.0
+set straps_per_column 10
+set strap_width 4.0
 set strap_spacing 6.0
 proc snap { value } {
   return [expr { round($value / 0.005) * 0.005 }]
