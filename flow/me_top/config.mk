@@ -68,6 +68,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/regions.tcl
 export GPL_TIMING_DRIVEN            = 0
 export POST_GLOBAL_PLACE_TCL        = $(LEVEL_DIR)/place.tcl
 export POST_RESIZE_TCL              = $(LEVEL_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL        = $(LEVEL_DIR)/place_repair.tcl
 
 # ------------------------------------------------------------------
 # Clock tree
