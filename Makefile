@@ -25,10 +25,16 @@ include tools/tools.mk
 # The platform's cells that synthesis must not pick (its DONT_USE_CELLS)
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-# Mutants join the CI checks once the testbench passes: make check CHECK_MUTANTS=1
-CHECK_MUTANTS ?= 0
-comma         := ,
-CHECK_GROUPS  := lock,design,bench$(if $(filter 1,$(CHECK_MUTANTS)),$(comma)mutants)
+# CI runs the mutants of both levels with the lock, design and bench checks.
+# Both levels run side by side with CHECK_THREADS each: at 4 the top took
+# 6.3 to 6.9 minutes and the engine 3.1 to 3.9, bench included.
+CHECK_MUTANTS  ?= 1
+CHECK_THREADS  ?= 4
+# Coverage joins the CI checks at RTL freeze: make check CHECK_COVERAGE=1
+# (about 20 s a level)
+CHECK_COVERAGE ?= 0
+comma          := ,
+CHECK_GROUPS   := lock,design,bench$(if $(filter 1,$(CHECK_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CHECK_COVERAGE)),$(comma)coverage)
 
 LEVELS := me_engine me_top
 
@@ -314,12 +320,17 @@ top_stage = $(call flow_make,me_top) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESU
 	SYNTH_NETLIST_FILES=$(CURDIR)/build/synth/me_top/synth.v \
 	$(addprefix $(TOP_RESULTS)/,$(2)) > $(TOP_DIR)/$(1).log 2>&1 || { tail -40 $(TOP_DIR)/$(1).log; exit 1; }
 
-# top_report STAGE: slack, area and worst paths of a stage's database
+# top_report STAGE: slack, area and worst paths of a stage's database,
+# with the crossbar's long-wire stages, bank reads and clock arrivals
 top_report = $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
 	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1) run > $(TOP_DIR)/report_$(1).log 2>&1 \
 	    || { tail -40 $(TOP_DIR)/report_$(1).log; exit 1; }; \
-	cp $(TOP_REPORTS)/$(1)_summary.rpt $(TOP_REPORTS)/$(1)_setup.rpt $(TOP_REPORTS)/$(1)_hold.rpt $(TOP_DIR)/; \
-	sed 's/^/  /' $(TOP_DIR)/$(1)_summary.rpt
+	$(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/me_top/crossbar_report.tcl \
+	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=crossbar_$(1) run > $(TOP_DIR)/crossbar_$(1).log 2>&1 \
+	    || { tail -40 $(TOP_DIR)/crossbar_$(1).log; exit 1; }; \
+	cp $(TOP_REPORTS)/$(1)_summary.rpt $(TOP_REPORTS)/$(1)_setup.rpt $(TOP_REPORTS)/$(1)_hold.rpt \
+	    $(TOP_REPORTS)/$(1)_crossbar.rpt $(TOP_DIR)/; \
+	sed 's/^/  /' $(TOP_DIR)/$(1)_summary.rpt $(TOP_DIR)/$(1)_crossbar.rpt
 
 # top_export STAGE,DEF: the stage's database as DEF and Verilog
 top_export = LAYOUT_DB=$(TOP_RESULTS)/$(1).odb LAYOUT_DEF=$(2).tmp LAYOUT_NETLIST=$(basename $(2)).v \
@@ -399,10 +410,10 @@ signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
 lock-design-bench: lock-design-bench-engine lock-design-bench-top
 
 lock-design-bench-engine:
-	$(call signoff_run,me_engine) --only $(CHECK_GROUPS) --out build/signoff-ci-engine
+	signoff run signoff/me_engine.toml -j $(CHECK_THREADS) --only $(CHECK_GROUPS) --out build/signoff-ci-engine
 
 lock-design-bench-top:
-	$(call signoff_run,me_top) --only $(CHECK_GROUPS) --out build/signoff-ci-top
+	signoff run signoff/me_top.toml -j $(CHECK_THREADS) --only $(CHECK_GROUPS) --out build/signoff-ci-top
 
 bench:
 	$(call signoff_run,me_top) --only design,bench --out build/signoff-bench-top
