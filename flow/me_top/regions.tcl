@@ -15,10 +15,10 @@
 # pins, so that the four result queues converge there and not in the
 # channel.
 set bank_band 20.0
-set station_offset 150.0
+set station_share 0.39
 set station_band 80.0
 set station_margin 40.0
-set queue_offset 260.0
+set queue_share 0.67
 set queue_band 50.0
 set bank_pattern {^u_xbar\.g_bank\[(\d+)\]\.u_bank\.(data|read_valid|read_phase|u_data_gate)}
 set return_pattern {^u_xbar\.g_return\[(\d+)\]\.}
@@ -94,9 +94,11 @@ proc make_region { name x1 y1 x2 y2 } {
   dict set regions $name $group
 }
 
-set station_low [expr { $channel_low + [microns $station_offset] }]
+# The bands keep their share of the channel's height from its south edge
+set channel_rows [expr { $channel_high - $channel_low }]
+set station_low [expr { $channel_low + round($station_share * $channel_rows) }]
 set station_high [expr { $station_low + [microns $station_band] }]
-set queue_low [expr { $channel_low + [microns $queue_offset] }]
+set queue_low [expr { $channel_low + round($queue_share * $channel_rows) }]
 set queue_high [expr { $queue_low + [microns $queue_band] }]
 if { $station_high > $queue_low || $queue_high > $channel_high - [microns $bank_band] } {
   utl::error FLW 982 "regions: the channel is too low for the station and queue bands"
