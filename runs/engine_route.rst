@@ -161,6 +161,25 @@ failed because the RTL was changed (``5a1ec36``) after its synthesis, so
 the netlist no longer matched the sources. e5 was synthesized from
 ``5a1ec36`` and its rtl check passed.
 
+3.6 ECO rounds
+--------------
+
+No run missed timing after routing, so the ECO was tried on a scratch
+copy of e5's routed database (under ``/tmp``, not in the repository)
+whose constraints had the clock at 6.6 ns. One round took setup from
+-0.227 ns to -0.059 ns and rerouted 1,110 nets with no router
+violation left. The ECO now repeats its round while a check fails and
+setup still gains, up to ``ECO_ROUNDS`` (3)::
+
+    [INFO FLW-0981] eco before: setup -0.227 ns (tns -3.603), hold 0.081 ns, ...
+    [INFO FLW-0983] eco round 1: 1110 nets routed again
+    [INFO FLW-0981] eco after round 1: setup -0.059 ns (tns -0.134), hold 0.100 ns, ...
+    [INFO FLW-0981] eco after round 2: setup -0.047 ns (tns -0.099), hold 0.100 ns, ...
+    [INFO FLW-0981] eco after round 3: setup -0.035 ns (tns -0.069), hold 0.100 ns, ...
+
+On e5 itself the ECO finds nothing to repair, and the final DEF is the
+same as the signed-off one.
+
 4. Sign-off of e5
 =================
 
@@ -198,9 +217,8 @@ and e5 on the testbench as it then stood.
 5. Not checked
 ==============
 
-The flow's ECO repaired hold on two nets in e2 to e4 and nothing in e5,
-so its setup repair and rerouting of moved cells have not yet met a
-real setup miss. The LEF abstract carries no antenna figures, so the
+The ECO's setup repair was seen only on the 6.6 ns scratch copy, which
+was not signed off. The LEF abstract carries no antenna figures, so the
 top must protect the nets that cross the engine's edge. The views were
 not compared with a flat timing run of the top. The DRC of every run left
 out the density rules (``[decks] density`` is not set), so the metal

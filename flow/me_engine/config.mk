@@ -106,6 +106,7 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DENSITY_FILL_TCL = $(LEVEL_DIR)/eco.tcl
 export ECO_SETUP_MARGIN     = 0.05
 export ECO_HOLD_MARGIN      = 0.05
+export ECO_ROUNDS           = 3
 export ECO_ANTENNA_ROUNDS   = 5
 export ECO_FILL_CELLS       = $(FILL_CELLS)
 export USE_FILL             = 1
