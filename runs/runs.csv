@@ -20,3 +20,22 @@ e5,me_engine,synthesis of 5a1ec36 (12837 cells),as e4 with the memory timed by t
 e5,me_engine,synthesis of 5a1ec36 (12837 cells),as e4 with the memory timed by the kit's own Liberty,5_1_grt,1.623,0.000,0.101,0,not run,269544,63.7,engine_route.rst
 e5,me_engine,synthesis of 5a1ec36 (12837 cells),as e4 with the memory timed by the kit's own Liberty,6_final,1.637,0.000,0.083,0,0 (router),269555,63.7,engine_route.rst
 e5,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off me_engine-e5-full (recorded),signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
+t4,me_top,synthesis of f1420a1 (20399 cells),t2 settings; engine views of e1 4_cts,3_place,-1.248,-29.884,n/a,not run,not run,705571,78.7,top_global_route_closure.rst
+t4,me_top,synthesis of f1420a1 (20399 cells),t2 settings; engine views of e1 4_cts,5_1_grt,0.733,0.000,0.051,1941,not run,751797,79.5,top_global_route_closure.rst
+t5,me_top,synthesis of f1420a1 (20399 cells),regions for stations over the columns and bank registers at the pin edges (300 um channel),5_1_grt,not kept,not kept,not kept,12789,not run,not kept,not kept,top_global_route_closure.rst
+t6,me_top,synthesis of f1420a1 (20399 cells),as t5 with a 398 um crossbar channel,5_1_grt,not kept,not kept,not kept,1890,not run,not kept,not kept,top_global_route_closure.rst
+t7,me_top,synthesis of f1420a1 (20399 cells),as t6 with four TopMetal1 strap pairs a column,5_1_grt,not kept,not kept,not kept,646,not run,not kept,not kept,top_global_route_closure.rst
+t8,me_top,synthesis of f1420a1 (20399 cells),as t7 with the station band in the channel's middle,3_place,-1.942,-65.020,n/a,not run,not run,704992,74.0,top_global_route_closure.rst
+t8,me_top,synthesis of f1420a1 (20399 cells),as t7 with the station band in the channel's middle,5_1_grt,0.618,0.000,0.096,227,not run,750681,74.8,top_global_route_closure.rst
+t9,me_top,synthesis of 85f676c (20829 cells),as t8 with setup repair at placement (make grt-top),3_place,-0.123,-0.123,n/a,not run,not run,717067,74.3,top_global_route_closure.rst
+t9,me_top,synthesis of 85f676c (20829 cells),as t8 with setup repair at placement (make grt-top),5_1_grt,0.813,0.000,0.096,427,not run,766715,75.1,top_global_route_closure.rst
+t10,me_top,synthesis of 85f676c (20829 cells),as t9 with Metal3 adjustment 0.20,5_1_grt,1.369,0.000,0.098,85,not run,761281,75.0,top_global_route_closure.rst
+t12,me_top,synthesis of 85f676c (20829 cells),as t10 with two strap pairs a column and TopMetal1 adjustment 0,5_1_grt,1.241,0.000,0.098,30,not run,not kept,not kept,top_global_route_closure.rst
+t14,me_top,synthesis of 85f676c (20829 cells),as t12 with 100 rip-up rounds and stations over the crossbar pins,5_1_grt,1.245,0.000,0.098,7,not run,not kept,not kept,top_global_route_closure.rst
+t15,me_top,synthesis of 85f676c (20829 cells),as t14 with the merge's last stage in the north strip,5_1_grt,0.424,0.000,0.100,5,not run,763405,75.1,top_global_route_closure.rst
+t17,me_top,synthesis of 85f676c (20829 cells),ten 4 um strap pairs a column (drop 1.15%) and a 440 um channel,3_place,-2.383,-14.530,n/a,not run,not run,not kept,72.5,top_global_route_closure.rst
+t17,me_top,synthesis of 85f676c (20829 cells),ten 4 um strap pairs a column (drop 1.15%) and a 440 um channel,5_1_grt,1.308,0.000,0.096,9,not run,773339,73.4,top_global_route_closure.rst
+t18,me_top,synthesis of 85f676c (20829 cells),as t17 with setup repair after detailed placement,3_place,0.870,0.000,n/a,not run,not run,723526,72.6,top_global_route_closure.rst
+t18,me_top,synthesis of 85f676c (20829 cells),as t17 with setup repair after detailed placement,5_1_grt,1.254,0.000,0.100,10,not run,767620,73.3,top_global_route_closure.rst
+t19,me_top,synthesis of 85f676c (20829 cells),as t18 with the bands at a share of the channel height,3_place,0.890,0.000,n/a,not run,not run,719362,72.5,top_global_route_closure.rst
+t19,me_top,synthesis of 85f676c (20829 cells),as t18 with the bands at a share of the channel height,5_1_grt,0.834,0.000,0.093,3,not run,772637,73.4,top_global_route_closure.rst

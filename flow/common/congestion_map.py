@@ -6,8 +6,10 @@
 
 """Writes a picture of a die: macros in grey, and each gcell edge that
 the global route overflowed in red (horizontal) or yellow (vertical),
-brighter for larger overflow. The picture is PNG where the output name
-ends in .png, else PPM."""
+brighter for larger overflow. With --groups and without --congestion
+it draws the placed cells instead, each group of instance names in a
+colour of its own and the rest in dark blue. The picture is PNG where
+the output name ends in .png, else PPM."""
 
 import argparse
 import re
@@ -18,7 +20,8 @@ import zlib
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--congestion", required=True)
+    parser.add_argument("--congestion")
+    parser.add_argument("--groups", nargs="*", default=[], help="REGEX, one per colour")
     parser.add_argument("--sizes", nargs="*", default=[], help="MASTER=WIDTHxHEIGHT")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--out", required=True)
@@ -49,13 +52,33 @@ def main():
             width, tall = sizes[match.group(1)]
             fill(x, y, x + width, y + tall, (90, 90, 90))
 
+    if arguments.groups:
+        patterns = [re.compile(group) for group in arguments.groups]
+        colours = [(230, 60, 60), (60, 200, 60), (240, 200, 40), (80, 160, 255), (230, 80, 230), (80, 230, 230)]
+        for match in re.finditer(r"- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", components):
+            if match.group(2) in sizes or not match.group(2).startswith("sg13g2_") \
+                    or match.group(2).startswith("sg13g2_fill"):
+                continue
+            name = match.group(1).replace("\\", "")
+            colour = (40, 50, 110)
+            for index, pattern in enumerate(patterns):
+                if pattern.search(name):
+                    colour = colours[index % len(colours)]
+            x, y = int(match.group(3)) / units, int(match.group(4)) / units
+            fill(x, y, x + 2.0, y + 3.78, colour)
+    if not arguments.congestion:
+        return write(arguments, pixels, height)
+
     report = open(arguments.congestion).read()
     for match in re.finditer(r"violation type: (\w+) congestion.*?congestion:(\d+)\s+bbox = "
                              r"\(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report, re.S):
         level = min(255, 120 + 30 * int(match.group(2)))
         colour = (level, 0, 0) if match.group(1) == "Horizontal" else (level, level, 0)
         fill(*(float(value) for value in match.groups()[2:]), colour)
+    return write(arguments, pixels, height)
 
+
+def write(arguments, pixels, height):
     with open(arguments.out, "wb") as handle:
         if arguments.out.endswith(".png"):
             handle.write(png(pixels, arguments.width, height))
