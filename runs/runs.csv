@@ -39,3 +39,5 @@ t18,me_top,synthesis of 85f676c (20829 cells),as t17 with setup repair after det
 t18,me_top,synthesis of 85f676c (20829 cells),as t17 with setup repair after detailed placement,5_1_grt,1.254,0.000,0.100,10,not run,767620,73.3,top_global_route_closure.rst
 t19,me_top,synthesis of 85f676c (20829 cells),as t18 with the bands at a share of the channel height,3_place,0.890,0.000,n/a,not run,not run,719362,72.5,top_global_route_closure.rst
 t19,me_top,synthesis of 85f676c (20829 cells),as t18 with the bands at a share of the channel height,5_1_grt,0.834,0.000,0.093,3,not run,772637,73.4,top_global_route_closure.rst
+t20,me_top,synthesis of 85f676c (20829 cells),as t19 with the Liberty of engine run e5 on the LEF of e1 (e5's LEF blocks TopMetal2),3_place,0.885,0.000,n/a,not run,not run,719188,72.5,top_global_route_closure.rst
+t20,me_top,synthesis of 85f676c (20829 cells),as t19 with the Liberty of engine run e5 on the LEF of e1 (e5's LEF blocks TopMetal2),5_1_grt,0.984,0.000,0.100,8,not run,768437,73.3,top_global_route_closure.rst

@@ -244,7 +244,57 @@ tree builder reports a skew of 1.85 ns because it counts the engine pins
 without their own tree. The top's tree is long (2.7 to 3.3 ns), because its
 registers wait for the engines' 1.45 ns tree.
 
-5 Not run
+5 Routed engine's views
+-----------------------
+
+The routed engine's views of run e5 stop the top's grid step::
+
+    [ERROR PDN-0006] VDD on TopMetal1 is blocked by obstructions on TopMetal2 for u_engine0
+
+Its LEF covers the whole engine with an obstruction on TopMetal2, because
+the engine's metal fill reaches TopMetal2, the top's supply layer, over
+which the top's straps must reach the engine's TopMetal1 pins. The engine's
+fill must stop at TopMetal1. Run t20 therefore reads e5's slow and fast
+Liberty with e1's LEF, whose pins and size are the same, to see the top's
+timing against the routed engine's 0.88 ns tree.
+
+.. list-table:: Run t20 against run t19, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - t19 (e1 views)
+     - t20 (e5 Liberty)
+   * - Overflow (tracks)
+     - 3
+     - 8
+   * - Worst Metal3 or Metal5 at a boundary
+     - 65.2%
+     - 64.8%
+   * - WNS placement / global route (ns)
+     - +0.890 / +0.834
+     - +0.885 / +0.984
+   * - Hold after global route (ns)
+     - +0.093
+     - +0.100
+   * - Engines' registers / 98% of top registers (ns)
+     - 2.71-2.86 / 2.70-3.21
+     - 2.41-2.50 / 2.49-2.88
+   * - Bank read margin after the tree (ns)
+     - 1.47-1.70
+     - 1.38-1.74
+   * - Return stage / request stage worst (ns)
+     - 1.571 / 3.264
+     - 1.413 / 3.001
+
+The remaining overflow of t20 lies beside the strap pair at x = 1,806 um,
+where engine 0's result queue and the bank data of both middle columns
+cross, and at the north-west corner of bank 3. Three later ideas were
+judged on t20 and dropped: more rounds of rip-up (250 ran the same as
+100), cells kept out of the first 20 um of the south gap mouths (9 tracks,
+and setup fell to -0.007 ns), and the result queues over their columns
+(112).
+
+6 Not run
 ---------
 
 Detailed routing, DRC, antenna repair, extraction and sign-off's ``ir``
