@@ -38,15 +38,13 @@ set engine_channel [expr { ([$core dx] - 4 * $engine_width) / 3 }]
 set column_pitch [expr { ($engine_width + $engine_channel) / double($dbu) }]
 
 # Core grid
-# TopMetal1 strap pairs repeat twice a column, so that one pair falls
-# in every channel between engines and gap between banks, where it
-# joins the TopMetal2 straps over the bank rows to those over the
-# channel, and one over the middle of each column. Each strap joins
-# every Metal1 rail through a via stack from Metal2 to Metal5, which
-# takes horizontal tracks from the crossbar buses and, under the strap,
-# vertical ones along its whole length. So the straps are few and 2 um
-# wide: a rail's own drop over the 430 um between straps stays under a
-# millivolt at the top's current of about 0.1 uA per um of rail.
+# TopMetal1 strap pairs repeat ten times a column, so that one pair
+# falls in every channel between engines and gap between banks, where
+# it joins the TopMetal2 straps over the bank rows to those over the
+# channel. Each strap joins every Metal1 rail through a via stack from
+# Metal2 to Metal5, which takes horizontal tracks from the crossbar
+# buses, but the rails themselves set the pitch: with two pairs a
+# column the flow's drop estimate reached 10.8%, with ten it is 1.2%.
 set straps_per_column 10
 set strap_width 4.0
 set strap_spacing 6.0
