@@ -221,8 +221,17 @@ The ECO's setup repair was seen only on the 6.6 ns scratch copy, which
 was not signed off. The LEF abstract carries no antenna figures, so the
 top must protect the nets that cross the engine's edge. The views were
 not compared with a flat timing run of the top. The DRC of every run left
-out the density rules (``[decks] density`` is not set), so the metal
-fill is not shown to meet them.
+out the density rules, since ``[decks] density`` is not set for the
+partition. A trial with it set (``--only drc`` on e5, from a scratch
+copy of the configuration) failed the kit's global minimum of 35% on
+Activ and on Metal1 to Metal5::
+
+    fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+    fail rule/M1.j: 1 of '5.16. M1.j: Min. global Metal1 density [%]: 35.00.'
+
+The flow's metal fill follows the platform's fill rules, which add no
+Activ and leave the metals under that minimum. Global density is judged
+on the whole die, so it is left to the top's fill.
 
 The layout picture is ``img/me_engine_route.png`` (e4, drawn by
 ``flow/common/picture.tcl``).
