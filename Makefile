@@ -151,7 +151,6 @@ FLOW_WORK_me_engine_route   := $(CURDIR)/$(ROUTE_DIR)/flow
 ROUTE_RESULTS              := $(FLOW_WORK_me_engine_route)/results/ihp-sg13g2/me_engine/base
 ROUTE_REPORTS              := $(FLOW_WORK_me_engine_route)/reports/ihp-sg13g2/me_engine/base
 ROUTE_LOGS                 := $(FLOW_WORK_me_engine_route)/logs/ihp-sg13g2/me_engine/base
-ROUTE_STAGES               := floorplan place cts grt route eco final
 
 # Settings sections of the flow configuration that each stage reads
 route_sections_floorplan := |config.mk|Libraries and constraints|Floorplan|
@@ -180,14 +179,7 @@ route_outputs_cts       := 4_* 5_* 6_* route.guide
 route_outputs_grt       := 5_* 6_* route.guide
 route_outputs_route     := 5_2_* 5_3_* 5_route.* 6_*
 route_outputs_eco       := 6_*
-route_outputs_final     := 6_final.* 6_1_merged.* 6_report*
-
-route_previous_place := floorplan
-route_previous_cts   := place
-route_previous_grt   := cts
-route_previous_route := grt
-route_previous_eco   := route
-route_previous_final := eco
+route_outputs_final     := 6_final.* 6_1_merged.*
 
 route_config_section = awk -v want='$(1)' \
 	'rule && /^\# [A-Za-z]/ { title = substr($$0, 3) } { rule = /^\# ---/ } \
