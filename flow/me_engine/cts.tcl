@@ -103,25 +103,15 @@ foreach name [dict keys $::memory_clock_nets] {
   if { [llength $registers] == 0 } {
     utl::error FLW 971 "cts: no registers found behind $name"
   }
-  set register_pins {}
-  foreach register $registers {
-    lappend register_pins [get_pins $register/CLK]
-  }
-  lassign [clock_arrivals $register_pins] register_late register_early
-  set earliest ""
-  foreach register $registers {
-    if { [get_property [get_pins $register/CLK] arrival_max_rise] == $register_late } {
-      set earliest $register
-    }
-  }
+  lassign [memory_register_arrivals $name] register_late register_early
 
-  # Ungated nets, the port's own net first (no driving cell, so no
-# distance), then by distance from the memory
+  # Ungated nets, the port's own net first (it has no driving cell, so
+  # no distance), then by distance from the memory
   set clock_pin [$inst findITerm A_CLK]
   lassign [$inst getLocation] memory_x memory_y
   set candidates [ungated_clock_nets clk $memory_x $memory_y]
   set candidates [lsort -integer -index 2 $candidates]
-  utl::info FLW 977 "cts: $name data registers from $earliest, [llength $candidates] ungated nets"
+  utl::info FLW 977 "cts: $name has [llength $registers] data registers, [llength $candidates] ungated nets"
   set placed 0
   foreach candidate $candidates {
     lassign $candidate net loads distance
