@@ -25,9 +25,11 @@ include tools/tools.mk
 # The platform's cells that synthesis must not pick (its DONT_USE_CELLS)
 DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-# CI runs the mutants of both levels with the lock, design and bench checks.
-# Both levels run side by side with CHECK_THREADS each: at 4 the top took
-# 6.3 to 6.9 minutes and the engine 3.1 to 3.9, bench included.
+# CI runs the mutants of both levels with the lock, design and bench checks,
+# side by side with CHECK_THREADS each. Alone at 4 threads the top took 6.0
+# to 6.9 minutes and the engine 3.1 to 3.9, bench included. In a clean clone
+# held to 4 cores, the whole make check took 523 s, of which the top's
+# mutants 521 s and the engine's 373 s.
 CHECK_MUTANTS  ?= 1
 CHECK_THREADS  ?= 4
 # Coverage joins the CI checks at RTL freeze: make check CHECK_COVERAGE=1
