@@ -102,8 +102,10 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 
 # The ECO runs on the routed database ahead of metal fill, so that
 # fill sees the final wires. The fill stage drops the route stage's
-# variables, so the ECO has its own.
-export PRE_DENSITY_FILL_TCL = $(LEVEL_DIR)/eco.tcl
+# variables, so the ECO has its own. TopMetal2 gets no fill, because
+# the top's supply straps cross the engine on it.
+export PRE_DENSITY_FILL_TCL = $(LEVEL_DIR)/fill.tcl
+export FILL_FREE_LAYERS     = TopMetal2
 export ECO_SETUP_MARGIN     = 0.05
 export ECO_HOLD_MARGIN      = 0.05
 export ECO_ROUNDS           = 3
