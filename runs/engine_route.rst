@@ -211,6 +211,11 @@ below.
    * - Cell area / wire length
      - 269,555 um2 / 626,850 um
 
+The same layout, with its views written again after two script changes
+that left the final DEF unchanged, was signed off once more by ``make
+signoff-engine`` (``build/signoff/me_engine``): ``SIGNOFF PASS me_engine:
+29 passed``, the record check now among them.
+
 The mutants check, which failed in e2 at 24 of 30 (80%), passed in e4
 and e5 on the testbench as it then stood.
 
