@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
 .. engine_route.rst
-.. Engine routed to GDS and signed off, runs e2 to e5
+.. Engine routed to GDS and signed off, runs e2 to e6
 .. ------------------------------------------------------------------
 
 ==========================================
-Run record: engine to GDS, runs e2 to e5
+Run record: engine to GDS, runs e2 to e6
 ==========================================
 
 1. Flow
@@ -65,6 +65,12 @@ layout.
      - ``5a1ec36``
      - kit's memory Liberty
      - +1.637 / +0.083
+     - +1.613 / +0.079
+     - PASS
+   * - e6
+     - ``5a1ec36``
+     - no metal fill on TopMetal2
+     - +1.638 / +0.082
      - +1.613 / +0.079
      - PASS
 
@@ -219,12 +225,54 @@ signoff-engine`` (``build/signoff/me_engine``): ``SIGNOFF PASS me_engine:
 The mutants check, which failed in e2 at 24 of 30 (80%), passed in e4
 and e5 on the testbench as it then stood.
 
-5. Not checked
+5. Run e6: TopMetal2 left free
+===============================
+
+The LEF abstract of e5 obstructed TopMetal2 over the whole engine,
+because the platform's fill rules put 5,394 fill shapes on that layer
+and the abstract writer obstructs every layer that holds a shape. The
+top's supply straps run on TopMetal2 across the engines, so its grid
+step stopped with PDN-0006 on those views. Run e6 is the same layout
+with the fill stage started again from the routed database: the hook
+``flow/me_engine/fill.tcl`` writes the platform's rules without the
+layers in ``FILL_FREE_LAYERS`` (TopMetal2) through
+``flow/common/fill_rules.py`` and then runs the ECO as before, which
+again found nothing to repair::
+
+    [INFO FLW-0985] fill rules for Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1; none for TopMetal2
+    [INFO FLW-0981] eco before: setup 1.647 ns (tns 0.000), hold 0.081 ns, slew 0, capacitance 0, fanout 0
+
+The table below compares the views of e5 and e6.
+
+.. list-table:: Views of e5 and e6
+   :header-rows: 1
+
+   * - Figure
+     - e5
+     - e6
+   * - TopMetal2 shapes in the final DEF
+     - 5,394 fill
+     - none
+   * - Layers obstructed in the LEF
+     - Metal1 to TopMetal2
+     - Metal1 to TopMetal1
+   * - Setup / hold, flow (ns)
+     - +1.637 / +0.083
+     - +1.638 / +0.082
+
+The whole sign-off of e6 (``signoff run signoff/me_engine.toml --out
+build/signoff/me_engine-e6-full -j 4``) ended with ``SIGNOFF PASS
+me_engine: 29 passed`` in 11 minutes, with setup +1.613 ns, hold
++0.079 ns, a static drop of 0.033% (0.40 mV), 19.3 mW, zero router
+violations and a clean DRC, so the figures of e5 stand.
+
+6. Not checked
 ==============
 
 The ECO's setup repair was seen only on the 6.6 ns scratch copy, which
-was not signed off. The LEF abstract carries no antenna figures, so the
-top must protect the nets that cross the engine's edge. The views were
+was not signed off. The LEF abstract of e6 carries the pins' antenna figures,
+which the top's router reads, but nothing inside the engine checks a
+top wire against them beyond the top's own antenna check. The views were
 not compared with a flat timing run of the top. The DRC of every run left
 out the density rules, since ``[decks] density`` is not set for the
 partition. A trial with it set (``--only drc`` on e5, from a scratch

@@ -42,3 +42,5 @@ t19,me_top,synthesis of 85f676c (20829 cells),as t18 with the bands at a share o
 t20,me_top,synthesis of 85f676c (20829 cells),as t19 with the Liberty of engine run e5 on the LEF of e1 (e5's LEF blocks TopMetal2),3_place,0.885,0.000,n/a,not run,not run,719188,72.5,top_global_route_closure.rst
 t20,me_top,synthesis of 85f676c (20829 cells),as t19 with the Liberty of engine run e5 on the LEF of e1 (e5's LEF blocks TopMetal2),5_1_grt,0.984,0.000,0.100,8,not run,768437,73.3,top_global_route_closure.rst
 e5,me_engine,synthesis of 5a1ec36 (12836 cells),make signoff-engine (build/signoff/me_engine; record compared),signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
+e6,me_engine,synthesis of 5a1ec36 (12836 cells),as e5 with no metal fill on TopMetal2,6_final,1.638,0.000,0.082,0,0 (router),269555,63.7,engine_route.rst
+e6,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off me_engine-e6-full,signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
