@@ -57,7 +57,7 @@ CLOCKS_me_engine     := clk
 CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
-.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top equivalence early signoff \
+.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top equivalence early signoff \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean \
 	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case
@@ -74,6 +74,7 @@ help:
 	@echo "make signoff-engine  the engine's whole sign-off on those views (build/signoff/me_engine)"
 	@echo "make place-top     the top's floorplan and placement on the engine views (build/place/me_top)"
 	@echo "make grt-top       the top's clock tree and global route; fails on overflow, layer use or slack"
+	@echo "make route-top     the top's detailed route, ECO, metal fill, final DEF, netlist and merged GDS (build/place/me_top/views)"
 	@echo "make equivalence   equivalence of the placed engine against its RTL"
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
@@ -355,6 +356,10 @@ place-top: $(TOP_DIR)/placed.def
 
 # Global route with the layer use at the floorplan's cut lines, a
 # congestion picture, and the gate on overflow, layer use and slack.
+# TOP_OVERFLOW_ACCEPTED lets detailed routing start from a few tracks
+# of overflow; a run that uses it says so in its record.
+TOP_OVERFLOW_ACCEPTED ?= 0
+
 $(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
 	flow/common/congestion_map.py scripts/judge_global_route.py
 	@echo "me_top: clock tree and global route"
@@ -373,11 +378,57 @@ $(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
 	    > $(TOP_DIR)/layer_use.rpt || status=$$?; \
 	sed 's/^/  /' $(TOP_DIR)/layer_use.rpt; \
 	$(PYTHON) scripts/judge_global_route.py --log $(TOP_LOGS)/5_1_grt.log \
-	    --summary $(TOP_DIR)/5_1_grt_summary.rpt --floor $(call flow_variable,me_top,GRT_SLACK_FLOOR); \
+	    --summary $(TOP_DIR)/5_1_grt_summary.rpt --floor $(call flow_variable,me_top,GRT_SLACK_FLOOR) \
+	    --overflow-limit $(TOP_OVERFLOW_ACCEPTED); \
 	test $$status -eq 0 || { echo "global route: Metal3 or Metal5 over its limit at a cut line"; exit 1; }
 	@touch $@
 
 grt-top: $(TOP_DIR)/global_route.done
+
+# ------------------------------------------------------------------
+# Top from global route to GDS
+# ------------------------------------------------------------------
+
+# Each stage keeps its database in the flow's results: 5_route after
+# detailed routing, antennas and filler cells, 6_1_fill after the ECO
+# and metal fill, 6_final with the merged GDS. The final DEF, netlist
+# and GDS go to TOP_VIEWS for sign-off.
+TOP_VIEWS := $(TOP_DIR)/views
+
+$(TOP_DIR)/route.done: $(TOP_DIR)/global_route.done
+	@echo "me_top: detailed route, antennas and filler cells"
+	@rm -f $@ $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	@$(call top_stage,route,5_route.odb 5_route.sdc)
+	@grep -h "FLW-095[5-8]" $(TOP_LOGS)/5_2_route.log | sed 's/^/  /'
+	@grep -h "DRT-0199\|ANT-000[12]" $(TOP_LOGS)/5_2_route.log | tail -3 | sed 's/^/  /'
+	@touch $@
+
+$(TOP_DIR)/fill.done: $(TOP_DIR)/route.done
+	@echo "me_top: ECO and metal fill"
+	@rm -f $@ $(TOP_RESULTS)/6_*
+	@$(call top_stage,fill,6_1_fill.odb 6_1_fill.sdc)
+	@grep -h "FLW-098" $(TOP_LOGS)/6_1_fill.log | sed 's/^/  /'
+	@touch $@
+
+$(TOP_DIR)/final.done: $(TOP_DIR)/fill.done
+	@echo "me_top: final netlist, DEF and merged GDS"
+	@rm -f $@
+	@$(call top_stage,final,6_final.def 6_final.v 6_final.sdc 6_final.gds)
+	@grep -h "ERROR\|All LEF cells\|orphan" $(TOP_LOGS)/6_1_merge.log | sed 's/^/  /'
+	@$(call top_report,6_final)
+	@mkdir -p $(TOP_VIEWS)
+	@cp $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/me_top.def
+	@cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/me_top.v
+	@cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/me_top.gds
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_VIEWS)/me_top.def PICTURE_FILE=$(TOP_DIR)/routed.png \
+	    PICTURE_WIDTH=1600 PICTURE_LEFS="$(call flow_variable,me_top,TECH_LEF) \
+	    $(call flow_variable,me_top,SC_LEF) $(call flow_variable,me_top,ADDITIONAL_LEFS)" \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_DIR)/picture.log \
+	    flow/common/picture.tcl > /dev/null
+	@ls $(TOP_VIEWS)
+	@touch $@
+
+route-top: $(TOP_DIR)/final.done
 
 # ------------------------------------------------------------------
 # Equivalence of the placed engine
@@ -453,6 +504,9 @@ route-judge-bad-case:
 	@mkdir -p build/route
 	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/overflow.log \
 	    --summary tests/cases/global_route/summary.rpt --floor -1.0 > build/route/judge-bad-case.log 2>&1
+	grep -q "overflow left" build/route/judge-bad-case.log
+	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/overflow.log \
+	    --summary tests/cases/global_route/summary.rpt --floor -1.0 --overflow-limit 11 > build/route/judge-bad-case.log 2>&1
 	grep -q "overflow left" build/route/judge-bad-case.log
 	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/no_overflow.log \
 	    --summary tests/cases/global_route/summary.rpt --floor -0.15 > build/route/judge-bad-case.log 2>&1

@@ -14,6 +14,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--summary", required=True)
     parser.add_argument("--floor", type=float, required=True)
+    parser.add_argument("--overflow-limit", type=int, default=0,
+                        help="tracks of overflow that detailed routing may start from")
     arguments = parser.parse_args()
 
     # The last congestion table of the log holds the final overflow
@@ -34,8 +36,11 @@ def main():
 
     print(f"  global route: overflow {overflow}, worst setup slack {slack:.3f} ns "
           f"(floor {arguments.floor:.3f})")
-    if overflow > 0:
+    if overflow > arguments.overflow_limit:
         sys.exit("global route: overflow left, so detailed routing is not started")
+    if overflow > 0:
+        print(f"  global route: {overflow} tracks of overflow accepted "
+              f"(limit {arguments.overflow_limit}), left to detailed routing")
     if slack < arguments.floor:
         sys.exit("global route: setup slack below the floor, so detailed routing is not started")
     return 0

@@ -15,16 +15,21 @@ export PLATFORM        = ihp-sg13g2
 # Libraries and constraints
 # ------------------------------------------------------------------
 
-# The engine's views come from its own placed run, one Liberty file
-# per corner (flow/common/abstract.tcl).
+# The engine's views come from its own routed run, one Liberty file
+# per corner (flow/common/abstract.tcl). The banks are timed by the
+# kit's own Liberty, as in the engine: the platform's copy states the
+# read data's capacitance limit in the wrong unit, so repair gave up
+# on all 512 read data nets of the banks.
 export ENGINE_VIEWS ?= $(REPO_DIR)/build/place/me_engine/views
 export BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
+export BANK_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK).lef $(ENGINE_VIEWS)/me_engine.lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(BANK)_slow_1p08V_125C.lib \
+export ADDITIONAL_SLOW_LIBS = $(BANK_LIB_DIR)/$(BANK)_slow_1p08V_125C.lib \
                               $(ENGINE_VIEWS)/me_engine_slow.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(BANK)_fast_1p32V_m55C.lib \
+export ADDITIONAL_FAST_LIBS = $(BANK_LIB_DIR)/$(BANK)_fast_1p32V_m55C.lib \
                               $(ENGINE_VIEWS)/me_engine_fast.lib
-export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/$(BANK).gds
+export ADDITIONAL_GDS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(BANK).gds \
+                              $(ENGINE_VIEWS)/me_engine.gds
 export CORNERS              = slow fast
 
 export SDC_FILE       ?= $(REPO_DIR)/constraints/me_top.func.sdc
@@ -91,7 +96,26 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_ite
 export GRT_SLACK_FLOOR       = -0.42
 
 # ------------------------------------------------------------------
-# Routing
+# Detailed route
 # ------------------------------------------------------------------
 
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(LEVEL_DIR)/antenna.tcl
+export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
+
+# ------------------------------------------------------------------
+# ECO and fill
+# ------------------------------------------------------------------
+
+# The engine's ECO serves the top as it stands: it times the routed
+# database on extracted wires and repairs only while a check fails.
+# Metal fill follows the platform's rules on every layer, and the
+# engines' and banks' obstructions keep it out of the macros.
+export PRE_DENSITY_FILL_TCL  = $(REPO_DIR)/flow/me_engine/eco.tcl
+export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/fill_check.tcl
+export ECO_SETUP_MARGIN      = 0.05
+export ECO_HOLD_MARGIN       = 0.05
+export ECO_ROUNDS            = 3
+export ECO_ANTENNA_ROUNDS    = 5
+export ECO_FILL_CELLS        = $(FILL_CELLS)
+export USE_FILL              = 1

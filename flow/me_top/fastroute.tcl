@@ -5,15 +5,19 @@
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Cells stand only in the channel and the north strip, so Metal2 and
-# Metal3 keep more tracks than in the engine: Metal2 carries the engine
-# buses through the gaps between banks, Metal3 the crossbar buses along
-# the channel. Metal2 and Metal3 give the router four fifths of their
-# tracks, the share that the crossbar's cut lines and the gaps may fill. TopMetal1 keeps all its
-# tracks: a gcell holds two or three of them, and any cut rounds a
-# two-track gcell down to one, which halved the climb over the banks.
-set_global_routing_layer_adjustment Metal2    0.20
-set_global_routing_layer_adjustment Metal3    0.20
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.15
+# Cells stand only in the channel and the north strip, so the router
+# gets more of each layer than in the engine: Metal2 and Metal4 carry
+# the engine buses through the gaps between banks, Metal3 and Metal5
+# the crossbar buses along the channel. The last overloads were single
+# tracks, horizontal ones beside the channel straps' via stacks and
+# vertical ones where a bank's edge cuts a gcell at its pin side, while
+# Metal3 and Metal5 carry at most 65% at every column boundary. The
+# router therefore keeps 90% of the Metal3 and Metal5 tracks, 85% of
+# Metal2 and 95% of Metal4. TopMetal1 keeps all its tracks,
+# because a gcell holds two or three of them and any cut rounds a
+# two-track gcell down to one.
+set_global_routing_layer_adjustment Metal2    0.15
+set_global_routing_layer_adjustment Metal3    0.10
+set_global_routing_layer_adjustment Metal4    0.05
+set_global_routing_layer_adjustment Metal5    0.10
 set_global_routing_layer_adjustment TopMetal1 0.00
