@@ -78,6 +78,16 @@ driver    = "sg13g2_buf_2"
 load_ff   = 15.0
 
 # ------------------------------------------------------------------
+# Logic
+# ------------------------------------------------------------------
+
+# Candidate word bits 31 to 17 carry nothing, and the top never reads them.
+[[allow]]
+what   = "unread_input"
+names  = ["cand_data[17]", "cand_data[18]", "cand_data[19]", "cand_data[20]", "cand_data[21]", "cand_data[22]", "cand_data[23]", "cand_data[24]", "cand_data[25]", "cand_data[26]", "cand_data[27]", "cand_data[28]", "cand_data[29]", "cand_data[30]", "cand_data[31]"]
+reason = "the candidate word's bits 31 to 17 are ignored by the interface"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 
