@@ -219,8 +219,17 @@ below.
 
 The same layout, with its views written again after two script changes
 that left the final DEF unchanged, was signed off once more by ``make
-signoff-engine`` (``build/signoff/me_engine``): ``SIGNOFF PASS me_engine:
-29 passed``, the record check now among them.
+signoff-engine``: ``SIGNOFF PASS me_engine: 29 passed``, the record check
+now among them.
+
+Its metal fill still stood on TopMetal2, where the top's supply straps
+cross the engine, and the abstract then obstructed that layer over the
+whole block. Run e6 is e5 with the fill kept off TopMetal2
+(``flow/me_engine/fill.tcl``). Its timing, power and IR figures equal
+e5's, and both ``build/signoff/me_engine-e6-full`` and ``make
+signoff-engine`` (``build/signoff/me_engine``) gave ``SIGNOFF PASS
+me_engine: 29 passed``. The views in ``build/place/me_engine/views`` are
+e6's.
 
 The mutants check, which failed in e2 at 24 of 30 (80%), passed in e4
 and e5 on the testbench as it then stood.

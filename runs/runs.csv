@@ -44,3 +44,4 @@ t20,me_top,synthesis of 85f676c (20829 cells),as t19 with the Liberty of engine 
 e5,me_engine,synthesis of 5a1ec36 (12836 cells),make signoff-engine (build/signoff/me_engine; record compared),signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
 e6,me_engine,synthesis of 5a1ec36 (12836 cells),as e5 with no metal fill on TopMetal2,6_final,1.638,0.000,0.082,0,0 (router),269555,63.7,engine_route.rst
 e6,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off me_engine-e6-full,signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
+e6,me_engine,synthesis of 5a1ec36 (12836 cells),as e5 with no metal fill on TopMetal2 (d7eb39c); make signoff-engine,signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
