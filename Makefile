@@ -32,9 +32,8 @@ DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 # mutants 521 s and the engine's 373 s.
 CHECK_MUTANTS  ?= 1
 CHECK_THREADS  ?= 4
-# Coverage joins the CI checks at RTL freeze: make check CHECK_COVERAGE=1
-# (about 20 s a level)
-CHECK_COVERAGE ?= 0
+# Coverage is in the CI checks since RTL freeze (about 20 s a level)
+CHECK_COVERAGE ?= 1
 comma          := ,
 CHECK_GROUPS   := lock,design,bench$(if $(filter 1,$(CHECK_MUTANTS)),$(comma)mutants)$(if $(filter 1,$(CHECK_COVERAGE)),$(comma)coverage)
 
