@@ -14,8 +14,11 @@ Barbizon-ME Design Review
 The design review of the plan worked concrete cases through it and recomputed its budgets, by
 reading and arithmetic only, before any design work. Every fault was shown with a failing case and
 fixed in the plan, and the Barbizon-ME Motion Estimator Specification carries the fixed version.
-The faults are listed below with the test or run that covers each one and its status. The
-testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all ten runs pass.
+Fault 13 is a change of the architecture that the top's global routes forced after the plan was
+fixed, and it is kept with the same fields. The faults are listed below with the test or run that
+covers each one and its status. The testbench results are those of the sign-off of engine run e6,
+which runs all eleven testbench runs on the frozen RTL (commit ``5a1ec36``) and on both netlists,
+and every one passes.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +70,7 @@ testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all te
      - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change
      - Open. Full rate gives 40.00 cycles per candidate, within the limit of 40. Half rate gives
        40.53, over it, because the eight reference slots limit the loader's lead at a block-row
-       change.
+       change. Both figures are unchanged in the sign-off of run e6.
    * - 5
      - In shift mode the reset synchronizer flops sit in the chains. A 0 shifted into a second
        stage clears every flop of its domain, the chains included.
@@ -75,8 +78,10 @@ testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all te
      - ``test_mode`` (1 in shift, by case analysis) makes each reset synchronizer pass its raw
        reset pin.
      - Scan shift simulation of every chain with a 0011 flush pattern, which fails with
-       ``test_mode`` at 0 and passes at 1
-     - Open. The bypass is in ``me_reset_sync``, but the simulation has not been run.
+       ``test_mode`` at 0 and passes at 1 (``make own-signoff`` and ``make own-bad-cases``)
+     - Closed for the engine. Both chains of the routed engine (1,157 and 1,158 flops) flush
+       every bit at its cycle with ``test_mode`` at 1, and 8 bits of each chain go wrong at 0.
+       Open at the top, whose check waits for a routed top.
    * - 6
      - One tag covered both banks of a pair, so a return from one bank one cycle late, or a
        whole phase late, still matched, and the latency run could pass without six cycles from
@@ -106,8 +111,9 @@ testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all te
        repeaters stand only in the channel and few Metal5 power stripes cross the banks.
      - Flow run: global route of the top floorplan with the engine abstracts, with no overflow
        and at most 80% use of Metal3 and Metal5 at every column boundary
-     - Open. Run t2 overflows 1,409 tracks. Metal3 and Metal5 stay at 47 to 67% at the column
-       boundaries. It waits for a top global route with zero overflow.
+     - Superseded by fault 13. The 300 um channel overflowed by 1,941 tracks (run t4). In run
+       t19 the 440 um channel leaves 3 tracks with Metal3 and Metal5 at most 65% at every
+       column boundary, so the use target is met and zero overflow is not.
    * - 9
      - About 400 engine pins must cross the south bank row, which blocks Metal1 to Metal4, with
        no channel between it and the engines. About 470 tracks serve them, and 400 on the
@@ -118,8 +124,9 @@ testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all te
        about 70% of the tracks.
      - The same global route, with at most 80% use in the bank-row and gap tiles, and no opens
        in sign-off routing
-     - Open. In run t2 Metal4 in the two middle gaps is at 82% and 94%. It waits for a top
-       global route with zero overflow, and the top has not been routed in detail.
+     - Open. In run t19 Metal4 in the worst south gap is at 65.0% and TopMetal1 over the worst
+       south bank at 63.4%, both within 80%. Global route still leaves 3 tracks, and no routed top
+       has been signed off.
    * - 10
      - The top's grid had only horizontal layers. Metal1 rails 3.78 um apart cannot each meet a
        TopMetal2 strap, so most rails float.
@@ -128,8 +135,11 @@ testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all te
        TopMetal2.
      - Flow run: power grid check on each net of the top, and static IR drop of the routed top
        at most 1.5%
-     - Partly closed. ``check_power_grid`` passes on both nets of both levels (runs e1, t1 and
-       t2). IR drop has not been run.
+     - Partly closed. ``check_power_grid`` passes on both nets of both levels (runs e1, t1 to
+       t19, and the grid check of run e6's sign-off). The straps stand ten pairs a column, 4 um wide, because two pairs gave a
+       drop of 10.75% in the flow's estimate (run t16) and ten give 1.10% (run t17). Sign-off's
+       static drop of the routed engine is 0.033% (run e6). Sign-off's IR-drop check of the top
+       has not been run.
    * - 11
      - If the first engine synthesis comes in about 15% over its estimate, the nearest-size rule
        picks 4 lanes, and the locked throughput limit of 40 cycles then fails.
@@ -147,7 +157,21 @@ testbench results are those of ``tb/run.sh`` at commit ``f1420a1``, where all te
        its reference reads so that these are exactly the queue's free cycles.
      - RTL assertion that a reference write never meets a reference read, and
        ``+test=workload`` with full reference traffic
-     - Closed. The assertion never fires in the ten runs.
+     - Closed. The assertion never fires in the eleven runs.
+   * - 13
+     - The crossbar channel of 300 um did not route. Every bank data register feeds all four
+       return stations, so about 1,150 wires cross each column boundary, against 714 tracks on
+       each of Metal3 and Metal5, of which the via stacks of the TopMetal1 straps that fault
+       10 needs take about a sixth. Run t4 overflowed by 1,941 tracks.
+     - high
+     - The crossbar channel is 440 um high (die 3,460.32 x 1,782.52 um), with placement regions
+       that hold each engine's stations over its crossbar pins and the bank data registers at
+       the bank pin edges.
+     - Global route of run t19 (runs t4 to t19 in the run record "Top global route closure"),
+       and the top's routed run with its sign-off
+     - Open. Run t19 leaves 3 tracks of overflow, with Metal3 and Metal5 at most 65% at every
+       column boundary and setup +0.834 ns at global route. The top's routed run has not been
+       signed off.
 
 ------------------------------
 2 Register-port cases
