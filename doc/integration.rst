@@ -7,12 +7,12 @@
 Barbizon-ME Integration Notes
 ==================================
 
-Barbizon-ME is delivered as one hard block, ``me_top``, 3460.32 x 1640.52 um in IHP SG13G2, that
-holds four placements of the hardened partition ``me_engine`` and eight 512x64 window banks. Its
-three streams face the vector-field processor on the north edge, the register port the host on the
-west edge, and the clock, reset and test ports enter from the south. The design is not signed off
-yet. The routed top, its GDS and flat timing across both levels are open, so every position and
-figure below comes from the floorplan scripts and the runs named with it.
+Barbizon-ME is delivered as one hard block, ``me_top``, 3,460.32 x 1,782.52 um in IHP SG13G2,
+that holds four placements of the hardened partition ``me_engine`` and eight 512x64 window banks.
+Its three streams face the vector-field processor on the north edge, the register port the host
+on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
+to GDS and passes its whole sign-off (run e6). The top is not signed off, so every top-level
+position and figure below comes from the floorplan scripts and the runs named with it.
 
 ----------------
 1 Hand-off items
@@ -23,15 +23,16 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-assembled GDS of ``me_top``            not delivered, because the top has not been routed
-engine abstract (LEF, Liberty for      written by the engine's flow from its clock tree stage
-the slow and fast corners)             (run e1), with placement parasitics, so an estimate
-engine port budgets                    delivered (section 4)
-north-edge pin list                    as planned (section 3), not yet from a placed top
+engine GDS, netlist and DEF            delivered from run e6, which passes its whole sign-off
+engine abstract (LEF, Liberty at the   delivered, written by ``make views-engine`` from the
+slow, typical and fast corners)        routed engine of run e6 (section 4.1)
+engine port budgets                    delivered (section 4.2)
 bank map                               delivered (section 2)
+north-edge pin list                    as planned (section 3), and found at those positions in
+                                       the placed top by the project's north pin check
 top constraints                        delivered, one set for ``func`` and one for ``shift``
-top netlist                            synthesis netlist only, before scan insertion
-top LEF, Liberty and SPEF              not delivered, because the top has not been routed
+assembled GDS of ``me_top``            not delivered, because the top is not signed off
+top netlist, LEF, Liberty and SPEF     not delivered, because the top is not signed off
 =====================================  ==========================================================
 
 ---------------------------
@@ -39,9 +40,11 @@ top LEF, Liberty and SPEF              not delivered, because the top has not be
 ---------------------------
 
 The engines stand in a row along the south edge, with the two bank rows and the crossbar channel
-between them and the north strip. The macro positions below are the lower-left corners placed by
-the top's floorplan script, as run t2 placed them (run record "Top floorplan through global
-routing"). Positions are in um from the die's lower-left corner.
+between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
+(440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
+Estimator Specification, section 9.2). The macro positions below are the lower-left corners
+placed by the top's floorplan script with that channel, as in run t19 (run record "Top global
+route closure"). Positions are in um from the die's lower-left corner.
 
 ==========================================  ===========  ==================  ===========
 Instance                                    Master       Position (um)       Orientation
@@ -51,7 +54,7 @@ Instance                                    Master       Position (um)       Ori
 ``u_engine2``                               me_engine    1749.92, 30.24      R0
 ``u_engine3``                               me_engine    2609.76, 30.24      R0
 banks 1, 3, 5, 7 (south row, pins north)    512x64       x, 777.10           MX
-banks 0, 2, 4, 6 (north row, pins south)    512x64       x, 1268.44          R0
+banks 0, 2, 4, 6 (north row, pins south)    512x64       x, 1408.30          R0
 ==========================================  ===========  ==================  ===========
 
 Banks 2p and 2p+1 stand in column p at x = 48.16, 908.00, 1767.84 and 2627.68 um for p = 0 to
@@ -84,8 +87,9 @@ and tied inactive. The design has no memory test logic of its own.
 All three streams sit on the north edge in the vector-field processor's order, west to east,
 each bus with its bits ascending. The top's pin script spreads the 230 north pins evenly on Metal4
 over the core width and snaps them to the 0.48 um track grid, at a pitch of about 14.80 um. The
-positions below are as planned, computed from that rule, and hold until a placed top gives them.
-Run t2 placed the pins at these positions.
+positions below are computed from that rule. The die grew only in height, so they are unchanged,
+and the project's north pin check (``make own-signoff``) finds all 230 pins in this order from
+35.04 to 3,425.28 um in the placed top.
 
 ====================  =============  =======================
 Ports                 Pin indices    x as planned (um)
@@ -124,10 +128,57 @@ register port                                   ctl_clk    20 ns           20 ns
 every port in shift                             both       10 ns           10 ns
 ==============================================  =========  ==============  ===============
 
-The engine's own budget gives each registered port 4.2 ns outside the engine in ``func`` and
-20 ns in ``shift``, input and output alike. It holds for all four placements, because every engine
-port meets a top station within its own column. Every engine signal pin is on the engine's north
-edge, on Metal4 at a pitch of 2.34 um.
+4.1 Engine abstract
+===================
+
+``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
+a session of its own from the final constraints without driving cells. The views of run e6 are
+listed below.
+
+=====================  =========================================================================
+View                   Contents
+=====================  =========================================================================
+LEF                    820.32 x 706.86 um, 328 signal pins on Metal4 at the north edge at a
+                       pitch of 2.34 um, supply pins on TopMetal1, obstructions on Metal1 to
+                       TopMetal1, pin antenna figures
+Liberty, slow          1.08 V, 125 C
+Liberty, typical       1.20 V, 25 C
+Liberty, fast          1.32 V, -40 C
+DEF, netlist and GDS   the signed-off layout
+=====================  =========================================================================
+
+The engine's metal fill stays off TopMetal2 (commit ``d7eb39c``), so the LEF leaves TopMetal2
+free over the whole engine and the top's TopMetal2 supply straps cross it. With the fill on
+TopMetal2 the abstract obstructed that layer, and the top's grid step stopped (run record
+"Engine to GDS", section 5). The engine's fill follows the platform's fill rules on Metal1 to
+TopMetal1. It leaves Activ and Metal1 to Metal5 under the kit's global minimum density of 35%
+inside the engine, so that rule is left to the top's fill, which is judged on the whole die (the
+same record, section 6).
+
+4.2 Engine port budgets
+=======================
+
+Every engine port is registered inside the engine, and every engine port meets a top station
+within its own column, so one budget holds for all four placements. Each registered port gets
+4.2 ns of the 8.474 ns period outside the engine in ``func`` and 20 ns of 40 ns in ``shift``, as
+input delay on inputs and output delay on outputs, with minimum delays of 0 ns. The delays are
+counted from the mean clock arrival at the engine's port registers.
+
+The engine's clock figures from the sign-off of run e6 are listed below. The top must clock its
+stations so that each engine port path fits the budget with the engine's latency added.
+
+===================================================  ===========  ===========  ===========
+Figure                                               Slow         Typical      Fast
+===================================================  ===========  ===========  ===========
+clock latency, clock pin to port registers (mean)    1.219 ns     0.752 ns     0.487 ns
+port register skew                                   0.055 ns     0.038 ns     0.027 ns
+clock skew over every register                       0.102 ns
+===================================================  ===========  ===========  ===========
+
+The slow Liberty of run e6 states the engine's clock tree path as 0.88 ns for an ideal clock edge
+at its pin, rising to 1.01 ns at an input slew of 0.36 ns. Sign-off's latency of 1.219 ns is
+the mean arrival at the port registers, and the top's timing of the engine ports reads the
+Liberty.
 
 -------------------
 5 Clocks and resets
@@ -158,9 +209,10 @@ Interface Specification, section 8, gives the outcome of a reset that cuts a reg
 ----------------
 
 The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift``
-``test_mode`` is held at 1, ``scan_en`` is timed as an input and both clocks run at 25 MHz. ``test_mode`` makes every
-reset synchronizer pass its raw reset pin, so that shifting never clears a chain, and ``scan_en``
-is the test enable of every clock gate. Every flop becomes a scan flop in the flow.
+``test_mode`` is held at 1, ``scan_en`` is timed as an input and both clocks run at 25 MHz.
+``test_mode`` makes every reset synchronizer pass its raw reset pin, so that shifting never
+clears a chain, and ``scan_en`` is the test enable of every clock gate. Every flop becomes a scan
+flop in the flow.
 
 The nine chains are listed below. In the RTL and the synthesis netlist the scan outputs are tied
 to 0, and the chains exist only in the layout netlist.
@@ -172,8 +224,9 @@ Chain   Clock       Path
 8       ctl_clk     the register port's control side
 ======  ==========  ======================================================================
 
-No chain mixes clocks or ends on a synchronizer's first stage. The scan shift simulation through
-every chain has not been run yet.
+No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
+and 1,158 flops in the routed netlist of run e6, and the project's scan shift simulation flushes
+both with a 0011 pattern. The same simulation of the top's nine chains waits for a routed top.
 
 ----------
 7 Power
@@ -183,15 +236,18 @@ The block has one supply pair, VDD and VSS. Its supply pins are horizontal TopMe
 10 um wide at a pitch of 60 um, one VDD and one VSS strap in each pitch with 20 um between them,
 which run across the whole die and end at its west and east edges. The chip grid connects to
 these straps. Straps wider than 5 um keep 20 um apart, above the 5 um that the kit's TM2.bR rule
-asks of lines running side by side for over 50 um. Inside the block TopMetal1 straps join the
-top's Metal1 rails to TopMetal2, and the engines join it through their TopMetal1 supply pins.
+asks of lines running side by side for over 50 um. Inside the block, ten pairs of 4 um TopMetal1
+straps in each column join the top's Metal1 rails to TopMetal2, and the engines join it through
+their TopMetal1 supply pins.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
-The engine may drop 1.5% (18 mV at 1.2 V) below its TopMetal1 pins and the top 1.5% (18 mV)
-between its TopMetal2 pins and the engines' pins and its own cells. The chip grid must therefore
-deliver the nominal supply at the block's TopMetal2 straps, or carry its own drop outside this
-budget. Both supply nets of each level pass the power grid check, but static IR drop has not been
-run on either level.
+The engine may drop 1.5% (18 mV at 1.2 V) below the points where the top's TopMetal2 straps
+cross its TopMetal1 straps, and the top 1.5% (18 mV) between its TopMetal2 pins and the engines'
+pins and its own cells. The chip grid must therefore deliver the nominal supply at the block's
+TopMetal2 straps, or carry its own drop outside this budget. Sign-off of run e6 gives the engine
+a drop of 0.033% (0.40 mV) at 19.3 mW on the workload. Sign-off's IR-drop check of the top has
+not been run. The flow's own estimate of the top's grid, without the engines, is 1.21% (run
+t19).
 
 -------------------------
 8 Not yet delivered
@@ -200,10 +256,9 @@ run on either level.
 The design is not signed off. The items below are open, and the chip team should plan with the
 estimates above until they close:
 
-- the routed top, with zero global-route overflow (run t2 still overflows 1,409 tracks)
-- the assembled GDS, DRC and LVS
+- the top's sign-off on a routed top, with its DRC, LVS and static IR drop
+- the assembled GDS and the top's netlist, LEF, Liberty and SPEF
 - flat timing with extracted parasitics across both levels, at the slow and fast corners
-- static IR drop of both levels
-- the scan shift simulation through every chain and the four-state reset simulation
+- the scan shift simulation of the top's nine chains
 - the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40
-- the top's LEF, Liberty and SPEF, and the engine abstract from a routed engine
+- the kit's 35% global density minimum, left to the top's fill
