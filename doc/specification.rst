@@ -48,8 +48,11 @@ The estimates add up to 15,000 cells per engine and 13,000 at the top, 28,000 un
 about 73,000 placed with the four engines. The first synthesis of both levels with the whole RTL
 (run record "First engine synthesis", section 4, commit ``8603990``) gave 12,026 cells for the
 engine and 19,737 for the top's own logic, both without synthesis buffers and before scan
-insertion. The engine came in 20% under its estimate and the top 52% over it, so the design holds
-about 67,800 cells with the four engines, before scan and repair.
+insertion. At the frozen RTL (commit ``5a1ec36``) the engine has 12,836 cells, 12,328 without
+buffers and ties (sign-off of run e6), and the top 20,829, 19,482 without buffers (synthesis of
+commit ``85f676c``, the netlist of runs t9 to t20). The engine is 18% under its estimate and the
+top 50% over it, so the design holds about 68,800 cells with the four engines, before scan and
+repair.
 
 ------------
 2 Parameters
@@ -400,7 +403,8 @@ that time. Every pair has 2 free cycles in each engine's gap, 32 write slots per
 The testbench's workload run (``+test=workload``, seed 1, commit ``f1420a1``) sends 24 candidates
 per block at ``BLOCKS_PER_ROW`` 120 with ``px_valid`` high in every cycle, across a block-row
 change, and prints ``FIGURE cycles_per_candidate 40.00`` (2,976 candidates in 29,760 cycles
-between the results of blocks 4 and 128). The target of 40 cycles is met exactly.
+between the results of blocks 4 and 128). The target of 40 cycles is met exactly, and the
+sign-off of run e6 measures the same 40.00 on the frozen RTL.
 
 7.3 Block hazards
 =================
@@ -424,7 +428,7 @@ At 50% input rate (1,952 cycles) the engines wait at each row change. The estima
 250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
 ``px_valid`` high in half the cycles, prints ``FIGURE cycles_per_candidate_half_input 40.53``
 (2,736 candidates in 27,720 cycles between the results of blocks 134 and 248), 1.3% over the
-limit of 40. The half-rate case is open.
+limit of 40, and the sign-off of run e6 measures the same 40.53. The half-rate case is open.
 
 ------------------------------
 8 Clocks, resets and modes
@@ -525,13 +529,20 @@ placement the cells fill 60.3% of the core (run e1). All 328 signal pins are on 
 Metal4 at a pitch of 2.34 um, grouped west to east as status, candidates, requests, phase, clock,
 reset and scan, returns, results and configuration.
 
+The outline was not changed for the later RTL. At the frozen RTL the floorplan of runs e5 and e6
+holds 12,553 cells of 244,340 um2 after the scan swap, 59.3% of the core with the SRAM, so the
+project's utilization check (``make own-signoff``), which allows 52% within 3 points, fails on
+it. The routed engine of run e6 holds 15,327 cells of 269,555 um2 after the clock tree and
+repair. The flow counts that as 63.7% of the core, and sign-off as 78.5% of its own core figure
+of 814.56 x 567.00 um.
+
 9.2 Top
 =======
 
 The die is about twice as wide as tall, with north on a long side. From south to north it holds
 the engine row, a pin-escape channel, the south bank row, the crossbar channel, the north bank row
-and the north strip. The regions as placed by the top's floorplan scripts (run record "Top
-floorplan through global routing", runs t1 and t2) are listed below.
+and the north strip. The regions as placed by the top's floorplan scripts since run t17 (run
+record "Top global route closure") are listed below.
 
 =====================  =======================  ======================================================
 Region                 Width x height (um)      Contents
@@ -539,61 +550,98 @@ Region                 Width x height (um)      Contents
 engine row             3,399.84 x 706.86        4 x 820.32 + 3 x 39.52, engines at a pitch of 859.84 um
 pin-escape channel     3,399.84 x 40            wiring from the engines' pins to the gaps and TopMetal1
 south bank row         3,399.84 x 191.34        banks 1, 3, 5, 7 in MX, one over each engine, pins north
-crossbar channel       3,399.84 x 300           data registers, bank selects, stations, dispatcher, merge
+crossbar channel       3,399.84 x 439.86        bank data registers, bank selects, stations, write
+                                                queues, dispatcher, merge
 north bank row         3,399.84 x 191.34        banks 0, 2, 4, 6 in R0 in the same columns, pins south
-north strip            3,399.84 x 150.50        port registers, loader, reference statistics, register port
-die                    3,460.32 x 1,640.52      30.24 um margins, aspect ratio 2.1
+north strip            3,399.84 x 150.50        port registers, loader, reference statistics, register
+                                                port, the merge's last stage
+die                    3,460.32 x 1,782.52      30.24 um margins, 32.38 um in the north, aspect 1.94
 =====================  =======================  ======================================================
 
 Engine e and pair p = e share column e, so pair p is bank 2p in the north row and bank 2p+1 in the
 south row. The register port sits at the west end of the north strip. Standard-cell rows exist
-only in the channel and the north strip. The sizes are derived as follows:
+only in the channel and the north strip. Placement regions hold each engine's request and return
+stations over that engine's crossbar pins, the bank data registers within 20 um of their bank's
+pins, and the station and queue bands at a fixed share of the channel's height. The sizes are
+derived as follows:
 
 - The width is 4 * 820.32 + 3 * 39.52 = 3,399.84 um of engines and plain channels, plus two
   30.24 um margins, 3,460.32 um. The channels stay under the 40 um limit.
 - A 512x64 bank is 784.48 x 191.34 um. Centred over an engine, banks at the engine pitch of
   859.84 um leave gaps of 75.36 um.
-- The height is 706.86 + 40 + 191.34 + 300 + 191.34 + 150 = 1,579.54 um plus two margins,
-  1,640.02 um, rounded up to 1,640.52 um. The extra 0.5 um goes to the north strip. The plan's die
-  of about 1,815 um high assumed an engine 880 um high.
+- The height is 706.86 + 40 + 191.34 + 439.86 + 191.34 + 150.50 = 1,719.90 um, 455 rows of
+  3.78 um, plus the margins. The declared core is 1,722.04 um high, and the 2.14 um above its
+  last row go to the north margin, so the die is 1,782.52 um high. The plan's die of about
+  1,815 um assumed an engine 880 um high and a crossbar channel of 300 um.
 
-9.3 Routing budget
+9.3 Crossbar channel
+====================
+
+The plan set the crossbar channel at 300 um from an estimate of 660 crossbar wires and about 220
+other bus wires across the middle of the channel. The top's global routes (run record "Top global
+route closure", section 2) showed two costs that the estimate left out:
+
+- Every bank data register feeds all four return stations, so all 512 data bits of the banks
+  cross every column boundary. With the requests, the result queues, the loader and the stream
+  buses, about 1,150 wires cross each boundary.
+- The TopMetal1 straps of the channel (section 11) join every Metal1 rail through a via stack
+  from Metal2 to Metal5, and a stack takes about a sixth of the horizontal tracks of the gcell
+  that it stands in. Every horizontal route across a column passes such gcells, so only five
+  sixths of the Metal3 and Metal5 tracks count.
+
+The straps cannot be thinned to win the tracks back. With two pairs a column the flow's estimate
+of the top's static drop was 10.75% (run t16), and with ten it is 1.10% (run t17). The channel
+is therefore sized so that the crossing uses about two thirds of the counted tracks, the use at
+which the global routes of runs t17 to t19 came within a few tracks of zero. That needs
+1,150 / (2/3) = 1,725 counted tracks, 2,070 before the stacks' share, or 1,035 on each of Metal3
+and Metal5 at 0.42 um, which is 435 um. The channel was set at 440 um. Both heights are compared
+below.
+
+===========================================  ========================  ========================
+Figure                                       300 um channel            440 um channel
+===========================================  ========================  ========================
+Metal3 and Metal5 tracks across the channel  1,428                     2,094
+counted, after the straps' via stacks        1,190                     1,745
+use by 1,150 crossing wires                  97%                       66%
+overflow at global route                     1,941 tracks (run t4)     3 tracks (run t19)
+worst Metal3 / Metal5 at a column boundary   54.1% / 64.8% (run t4)    56.0% / 65.2% (run t19)
+===========================================  ========================  ========================
+
+In run t4 the placer hid part of the demand by gathering every engine's stations in the middle two
+columns, which is why its boundary use stays low while it overflows. With the stations held over
+their own columns the 300 um channel overflowed by 12,789 tracks (run t5), and a 398 um channel by
+1,890 (run t6).
+
+9.4 Routing budget
 ==================
 
 Each engine's pins cross the south bank row, which blocks Metal1 to Metal4. Over a bank, TopMetal1
 at its minimum width and spacing (3.28 um pitch) gives 784.48 / 3.28 = 239 tracks. One 75.36 um
 gap gives 157 Metal2 tracks (0.48 um) and 179 Metal4 tracks (0.42 um), of which about two thirds
 are usable after the global router's usual reduction. That is about 460 tracks for each engine,
-which its 328 pins use to 71%.
+which its 328 pins use to 71%. The long return runs go on Metal5 over the bank rows, where only a
+few power stripes cross, and repeaters stand only in the channel. The global route of the top is
+held to 80% at every column boundary.
 
-In any cycle the four returns and the four requests all cross the middle of the channel. A return
-from the bank data registers carries 2 x (64 + 1 + 7) = 144 wires and a request 21, so 660
-crossbar wires cross, plus about 220 wires of the candidate, result and loader buses. Metal3 and
-Metal5 at 0.42 um give 1,428 tracks across the 300 um channel and Metal5 gives another 911 over the
-two bank rows, about 1,580 after the same reduction. By this estimate the crossing uses about 56%.
-The long return runs go on Metal5 over the bank rows, where only a few power stripes cross, and
-repeaters stand only in the channel. The global route of the top is held to 80% at every column
-boundary.
+The global routes of the top that decided the floorplan are listed below, at the slow corner. Runs
+t4 to t19 read the engine views of run e1, and run t20 the routed engine's slow and fast Liberty
+of run e5 on the same LEF.
 
-The first global routes of the top with the engine views of run e1 are listed below. Run t2 gave
-Metal2 and Metal3 an adjustment of 0.30 and TopMetal1 0.10, because the top's cells stand only in
-the channel and the north strip.
+=====  =========  ========  ==============================  ==================  ==============
+Run    Channel    Overflow  Worst Metal3 / Metal5 at a      Worst Metal4 in a   Setup after
+       (um)       (tracks)  column boundary                 bank gap            global route
+=====  =========  ========  ==============================  ==================  ==============
+t2     300        1,409     54% / 67%                       94%                 +0.681 ns
+t4     300        1,941     54.1% / 64.8%                   91.7%               +0.733 ns
+t19    440        3         56.0% / 65.2%                   65.0%               +0.834 ns
+t20    440        8         64.8%, either layer             not recorded        +0.984 ns
+=====  =========  ========  ==============================  ==================  ==============
 
-=====  ========================  ========  ==========================  =============================
-Run    Settings                  Overflow  Metal3 and Metal5 at the    Hot spots
-                                 (tracks)  column boundaries
-=====  ========================  ========  ==========================  =============================
-t1     engine's adjustments      8,482     not measured                channel over the middle
-                                                                       columns, bank pin edges, gaps
-t2     top's own adjustments     1,409     Metal3 47 to 54%, Metal5    middle gaps, bank pin edges,
-                                           52 to 67%                   Metal4 of the middle gaps at
-                                                                       82% and 94%
-=====  ========================  ========  ==========================  =============================
-
-In run t2 Metal5 over the bank rows is at 4 to 20%, TopMetal1 over the south banks at 47 to 52%
-and Metal2 in the gaps at 43 to 68%. What overflow is left lies at the middle gaps, where the core
-clock and scan ports also enter, and along the bank pin edges. The targets of zero overflow and at
-most 80% use are not met yet.
+In run t19 TopMetal1 over the worst south bank carries 63.4% and Metal3 and Metal5 over both bank
+rows stay under 9%. The 3 tracks left are one short in each of three gcells, beside the strap at
+x = 1,806 um above the south bank registers and at the north-west corner of bank 3. Run t20 leaves
+8 tracks in the same places. Every use target of 80% is met, and the target of zero overflow at
+global route is not.
 
 ------------------
 10 Timing budgets
@@ -622,7 +670,9 @@ left for the output wire and the clock skew                  1.009
 About 1.0 ns is left. The 64 data registers and the valid and tag registers of each bank therefore
 sit within 100 um of its pins, with no logic between, and the SRAM clock arrives no later than
 theirs. The long-haul cycles n+2 and n+4 carry up to about 3.5 mm of repeated wire each, with
-about 7 ns available.
+about 7 ns available. At the global route of run t19 the bank read keeps 1.47 to 1.70 ns after
+the clock tree, more than the budget, because the tree clocks every bank 0.58 to 1.00 ns ahead of
+its data registers.
 
 10.2 Engine ports
 =================
@@ -634,22 +684,28 @@ Each registered port gets about half of the period outside the engine (4.2 ns of
 minimum delays of 0 ns. The engine's constraints carry these values.
 
 The split is derived from the longest outside path. From an engine pin to a station in the channel
-above the same column the wire runs at most 40 + 191.34 + 300 = 531 um north and 860 um along the
-column, about 1.4 mm. The figures below take 0.6 ns per mm of repeated wire at the slow corner,
+above the same column the wire runs at most 40 + 191.34 + 440 = 671 um north and 860 um along the
+column, about 1.5 mm. The figures below take 0.6 ns per mm of repeated wire at the slow corner,
 0.5 ns of flop clock-to-output and 0.3 ns of clock skew between the levels, all three estimates
 until the first routed top, with the kit's scan-flop setup and the setup uncertainty.
 
 ========================  ======================================  ========  ======  ========
 Port direction            Outside the engine                      Outside   Budget  Margin
 ========================  ======================================  ========  ======  ========
-output (to a station)     wire 0.84, setup 0.34, unc. 0.25,       1.73 ns   4.2 ns  2.47 ns
+output (to a station)     wire 0.92, setup 0.34, unc. 0.25,       1.81 ns   4.2 ns  2.39 ns
                           skew 0.30
-input (from a station)    clock-to-output 0.50, wire 0.84         1.34 ns   4.2 ns  2.86 ns
+input (from a station)    clock-to-output 0.50, wire 0.92         1.42 ns   4.2 ns  2.78 ns
 ========================  ======================================  ========  ======  ========
 
 Inside the engine the port flops sit at the north edge, so an output needs about 0.7 ns and an
-input about 1.1 ns, each far inside its 4.2 ns. Both sides keep about 2.5 ns of margin, which
+input about 1.1 ns, each far inside its 4.2 ns. Both sides keep about 2.4 ns of margin, which
 would absorb a wire three times slower than estimated.
+
+The delays are counted from the mean clock arrival at the engine's port registers. In the sign-off
+of run e6 that arrival (the engine's clock latency) is 1.219 ns at the slow corner, the port
+registers lie within 0.055 ns of it, and every port path meets its budget in both modes at all
+three corners. The top's side of the budget is checked only by the top's sign-off and by flat
+timing across both levels.
 
 10.3 Top-level ports
 ====================
@@ -662,26 +718,29 @@ straight to or from a register in the north strip.
 10.4 Measured timing
 ====================
 
-No level has been routed yet, so every slack below rests on placement or global-route parasitics,
-and the top's on the engine views of run e1 at the clock tree stage. All are at the slow corner
-with 5% OCV and are estimates of the routed figures. They are listed below.
+The engine is routed and signed off (run e6), so its figures rest on extracted wires at the slow,
+typical and fast corners. The top's figures rest on global-route parasitics and on the engine
+views named with each run, so they are estimates of the routed top. Setup is at the slow corner
+and hold at the fast corner, both with 5% OCV. The runs are listed below.
 
-=====  ==========  ================================  ==========  =========  ========
-Run    Level       Stage                             WNS (ns)    TNS (ns)   Hold (ns)
-=====  ==========  ================================  ==========  =========  ========
-e1     me_engine   placement                         +0.200      0.000      not judged
-e1     me_engine   clock tree                        +0.932      0.000      +0.101
-t1     me_top      placement                         -1.198      -22.570    not judged
-t1     me_top      global route, after repair        +0.493      0.000      +0.100
-t2     me_top      global route, after repair        +0.681      0.000      +0.100
-=====  ==========  ================================  ==========  =========  ========
+=====  ==========  ==============================================  ==========  =========  ========
+Run    Level       Stage                                           WNS (ns)    TNS (ns)   Hold (ns)
+=====  ==========  ==============================================  ==========  =========  ========
+e1     me_engine   clock tree, first placement                     +0.932      0.000      +0.101
+e6     me_engine   sign-off, extracted, every mode and corner      +1.613      0.000      +0.079
+t19    me_top      placement, ideal clocks                         +0.890      0.000      not judged
+t19    me_top      global route, after repair (e1 views)           +0.834      0.000      +0.093
+t20    me_top      global route, after repair (e5 Liberty)         +0.984      0.000      +0.100
+=====  ==========  ==============================================  ==========  =========  ========
 
-The engine's worst path at placement runs from a lane product register through the sum over the
-eight lanes into the cross-product accumulator, logic alone. The top misses the clock at placement
-on two paths of about 30 gates, from the loader's beat register into the reference statistics and
-in the merge, which the repair after the clock tree closes without margin for routed wires. The
-statistics have since been rebuilt to sum two pixels a cycle (commit ``89dcb26``), and no run has
-timed that RTL yet. Hold at the fast corner and flat timing across both levels have not been run.
+The engine's worst setup path at sign-off lies inside the normalization (``u_norm.high[1]`` to
+``u_norm.high[40]``), and its worst hold path is the candidate input register. Sign-off reads a
+clock skew of 0.10 ns over every register, a port skew of 0.055 ns and a clock latency of 1.22 ns
+at the slow corner. The top's worst path at the global route of run t19 is arithmetic in the
+reference statistics (``u_ref_stats.input_data[2]`` to ``word_square[16]``). With the routed
+engine's Liberty (run t20) the engines' registers are clocked at 2.41 to 2.50 ns and 98% of the
+top's registers at 2.49 to 2.88 ns. The top's routed timing, its sign-off and flat timing across
+both levels have not been run.
 
 --------
 11 Power
@@ -708,72 +767,167 @@ total    3%           36 mV
 The activity for the power analysis comes from the testbench's workload run.
 
 The top's grid as built has TopMetal2 straps 10 um wide at a pitch of 60 um with 20 um between a
-power and a ground strap, over the whole die, as the supply pins. TopMetal1 straps stand 20 to a
-column in the channel, the north strip and every gap between banks. Each bank takes three Metal5
-stripe pairs across its Metal4 pins. Both supply nets of each level pass the power grid check
-(``check_power_grid``) after the grid step and after the clock tree in run e1, and after the grid
-step and global routing in runs t1 and t2. Static IR drop has not been run on either level.
+power and a ground strap, over the whole die, as the supply pins. Ten pairs of 4 um TopMetal1
+straps stand in each column, so that one pair falls in every channel between engines and every gap
+between banks. Each bank takes Metal5 stripe pairs 2 um wide at a pitch of 60 um across its Metal4
+pins, which meet TopMetal1 straps at both ends of the bank. The engine's metal fill stays off
+TopMetal2, so that the top's straps cross the engines and meet their TopMetal1 straps.
+
+The static drops found so far are listed below. Only the engine's comes from sign-off.
+
+=======  ==============================================  ==============  =====================
+Level    Analysis                                        Drop            Run
+=======  ==============================================  ==============  =====================
+engine   sign-off, fed where the top's TopMetal2 straps  0.033%          e6, 19.3 mW on the
+         cross the engine's TopMetal1 straps             (0.40 mV)       workload
+top      the flow's estimate, default activity,          1.21%           t19
+         engines left out
+top      the same, two strap pairs a column              10.75%          t16, not kept
+=======  ==============================================  ==============  =====================
+
+Both supply nets pass the power grid check (``check_power_grid``) after the grid step and after
+the clock tree in run e1, after the grid step and global routing in runs t1, t2 and t19, and in
+the grid check of run e6's sign-off. Sign-off's static IR drop
+of the top has not been run.
 
 ---------------------
 12 Verification plan
 ---------------------
 
+12.1 Testbench
+==============
+
 The model in ``model/`` is the reference for the arithmetic and the block behaviour, and its tests
 (``python3 -m unittest discover -s model``) run every check once against a model with a known fault
 as well. The self-checking testbench of ``me_top`` is written from this specification and the
 interface specification, checks every result against a model of the specification, and tests the
-engines where they stand. Its runs, selected by ``+test=NAME``, are listed below with their results
-at commit ``f1420a1`` (``tb/run.sh``, seed 1, flops starting at 0). All ten pass.
+engines where they stand. Its eleven runs, selected by ``+test=NAME``, are listed below. All eleven
+pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed 1), and
+the sign-off of run e6 runs them again on the synthesized and the routed engine netlists from
+three random start states and from all ones, where every run passes.
 
 =====================  ============================================================================
 Run                    Stimulus, pass condition and result
 =====================  ============================================================================
 ``+test=workload``     24 candidates per block at ``BLOCKS_PER_ROW`` 120, across a block-row
-                       change, at ``px_valid`` 100% and then 50%. Every result matches the model.
-                       It prints ``FIGURE cycles_per_candidate 40.00`` at 100%, which the limits
-                       hold to 40, and ``FIGURE cycles_per_candidate_half_input 40.53`` at 50%
-                       (section 7.3). The run gives the activity for power.
+                       change, at ``px_valid`` 100% and then 50%, and then at full rate until every
+                       engine has counted over 2^14 returns from each bank. Every result matches
+                       the model, and each engine's return count from each bank equals the reads
+                       of the candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at
+                       100%, fails above the frame of 40 cycles, and prints
+                       ``FIGURE cycles_per_candidate_half_input 40.53`` at 50% (section 7.3). The
+                       run gives the activity for power.
 ``+test=latency``      Window words that hold their own bank number and address, and mostly
                        unaligned columns, so that each read needs both banks of its pair. The
-                       status words read through the register port show 768 returns from each bank
-                       at each engine and no tag or valid mismatch. Since every half is checked
-                       against the tag ``{bank, T}`` of the read formed six cycles earlier, this
-                       shows all 32 bank and engine combinations returning in exactly six cycles.
+                       status words read through the register port show returns from every bank
+                       at every engine (768 each at commit ``f1420a1``) and no tag or valid
+                       mismatch. Since every half is checked against the tag ``{bank, T}`` of the
+                       read formed six cycles earlier, this shows all 32 bank and engine
+                       combinations returning in exactly six cycles.
 ``+test=residues``     dx over all residues mod 8, including an odd first word at the slot 23 to 0
                        wrap, and dx = -88, -81, +81, +88 with dy = -32 and +32, on the first block
                        of a row and in steady state with the loader at full lead.
 ``+test=scores``       C = R, C = R + 20, C = 2R + 3 and C = 255 - R (expects -16384), zero
                        variance in candidate and reference, out-of-range candidates that clamp,
-                       and equal scores at different vectors for the tie rule.
+                       equal scores at different vectors for the tie rule, and low-contrast blocks
+                       whose variance product sweeps every normalization shift.
 ``+test=stalls``       Random gaps on ``px_valid`` and ``cand_valid`` and random low ``res_ready``.
                        No result is lost, repeated or reordered, and every result matches.
 ``+test=core_reset``   ``rst_n`` alone in mid-traffic, and in each ``clk`` cycle of an open register
                        read and an open write. Outcomes as the interface specification's section 8
-                       states, and an access in the first cycle after the reset ends.
+                       states, and an access in the first cycle after the reset ends. The same
+                       traffic after three cuts in mid-traffic moves in the same cycles after each
+                       release.
 ``+test=ctl_reset``    ``ctl_rst_n`` alone in mid-traffic, with the streams running on, and in each
                        ``ctl_clk`` cycle of an open read and an open write. Outcomes as stated, and
                        an access in the first cycle after the reset ends.
 ``+test=reset_sweep``  Both resets at the minimum length of 200 ns, alone and together, after
                        random traffic, each followed by traffic that matches the model, and both
                        resets together in each cycle of an open read and an open write.
-``+test=regs``         Every register's reset value and access type, unmapped addresses, a
-                       ``CONTROL`` clear in traffic and at rest, ``BLOCKS_PER_ROW`` of 0 and
-                       ``BLOCKS_PER_ROW`` written while blocks are in flight.
+``+test=regs``         Every register's reset value and access type, unmapped addresses (also
+                       those that differ from a status word only in the page, while the counters
+                       hold counts), a ``CONTROL`` clear in traffic and at rest, ``BLOCKS_PER_ROW``
+                       of 0 and ``BLOCKS_PER_ROW`` written while blocks are in flight.
 ``+test=random``       24 blocks of 1 to 40 candidates (one of 300) at random stream rates and
                        row lengths, with random and flat references, candidates out of range and
                        junk in the candidate word's ignored bits.
+``+test=backlog``      Short blocks back to back, first in bursts whose pixels must all be taken
+                       before their candidates start, then with results held back until every
+                       queue behind the result port is full, and let out one at a time. No
+                       result is lost or reordered, and each release lets exactly one more out.
 =====================  ============================================================================
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
 an open read and write at core answer delays of 1, 16 and random, with up to 4 ns of skew between
 the reset's arrival in the two domains, and checks the latency bound of the interface
-specification's section 5.1. It passes on seeds 1 and 2 at commit ``f1420a1``.
+specification's section 5.1. It passes on seeds 1 and 2 at commit ``f1420a1``, and the register
+port's RTL has not changed since.
 
 Alongside the testbenches, RTL assertions check the per-half tags and valids, that a reference
 write never meets a reference read, that a reference word takes only a free return cycle, that
-every read stays in its block's window, and that ``rreq_pair`` matches the owner. A scan shift
-simulation through every chain with a 0011 flush pattern, a short four-state simulation showing
-that no control output is unknown after reset, the global route of the top with zero overflow, the
-static IR drop of each level and flat timing across both levels are still to be run. Every figure
-above that names neither the model nor a run is an estimate.
+every read stays in its block's window, and that ``rreq_pair`` matches the owner.
+
+12.2 Checks and results
+=======================
+
+The checks beyond the testbench runs and their results on the frozen RTL are listed below. The
+engine's figures come from the sign-off of run e6, and the top's from the sign-off command's
+coverage and mutant checks of ``me_top`` with the testbench of commit ``c93c94d``. Coverage runs
+in CI from commit ``a4a0b46`` on.
+
+=============================  ===========================  ==================================
+Check                          me_top                       me_engine
+=============================  ===========================  ==================================
+line coverage                  99.70%                       99.30%
+branch coverage                99.43%                       98.61%
+mutants caught, all            28 of 30                     26 of 30
+mutants caught, control        18 of 20                     17 of 20
+four-state reset               0 unknown control outputs    0 unknown credit and result valid
+(``make xcheck``)              on the RTL and the netlist   outputs, inside the top's run
+scan shift, 0011 flush         waits for a routed top       2 chains of 1,157 and 1,158 flops,
+(``make own-signoff``)                                      every bit out at its cycle
+=============================  ===========================  ==================================
+
+The lines left uncovered are the return check's mismatch marking and counting, which a passing
+run cannot reach, and the reset synchronizer's test-mode branch, which no functional run takes. Every surviving mutant is listed with the
+reason that it stands, as a comment in ``tb/pending``. The four-state check starts every flop and
+memory unknown, applies both resets, and requires every control output of the top and the
+engines' credit and result valid to be known at every clock edge afterwards, on the RTL and on
+the synthesized top around the synthesized engine. Its failing case (``make xcheck-bad-case``)
+removes the reset of the merge's result valid, and the check then finds 27 unknown control
+outputs.
+
+The project's own sign-off scripts (``make own-signoff``, in ``scripts/signoff/``) cover what the
+sign-off command does not measure: the scan shift simulation of every chain, flat timing per mode
+and corner with the six-cycle read path at the top, the engine's utilization at its floorplan,
+the channels between engines, TopMetal2 spacing on long runs, the split of the IR-drop limit, the
+north pin order, and the clock-pin slew where the constraints limit it. At the top the scan chain
+check also requires chain 2e + k to run through chain k of engine e and hold no other engine's
+flops. ``make own-bad-cases`` shows each script failing on a generated bad input, the scan flush
+among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong. The engine's
+scan flush and the channel check (39.52 um) pass. The engine's utilization check fails (section
+9.1), and the top's checks wait for a routed top.
+
+12.3 Open items
+===============
+
+The items below are open:
+
+- From a random RTL start state (``RANDOM_START`` in ``tb/run.sh``) every run fails at the first
+  clock edge. The engine's return-check assertion samples the engine's synchronized reset at that
+  edge, before the simulator's asynchronous clear has acted on it, because the reset's input never
+  falls in that run. A change that joined the reset pin to the synchronized resets passed all runs
+  from random start states 1 to 8 (commit ``c40bf30``) and was reverted (commit ``5a1ec36``), so
+  the frozen RTL keeps the limit. The sign-off command's gate-level runs of the engine from random
+  start states pass.
+- The top's global route leaves 3 to 8 tracks of overflow (runs t19 and t20).
+- The top's routed timing, its sign-off with DRC, LVS and static IR drop, and flat timing across
+  both levels have not been run.
+- The scan shift simulation of the top's nine chains and the top's own sign-off scripts wait for
+  a routed top.
+- The engine starts at 59.3% utilization at its floorplan, over the 52% within 3 points that the
+  utilization check allows.
+- The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.
+
+Every figure in this specification that names neither the model nor a run is an estimate.
