@@ -48,6 +48,11 @@ FLOW_TOOL_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
 FLOW_TOOL_VARS_me_engine_route = \
 	CTS_ARGS='-sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.2'
 
+# The top's tree, with the same options and a bound of 0.3 ns: unbounded,
+# the registers at the top's ports spread 0.58 ns about their mean.
+FLOW_TOOL_VARS_me_top_tree = \
+	CTS_ARGS='-sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.3'
+
 # run_layout_script SCRIPT,LOG: a plain OpenROAD script on laypnr.
 # Its databases are readable by laypnr alone, so layouts leave as DEF.
 run_layout_script = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
