@@ -304,7 +304,7 @@ TOP_VIEW_FILES        := $(addprefix $(TOP_ENGINE_VIEWS)/,me_engine.lef me_engin
 top_views_made        := $(if $(filter $(ENGINE_VIEWS),$(TOP_ENGINE_VIEWS)),$(ENGINE_VIEWS)/views.done)
 FLOW_CONFIG_me_top    := flow/me_top/config.mk
 FLOW_WORK_me_top      := $(CURDIR)/$(TOP_DIR)/flow
-FLOW_TOOL_VARS_me_top  = ENGINE_VIEWS=$(abspath $(TOP_ENGINE_VIEWS))
+FLOW_TOOL_VARS_me_top  = ENGINE_VIEWS=$(abspath $(TOP_ENGINE_VIEWS)) $(FLOW_TOOL_VARS_me_top_tree)
 TOP_RESULTS           := $(FLOW_WORK_me_top)/results/ihp-sg13g2/me_top/base
 TOP_REPORTS           := $(FLOW_WORK_me_top)/reports/ihp-sg13g2/me_top/base
 TOP_LOGS              := $(FLOW_WORK_me_top)/logs/ihp-sg13g2/me_top/base
@@ -335,7 +335,7 @@ $(TOP_DIR)/inputs.sha256: FORCE build/synth/me_top/synth.v $(top_views_made)
 	@for view in $(TOP_VIEW_FILES); do \
 	    test -f $$view || { echo "missing engine view $$view: make views-engine, or give TOP_ENGINE_VIEWS"; exit 1; }; \
 	done
-	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" -- \
+	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" "$(FLOW_TOOL_VARS_me_top_tree)" -- \
 	    build/synth/me_top/synth.v constraints/me_top.func.sdc flow/me_top flow/common \
 	    scripts/export_layout.tcl $(TOP_VIEW_FILES)
 
@@ -406,7 +406,7 @@ $(TOP_DIR)/fill.done: $(TOP_DIR)/route.done
 	@echo "me_top: ECO and metal fill"
 	@rm -f $@ $(TOP_RESULTS)/6_*
 	@$(call top_stage,fill,6_1_fill.odb 6_1_fill.sdc)
-	@grep -h "FLW-098" $(TOP_LOGS)/6_1_fill.log | sed 's/^/  /'
+	@grep -h "FLW-098\|FLW-0959" $(TOP_LOGS)/6_1_fill.log | sed 's/^/  /'
 	@touch $@
 
 $(TOP_DIR)/final.done: $(TOP_DIR)/fill.done

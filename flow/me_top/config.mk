@@ -107,12 +107,15 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 # ECO and fill
 # ------------------------------------------------------------------
 
-# The engine's ECO serves the top as it stands: it times the routed
-# database on extracted wires and repairs only while a check fails.
-# Metal fill follows the platform's rules on every layer, and the
-# engines' and banks' obstructions keep it out of the macros.
-export PRE_DENSITY_FILL_TCL  = $(REPO_DIR)/flow/me_engine/eco.tcl
+# The engine's ECO serves the top, on wires scaled to sign-off's slow
+# corner (1.12 times the extracted capacitance) and then once more with
+# the reset bypass of shift mode timed. Metal fill follows the
+# platform's rules on every layer, and the engines' and banks'
+# obstructions keep it out of the macros.
+export PRE_DENSITY_FILL_TCL  = $(LEVEL_DIR)/eco.tcl
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/fill_check.tcl
+export ECO_SCRIPT            = $(REPO_DIR)/flow/me_engine/eco.tcl
+export ECO_WIRE_FACTOR       = 1.12
 export ECO_SETUP_MARGIN      = 0.05
 export ECO_HOLD_MARGIN       = 0.05
 export ECO_ROUNDS            = 3
