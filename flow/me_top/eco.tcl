@@ -25,13 +25,20 @@ source $::env(ECO_SCRIPT)
 set_case_analysis 1 [get_ports test_mode]
 set bypass [sta::worst_slack_cmd max]
 utl::info FLW 959 [format "eco: setup with the reset bypass %.3f ns" [expr { $bypass * 1e9 }]]
-if { $bypass < 0 } {
+set round 1
+while { $bypass < 0 && $round <= $::env(ECO_ROUNDS) } {
   if { [info procs eco_round] eq "" } {
     utl::error FLW 960 "eco: no repair round for the reset bypass"
   }
-  eco_round bypass
-  utl::info FLW 959 [format "eco: setup with the reset bypass %.3f ns after repair" \
-    [expr { [sta::worst_slack_cmd max] * 1e9 }]]
+  eco_round "bypass $round"
+  set before $bypass
+  set bypass [sta::worst_slack_cmd max]
+  utl::info FLW 959 [format "eco: setup with the reset bypass %.3f ns after round %d" \
+    [expr { $bypass * 1e9 }] $round]
+  if { $bypass <= $before } {
+    break
+  }
+  incr round
 }
 set_case_analysis 0 [get_ports test_mode]
 
