@@ -43,9 +43,11 @@ def region_from_gds(path, layer, datatype):
         fail(f"{path} has {len(top_cells)} top cells")
     index = layout.find_layer(layer, datatype)
     if index is None:
-        return db.Region(), layout.dbu
+        return db.Region(), layout.dbu, layout
+    # The region reads its shapes from the layout when it is first used, so
+    # the layout is handed back to stay alive as long as the region.
     region = db.Region(top_cells[0].begin_shapes_rec(index))
-    return region, layout.dbu
+    return region, layout.dbu, layout
 
 
 def via_boxes(text, layer):
@@ -139,7 +141,7 @@ def main():
 
     layer, datatype = layer_number(arguments.layer_map, arguments.layer)
     if arguments.gds:
-        region, dbu = region_from_gds(path, layer, datatype)
+        region, dbu, layout = region_from_gds(path, layer, datatype)
         source_text = f"GDS layer {layer}/{datatype} of {path}"
     else:
         region, dbu = region_from_def(path, arguments.layer)
