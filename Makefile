@@ -78,7 +78,8 @@ help:
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make xcheck        four-state check that no control output of the top is unknown after reset"
-	@echo "make signoff       the whole sign-off (not ready: fails)"
+	@echo "make signoff-top  the top's whole sign-off on its routed views (build/signoff/me_top)"
+	@echo "make signoff       every level to GDS, the whole sign-off of each and the own checks"
 	@echo "make own-signoff   the project's own sign-off scripts (scan flush, flat timing, floorplan and layout targets)"
 	@echo "make own-bad-cases each own sign-off script on its bad input, which it must fail"
 
@@ -470,10 +471,18 @@ early-engine: build/place/me_engine/placed.def
 early-top: build/synth/me_top/synth.v
 	$(call signoff_run,me_top) --early build/synth/me_top/synth.v --out build/signoff-early-top
 
+# The whole sign-off of the top on its routed views. Its levels check reads
+# the engine's own run, so the engine is signed off first.
+signoff-top: route-top signoff-engine
+	$(call signoff_run,me_top) --out build/signoff/me_top
+
+# Every level from a clean checkout to GDS, the command's whole sign-off of
+# each, then the project's own checks. Runs one after the other, since the
+# own checks read both sign-off runs.
 signoff:
-	@echo "make signoff: the routed flow of both levels is not in place yet, so there is nothing to sign off."
-	@echo "Run 'make check' for the checks that exist."
-	@exit 1
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-top
+	$(MAKE) own-signoff
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
