@@ -56,7 +56,7 @@ CLOCKS_me_engine     := clk
 CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
-.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top equivalence early signoff \
+.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top equivalence early signoff signoff-top \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean \
 	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case
