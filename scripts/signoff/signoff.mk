@@ -28,7 +28,7 @@ OWN_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The engine's routed layout and the top's, once it is routed
 OWN_ENGINE_NETLIST   ?= build/route/me_engine/me_engine.v
-OWN_ENGINE_FLOORPLAN ?= build/route/me_engine/flow/results/ihp-sg13g2/me_engine/base/2_floorplan.odb
+OWN_ENGINE_FLOORPLAN ?= build/route/me_engine/flow/results/ihp-sg13g2/me_engine/base/2_1_floorplan.odb
 OWN_ENGINE_LEF       ?= build/place/me_engine/views/me_engine.lef
 OWN_ENGINE_RESULTS   ?= build/route/me_engine/flow/results/ihp-sg13g2/me_engine/base
 OWN_TOP_DIR          ?= build/place/me_top/views
