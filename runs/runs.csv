@@ -45,3 +45,17 @@ e5,me_engine,synthesis of 5a1ec36 (12836 cells),make signoff-engine (build/signo
 e6,me_engine,synthesis of 5a1ec36 (12836 cells),as e5 with no metal fill on TopMetal2,6_final,1.638,0.000,0.082,0,0 (router),269555,63.7,engine_route.rst
 e6,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off me_engine-e6-full,signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
 e6,me_engine,synthesis of 5a1ec36 (12836 cells),as e5 with no metal fill on TopMetal2 (d7eb39c); make signoff-engine,signoff,1.613,0.000,0.079,0,0,269555,78.5,engine_route.rst
+t21,me_top,synthesis of 85f676c (20829 cells),t20 settings on the engine views of e6,5_1_grt,0.764,0.000,not kept,62,not run,not kept,not kept,top_route.rst
+t22,me_top,synthesis of 85f676c (20829 cells),adjustments Metal2 to Metal5 of 0.15 0.10 0.05 0.10,5_1_grt,1.063,0.000,not kept,2,not run,not kept,not kept,top_route.rst
+t22,me_top,synthesis of 85f676c (20829 cells),adjustments Metal2 to Metal5 of 0.15 0.10 0.05 0.10,6_final,0.657,0.000,0.095,2,0 (router),773294,73.4,top_route.rst
+t23,me_top,synthesis of 85f676c (20829 cells),as t22 with the banks' own Liberty and repeaters above engine pins,5_1_grt,1.227,0.000,0.098,5,not run,773297,73.4,top_route.rst
+t24,me_top,synthesis of 85f676c (20829 cells),as t23 with the repeaters above the bank gaps,6_final,0.809,0.000,0.099,5,0 (router),775636,73.5,top_route.rst
+t24,me_top,synthesis of 85f676c (20829 cells),sign-off me_top-full (stopped; slack and electrical of t24),signoff,-0.034,n/a,n/a,5,not run,775636,n/a,top_route.rst
+t25,me_top,synthesis of 85f676c (20829 cells),as t24 with ECO load limits divided by 1.12,6_final,0.787,0.000,0.099,5,0 (router),776313,73.5,top_route.rst
+t25,me_top,synthesis of 85f676c (20829 cells),sign-off me_top-r5 (slack electrical clocks antenna),signoff,-0.034,n/a,n/a,5,not run,776313,n/a,top_route.rst
+t26,me_top,synthesis of 85f676c (20829 cells),as t25 with the tree skew bounded at 0.3 ns,6_final,0.840,0.000,0.091,6,0 (router),774569,73.4,top_route.rst
+t27,me_top,synthesis of 85f676c (20829 cells),as t26 with the ECO on wires scaled by 1.12 and a reset bypass round,6_final,0.921,0.000,0.090,6,0 (router),780985,73.6,top_route.rst
+t27,me_top,synthesis of 85f676c (20829 cells),sign-off me_top-r7 (slack electrical clocks antenna; func setup met),signoff,-14.356,n/a,0.075,6,not run,780985,n/a,top_route.rst
+t28,me_top,synthesis of 85f676c (20829 cells),as t27 with tree bound 0.15 ns and setup margin 0.3 ns (not kept),6_final,0.766,0.000,0.062,6,0 (router),786974,73.7,top_route.rst
+t29,me_top,synthesis of 85f676c (20829 cells),as t27 with setup margin 0.3 ns and repeated bypass rounds (make route-top),5_1_grt,0.986,0.000,not kept,6,not run,not kept,not kept,top_route.rst
+t29,me_top,synthesis of 85f676c (20829 cells),as t27 with setup margin 0.3 ns and repeated bypass rounds (make route-top),6_final,0.896,0.000,0.093,6,0 (router),782074,73.6,top_route.rst
