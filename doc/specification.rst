@@ -635,13 +635,16 @@ t2     300        1,409     54% / 67%                       94%                 
 t4     300        1,941     54.1% / 64.8%                   91.7%               +0.733 ns
 t19    440        3         56.0% / 65.2%                   65.0%               +0.834 ns
 t20    440        8         64.8%, either layer             not recorded        +0.984 ns
+t29    440        6         not recorded                    not recorded        +0.986 ns
 =====  =========  ========  ==============================  ==================  ==============
 
 In run t19 TopMetal1 over the worst south bank carries 63.4% and Metal3 and Metal5 over both bank
 rows stay under 9%. The 3 tracks left are one short in each of three gcells, beside the strap at
 x = 1,806 um above the south bank registers and at the north-west corner of bank 3. Run t20 leaves
-8 tracks in the same places. Every use target of 80% is met, and the target of zero overflow at
-global route is not.
+8 tracks in the same places. Run t29 is the top taken to GDS by ``make route-top`` on the views
+of engine run e6. Its global route leaves 6 tracks, and detailed routing clears them with zero
+router violations. Every use target of 80% is met, and the target of zero overflow at global
+route is not.
 
 ------------------
 10 Timing budgets
@@ -719,8 +722,9 @@ straight to or from a register in the north strip.
 ====================
 
 The engine is routed and signed off (run e6), so its figures rest on extracted wires at the slow,
-typical and fast corners. The top's figures rest on global-route parasitics and on the engine
-views named with each run, so they are estimates of the routed top. Setup is at the slow corner
+typical and fast corners. The top's figures of runs t19 and t20 rest on global-route parasitics
+and on the engine views named with each run. Run t29 is the routed top on the views of run e6,
+timed by the flow on extracted wires. Setup is at the slow corner
 and hold at the fast corner, both with 5% OCV. The runs are listed below.
 
 =====  ==========  ==============================================  ==========  =========  ========
@@ -731,6 +735,7 @@ e6     me_engine   sign-off, extracted, every mode and corner      +1.613      0
 t19    me_top      placement, ideal clocks                         +0.890      0.000      not judged
 t19    me_top      global route, after repair (e1 views)           +0.834      0.000      +0.093
 t20    me_top      global route, after repair (e5 Liberty)         +0.984      0.000      +0.100
+t29    me_top      routed, extracted, the flow's timer (e6 views)  +0.896      0.000      +0.093
 =====  ==========  ==============================================  ==========  =========  ========
 
 The engine's worst setup path at sign-off lies inside the normalization (``u_norm.high[1]`` to
@@ -739,8 +744,9 @@ clock skew of 0.10 ns over every register, a port skew of 0.055 ns and a clock l
 at the slow corner. The top's worst path at the global route of run t19 is arithmetic in the
 reference statistics (``u_ref_stats.input_data[2]`` to ``word_square[16]``). With the routed
 engine's Liberty (run t20) the engines' registers are clocked at 2.41 to 2.50 ns and 98% of the
-top's registers at 2.49 to 2.88 ns. The top's routed timing, its sign-off and flat timing across
-both levels have not been run.
+top's registers at 2.49 to 2.88 ns. The top's sign-off of run t29 meets setup in ``func`` but
+leaves the timing items of section 12.3 open, and flat timing across both levels has not been
+run.
 
 --------
 11 Power
@@ -885,7 +891,7 @@ mutants caught, all            28 of 30                     26 of 30
 mutants caught, control        18 of 20                     17 of 20
 four-state reset               0 unknown control outputs    0 unknown credit and result valid
 (``make xcheck``)              on the RTL and the netlist   outputs, inside the top's run
-scan shift, 0011 flush         waits for a routed top       2 chains of 1,157 and 1,158 flops,
+scan shift, 0011 flush         not run on the routed top    2 chains of 1,157 and 1,158 flops,
 (``make own-signoff``)                                      every bit out at its cycle
 =============================  ===========================  ==================================
 
@@ -906,8 +912,10 @@ north pin order, and the clock-pin slew where the constraints limit it. At the t
 check also requires chain 2e + k to run through chain k of engine e and hold no other engine's
 flops. ``make own-bad-cases`` shows each script failing on a generated bad input, the scan flush
 among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong. The engine's
-scan flush and the channel check (39.52 um) pass. The engine's utilization check fails (section
-9.1), and the top's checks wait for a routed top.
+scan flush and the channel check (39.52 um) pass, and the engine's utilization check fails
+(section 9.1). On the routed top the TopMetal2 spacing check and the north pin check pass. The
+split of the IR-drop limit waits for the top's sign-off IR check, and flat timing and the scan
+flush have not been run on the routed top.
 
 12.3 Open items
 ===============
@@ -920,12 +928,21 @@ The items below are open:
   falls in that run. A change that joined the reset pin to the synchronized resets passed all runs
   from random start states 1 to 8 (commit ``c40bf30``) and was reverted (commit ``5a1ec36``), so
   the frozen RTL keeps the limit. The sign-off command's gate-level runs of the engine from random
-  start states pass.
-- The top's global route leaves 3 to 8 tracks of overflow (runs t19 and t20).
-- The top's routed timing, its sign-off with DRC, LVS and static IR drop, and flat timing across
-  both levels have not been run.
-- The scan shift simulation of the top's nine chains and the top's own sign-off scripts wait for
-  a routed top.
+  start states pass, and those of the top fail in the same way at the first edge, in the
+  synthesized netlist as in the routed one (run t29).
+- The top's sign-off of run t29 leaves five items open:
+
+  - ``scan_en`` has a 10 ns input delay on ``ctl_clk`` as well as on ``clk`` in ``shift``, which
+    gives -14.314 ns of shift setup at the slow corner and needs a change of the constraints.
+  - The shift-mode reset bypass misses recovery by 0.090 ns at 6 endpoints in the merge.
+  - The port registers spread 0.525 ns about their mean clock arrival, against 0.5 ns.
+  - Three engine inputs break the antenna rule.
+  - The gate-level runs from random start states fail, as stated above.
+
+- The top's global route leaves 3 to 8 tracks of overflow (runs t19, t20 and t29), which
+  detailed routing clears.
+- Flat timing across both levels and the scan shift simulation of the routed top's nine chains
+  have not been run, and the split of the IR-drop limit waits for the top's sign-off IR check.
 - The engine starts at 59.3% utilization at its floorplan, over the 52% within 3 points that the
   utilization check allows.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.
