@@ -11,8 +11,9 @@ Barbizon-ME is delivered as one hard block, ``me_top``, 3,460.32 x 1,782.52 um i
 that holds four placements of the hardened partition ``me_engine`` and eight 512x64 window banks.
 Its three streams face the vector-field processor on the north edge, the register port the host
 on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
-to GDS and passes its whole sign-off (run e6). The top is not signed off, so every top-level
-position and figure below comes from the floorplan scripts and the runs named with it.
+to GDS and passes its whole sign-off (run e6). The top is routed to GDS (run t29), but its
+sign-off leaves items open (section 8), so every top-level position and figure below comes from
+the floorplan scripts and the runs named with it.
 
 ----------------
 1 Hand-off items
@@ -29,10 +30,13 @@ slow, typical and fast corners)        routed engine of run e6 (section 4.1)
 engine port budgets                    delivered (section 4.2)
 bank map                               delivered (section 2)
 north-edge pin list                    as planned (section 3), and found at those positions in
-                                       the placed top by the project's north pin check
-top constraints                        delivered, one set for ``func`` and one for ``shift``
-assembled GDS of ``me_top``            not delivered, because the top is not signed off
-top netlist, LEF, Liberty and SPEF     not delivered, because the top is not signed off
+                                       the routed top by the project's north pin check
+top constraints                        delivered, one set for ``func`` and one for ``shift``,
+                                       whose ``scan_en`` delay on ``ctl_clk`` is open (section 8)
+assembled GDS and netlist of           written by ``make route-top`` (run t29) with the engines
+``me_top``                             and banks merged, not delivered, because the top is not
+                                       signed off
+top LEF, Liberty and SPEF              not delivered, because the top is not signed off
 =====================================  ==========================================================
 
 ---------------------------
@@ -89,7 +93,7 @@ each bus with its bits ascending. The top's pin script spreads the 230 north pin
 over the core width and snaps them to the 0.48 um track grid, at a pitch of about 14.80 um. The
 positions below are computed from that rule. The die grew only in height, so they are unchanged,
 and the project's north pin check (``make own-signoff``) finds all 230 pins in this order from
-35.04 to 3,425.28 um in the placed top.
+35.04 to 3,425.28 um in the routed top.
 
 ====================  =============  =======================
 Ports                 Pin indices    x as planned (um)
@@ -226,7 +230,7 @@ Chain   Clock       Path
 
 No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
 and 1,158 flops in the routed netlist of run e6, and the project's scan shift simulation flushes
-both with a 0011 pattern. The same simulation of the top's nine chains waits for a routed top.
+both with a 0011 pattern. The same simulation has not been run on the routed top's nine chains.
 
 ----------
 7 Power
@@ -245,8 +249,8 @@ The engine may drop 1.5% (18 mV at 1.2 V) below the points where the top's TopMe
 cross its TopMetal1 straps, and the top 1.5% (18 mV) between its TopMetal2 pins and the engines'
 pins and its own cells. The chip grid must therefore deliver the nominal supply at the block's
 TopMetal2 straps, or carry its own drop outside this budget. Sign-off of run e6 gives the engine
-a drop of 0.033% (0.40 mV) at 19.3 mW on the workload. Sign-off's IR-drop check of the top has
-not been run. The flow's own estimate of the top's grid, without the engines, is 1.21% (run
+a drop of 0.033% (0.40 mV) at 19.3 mW on the workload. No sign-off IR-drop figure of the top is
+recorded yet. The flow's own estimate of the top's grid, without the engines, is 1.21% (run
 t19).
 
 -------------------------
@@ -256,9 +260,11 @@ t19).
 The design is not signed off. The items below are open, and the chip team should plan with the
 estimates above until they close:
 
-- the top's sign-off on a routed top, with its DRC, LVS and static IR drop
-- the assembled GDS and the top's netlist, LEF, Liberty and SPEF
+- the top's sign-off of run t29, whose open items are the shift constraint of ``scan_en`` on
+  ``ctl_clk``, 0.090 ns of shift recovery on the reset bypass, a port skew of 0.525 ns against
+  0.5 ns, three antenna nets into the engines and the gate-level runs from random start states
+- the assembled GDS and the top's netlist, LEF, Liberty and SPEF as signed-off views
 - flat timing with extracted parasitics across both levels, at the slow and fast corners
-- the scan shift simulation of the top's nine chains
+- the scan shift simulation of the routed top's nine chains
 - the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40
 - the kit's 35% global density minimum, left to the top's fill
