@@ -81,7 +81,7 @@ and every one passes.
        ``test_mode`` at 0 and passes at 1 (``make own-signoff`` and ``make own-bad-cases``)
      - Closed for the engine. Both chains of the routed engine (1,157 and 1,158 flops) flush
        every bit at its cycle with ``test_mode`` at 1, and 8 bits of each chain go wrong at 0.
-       Open at the top, whose check waits for a routed top.
+       Open at the top, where the check has not been run on the routed top (run t29).
    * - 6
      - One tag covered both banks of a pair, so a return from one bank one cycle late, or a
        whole phase late, still matched, and the latency run could pass without six cycles from
@@ -125,8 +125,8 @@ and every one passes.
      - The same global route, with at most 80% use in the bank-row and gap tiles, and no opens
        in sign-off routing
      - Open. In run t19 Metal4 in the worst south gap is at 65.0% and TopMetal1 over the worst
-       south bank at 63.4%, both within 80%. Global route still leaves 3 tracks, and no routed top
-       has been signed off.
+       south bank at 63.4%, both within 80%. Run t29 routes the top with zero router
+       violations, and three engine inputs still break the antenna rule in its sign-off.
    * - 10
      - The top's grid had only horizontal layers. Metal1 rails 3.78 um apart cannot each meet a
        TopMetal2 strap, so most rails float.
@@ -168,10 +168,11 @@ and every one passes.
        that hold each engine's stations over its crossbar pins and the bank data registers at
        the bank pin edges.
      - Global route of run t19 (runs t4 to t19 in the run record "Top global route closure"),
-       and the top's routed run with its sign-off
+       and the top's routed run t29 with its sign-off
      - Open. Run t19 leaves 3 tracks of overflow, with Metal3 and Metal5 at most 65% at every
-       column boundary and setup +0.834 ns at global route. The top's routed run has not been
-       signed off.
+       column boundary and setup +0.834 ns at global route. Run t29 leaves 6 tracks at global
+       route, which detailed routing clears with zero router violations, and its sign-off
+       leaves five items open, none of them an overflow or a router violation.
 
 ------------------------------
 2 Register-port cases
