@@ -1790,11 +1790,17 @@ module me_top_tb;
     $display("me_top_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     // Both resets at their minimum length before the first clock edge; the
-    // falling edge lets the simulator's asynchronous clears act
+    // falling edge lets the simulator's asynchronous clears act. test_mode
+    // is high across that edge, so that the raw pins reach every reset
+    // synchronizer, the engines' second ones too: from a random start a
+    // synchronizer output that is already low would pass no edge on.
+    test_mode = 1'b1;
     #0.5;
     rst_n = 1'b0;
     ctl_rst_n = 1'b0;
-    #(reset_ns);
+    #0.5;
+    test_mode = 1'b0;
+    #(reset_ns - 0.5);
     rst_n = 1'b1;
     ctl_rst_n = 1'b1;
 
