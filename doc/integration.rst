@@ -262,7 +262,7 @@ estimates above until they close:
 
 - the top's sign-off of run t29, whose open items are the shift constraint of ``scan_en`` on
   ``ctl_clk``, 0.090 ns of shift recovery on the reset bypass, a port skew of 0.525 ns against
-  0.5 ns, three antenna nets into the engines and the gate-level runs from random start states
+  0.5 ns and three antenna nets into the engines
 - the assembled GDS and the top's netlist, LEF, Liberty and SPEF as signed-off views
 - flat timing with extracted parasitics across both levels, at the slow and fast corners
 - the scan shift simulation of the routed top's nine chains
