@@ -105,12 +105,13 @@ set_false_path -hold -from [get_ports ctl_rst_n]
 # Crossings between clk and ctl_clk
 # ------------------------------------------------------------------
 
-# Both clocks run at 25 MHz in this mode but come from unrelated sources. The
-# crossings are the functional mode's synchronized and held signals, so they
-# keep the same bound of one core period.
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks clk] -to [get_clocks ctl_clk]
-set_max_delay -ignore_clock_latency 8.474 -from [get_clocks ctl_clk] -to [get_clocks clk]
-# Hold between unrelated edges means nothing, and the synchronizers and the
-# held data cover any arrival time
+# In this mode the tester drives both clocks from one 25 MHz source, so
+# clk and ctl_clk are timed together as one clock and the paths between
+# them, scan_en to both domains' chains among them, get full-period checks.
+
+# Hold is not checked between the two clocks: no scan chain mixes them, and
+# the functional crossings between them are synchronized or held, so any
+# arrival time is safe. Setup between them keeps the full-period check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ctl_clk]
+# The same for the paths from the control domain into the core
 set_false_path -hold -from [get_clocks ctl_clk] -to [get_clocks clk]
