@@ -493,6 +493,10 @@ Mode       test_mode  clk          ctl_clk      Notes
 ``shift``  1          40 ns        40 ns        ``scan_en`` timed as an input, 10 ns port delays
 =========  =========  ===========  ===========  ===================================================
 
+In ``shift`` the tester drives both clocks from one 25 MHz source, so the constraints time
+``clk`` and ``ctl_clk`` together there, and the paths between them, ``scan_en`` into both
+domains' chains among them, get a full period.
+
 Every flop is a scan flop after the flow's swap. The top has 9 scan ports. Chains 0 to 7 run on
 ``clk``, and chain 2e + k runs through engine e's chain k and then the top's own ``clk`` flops.
 Chain 8 runs on ``ctl_clk``. No chain mixes clocks or ends on a synchronizer's first stage. In the
@@ -932,13 +936,16 @@ The items below are open:
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
   at both levels (22 of 22 at the top, commit ``5d46bc5``). Before the testbench change every run
   failed at the first edge from a random start.
-- The top's sign-off of run t29 leaves four items open:
+- The top's sign-off of run t29 leaves three items open:
 
-  - ``scan_en`` has a 10 ns input delay on ``ctl_clk`` as well as on ``clk`` in ``shift``, which
-    gives -14.314 ns of shift setup at the slow corner and needs a change of the constraints.
   - The shift-mode reset bypass misses recovery by 0.090 ns at 6 endpoints in the merge.
   - The port registers spread 0.525 ns about their mean clock arrival, against 0.5 ns.
   - Three engine inputs break the antenna rule.
+
+  A fourth item, -14.314 ns of shift setup from ``scan_en``, came from the shift constraints,
+  which bounded every ``ctl_clk`` to ``clk`` path at 8.474 ns. They now time both clocks together
+  in ``shift``, because the tester drives both from one 25 MHz source, and those paths meet
+  (commit ``292bb4c``).
 
 - The top's global route leaves 3 to 8 tracks of overflow (runs t19, t20 and t29), which
   detailed routing clears.
