@@ -31,8 +31,7 @@ engine port budgets                    delivered (section 4.2)
 bank map                               delivered (section 2)
 north-edge pin list                    as planned (section 3), and found at those positions in
                                        the routed top by the project's north pin check
-top constraints                        delivered, one set for ``func`` and one for ``shift``,
-                                       whose ``scan_en`` delay on ``ctl_clk`` is open (section 8)
+top constraints                        delivered, one set for ``func`` and one for ``shift``
 assembled GDS and netlist of           written by ``make route-top`` (run t29) with the engines
 ``me_top``                             and banks merged, not delivered, because the top is not
                                        signed off
@@ -195,7 +194,8 @@ Signal          Requirement
 ==============  ===========================================================================
 ``clk``         118 MHz (8.474 ns), setup uncertainty 0.25 ns and hold 0.05 ns; 25 MHz in
                 shift. The block builds its own clock tree from the south pin.
-``ctl_clk``     25 MHz (40 ns), asynchronous to ``clk``, the same uncertainties
+``ctl_clk``     25 MHz (40 ns), asynchronous to ``clk`` in ``func``, the same uncertainties.
+                In ``shift`` it must come from the same 25 MHz source as ``clk``.
 ``rst_n``       active low, asserted asynchronously, at least 200 ns; released through a
                 synchronizer in each domain, so it needs no timing to either clock
 ``ctl_rst_n``   active low, asserted asynchronously, at least 200 ns, released through a
@@ -213,7 +213,9 @@ Interface Specification, section 8, gives the outcome of a reset that cuts a reg
 ----------------
 
 The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift``
-``test_mode`` is held at 1, ``scan_en`` is timed as an input and both clocks run at 25 MHz.
+``test_mode`` is held at 1, ``scan_en`` is timed as an input, and both clocks run at 25 MHz from
+one source, so that the constraints time the paths between them, ``scan_en`` into both domains'
+chains among them, with a full period.
 ``test_mode`` makes every reset synchronizer pass its raw reset pin, so that shifting never
 clears a chain, and ``scan_en`` is the test enable of every clock gate. Every flop becomes a scan
 flop in the flow.
@@ -260,9 +262,8 @@ t19).
 The design is not signed off. The items below are open, and the chip team should plan with the
 estimates above until they close:
 
-- the top's sign-off of run t29, whose open items are the shift constraint of ``scan_en`` on
-  ``ctl_clk``, 0.090 ns of shift recovery on the reset bypass, a port skew of 0.525 ns against
-  0.5 ns and three antenna nets into the engines
+- the top's sign-off of run t29, whose open items are 0.090 ns of shift recovery on the reset
+  bypass, a port skew of 0.525 ns against 0.5 ns and three antenna nets into the engines
 - the assembled GDS and the top's netlist, LEF, Liberty and SPEF as signed-off views
 - flat timing with extracted parasitics across both levels, at the slow and fast corners
 - the scan shift simulation of the routed top's nine chains
