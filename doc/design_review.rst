@@ -172,7 +172,7 @@ and every one passes.
      - Open. Run t19 leaves 3 tracks of overflow, with Metal3 and Metal5 at most 65% at every
        column boundary and setup +0.834 ns at global route. Run t29 leaves 6 tracks at global
        route, which detailed routing clears with zero router violations, and its sign-off
-       leaves four items open, none of them an overflow or a router violation.
+       leaves three items open, none of them an overflow or a router violation.
 
 ------------------------------
 2 Register-port cases
