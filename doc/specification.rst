@@ -437,8 +437,8 @@ limit of 40, and the sign-off of run e6 measures the same 40.53. The half-rate c
 8.1 Clocks
 ==========
 
-The two clocks are listed below. They are asynchronous to each other, and the register port is
-the only crossing.
+The two clocks are listed below. They are asynchronous to each other in ``func``, and the register
+port is the only crossing.
 
 ===========  =========  ========  ===========================================================
 Clock        Frequency  Period    Clocks
