@@ -749,8 +749,9 @@ at the slow corner. The top's worst path at the global route of run t19 is arith
 reference statistics (``u_ref_stats.input_data[2]`` to ``word_square[16]``). With the routed
 engine's Liberty (run t20) the engines' registers are clocked at 2.41 to 2.50 ns and 98% of the
 top's registers at 2.49 to 2.88 ns. The top's sign-off of run t29 meets setup in ``func`` but
-leaves the timing items of section 12.3 open, and flat timing across both levels has not been
-run.
+leaves the timing items of section 12.3 open. Flat timing across both levels, with the top of
+run t29 and the engine of run e6 (``make own-signoff``), meets ``func`` with setup +0.456 ns at the
+slow corner and hold +0.059 ns at the fast corner, and misses ``shift`` (section 12.3).
 
 --------
 11 Power
@@ -918,8 +919,8 @@ flops. ``make own-bad-cases`` shows each script failing on a generated bad input
 among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong. The engine's
 scan flush and the channel check (39.52 um) pass, and the engine's utilization check fails
 (section 9.1). On the routed top the TopMetal2 spacing check and the north pin check pass. The
-split of the IR-drop limit waits for the top's sign-off IR check, and flat timing and the scan
-flush have not been run on the routed top.
+split of the IR-drop limit waits for the top's sign-off IR check, flat timing meets ``func`` and
+misses ``shift``, and the scan flush has not been run on the routed top.
 
 12.3 Open items
 ===============
@@ -949,10 +950,15 @@ The items below are open:
 
 - The top's global route leaves 3 to 8 tracks of overflow (runs t19, t20 and t29), which
   detailed routing clears.
-- Flat timing across both levels and the scan shift simulation of the routed top's nine chains
-  have not been run, and the split of the IR-drop limit waits for the top's sign-off IR check.
-- The engine starts at 59.3% utilization at its floorplan, over the 52% within 3 points that the
-  utilization check allows.
+- Flat timing across both levels misses ``shift`` at the slow corner by 4.895 ns (TNS
+  -17,835.6 ns), all on ``rst_n``, which in ``shift`` reaches every engine flop's reset through
+  both levels' synchronizer bypasses within the 8.474 ns bound of an asynchronous input. The
+  engines' reset trees were built for the functional path only.
+- The scan shift simulation of the routed top's nine chains has not been run, and the split of
+  the IR-drop limit waits for the top's sign-off IR check.
+- The engine starts at 59.3% utilization at its floorplan, counting the scan flops, over the 52%
+  within 3 points that the utilization check allows. Counted from the synthesized netlist, as the
+  floorplan check counts it, the outline holds 53.1%.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.
 
 Every figure in this specification that names neither the model nor a run is an estimate.
