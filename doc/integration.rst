@@ -265,7 +265,9 @@ estimates above until they close:
 - the top's sign-off of run t29, whose open items are 0.090 ns of shift recovery on the reset
   bypass, a port skew of 0.525 ns against 0.5 ns and three antenna nets into the engines
 - the assembled GDS and the top's netlist, LEF, Liberty and SPEF as signed-off views
-- flat timing with extracted parasitics across both levels, at the slow and fast corners
+- flat timing across both levels in ``shift``, where ``rst_n`` through the synchronizer bypasses
+  misses its 8.474 ns bound by 4.895 ns (``func`` meets with setup +0.456 ns and hold +0.059 ns,
+  runs t29 and e6)
 - the scan shift simulation of the routed top's nine chains
 - the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40
 - the kit's 35% global density minimum, left to the top's fill
