@@ -329,3 +329,28 @@ does, and the port skew was tried with two tree bounds only. Flat timing
 across the engines and the top was not run by the flow. The records of
 t22 and t23 hold flow figures only, and runs t25 to t28 were checked by
 ``--only`` runs, not by a whole sign-off.
+
+8 After run t29
+---------------
+
+The whole sign-off run of t29 was stopped with the session before DRC's
+two remaining rule sets ended, so it left no report. Two of its failures
+were then closed without a new layout. The shift constraints now time
+``clk`` and ``ctl_clk`` together, as one tester source drives both in
+that mode (commit ``292bb4c``): an ``--only
+sdc,constrained,exceptions,slack,crossings`` run on the t29 layout
+passed shift setup, which had missed by 14.314 ns on ``scan_en``, with
+hold at +0.075 ns and the crossings check clean::
+
+    PASS  crossings    9 of 9 items passed, 22 s
+    fail recovery/shift/slow_1p08V_125C: -0.089742 ns (at least 0), rst_n to u_merge.pair_best[13]$_DFFE_PP0P_/RESET_B; 6 of 8430 endpoints miss
+    figures: period_ns=8.474 setup_slack_ns=-0.089742 hold_slack_ns=0.075243
+
+The testbench now holds ``test_mode`` high across its first reset edge
+(commit ``27207a6``), and a ``--only gatesim`` run passed all 22
+gate-level runs from random starts. The project's own checks on t29:
+the nine scan chains flush, the channels are 39.52 um, the 230 north
+pins stand in the neighbour's order, the 57 TopMetal2 straps keep
+20 um apart on long runs, and flat timing meets in ``func`` (setup
++0.456 ns, hold +0.059 ns) but misses by 4.895 ns in ``shift`` on
+``rst_n``, which stands in ``signoff/pending``.
