@@ -170,7 +170,7 @@ route_inputs_floorplan := build/synth/me_engine/synth.v constraints/me_engine.fu
 	flow/common/grid_check.tcl flow/common/tracks.tcl
 route_inputs_place     := flow/me_engine/place.tcl flow/common/scan_stitch.tcl
 route_inputs_cts       := flow/me_engine/cts_pre.tcl flow/me_engine/cts.tcl flow/common/post_cts.tcl
-route_inputs_grt       := flow/common/fastroute.tcl flow/common/report.tcl scripts/judge_global_route.py
+route_inputs_grt       := flow/me_engine/input_diodes.tcl flow/common/fastroute.tcl flow/common/report.tcl scripts/judge_global_route.py
 route_inputs_route     :=
 route_inputs_eco       := flow/me_engine/fill.tcl flow/me_engine/eco.tcl flow/common/fill_rules.py
 route_inputs_final     := flow/common/report.tcl

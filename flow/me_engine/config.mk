@@ -87,6 +87,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 # Detailed routing starts only from zero overflow and a worst setup
 # slack above this floor, in ns, at the slow corner.
 export GRT_SLACK_FLOOR              = -0.15
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/input_diodes.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ------------------------------------------------------------------
