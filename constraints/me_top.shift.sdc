@@ -90,16 +90,13 @@ set_output_delay {*}$control -min 0.0  [get_ports {reg_ack reg_rdata*}]
 # Asynchronous resets
 # ------------------------------------------------------------------
 
-# rst_n is asynchronous to both clocks, and in this mode it reaches the
-# clears straight through the synchronizers' bypass, so it is only bounded.
-set_max_delay -ignore_clock_latency 8.474 -from [get_ports rst_n]
-# No hold check on the raw core reset, which no clock launches
-set_false_path -hold -from [get_ports rst_n]
-
-# ctl_rst_n is asynchronous to both clocks and is bounded like rst_n.
-set_max_delay -ignore_clock_latency 8.474 -from [get_ports ctl_rst_n]
-# No hold check on the raw control reset, which no clock launches
-set_false_path -hold -from [get_ports ctl_rst_n]
+# Both resets are held inactive while the chains shift. With test_mode at 1
+# a low reset reaches every flop's clear through the synchronizers' bypass
+# and would empty the chains, so the tester never asserts one in this mode,
+# and the raw pins launch no path here. In func both are timed as usual.
+set_case_analysis 1 [get_ports rst_n]
+# The control reset, for the same reason as rst_n
+set_case_analysis 1 [get_ports ctl_rst_n]
 
 # ------------------------------------------------------------------
 # Crossings between clk and ctl_clk
