@@ -82,7 +82,7 @@ export POST_DETAIL_PLACE_TCL        = $(LEVEL_DIR)/place_repair.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON)/post_cts.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------
@@ -91,6 +91,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 # make grt-top stops on overflow, on Metal3 or Metal5 over 80% at a
 # column boundary, and on setup below 5% of the period.
+export PRE_GLOBAL_ROUTE_TCL  = $(LEVEL_DIR)/engine_diodes.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grid_check.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export GRT_SLACK_FLOOR       = -0.42
@@ -108,8 +109,7 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 # ------------------------------------------------------------------
 
 # The engine's ECO serves the top, on wires scaled to sign-off's slow
-# corner (1.12 times the extracted capacitance) and then once more with
-# the reset bypass of shift mode timed. Metal fill follows the
+# corner (1.12 times the extracted capacitance). Metal fill follows the
 # platform's rules on every layer, and the engines' and banks'
 # obstructions keep it out of the macros.
 export PRE_DENSITY_FILL_TCL  = $(LEVEL_DIR)/eco.tcl
