@@ -417,7 +417,10 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/fill.done
 	@grep -h "ERROR\|All LEF cells\|orphan" $(TOP_LOGS)/6_1_merge.log | sed 's/^/  /'
 	@$(call top_report,6_final)
 	@mkdir -p $(TOP_VIEWS)
-	@cp $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/me_top.def
+	@LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(TOP_VIEWS)/me_top.def.tmp \
+	    $(call run_layout_script,flow/me_top/handoff.tcl,$(TOP_DIR)/handoff.log) > /dev/null
+	@grep -h "FLW-0990" $(TOP_DIR)/handoff.log | sed 's/^/  /'
+	@mv $(TOP_VIEWS)/me_top.def.tmp $(TOP_VIEWS)/me_top.def
 	@cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/me_top.v
 	@cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/me_top.gds
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_VIEWS)/me_top.def PICTURE_FILE=$(TOP_DIR)/routed.png \
