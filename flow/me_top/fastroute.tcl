@@ -10,14 +10,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # the engine buses through the gaps between banks, Metal3 and Metal5
 # the crossbar buses along the channel. The last overloads were single
 # tracks, horizontal ones beside the channel straps' via stacks and
-# vertical ones where a bank's edge cuts a gcell at its pin side, while
-# Metal3 and Metal5 carry at most 65% at every column boundary. The
-# router therefore keeps 90% of the Metal3 and Metal5 tracks, 85% of
-# Metal2 and 95% of Metal4. TopMetal1 keeps all its tracks,
-# because a gcell holds two or three of them and any cut rounds a
-# two-track gcell down to one.
-set_global_routing_layer_adjustment Metal2    0.15
+# vertical ones where a bank's edge cuts a gcell at its pin side. With
+# 90% of Metal2, all of Metal4 and 95% of Metal5 one track was left, at
+# the mouth of a gap between north banks, and detailed routing stayed
+# clean. TopMetal1 keeps all its tracks, because a gcell holds two or
+# three of them and any cut rounds a two-track gcell down to one.
+set_global_routing_layer_adjustment Metal2    0.10
 set_global_routing_layer_adjustment Metal3    0.10
-set_global_routing_layer_adjustment Metal4    0.05
-set_global_routing_layer_adjustment Metal5    0.10
+set_global_routing_layer_adjustment Metal4    0.00
+set_global_routing_layer_adjustment Metal5    0.05
 set_global_routing_layer_adjustment TopMetal1 0.00
