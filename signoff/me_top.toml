@@ -114,13 +114,6 @@ from   = ["ctl_rst_n"]
 modes  = ["func"]
 reason = "control reset pin, asserted at once and released through me_reset_sync in ctl_clk"
 
-# Resets in shift mode
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "ctl_rst_n"]
-modes  = ["shift"]
-reason = "test_mode bypasses every reset synchronizer in shift, so the raw pins drive the clears; the pins are held inactive while shifting"
-
 # Register port handshake: each toggle enters the other clock through a
 # two-stage me_sync
 [[crossing]]
