@@ -1,7 +1,64 @@
 # ------------------------------------------------------------------
 # cts.tcl
-# Clock gates of port registers moved up the tree
+# Clock buffers into their sinks' regions, clock gates moved up
 # ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set port_clock clk
+set ::gate_master sg13g2_slgcp_1
+set least_shift 0.1
+set most_fanout 8
+
+# The tree's buffers join no placement group, and a region keeps other
+# cells out, so a buffer that drives only the merge's registers in the
+# north strip was legalized below the north banks, 240 um from them,
+# and its pins' clock slew broke the limit. Each buffer whose sinks all
+# stand in one group joins it, at the centre of those sinks, from the
+# leaves up.
+set joined 0
+foreach pass {1 2 3} {
+  foreach inst [$block getInsts] {
+    if { [$inst getGroup] ne "NULL" || ![string match "clkbuf_*" [$inst getName]] } {
+      continue
+    }
+    set groups {}
+    set xs {}
+    set ys {}
+    foreach output [$inst getITerms] {
+      if { ![$output isOutputSignal] || [$output getNet] eq "NULL" } {
+        continue
+      }
+      foreach sink [[$output getNet] getITerms] {
+        if { ![$sink isInputSignal] } {
+          continue
+        }
+        set group [[$sink getInst] getGroup]
+        if { $group eq "NULL" } {
+          lappend groups ""
+        } else {
+          lappend groups [$group getName]
+          set group_of([$group getName]) $group
+        }
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set names [lsort -unique $groups]
+    set name [lindex $names 0]
+    if { [llength $names] != 1 || $name eq "" } {
+      continue
+    }
+    set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
+    set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
+    $inst setLocation $x $y
+    $group_of($name) addInst $inst
+    incr joined
+  }
+}
+utl::info FLW 976 "clock buffers: $joined joined the region of their sinks"
+detailed_placement
+check_placement -verbose
 
 # The tree builder gives a clock gate's own branch no credit for the
 # gate's delay, so the result registers behind their gate arrived about
@@ -13,12 +70,6 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-set block [ord::get_db_block]
-set port_clock clk
-set ::gate_master sg13g2_slgcp_1
-set least_shift 0.1
-set most_fanout 8
 
 proc is_buffer { inst } {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
