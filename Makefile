@@ -56,7 +56,7 @@ CLOCKS_me_engine     := clk
 CLOCKS_me_top        := clk ctl_clk
 
 FORCE:
-.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top equivalence early signoff signoff-top \
+.PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top views-top equivalence early signoff signoff-top \
 	early-engine early-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top route-judge-bad-case clean \
 	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case
@@ -433,6 +433,32 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/fill.done
 
 route-top: $(TOP_DIR)/final.done
 
+# Hand-off views of the top: the LEF and one Liberty file per corner,
+# each corner in a session of its own as for the engine, beside the
+# final netlist, DEF, GDS, extracted parasitics and constraints.
+TOP_HANDOFF      := $(TOP_DIR)/handoff
+TOP_VIEW_CORNERS := slow fast
+
+$(TOP_HANDOFF)/views.done: $(TOP_DIR)/final.done flow/common/abstract.tcl
+	@echo "me_top: hand-off views"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@for corner in $(TOP_VIEW_CORNERS); do \
+	    $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	        ABSTRACT_SOURCE=6_final CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner \
+	        run > $(TOP_DIR)/abstract_$$corner.log 2>&1 \
+	        || { tail -30 $(TOP_DIR)/abstract_$$corner.log; exit 1; }; \
+	    cp $(TOP_RESULTS)/me_top_$$corner.lib $(@D)/me_top_$$corner.lib; \
+	done
+	@cp $(TOP_RESULTS)/me_top.lef $(@D)/me_top.lef
+	@cp $(TOP_VIEWS)/me_top.def $(TOP_VIEWS)/me_top.v $(TOP_VIEWS)/me_top.gds $(@D)/
+	@cp $(TOP_RESULTS)/6_final.spef $(@D)/me_top.spef
+	@cp constraints/me_top.func.sdc constraints/me_top.shift.sdc $(@D)/
+	@ls $(@D)
+	@touch $@
+
+views-top: $(TOP_HANDOFF)/views.done
+
 # ------------------------------------------------------------------
 # Equivalence of the placed engine
 # ------------------------------------------------------------------
@@ -485,6 +511,7 @@ signoff-top: route-top signoff-engine
 signoff:
 	$(MAKE) signoff-engine
 	$(MAKE) signoff-top
+	$(MAKE) views-top
 	$(MAKE) own-signoff
 
 # ------------------------------------------------------------------
