@@ -37,11 +37,11 @@ export LEVEL_SDC_FILE ?= $(SDC_FILE)
 # ------------------------------------------------------------------
 
 # 820 um wide, so that a 784.48 um bank sits over each engine column
-# at an 860 um pitch. The first synthesis gave 202,250 um2 of cells
-# without buffers and 93,181 um2 of memory; at 52% of the core that
-# is 185 rows of 814.56 um (51.9%).
-export DIE_AREA  = 0 0 820.32 706.86
-export CORE_AREA = 2.88 3.78 817.44 703.08
+# at an 860 um pitch. The flow swaps every flop for its scan flop at
+# the floorplan, which brings the cells to 244,340 um2 beside 93,181 um2
+# of memory; at 52% of the core that is 211 rows of 814.56 um (52.0%).
+export DIE_AREA  = 0 0 820.32 805.14
+export CORE_AREA = 2.88 3.78 817.44 801.36
 
 export MAKE_TRACKS        = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL      = $(COMMON)/fastroute.tcl

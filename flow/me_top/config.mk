@@ -40,15 +40,15 @@ export LEVEL_SDC_FILE ?= $(SDC_FILE)
 # ------------------------------------------------------------------
 
 # 30 um margins around four 820.32 um engine columns at an 860 um
-# pitch. The height stacks the 706.86 um engine, the 40 um escape
+# pitch. The height stacks the 805.14 um engine, the 40 um escape
 # channel, two 191.34 um bank rows around the 439.86 um crossbar
 # channel, and a 150.5 um north strip. Every bank's data reaches all
 # four return stations, so 512 bank bits cross each column boundary
 # beside the requests, loader and stream buses, and the strap via
 # stacks take a share of each strap gcell's tracks: 300 um of channel
 # overflowed at global route.
-export DIE_AREA  = 0 0 3460.32 1782.52
-export CORE_AREA = 30.24 30.24 3430.08 1752.28
+export DIE_AREA  = 0 0 3460.32 1880.80
+export CORE_AREA = 30.24 30.24 3430.08 1850.56
 
 export MAKE_TRACKS        = $(COMMON)/tracks.tcl
 export FASTROUTE_TCL      = $(LEVEL_DIR)/fastroute.tcl
