@@ -209,6 +209,11 @@ def bus_key(name):
 # Checks
 # ------------------------------------------------------------------
 
+def scan_twin(master, lef):
+    twin = re.sub(r"^sg13g2_df", "sg13g2_sdf", master)
+    return twin if FLOP.fullmatch(master) and twin in lef else master
+
+
 def check_utilization(layout, lef, synth, level):
     if level != "me_engine":
         return skipped("utilization", "no utilization target at this level")
@@ -228,15 +233,17 @@ def check_utilization(layout, lef, synth, level):
     if unknown:
         return result("utilization", False, f"cells without a LEF size: {', '.join(unknown[:5])}")
     # The flow removes synthesis buffers before it places (REMOVE_ABC_BUFFERS),
-    # so they are left out of the netlist's area.
-    area = sum(lef[master][0] * lef[master][1] for master in masters
-               if not FILL.fullmatch(master) and not (synth and BUFFER.fullmatch(master)))
+    # so they are left out of the netlist's area, and it swaps every flop for
+    # its scan flop at the floorplan, so a flop counts at its scan twin's size.
+    if synth:
+        masters = [scan_twin(master, lef) for master in masters if not BUFFER.fullmatch(master)]
+    area = sum(lef[master][0] * lef[master][1] for master in masters if not FILL.fullmatch(master))
     share = area / core_area
     if level != "me_engine":
         return result("utilization", True, f"{share:.1%} of the core, from the {source} (no target at this level)")
     low, high = ENGINE_UTILIZATION - UTILIZATION_TOLERANCE, ENGINE_UTILIZATION + UTILIZATION_TOLERANCE
     result("utilization", low <= share <= high,
-           f"{share:.1%} of {core_area:,.0f} um2 from the {source} without synthesis buffers, target {ENGINE_UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%} points")
+           f"{share:.1%} of {core_area:,.0f} um2 from the {source} without synthesis buffers, flops as scan flops, target {ENGINE_UTILIZATION:.0%} within {UTILIZATION_TOLERANCE:.0%} points")
     if layout["components"] and synth:
         placed = sum(lef[m][0] * lef[m][1] for m, _ in layout["components"].values() if m in lef and not FILL.fullmatch(m))
         print(f"     placed cells fill {placed / core_area:.1%} of the core")
