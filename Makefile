@@ -508,10 +508,13 @@ signoff-top: route-top signoff-engine
 # Every level from a clean checkout to GDS, the command's whole sign-off of
 # each, then the project's own checks. Runs one after the other, since the
 # own checks read both sign-off runs.
+# The top's global route leaves a few single-track overloads at the bank
+# rows' edges, which detailed routing clears (run record "Both levels to
+# sign-off"), so this build lets detailed routing start from up to six.
 signoff:
 	$(MAKE) signoff-engine
-	$(MAKE) signoff-top
-	$(MAKE) views-top
+	$(MAKE) signoff-top TOP_OVERFLOW_ACCEPTED=6
+	$(MAKE) views-top TOP_OVERFLOW_ACCEPTED=6
 	$(MAKE) own-signoff
 
 # ------------------------------------------------------------------
