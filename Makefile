@@ -188,7 +188,7 @@ route_config_section = awk -v want='$(1)' \
 	'rule && /^\# [A-Za-z]/ { title = substr($$0, 3) } { rule = /^\# ---/ } \
 	index(want, "|" title "|") { print }' $(FLOW_CONFIG_me_engine)
 
-$(ROUTE_DIR)/stamps/%.sha256: FORCE
+$(ROUTE_DIR)/stamps/%.sha256: FORCE build/synth/me_engine/synth.v
 	@mkdir -p $(@D)
 	@$(call route_config_section,$(route_sections_$*)) > $(@D)/$*.settings
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" \
