@@ -59,3 +59,14 @@ t27,me_top,synthesis of 85f676c (20829 cells),sign-off me_top-r7 (slack electric
 t28,me_top,synthesis of 85f676c (20829 cells),as t27 with tree bound 0.15 ns and setup margin 0.3 ns (not kept),6_final,0.766,0.000,0.062,6,0 (router),786974,73.7,top_route.rst
 t29,me_top,synthesis of 85f676c (20829 cells),as t27 with setup margin 0.3 ns and repeated bypass rounds (make route-top),5_1_grt,0.986,0.000,not kept,6,not run,not kept,not kept,top_route.rst
 t29,me_top,synthesis of 85f676c (20829 cells),as t27 with setup margin 0.3 ns and repeated bypass rounds (make route-top),6_final,0.896,0.000,0.093,6,0 (router),782074,73.6,top_route.rst
+e7,me_engine,synthesis of 5a1ec36 (12836 cells),as e6 with a diode beside each input,6_final,1.622,0.000,0.086,0,0 (router),270708,63.9,signoff_closure.rst
+e7,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off me_engine-e7,signoff,1.636,0.000,0.092,0,0,270708,n/a,signoff_closure.rst
+t30,me_top,synthesis of 85f676c (20829 cells),e7 views; diodes on engine outputs; resets held in shift; hand-off DEF without regions,6_final,1.118,0.000,0.094,1,0 (router),780163,73.5,signoff_closure.rst
+t31,me_top,synthesis of 85f676c (20829 cells),as t30 with the result clock gate moved up the tree,6_final,0.950,0.000,0.093,5,0 (router),779568,73.5,signoff_closure.rst
+t31,me_top,synthesis of 85f676c (20829 cells),sign-off me_top-s2b-quick (slack clocks electrical antenna placement routing crossings sdc),signoff,0.279,0.000,0.065,5,not run,779570,n/a,signoff_closure.rst
+t32,me_top,synthesis of 85f676c (20829 cells),as t31 with adjustments 0.10 0.10 0 0.05,6_final,1.054,0.000,0.094,1,0 (router),773617,73.4,signoff_closure.rst
+t33,me_top,synthesis of 85f676c (20829 cells),as t32 with tree buffers in their sinks' regions,6_final,0.980,0.000,0.097,4,0 (router),775026,73.5,signoff_closure.rst
+e8,me_engine,synthesis of 5a1ec36 (12836 cells),as e7 at 211 rows (820.32 x 805.14),6_final,1.192,0.000,0.096,0,0 (router),272178,56.2,signoff_closure.rst
+e8,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off build/signoff/me_engine,signoff,1.123,0.000,0.089,0,0,272178,n/a,signoff_closure.rst
+t34,me_top,synthesis of 85f676c (20829 cells),as t33 on e8 views with the die 98.28 um higher,6_final,0.963,0.000,0.088,2,0 (router),780363,74.8,signoff_closure.rst
+t34,me_top,synthesis of 85f676c (20829 cells),sign-off build/signoff/me_top (DRC rule sets 0 and 4 unfinished),signoff,0.229,0.000,0.073,2,216 (M2.a and M2.b inside the engines; tool),780363,n/a,signoff_closure.rst
