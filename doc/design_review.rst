@@ -164,15 +164,15 @@ and every one passes.
        each of Metal3 and Metal5, of which the via stacks of the TopMetal1 straps that fault
        10 needs take about a sixth. Run t4 overflowed by 1,941 tracks.
      - high
-     - The crossbar channel is 440 um high (die 3,460.32 x 1,782.52 um), with placement regions
+     - The crossbar channel is 440 um high (die 3,460.32 x 1,880.80 um), with placement regions
        that hold each engine's stations over its crossbar pins and the bank data registers at
        the bank pin edges.
      - Global route of run t19 (runs t4 to t19 in the run record "Top global route closure"),
-       and the top's routed run t29 with its sign-off
+       and the top's routed run t34 with its sign-off (run record "Both levels to sign-off")
      - Open. Run t19 leaves 3 tracks of overflow, with Metal3 and Metal5 at most 65% at every
-       column boundary and setup +0.834 ns at global route. Run t29 leaves 6 tracks at global
-       route, which detailed routing clears with zero router violations, and its sign-off
-       leaves three items open, none of them an overflow or a router violation.
+       column boundary and setup +0.834 ns at global route. Run t34 leaves 2 single tracks at
+       global route, which detailed routing clears with zero router violations, and its
+       sign-off finds no overflow, router violation or timing miss in the channel.
 
 ------------------------------
 2 Register-port cases

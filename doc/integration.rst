@@ -7,13 +7,13 @@
 Barbizon-ME Integration Notes
 ==================================
 
-Barbizon-ME is delivered as one hard block, ``me_top``, 3,460.32 x 1,782.52 um in IHP SG13G2,
+Barbizon-ME is delivered as one hard block, ``me_top``, 3,460.32 x 1,880.80 um in IHP SG13G2,
 that holds four placements of the hardened partition ``me_engine`` and eight 512x64 window banks.
 Its three streams face the vector-field processor on the north edge, the register port the host
 on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
-to GDS and passes its whole sign-off (run e6). The top is routed to GDS (run t29), but its
-sign-off leaves items open (section 8), so every top-level position and figure below comes from
-the floorplan scripts and the runs named with it.
+to GDS and passes its whole sign-off (run e8). The top is routed to GDS on the engine's views
+(run t34), and its sign-off leaves one item open (section 8), so every top-level position and
+figure below comes from the floorplan scripts and the runs named with it.
 
 ----------------
 1 Hand-off items
@@ -24,18 +24,19 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-engine GDS, netlist and DEF            delivered from run e6, which passes its whole sign-off
+engine GDS, netlist and DEF            delivered from run e8, which passes its whole sign-off
 engine abstract (LEF, Liberty at the   delivered, written by ``make views-engine`` from the
-slow, typical and fast corners)        routed engine of run e6 (section 4.1)
+slow, typical and fast corners)        routed engine of run e8 (section 4.1)
 engine port budgets                    delivered (section 4.2)
 bank map                               delivered (section 2)
 north-edge pin list                    as planned (section 3), and found at those positions in
                                        the routed top by the project's north pin check
 top constraints                        delivered, one set for ``func`` and one for ``shift``
-assembled GDS and netlist of           written by ``make route-top`` (run t29) with the engines
-``me_top``                             and banks merged, not delivered, because the top is not
-                                       signed off
-top LEF, Liberty and SPEF              not delivered, because the top is not signed off
+assembled GDS, netlist, DEF and SPEF   written by ``make route-top`` and ``make views-top`` (run
+of ``me_top``                          t34) with the engines and banks merged; its sign-off
+                                       leaves one item open (section 8)
+top LEF and Liberty (slow, fast)       written by ``make views-top``, each corner in a session
+                                       of its own
 =====================================  ==========================================================
 
 ---------------------------
@@ -46,8 +47,8 @@ The engines stand in a row along the south edge, with the two bank rows and the 
 between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
 (440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
 Estimator Specification, section 9.2). The macro positions below are the lower-left corners
-placed by the top's floorplan script with that channel, as in run t19 (run record "Top global
-route closure"). Positions are in um from the die's lower-left corner.
+placed by the top's floorplan script with that channel, as in run t34 (run record "Both levels
+to sign-off"). Positions are in um from the die's lower-left corner.
 
 ==========================================  ===========  ==================  ===========
 Instance                                    Master       Position (um)       Orientation
@@ -56,12 +57,12 @@ Instance                                    Master       Position (um)       Ori
 ``u_engine1``                               me_engine    890.08, 30.24       R0
 ``u_engine2``                               me_engine    1749.92, 30.24      R0
 ``u_engine3``                               me_engine    2609.76, 30.24      R0
-banks 1, 3, 5, 7 (south row, pins north)    512x64       x, 777.10           MX
-banks 0, 2, 4, 6 (north row, pins south)    512x64       x, 1408.30          R0
+banks 1, 3, 5, 7 (south row, pins north)    512x64       x, 875.38           MX
+banks 0, 2, 4, 6 (north row, pins south)    512x64       x, 1506.58          R0
 ==========================================  ===========  ==================  ===========
 
 Banks 2p and 2p+1 stand in column p at x = 48.16, 908.00, 1767.84 and 2627.68 um for p = 0 to
-3. The engines are 820.32 x 706.86 um with channels of 39.52 um between them, and a bank is
+3. The engines are 820.32 x 805.14 um with channels of 39.52 um between them, and a bank is
 784.48 x 191.34 um. Bank b is the instance ``u_xbar.g_bank[b].u_bank.u_sram.u_macro`` of
 ``RM_IHPSG13_1P_512x64_c2_bm_bist``, and engine e's reference memory is the 256x64 macro in
 ``u_engine<e>.u_ref_queue``.
@@ -135,15 +136,16 @@ every port in shift                             both       10 ns           10 ns
 ===================
 
 ``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
-a session of its own from the final constraints without driving cells. The views of run e6 are
+a session of its own from the final constraints without driving cells. The views of run e8 are
 listed below.
 
 =====================  =========================================================================
 View                   Contents
 =====================  =========================================================================
-LEF                    820.32 x 706.86 um, 328 signal pins on Metal4 at the north edge at a
+LEF                    820.32 x 805.14 um, 328 signal pins on Metal4 at the north edge at a
                        pitch of 2.34 um, supply pins on TopMetal1, obstructions on Metal1 to
-                       TopMetal1, pin antenna figures
+                       TopMetal1, pin antenna figures (each input with an antenna
+                       diode's diffusion area on Metal4)
 Liberty, slow          1.08 V, 125 C
 Liberty, typical       1.20 V, 25 C
 Liberty, fast          1.32 V, -40 C
@@ -167,21 +169,21 @@ within its own column, so one budget holds for all four placements. Each registe
 input delay on inputs and output delay on outputs, with minimum delays of 0 ns. The delays are
 counted from the mean clock arrival at the engine's port registers.
 
-The engine's clock figures from the sign-off of run e6 are listed below. The top must clock its
+The engine's clock figures from the sign-off of run e8 are listed below. The top must clock its
 stations so that each engine port path fits the budget with the engine's latency added.
 
 ===================================================  ===========  ===========  ===========
 Figure                                               Slow         Typical      Fast
 ===================================================  ===========  ===========  ===========
-clock latency, clock pin to port registers (mean)    1.219 ns     0.752 ns     0.487 ns
-port register skew                                   0.055 ns     0.038 ns     0.027 ns
-clock skew over every register                       0.102 ns
+clock latency, clock pin to port registers (mean)    1.548 ns     0.953 ns     0.618 ns
+port register skew                                   0.039 ns     0.025 ns     0.014 ns
+clock skew over every register                       0.094 ns
 ===================================================  ===========  ===========  ===========
 
-The slow Liberty of run e6 states the engine's clock tree path as 0.88 ns for an ideal clock edge
-at its pin, rising to 1.01 ns at an input slew of 0.36 ns. Sign-off's latency of 1.219 ns is
-the mean arrival at the port registers, and the top's timing of the engine ports reads the
-Liberty.
+The slow Liberty of run e8 states the engine's clock tree path as 1.15 to 1.30 ns over the
+range of its input-slew table. Sign-off's latency of 1.548 ns is the mean arrival at the port
+registers, and the top's timing of the engine ports reads the Liberty. Each engine input carries
+its own antenna diode, so the top needs none beside the engines' pins.
 
 -------------------
 5 Clocks and resets
@@ -218,7 +220,9 @@ one source, so that the constraints time the paths between them, ``scan_en`` int
 chains among them, with a full period.
 ``test_mode`` makes every reset synchronizer pass its raw reset pin, so that shifting never
 clears a chain, and ``scan_en`` is the test enable of every clock gate. Every flop becomes a scan
-flop in the flow.
+flop in the flow. Both ``rst_n`` and ``ctl_rst_n`` must be held high while the chains shift,
+because a low reset would reach every flop's clear through the bypass. The ``shift``
+constraints hold both at 1, so no reset path is timed in that mode.
 
 The nine chains are listed below. In the RTL and the synthesis netlist the scan outputs are tied
 to 0, and the chains exist only in the layout netlist.
@@ -231,8 +235,9 @@ Chain   Clock       Path
 ======  ==========  ======================================================================
 
 No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
-and 1,158 flops in the routed netlist of run e6, and the project's scan shift simulation flushes
-both with a 0011 pattern. The same simulation has not been run on the routed top's nine chains.
+and 1,158 flops in the routed netlist of run e8, and the top's chains 2,204 or 2,205 flops on
+each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t34. The project's scan shift
+simulation flushes all of them with a 0011 pattern.
 
 ----------
 7 Power
@@ -250,24 +255,24 @@ The static IR-drop limit of 3% per rail is shared between the levels, because th
 The engine may drop 1.5% (18 mV at 1.2 V) below the points where the top's TopMetal2 straps
 cross its TopMetal1 straps, and the top 1.5% (18 mV) between its TopMetal2 pins and the engines'
 pins and its own cells. The chip grid must therefore deliver the nominal supply at the block's
-TopMetal2 straps, or carry its own drop outside this budget. Sign-off of run e6 gives the engine
-a drop of 0.033% (0.40 mV) at 19.3 mW on the workload. No sign-off IR-drop figure of the top is
-recorded yet. The flow's own estimate of the top's grid, without the engines, is 1.21% (run
-t19).
+TopMetal2 straps, or carry its own drop outside this budget. Sign-off of run e8 gives the engine
+a drop of 0.032% (0.38 mV) at 19.8 mW on the workload, and sign-off of run t34 gives the top
+a drop of 0.30% on VDD (3.60 mV) and 0.18% on VSS at 176.9 mW, the engines included. The
+project's IR-drop split check adds the two: 0.332% on VDD and 0.213% on VSS, against 3%.
 
 -------------------------
-8 Not yet delivered
+8 Open items
 -------------------------
 
-The design is not signed off. The items below are open, and the chip team should plan with the
-estimates above until they close:
+The engine is signed off. The top is not, and the chip team should know the items below:
 
-- the top's sign-off of run t29, whose open items are 0.090 ns of shift recovery on the reset
-  bypass, a port skew of 0.525 ns against 0.5 ns and three antenna nets into the engines
-- the assembled GDS and the top's netlist, LEF, Liberty and SPEF as signed-off views
-- flat timing across both levels in ``shift``, where ``rst_n`` through the synchronizer bypasses
-  misses its 8.474 ns bound by 4.895 ns (``func`` meets with setup +0.456 ns and hold +0.059 ns,
-  runs t29 and e6)
-- the scan shift simulation of the routed top's nine chains
-- the throughput at half the pixel input rate, 40.53 cycles per candidate against a limit of 40
-- the kit's 35% global density minimum, left to the top's fill
+- The top's DRC in sign-off (run t34) reports 216 Metal2 width and space markers, 54 in each
+  engine, all within 9 um of the engines' north edge. The sign-off command reads each engine as
+  its pin nets' wires without their vias, so a router patch that fills the notch between two
+  via pads reads there as a 5 nm wire. The top's GDS, with the vias drawn, holds none of the
+  markers (the project's own engine edge DRC check), and the engine's own sign-off of the same
+  GDS finds no marker. The item stays open as a fault of the sign-off command.
+- The throughput at half the pixel input rate is 40.53 cycles per candidate against a limit of
+  40, which holds at the full rate.
+- The kit's density rules, among them the 35% global minimum, were not run in sign-off, which
+  runs them only when its configuration asks for them.

@@ -495,7 +495,10 @@ Mode       test_mode  clk          ctl_clk      Notes
 
 In ``shift`` the tester drives both clocks from one 25 MHz source, so the constraints time
 ``clk`` and ``ctl_clk`` together there, and the paths between them, ``scan_en`` into both
-domains' chains among them, get a full period.
+domains' chains among them, get a full period. The tester also holds ``rst_n`` and ``ctl_rst_n``
+high while the chains shift, since a low reset would reach every flop's clear through the bypass
+and empty the chains. The ``shift`` constraints hold both resets at 1, so no reset path is timed
+in that mode.
 
 Every flop is a scan flop after the flow's swap. The top has 9 scan ports. Chains 0 to 7 run on
 ``clk``, and chain 2e + k runs through engine e's chain k and then the top's own ``clk`` flops.
@@ -509,36 +512,33 @@ RTL the scan outputs are tied to 0, and the flow stitches the chains.
 9.1 Engine
 ==========
 
-The engine outline follows from its first synthesis at 52% utilization, counted as standard-cell
-plus SRAM area over core area. The width is set by the reference SRAM, which lies along the south
-edge with its pins facing north, and the height by the area. The figures below come from the
-first synthesis (12,557 cells, commit ``f1dd36f``) and the engine's first placement (run record
-"Engine outline and first placement", run e1).
+The engine outline follows from its synthesis at 52% utilization, counted as standard-cell plus
+SRAM area over core area at the start of placement. The flow swaps every flop for its scan flop at
+the floorplan, so the cells count at that stage. The width is set by the reference SRAM, which lies
+along the south edge with its pins facing north, and the height by the area. The figures below
+come from the frozen RTL's synthesis and the floorplan of run e8 (run record "Both levels to
+sign-off").
 
 ==============================================  ======================
 Item                                            Value
 ==============================================  ======================
-standard cells without synthesis buffers        202,250 um2
+standard cells after the scan swap              12,553 cells, 244,340 um2
 reference SRAM, 784.48 x 118.78 um              93,181 um2
-core area at 52%                                568,135 um2
+core area at 52%                                649,079 um2
 core width (SRAM, 10 um halo, rows)             814.56 um
-core height, 185 rows of 3.78 um                699.30 um
-core utilization                                51.9%
-outline                                         820.32 x 706.86 um
+core height, 211 rows of 3.78 um                797.58 um
+core utilization                                52.0%
+outline                                         820.32 x 805.14 um
 ==============================================  ======================
 
 The plan's height of 880 um rested on 15,000 cells of 18.8 um2 each. The synthesis gave fewer and
-smaller cells (16.7 um2 on average), so the engine is 173 um lower. After the scan swap and
-placement the cells fill 60.3% of the core (run e1). All 328 signal pins are on the north edge, on
-Metal4 at a pitch of 2.34 um, grouped west to east as status, candidates, requests, phase, clock,
-reset and scan, returns, results and configuration.
+smaller cells, so the engine is 75 um lower. All 328 signal pins are on the north edge, on Metal4
+at a pitch of 2.34 um, grouped west to east as status, candidates, requests, phase, clock, reset
+and scan, returns, results and configuration.
 
-The outline was not changed for the later RTL. At the frozen RTL the floorplan of runs e5 and e6
-holds 12,553 cells of 244,340 um2 after the scan swap, 59.3% of the core with the SRAM, so the
-project's utilization check (``make own-signoff``), which allows 52% within 3 points, fails on
-it. The routed engine of run e6 holds 15,327 cells of 269,555 um2 after the clock tree and
-repair. The flow counts that as 63.7% of the core, and sign-off as 78.5% of its own core figure
-of 814.56 x 567.00 um.
+Runs e1 to e7 used an outline of 185 rows (820.32 x 706.86 um), sized from the first synthesis
+without the scan flops' larger area, which gave 59.3% at the floorplan. The routed engine of run
+e8 holds 15,345 cells, 56.2% of the core after the clock tree and repair.
 
 9.2 Top
 =======
@@ -551,7 +551,7 @@ record "Top global route closure") are listed below.
 =====================  =======================  ======================================================
 Region                 Width x height (um)      Contents
 =====================  =======================  ======================================================
-engine row             3,399.84 x 706.86        4 x 820.32 + 3 x 39.52, engines at a pitch of 859.84 um
+engine row             3,399.84 x 805.14        4 x 820.32 + 3 x 39.52, engines at a pitch of 859.84 um
 pin-escape channel     3,399.84 x 40            wiring from the engines' pins to the gaps and TopMetal1
 south bank row         3,399.84 x 191.34        banks 1, 3, 5, 7 in MX, one over each engine, pins north
 crossbar channel       3,399.84 x 439.86        bank data registers, bank selects, stations, write
@@ -559,7 +559,7 @@ crossbar channel       3,399.84 x 439.86        bank data registers, bank select
 north bank row         3,399.84 x 191.34        banks 0, 2, 4, 6 in R0 in the same columns, pins south
 north strip            3,399.84 x 150.50        port registers, loader, reference statistics, register
                                                 port, the merge's last stage
-die                    3,460.32 x 1,782.52      30.24 um margins, 32.38 um in the north, aspect 1.94
+die                    3,460.32 x 1,880.80      30.24 um margins, 32.38 um in the north, aspect 1.84
 =====================  =======================  ======================================================
 
 Engine e and pair p = e share column e, so pair p is bank 2p in the north row and bank 2p+1 in the
@@ -573,9 +573,9 @@ derived as follows:
   30.24 um margins, 3,460.32 um. The channels stay under the 40 um limit.
 - A 512x64 bank is 784.48 x 191.34 um. Centred over an engine, banks at the engine pitch of
   859.84 um leave gaps of 75.36 um.
-- The height is 706.86 + 40 + 191.34 + 439.86 + 191.34 + 150.50 = 1,719.90 um, 455 rows of
-  3.78 um, plus the margins. The declared core is 1,722.04 um high, and the 2.14 um above its
-  last row go to the north margin, so the die is 1,782.52 um high. The plan's die of about
+- The height is 805.14 + 40 + 191.34 + 439.86 + 191.34 + 150.50 = 1,818.18 um, 481 rows of
+  3.78 um, plus the margins. The declared core is 1,820.32 um high, and the 2.14 um above its
+  last row go to the north margin, so the die is 1,880.80 um high. The plan's die of about
   1,815 um assumed an engine 880 um high and a crossbar channel of 300 um.
 
 9.3 Crossbar channel
@@ -916,11 +916,13 @@ the channels between engines, TopMetal2 spacing on long runs, the split of the I
 north pin order, and the clock-pin slew where the constraints limit it. At the top the scan chain
 check also requires chain 2e + k to run through chain k of engine e and hold no other engine's
 flops. ``make own-bad-cases`` shows each script failing on a generated bad input, the scan flush
-among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong. The engine's
-scan flush and the channel check (39.52 um) pass, and the engine's utilization check fails
-(section 9.1). On the routed top the TopMetal2 spacing check and the north pin check pass. The
-split of the IR-drop limit waits for the top's sign-off IR check, flat timing meets ``func`` and
-misses ``shift``, and the scan flush has not been run on the routed top.
+among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong. On the
+engine of run e8 and the top of run t34 every one of them passes: the scan flush of both engine
+chains and of the top's nine chains, flat timing in both modes at the slow and fast corners
+(setup +0.229 ns, hold +0.057 ns, with the six-cycle read path from every bank to every engine),
+the engine's start utilization of 52.0%, channels of 39.52 um, TopMetal2 spacing, the north pin
+order and the split of the IR-drop limit. No constraint sets a clock-path slew limit of its own,
+so the clock-pin slew check has nothing to measure and says so.
 
 12.3 Open items
 ===============
@@ -937,28 +939,13 @@ The items below are open:
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
   at both levels (22 of 22 at the top, commit ``5d46bc5``). Before the testbench change every run
   failed at the first edge from a random start.
-- The top's sign-off of run t29 leaves three items open:
-
-  - The shift-mode reset bypass misses recovery by 0.090 ns at 6 endpoints in the merge.
-  - The port registers spread 0.525 ns about their mean clock arrival, against 0.5 ns.
-  - Three engine inputs break the antenna rule.
-
-  A fourth item, -14.314 ns of shift setup from ``scan_en``, came from the shift constraints,
-  which bounded every ``ctl_clk`` to ``clk`` path at 8.474 ns. They now time both clocks together
-  in ``shift``, because the tester drives both from one 25 MHz source, and those paths meet
-  (commit ``292bb4c``).
-
-- The top's global route leaves 3 to 8 tracks of overflow (runs t19, t20 and t29), which
+- The top's DRC in sign-off (run t34) reports Metal2 width and space markers inside the
+  engines, where the sign-off command reads each engine as its pin nets' wires without their
+  vias. The markers lie on router patches that fill the notch between two via pads, and the
+  top's GDS, with the vias drawn, holds none of them (``make own-engine-edge-drc``). The
+  engine's own sign-off on the same GDS finds no marker.
+- The top's global route leaves one to five single-track overloads (2 in run t34), which
   detailed routing clears.
-- Flat timing across both levels misses ``shift`` at the slow corner by 4.895 ns (TNS
-  -17,835.6 ns), all on ``rst_n``, which in ``shift`` reaches every engine flop's reset through
-  both levels' synchronizer bypasses within the 8.474 ns bound of an asynchronous input. The
-  engines' reset trees were built for the functional path only.
-- The scan shift simulation of the routed top's nine chains has not been run, and the split of
-  the IR-drop limit waits for the top's sign-off IR check.
-- The engine starts at 59.3% utilization at its floorplan, counting the scan flops, over the 52%
-  within 3 points that the utilization check allows. Counted from the synthesized netlist, as the
-  floorplan check counts it, the outline holds 53.1%.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.
 
 Every figure in this specification that names neither the model nor a run is an estimate.
