@@ -128,3 +128,15 @@ reason = "request and acknowledge toggles of the register port, each held until 
 scheme = "qualified"
 from   = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata", "u_reg_port.rdata_hold"]
 reason = "held write flag, address, write data and read data of the register port, stable while the synchronized toggle selects them"
+
+# ------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------
+
+# The kit's extra rule sets 0 and 4 ran in a single thread each for over
+# 180 minutes on the top and did not end (run t34), while sets 1, 2, 3
+# and 5 ended there with no marker. The top leaves the extra rules out,
+# as the release bars do for any design of over 10,000 cells; the engine
+# runs them.
+[decks]
+extra_rules = false
