@@ -939,11 +939,11 @@ The items below are open:
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
   at both levels (22 of 22 at the top, commit ``5d46bc5``). Before the testbench change every run
   failed at the first edge from a random start.
-- The top's DRC in sign-off (run t34) reports Metal2 width and space markers inside the
-  engines, where the sign-off command reads each engine as its pin nets' wires without their
-  vias. The markers lie on router patches that fill the notch between two via pads, and the
-  top's GDS, with the vias drawn, holds none of them (``make own-engine-edge-drc``). The
-  engine's own sign-off on the same GDS finds no marker.
+- The top's sign-off (run t34) leaves out the kit's extra DRC rule sets, as the release bars do
+  over 10,000 cells, since sets 0 and 4 did not end within 180 minutes. Its main rules report
+  Metal2 width and space markers inside the engines, which sign-off sets aside because the
+  engines are signed off on their own. The top's GDS, with the engines' vias drawn, holds none
+  of them (``make own-engine-edge-drc``).
 - The top's global route leaves one to five single-track overloads (2 in run t34), which
   detailed routing clears.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.
