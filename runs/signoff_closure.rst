@@ -38,7 +38,7 @@ flow's final report, and sign-off figures are its own.
      - Overflow at global route
      - Sign-off
    * - t29
-     - the top of session start, on e6
+     - the routed top before these runs, on e6
      - +0.896 / +0.093
      - 6
      - slack, clocks, antenna fail; placement crashes
