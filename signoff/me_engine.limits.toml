@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 52% utilization at the floorplan with scan
+# flops (820.32 x 805.14 um)
+[[goal]]
+figure = "die_area_um2"
+max = 661000

@@ -83,3 +83,10 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_cycles_per_candidate"
 max = 40.0
+
+# Outline at RTL freeze: engines at 52% utilization, four columns with
+# 39.52 um channels, and the two bank rows around the crossbar channel
+# (3,460.32 x 1,880.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6510000
