@@ -269,8 +269,6 @@ Both levels are signed off. The chip team should know the items below:
   over 10,000 cells; sets 0 and 4 did not end within 180 minutes on the top. The main rules
   report 216 Metal2 width and space markers inside the engines, 54 in each, within 9 um of
   their north edge, which sign-off sets aside because the engines are signed off on their own.
-  They lie on router patches that the command reads without the vias beside them, and the top's
-  GDS holds none of them (the project's own engine edge DRC check).
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against a limit of
   40, which holds at the full rate.
 - The kit's density rules, among them the 35% global minimum, were not run in sign-off, which

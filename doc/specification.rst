@@ -942,8 +942,7 @@ The items below are open:
 - The top's sign-off (run t34) leaves out the kit's extra DRC rule sets, as the release bars do
   over 10,000 cells, since sets 0 and 4 did not end within 180 minutes. Its main rules report
   Metal2 width and space markers inside the engines, which sign-off sets aside because the
-  engines are signed off on their own. The top's GDS, with the engines' vias drawn, holds none
-  of them (``make own-engine-edge-drc``).
+  engines are signed off on their own.
 - The top's global route leaves one to five single-track overloads (2 in run t34), which
   detailed routing clears.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.

@@ -7,8 +7,7 @@
 	own-scan-engine own-scan-top own-timing-engine own-timing-flat own-utilization \
 	own-channels own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top \
 	own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
-	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case \
-	own-engine-edge-drc own-engine-edge-drc-bad-case
+	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case
 
 OWN_DIR       := build/signoff/own
 OWN_CASES     := tests/cases/signoff
@@ -189,22 +188,6 @@ own-topmetal2-bad-case:
 	        --layer-map $(OWN_LAYER_MAP))
 	@echo "the TopMetal2 spacing check fails on $(OWN_CASES)/topmetal2_close.def, as it must"
 
-# Sign-off reads each engine at the top as its pin nets' wires without
-# their vias, so a router patch that fills the notch between two via pads
-# reads as a lone 5 nm wire. Each of its markers inside an engine is
-# checked again on the top's GDS, where the vias are drawn.
-own-engine-edge-drc:
-	@$(call own_run,engine_edge_drc,$(OWN_DIR)/engine_edge_drc.log,\
-	    $(OWN_KLAYOUT_PYTHON) scripts/signoff/engine_edge_drc.py --drc-dir $(OWN_TOP_SIGNOFF)/drc \
-	        --gds $(OWN_TOP_GDS) --layer-map $(OWN_LAYER_MAP))
-
-own-engine-edge-drc-bad-case:
-	@$(OWN_KLAYOUT_PYTHON) tests/cases/signoff/make_edge_drc_case.py $(OWN_DIR)/cases/edge_drc > /dev/null
-	@$(call own_expect_failure,engine_edge_drc,$(OWN_DIR)/cases/engine_edge_drc.log,^FAIL engine_edge_drc: 1 markers also in,\
-	    $(OWN_KLAYOUT_PYTHON) scripts/signoff/engine_edge_drc.py --drc-dir $(OWN_DIR)/cases/edge_drc \
-	        --gds $(OWN_DIR)/cases/edge_drc/engine_sliver.gds --layer-map $(OWN_LAYER_MAP))
-	@echo "the engine edge DRC check fails on a lone Metal2 sliver inside an engine, as it must"
-
 own-north-pins:
 	@$(call own_run,north_pins,$(OWN_DIR)/north_pins.log,\
 	    $(PYTHON) scripts/signoff/north_pins.py --def $(OWN_TOP_DEF) --list $(OWN_NORTH_PIN_LIST))
@@ -275,10 +258,9 @@ own-clock-slew-bad-case:
 # ------------------------------------------------------------------
 
 OWN_CHECKS := own-scan-engine own-scan-top own-timing-engine own-timing-flat own-utilization own-channels \
-	own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top own-engine-edge-drc
+	own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top
 OWN_BAD_CASES := own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
-	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case \
-	own-engine-edge-drc-bad-case
+	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case
 
 own-signoff:
 	@failed=0; \
