@@ -598,3 +598,6 @@ clean:
 # ------------------------------------------------------------------
 
 include scripts/signoff/signoff.mk
+
+# Hand-off views and the generated tables of the integration notes
+include $(wildcard scripts/handoff/*.mk)
