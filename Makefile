@@ -436,15 +436,23 @@ route-top: $(TOP_DIR)/final.done
 # Hand-off views of the top: the LEF and one Liberty file per corner,
 # each corner in a session of its own as for the engine, beside the
 # final netlist, DEF, GDS, extracted parasitics and constraints.
+# The top's flow times only slow and fast, so the typical corner gets
+# the banks' and the engine's typical Liberty here.
 TOP_HANDOFF      := $(TOP_DIR)/handoff
-TOP_VIEW_CORNERS := slow fast
+TOP_VIEW_CORNERS := slow typ fast
+TOP_TYP_LIBS     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+	$(abspath $(TOP_ENGINE_VIEWS))/me_engine_typ.lib
 
 $(TOP_HANDOFF)/views.done: $(TOP_DIR)/final.done flow/common/abstract.tcl
 	@echo "me_top: hand-off views"
+	@for view in $(TOP_TYP_LIBS); do \
+	    test -f $$view || { echo "missing typical Liberty $$view"; exit 1; }; \
+	done
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
 	@for corner in $(TOP_VIEW_CORNERS); do \
 	    $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
+	        ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" \
 	        ABSTRACT_SOURCE=6_final CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner \
 	        run > $(TOP_DIR)/abstract_$$corner.log 2>&1 \
 	        || { tail -30 $(TOP_DIR)/abstract_$$corner.log; exit 1; }; \
