@@ -15,14 +15,65 @@ def fail(message):
     sys.exit(1)
 
 
-def bus(name, width):
-    return [f"{name}[{bit}]" for bit in range(width)]
+INTERFACE = Path(__file__).resolve().parents[2] / "doc" / "interface.rst"
 
 
-# The vector-field processor's order, west to east
-EXPECTED = (["cand_valid", "cand_ready"] + bus("cand_data", 32)
-            + ["px_valid", "px_ready"] + bus("px_data", 128)
-            + ["res_valid", "res_ready"] + bus("res_data", 64))
+# Rows of a simple table, continuation lines joined
+def table_rows(lines, start):
+    border = lines[start]
+    spans = [(match.start(), match.end()) for match in re.finditer(r"=+", border)]
+    rows = []
+    index = start + 1
+    borders = 0
+    while index < len(lines) and borders < 2:
+        line = lines[index]
+        index += 1
+        if line.strip() and set(line.strip()) <= {"=", " "}:
+            borders += 1
+            continue
+        if not line.strip():
+            continue
+        cells = [line[begin:(spans[number + 1][0] if number + 1 < len(spans) else len(line))].strip()
+                 for number, (begin, _) in enumerate(spans)]
+        if cells[0] or not rows:
+            rows.append(cells)
+        else:
+            rows[-1] = [" ".join(filter(None, pair)) for pair in zip(rows[-1], cells)]
+    return rows
+
+
+# North pins west to east, from the interface specification's edge table
+def interface_order(path):
+    if not Path(path).is_file():
+        fail(f"missing interface specification {path}")
+    lines = Path(path).read_text().splitlines()
+    for number, line in enumerate(lines):
+        if not re.match(r"^=+(\s+=+)+\s*$", line):
+            continue
+        if number + 1 >= len(lines) or not re.match(r"^Edge\s+Ports\b", lines[number + 1]):
+            continue
+        rows = table_rows(lines, number)
+        north = [cells[1] for cells in rows[1:] if cells[0] == "north"]
+        if len(north) != 1:
+            fail(f"{path}: the edge table has {len(north)} north rows")
+        text = north[0]
+        if "bits ascending" in text:
+            ascending = True
+        elif "bits descending" in text:
+            ascending = False
+        else:
+            fail(f"{path}: the north row gives no bit order")
+        order = []
+        for name, high, low in re.findall(r"``([A-Za-z_]\w*)(?:\[(\d+):(\d+)\])?``", text):
+            if not high:
+                order.append(name)
+                continue
+            bits = sorted(range(min(int(high), int(low)), max(int(high), int(low)) + 1), reverse=not ascending)
+            order += [f"{name}[{bit}]" for bit in bits]
+        if not order or len(set(order)) != len(order):
+            fail(f"{path}: the north row names no pins, or one twice")
+        return order
+    fail(f"{path} has no edge table with a north row")
 
 
 def read_pins(def_path):
@@ -56,13 +107,15 @@ def read_pins(def_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--interface", default=str(INTERFACE), help="interface specification with the north order")
     parser.add_argument("--list", help="hand-off list of the north-edge pins as built")
     arguments = parser.parse_args()
     if not Path(arguments.def_path).is_file():
         fail(f"missing input {arguments.def_path}")
 
+    expected = interface_order(arguments.interface)
     pins = read_pins(arguments.def_path)
-    unplaced = [name for name, x, _, _, _ in pins if name in EXPECTED and x is None]
+    unplaced = [name for name, x, _, _, _ in pins if name in expected and x is None]
     if unplaced:
         fail(f"{len(unplaced)} stream pins are not placed, such as {', '.join(unplaced[:3])}")
     north = sorted((x, name, y, layer) for name, x, y, layer, on_north in pins if on_north)
@@ -75,10 +128,10 @@ def main():
         Path(arguments.list).parent.mkdir(parents=True, exist_ok=True)
         Path(arguments.list).write_text("\n".join(lines) + "\n")
 
-    missing = [name for name in EXPECTED if name not in built]
-    foreign = [name for name in built if name not in EXPECTED]
-    misplaced = [(index, want, have) for index, (want, have) in enumerate(zip(EXPECTED, built)) if want != have]
-    if missing or foreign or misplaced or len(built) != len(EXPECTED):
+    missing = [name for name in expected if name not in built]
+    foreign = [name for name in built if name not in expected]
+    misplaced = [(index, want, have) for index, (want, have) in enumerate(zip(expected, built)) if want != have]
+    if missing or foreign or misplaced or len(built) != len(expected):
         details = []
         if missing:
             details.append(f"{len(missing)} missing from the north edge ({', '.join(missing[:3])})")
@@ -87,10 +140,10 @@ def main():
         if misplaced:
             index, want, have = misplaced[0]
             details.append(f"{len(misplaced)} out of order, first at position {index}: {have} where {want} belongs")
-        fail(f"{len(built)} north pins against {len(EXPECTED)} expected: {'; '.join(details)}")
+        fail(f"{len(built)} north pins against {len(expected)} expected: {'; '.join(details)}")
     span = north[-1][0] - north[0][0]
     print(f"PASS north_pins: {len(built)} pins west to east from {built[0]} at {north[0][0]:.2f} um "
-          f"to {built[-1]} at {north[-1][0]:.2f} um ({span:.2f} um), in the neighbour's order")
+          f"to {built[-1]} at {north[-1][0]:.2f} um ({span:.2f} um), as the interface specification orders them")
 
 
 if __name__ == "__main__":
