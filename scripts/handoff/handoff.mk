@@ -1,0 +1,110 @@
+# ------------------------------------------------------------------
+# handoff.mk
+# Hand-off folder and the pin list
+# ------------------------------------------------------------------
+
+.PHONY: handoff handoff-pins handoff-bad-case pin-list pin-list-bad-case
+
+# ------------------------------------------------------------------
+# Signed-off runs
+# ------------------------------------------------------------------
+
+# What make signoff leaves. The run names and their commit are those
+# of the README's results; a new sign-off run gives them on the command
+# line. The commit is checked against every source that sign-off read.
+HANDOFF_ENGINE_RUN     ?= e8
+HANDOFF_TOP_RUN        ?= t34
+HANDOFF_COMMIT         ?= 1759f44
+HANDOFF_VIEWS_COMMIT   ?= $(HANDOFF_COMMIT)
+HANDOFF_ENGINE_SIGNOFF ?= build/signoff/me_engine
+HANDOFF_TOP_SIGNOFF    ?= build/signoff/me_top
+HANDOFF_ENGINE_LAYOUT  ?= $(ROUTE_DIR)
+HANDOFF_ENGINE_VIEWS   ?= $(ENGINE_VIEWS)
+HANDOFF_TOP_LAYOUT     ?= $(TOP_VIEWS)
+HANDOFF_TOP_VIEWS      ?= $(TOP_HANDOFF)
+
+HANDOFF_DIR   := build/handoff
+HANDOFF_WORK  := build/handoff-work
+PIN_LIST      := doc/generated/north_pins.rst
+
+handoff_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# ------------------------------------------------------------------
+# Files and where they come from
+# ------------------------------------------------------------------
+
+# handoff_files TOP_VIEWS: name, source and origin of every file
+handoff_files = \
+	me_top.gds $(HANDOFF_TOP_LAYOUT)/me_top.gds top-layout \
+	me_top.v $(HANDOFF_TOP_LAYOUT)/me_top.v top-layout \
+	me_top.lef $(1)/me_top.lef top-views \
+	$(foreach corner,slow typ fast,me_top_$(corner).lib $(1)/me_top_$(corner).lib top-views) \
+	me_engine.lef $(HANDOFF_ENGINE_VIEWS)/me_engine.lef engine-views \
+	$(foreach corner,slow typ fast,me_engine_$(corner).lib $(HANDOFF_ENGINE_VIEWS)/me_engine_$(corner).lib engine-views) \
+	me_engine.v $(HANDOFF_ENGINE_LAYOUT)/me_engine.v engine-layout \
+	$(foreach corner,$(handoff_corners),me_top_$(corner).spef $(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef top-signoff) \
+	$(foreach corner,$(handoff_corners),me_engine_$(corner).spef $(HANDOFF_ENGINE_SIGNOFF)/parasitics/$(corner).spef engine-signoff) \
+	$(foreach level,me_top me_engine,$(foreach mode,func shift,$(level).$(mode).sdc constraints/$(level).$(mode).sdc constraints)) \
+	north_pins.rst $(HANDOFF_WORK)/pins/north_pins.rst top-pins
+
+# package_args ENGINE_SIGNOFF,TOP_SIGNOFF,TOP_VIEWS,OUT
+package_args = --out $(4) --engine-signoff $(1) --top-signoff $(2) \
+	--engine-run $(HANDOFF_ENGINE_RUN) --top-run $(HANDOFF_TOP_RUN) \
+	--commit $(HANDOFF_COMMIT) --views-commit $(HANDOFF_VIEWS_COMMIT) \
+	--engine-layout $(HANDOFF_ENGINE_LAYOUT) --top-views $(3) \
+	$(call file_args,$(call handoff_files,$(3)))
+
+# file_args LIST: the list in threes, each after --file
+file_args = $(if $(1),--file $(wordlist 1,3,$(1)) $(call file_args,$(wordlist 4,$(words $(1)),$(1))))
+
+# ------------------------------------------------------------------
+# Pin list as built
+# ------------------------------------------------------------------
+
+pin_list = $(PYTHON) scripts/handoff/pin_list.py --def $(HANDOFF_TOP_LAYOUT)/me_top.def --run $(HANDOFF_TOP_RUN) --out $(1)
+
+pin-list:
+	$(call pin_list,$(PIN_LIST))
+
+# The committed table must be the one that the signed-off DEF gives.
+handoff-pins:
+	@$(call pin_list,$(HANDOFF_WORK)/pins/north_pins.rst)
+	@cmp -s $(HANDOFF_WORK)/pins/north_pins.rst $(PIN_LIST) \
+	    || { echo "FAIL handoff: $(PIN_LIST) is not the list of $(HANDOFF_TOP_LAYOUT)/me_top.def, see make pin-list"; exit 1; }
+
+pin-list-bad-case:
+	@mkdir -p $(HANDOFF_WORK)
+	@if $(PYTHON) scripts/handoff/pin_list.py --def $(OWN_CASES)/north_pins_swapped.def --run case \
+	    --out $(HANDOFF_WORK)/pins_swapped.rst > $(HANDOFF_WORK)/pins_swapped.log 2>&1; then \
+	    echo "the pin list passed on $(OWN_CASES)/north_pins_swapped.def"; exit 1; fi
+	@grep "^FAIL pin_list: .*px_data.4. where px_data.3. belongs" $(HANDOFF_WORK)/pins_swapped.log
+	@echo "the pin list fails on $(OWN_CASES)/north_pins_swapped.def, as it must"
+
+# ------------------------------------------------------------------
+# Hand-off folder
+# ------------------------------------------------------------------
+
+# Reads what make signoff built, and builds and signs off nothing.
+handoff: handoff-pins
+	@$(PYTHON) scripts/handoff/package.py \
+	    $(call package_args,$(HANDOFF_ENGINE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_VIEWS),$(HANDOFF_DIR))
+	@ls $(HANDOFF_DIR)
+
+# Each must stop the hand-off: a top sign-off whose verdict is FAIL,
+# and a top views folder without the typical Liberty.
+handoff-bad-case: handoff-pins
+	@rm -rf $(HANDOFF_WORK)/failed $(HANDOFF_WORK)/views
+	@mkdir -p $(HANDOFF_WORK)/failed $(HANDOFF_WORK)/views
+	@sed 's/"verdict": *"PASS"/"verdict": "FAIL"/' $(HANDOFF_TOP_SIGNOFF)/report.json > $(HANDOFF_WORK)/failed/report.json
+	@grep -q '"verdict": "FAIL"' $(HANDOFF_WORK)/failed/report.json
+	@if $(PYTHON) scripts/handoff/package.py $(call package_args,$(HANDOFF_ENGINE_SIGNOFF),$(HANDOFF_WORK)/failed,\
+	    $(HANDOFF_TOP_VIEWS),$(HANDOFF_WORK)/out) > $(HANDOFF_WORK)/failed.log 2>&1; then \
+	    echo "the hand-off passed on a failed sign-off"; exit 1; fi
+	@grep "^FAIL handoff: .*ends in FAIL" $(HANDOFF_WORK)/failed.log
+	@cp $(HANDOFF_TOP_VIEWS)/me_top.def $(HANDOFF_TOP_VIEWS)/me_top.lef $(HANDOFF_TOP_VIEWS)/me_top_slow.lib \
+	    $(HANDOFF_TOP_VIEWS)/me_top_fast.lib $(HANDOFF_WORK)/views/
+	@if $(PYTHON) scripts/handoff/package.py $(call package_args,$(HANDOFF_ENGINE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF),\
+	    $(HANDOFF_WORK)/views,$(HANDOFF_WORK)/out) > $(HANDOFF_WORK)/views.log 2>&1; then \
+	    echo "the hand-off passed without the top's typical Liberty"; exit 1; fi
+	@grep "^FAIL handoff: .*me_top_typ.lib" $(HANDOFF_WORK)/views.log
+	@echo "the hand-off stops on a failed sign-off and on a missing view, as it must"
