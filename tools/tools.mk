@@ -53,6 +53,11 @@ FLOW_TOOL_VARS_me_engine_route = \
 FLOW_TOOL_VARS_me_top_tree = \
 	CTS_ARGS='-sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.3'
 
+# The router's line for the overflow that an incremental route leaves
+# after a repair, with its tracks as the first group; the gate on the
+# global route reads it from the last such route.
+ROUTER_OVERFLOW_LEFT := GRT-9010\] [0-9]+ gcell edges exceed the adjusted capacity by ([0-9]+) tracks
+
 # run_layout_script SCRIPT,LOG: a plain OpenROAD script on laypnr.
 # Its databases are readable by laypnr alone, so layouts leave as DEF.
 run_layout_script = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
