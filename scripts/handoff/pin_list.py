@@ -174,7 +174,7 @@ def main():
         "vector-field processor's order of the Barbizon-ME Interface Specification, section 1.",
         "",
     ]
-    lines += table(["#"] + header, [[str(index)] + signal_row(pin) for index, pin in enumerate(sides["north"])])
+    lines += table(["Index"] + header, [[str(index)] + signal_row(pin) for index, pin in enumerate(sides["north"])])
     lines += ["", f"The {len(sides['west'])} west pins are listed below from north to south.", ""]
     lines += table(header, [signal_row(pin) for pin in sides["west"]])
     lines += ["", f"The {len(sides['south'])} south pins are listed below from west to east.", ""]
