@@ -12,8 +12,8 @@ that holds four placements of the hardened partition ``me_engine`` and eight 512
 Its three streams face the vector-field processor on the north edge, the register port the host
 on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
 to GDS and passes its whole sign-off (run e8). The top is routed to GDS on the engine's views
-(run t34), and it passes its whole sign-off too. Every top-level position and figure below
-comes from the floorplan scripts and the runs named with it.
+(run t34), and it passes its whole sign-off too. Every position and figure below names the run
+that made it.
 
 ----------------
 1 Hand-off items
@@ -24,98 +24,221 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-engine GDS, netlist and DEF            delivered from run e8, which passes its whole sign-off
-engine abstract (LEF, Liberty at the   delivered, written by ``make views-engine`` from the
-slow, typical and fast corners)        routed engine of run e8 (section 4.1)
-engine port budgets                    delivered (section 4.2)
-bank map                               delivered (section 2)
-north-edge pin list                    as planned (section 3), and found at those positions in
-                                       the routed top by the project's north pin check
-top constraints                        delivered, one set for ``func`` and one for ``shift``
-assembled GDS, netlist, DEF and SPEF   written by ``make route-top`` and ``make views-top`` (run
-of ``me_top``                          t34) with the engines and banks merged, signed off
-top LEF and Liberty (slow, fast)       written by ``make views-top``, each corner in a session
-                                       of its own
+assembled GDS of ``me_top``            the final GDS of run t34 with the engines and banks
+                                       merged, the file that sign-off read
+top LEF and Liberty (slow, typical,    written by ``make views-top`` from the final database of
+fast)                                  run t34, each corner in a session of its own
+top netlist and SPEF                   the final netlist of run t34, and the SPEF that its
+                                       sign-off extracted at each corner
+top constraints                        one set for ``func`` and one for ``shift``
+engine abstract (LEF, Liberty at the   written by ``make views-engine`` from the routed engine
+slow, typical and fast corners)        of run e8 (section 6.1)
+engine netlist and SPEF                the final netlist of run e8, and the SPEF that its
+                                       sign-off extracted at each corner
+engine port budgets                    section 6.2, with the figures of each placement in 6.3
+bank map                               section 3
+north-edge pin list                    as built in run t34 (section 4)
 =====================================  ==========================================================
 
----------------------------
-2 Outline, macros and banks
----------------------------
+``make handoff`` collects these files into ``build/handoff`` from what ``make signoff`` has left.
+It builds and signs off nothing itself. It stops when a sign-off report of either level does not
+end in SIGNOFF PASS, when an input is missing, when a file that sign-off read has changed since,
+when the sources that sign-off read differ from the commit that the runs are named with, or when
+the committed pin list is not the one that the final DEF gives. ``build/handoff/manifest.csv``
+names, for every file, its source, the run and database that made it, the commit and its
+sha256. The files are listed below.
+
+===================================  ==========================================================
+File                                 Contents
+===================================  ==========================================================
+``me_top.gds``                       assembled layout, engines and banks merged
+``me_top.lef``                       abstract, 3,460.32 x 1,880.80 um, obstructions on Metal1
+                                     to TopMetal2, supply pins on TopMetal2
+``me_top_slow.lib``                  timing view at 1.08 V, 125 C
+``me_top_typ.lib``                   timing view at 1.20 V, 25 C
+``me_top_fast.lib``                  timing view at 1.32 V, -40 C (the banks' model at -55 C)
+``me_top.v``                         final netlist, engines as instances of ``me_engine``
+``me_top_CORNER.spef``               sign-off extraction at ``slow_1p08V_125C``,
+                                     ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+``me_top.MODE.sdc``                  constraints of ``func`` and ``shift``
+``me_engine.lef``                    the engine abstract of section 6.1
+``me_engine_CORNER.lib``             the engine's timing views at the three corners
+``me_engine.v``                      final netlist of the engine
+``me_engine_CORNER.spef``            sign-off extraction of the engine at the same corners
+``me_engine.MODE.sdc``               constraints of the engine, with its port budgets
+``north_pins.rst``                   the pin list of section 4
+``manifest.csv``                     source, run, commit and sha256 of each file
+===================================  ==========================================================
+
+Runs e8 and t34 were built at commit ``1759f44``, and ``make handoff`` checks that every source
+that their sign-off read is that commit's. The top's typical Liberty
+was added to ``make views-top`` after run t34 and is written from the same final database. Both
+levels' constraints source the sign-off command's SDC helper, which defines the mean clock
+arrival that the port delays count from (``at_mean_arrival``), so a chip-level timer needs that
+helper or the resolved delays.
+
+---------------------
+2 Outline and engines
+---------------------
 
 The engines stand in a row along the south edge, with the two bank rows and the crossbar channel
 between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
 (440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
-Estimator Specification, section 9.2). The macro positions below are the lower-left corners
-placed by the top's floorplan script with that channel, as in run t34 (run record "Both levels
-to sign-off"). Positions are in um from the die's lower-left corner.
+Estimator Specification, section 9.2). The engines are placed as listed below in the final DEF
+of run t34. Positions are the lower-left corners in um from the die's lower-left corner.
 
-==========================================  ===========  ==================  ===========
-Instance                                    Master       Position (um)       Orientation
-==========================================  ===========  ==================  ===========
-``u_engine0``                               me_engine    30.24, 30.24        R0
-``u_engine1``                               me_engine    890.08, 30.24       R0
-``u_engine2``                               me_engine    1749.92, 30.24      R0
-``u_engine3``                               me_engine    2609.76, 30.24      R0
-banks 1, 3, 5, 7 (south row, pins north)    512x64       x, 875.38           MX
-banks 0, 2, 4, 6 (north row, pins south)    512x64       x, 1506.58          R0
-==========================================  ===========  ==================  ===========
+=============  ===========  ==================  ===========
+Instance       Master       Position (um)       Orientation
+=============  ===========  ==================  ===========
+``u_engine0``  me_engine    30.24, 30.24        R0
+``u_engine1``  me_engine    890.08, 30.24       R0
+``u_engine2``  me_engine    1,749.92, 30.24     R0
+``u_engine3``  me_engine    2,609.76, 30.24     R0
+=============  ===========  ==================  ===========
 
-Banks 2p and 2p+1 stand in column p at x = 48.16, 908.00, 1767.84 and 2627.68 um for p = 0 to
-3. The engines are 820.32 x 805.14 um with channels of 39.52 um between them, and a bank is
-784.48 x 191.34 um. Bank b is the instance ``u_xbar.g_bank[b].u_bank.u_sram.u_macro`` of
-``RM_IHPSG13_1P_512x64_c2_bm_bist``, and engine e's reference memory is the 256x64 macro in
-``u_engine<e>.u_ref_queue``.
+The engines are 820.32 x 805.14 um with plain channels of 39.52 um between them. Engine e and
+bank pair e share column e.
 
-The bank contents are mapped as listed below. Window row r (0 to 79) of strip slot s (0 to 23),
-half h (pixels 0 to 7 or 8 to 15 of the strip row), is one 64-bit word, pixel j of the word in
-bits ``[8j+7:8j]``.
+-----------
+3 Bank map
+-----------
 
-==========================  ===============================================================
-Item                        Mapping
-==========================  ===============================================================
-bank                        2 * (r mod 4) + h
-address                     24 * (r div 4) + s, 0 to 479
-unused addresses            480 to 511 of every bank
-pair p                      banks 2p and 2p+1, written together at one address
-reference memory, engine e  slot b mod 8 of block b, row r, half h at 32 * slot + 2r + h
-==========================  ===============================================================
+The window of the previous frame is held in eight single-port SRAMs of the IHP SG13G2 kit,
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` (512 words of 64 bits, 784.48 x 191.34 um), with the kit's
+own LEF, GDS and Liberty at the slow, typical and fast corners. The design adds no memory test
+logic, and the macros' BIST ports are tied off. Each engine holds one more SRAM of the same
+family for its reference blocks (section 3.5).
 
-Every macro has ``A_DLY`` tied high, its byte mask tied to all ones and its BIST port unused
-and tied inactive. The design has no memory test logic of its own.
+3.1 Placement
+=============
 
-----------
-3 Pins
-----------
+The banks are placed as listed below in the final DEF of run t34. Positions are the lower-left
+corners of the placed macros in um from the die's lower-left corner. The instance of bank b is
+``u_xbar.g_bank[b].u_bank.u_sram.u_macro``.
 
-All three streams sit on the north edge in the vector-field processor's order, west to east,
-each bus with its bits ascending. The top's pin script spreads the 230 north pins evenly on Metal4
-over the core width and snaps them to the 0.48 um track grid, at a pitch of about 14.80 um. The
-positions below are computed from that rule. The die grew only in height, so they are unchanged,
-and the project's north pin check (``make own-signoff``) finds all 230 pins in this order from
-35.04 to 3,425.28 um in the routed top.
+====  ==========================================  ==================  ===========  =============
+Bank  Instance                                    Position (um)       Orientation  Pins face
+====  ==========================================  ==================  ===========  =============
+0     ``u_xbar.g_bank[0].u_bank.u_sram.u_macro``  48.16, 1,506.58     R0           south
+1     ``u_xbar.g_bank[1].u_bank.u_sram.u_macro``  48.16, 875.38       MX           north
+2     ``u_xbar.g_bank[2].u_bank.u_sram.u_macro``  908.00, 1,506.58    R0           south
+3     ``u_xbar.g_bank[3].u_bank.u_sram.u_macro``  908.00, 875.38      MX           north
+4     ``u_xbar.g_bank[4].u_bank.u_sram.u_macro``  1,767.84, 1,506.58  R0           south
+5     ``u_xbar.g_bank[5].u_bank.u_sram.u_macro``  1,767.84, 875.38    MX           north
+6     ``u_xbar.g_bank[6].u_bank.u_sram.u_macro``  2,627.68, 1,506.58  R0           south
+7     ``u_xbar.g_bank[7].u_bank.u_sram.u_macro``  2,627.68, 875.38    MX           north
+====  ==========================================  ==================  ===========  =============
 
-====================  =============  =======================
-Ports                 Pin indices    x as planned (um)
-====================  =============  =======================
-``cand_valid``        0              35.04
-``cand_ready``        1              49.92
-``cand_data[0:31]``   2 to 33        64.80 to 523.68
-``px_valid``          34             538.56
-``px_ready``          35             553.44
-``px_data[0:127]``    36 to 163      568.32 to 2448.00
-``res_valid``         164            2462.88
-``res_ready``         165            2477.76
-``res_data[0:63]``    166 to 229     2492.64 to 3425.28
-====================  =============  =======================
+Every bank's pins face the crossbar channel between the two rows. Bank 2p stands in the north
+row and bank 2p+1 in the south row of column p, and the two form pair p.
 
-The register port's 85 pins sit on Metal3 on the west edge over the north strip, from 5 to 145 um
-below the core's top, in the order ``ctl_clk``, ``ctl_rst_n``, ``reg_req``, ``reg_we``,
-``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata`` from north to south. The 22 pins ``clk``,
-``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]`` sit on Metal2 on the
-south edge, in the 39.52 um channel between ``u_engine1`` and ``u_engine2``.
+3.2 Contents
+============
+
+The window store is a ring of 24 strip slots, two windows' worth (Barbizon-ME Motion Estimator
+Specification, section 5). A strip is 16 pixel columns by 80 rows, and each strip row is two
+64-bit words, half 0 with pixels 0 to 7 and half 1 with pixels 8 to 15, pixel j of a word in
+bits ``[8j+7:8j]``. Window row r of slot s, half h, is stored in bank ``2*(r mod 4) + h`` at
+address ``24*(r div 4) + s``. A window is any 12 consecutive slots, so the ring has no fixed
+buffer boundary. Slots 0 to 11 hold the first window after the core reset, and slots 12 to 23
+the next 12 strips.
+
+Each bank's share is listed below. Every bank holds all 24 slots of its rows.
+
+====  ====  ====================  ==============  ==========================  ==========================
+Bank  Pair  Half (strip pixels)   Window rows     Slots 0 to 11, addresses    Slots 12 to 23, addresses
+====  ====  ====================  ==============  ==========================  ==========================
+0     0     0 (pixels 0 to 7)     0, 4, 8 .. 76   24k to 24k + 11             24k + 12 to 24k + 23
+1     0     1 (pixels 8 to 15)    0, 4, 8 .. 76   24k to 24k + 11             24k + 12 to 24k + 23
+2     1     0 (pixels 0 to 7)     1, 5, 9 .. 77   24k to 24k + 11             24k + 12 to 24k + 23
+3     1     1 (pixels 8 to 15)    1, 5, 9 .. 77   24k to 24k + 11             24k + 12 to 24k + 23
+4     2     0 (pixels 0 to 7)     2, 6, 10 .. 78  24k to 24k + 11             24k + 12 to 24k + 23
+5     2     1 (pixels 8 to 15)    2, 6, 10 .. 78  24k to 24k + 11             24k + 12 to 24k + 23
+6     3     0 (pixels 0 to 7)     3, 7, 11 .. 79  24k to 24k + 11             24k + 12 to 24k + 23
+7     3     1 (pixels 8 to 15)    3, 7, 11 .. 79  24k to 24k + 11             24k + 12 to 24k + 23
+====  ====  ====================  ==============  ==========================  ==========================
+
+Here k = r div 4 runs from 0 to 19. The address map of every bank is listed below.
+
+=============  ==========================================================
+Address        Contents
+=============  ==========================================================
+24k + s        window row 4k + (bank div 2) of slot s, the bank's half
+0 to 479       in use, k = 0 to 19 and s = 0 to 23
+480 to 511     never written or read
+=============  ==========================================================
+
+A strip beat writes one word into each bank of its row's pair at the same address, bits
+``[63:0]`` of the beat into the even bank and bits ``[127:64]`` into the odd bank. A read of pair
+p gives one address to each of its two banks, and the two differ by one slot when the first word
+of the read is odd.
+
+3.3 Macro pins
+==============
+
+Each bank is used through the wrappers ``me_bank`` and ``me_sram_512x64``. One access, a read or a
+write, can take place in every cycle, and a write never meets a read in the same cycle. The
+macro's pins are connected as listed below.
+
+=================  ==============================================================================
+Pin                Connection
+=================  ==============================================================================
+``A_CLK``          ``clk``, from the top's clock tree, no later than the bank data register's clock
+``A_MEN``          1 for a read or a write in the cycle
+``A_WEN``          1 for a write (a window write from the loader)
+``A_REN``          the inverse of ``A_WEN``
+``A_ADDR[8:0]``    the read address from the request station of the engine that owns the pair,
+                   or the write address, through the bank select
+``A_DIN[63:0]``    the write data
+``A_DOUT[63:0]``   into the bank data register, within 100 um of the pins with no logic between
+``A_DLY``          tied high, as the memory's datasheet asks
+``A_BM[63:0]``     tied to all ones, so every write writes the whole word
+``A_BIST_EN``      tied low, so the functional port is always selected
+``A_BIST_CLK``,    tied low, since the BIST port is unused
+``A_BIST_MEN``,
+``A_BIST_WEN``,
+``A_BIST_REN``
+``A_BIST_ADDR``,   tied to 0
+``A_BIST_DIN``,
+``A_BIST_BM``
+=================  ==============================================================================
+
+A read formed by an engine in cycle n is held in that engine's request station in cycle n+2 and
+reaches the macro's pins through the bank select in the same cycle, to be sampled at its end. The
+data leaves the macro in cycle n+3 and is held in the bank data register in cycle n+4.
+
+3.4 Clock and data at the pins
+==============================
+
+The clock arrival at each bank's ``A_CLK`` and the arrival of its address, control and data
+signals at the slow and fast corners are generated from the sign-off of run t34 and given below.
+
+.. include:: generated/bank_timing.rst
+
+3.5 Reference memories
+======================
+
+Each engine keeps its reference blocks in ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x
+118.78 um), instance ``u_engine<e>.u_ref_queue.u_memory.u_macro``, behind the wrapper
+``me_sram_256x64`` with the same tie-offs as the banks. It is placed in MX with its pins facing
+north, at 17.76, 3.78 um inside the engine (run e8), so its lower-left corner lies at x = 48.00,
+907.84, 1,767.68 and 2,627.52 um and y = 34.02 um for engines 0 to 3. The reference block of
+block b is written to slot ``b mod 8`` as 32 words, row r (0 to 15) and half h at address
+``32 * slot + 2r + h``, so all 256 words are in use.
+
+------
+4 Pins
+------
+
+The pins of the routed top are listed below as the final DEF of run t34 gives them. The list is
+written by ``make pin-list`` (``scripts/handoff/pin_list.py``), which fails unless the north pins
+stand exactly in the order that the Barbizon-ME Interface Specification, section 1, fixes. The
+north pin check of ``make own-signoff`` reads that order from the same section.
+
+.. include:: generated/north_pins.rst
 
 --------------------
-4 Timing at the pins
+5 Timing at the pins
 --------------------
 
 The block's constraints expect the environment listed below. Every input is taken as driven by
@@ -131,25 +254,34 @@ register port                                   ctl_clk    20 ns           20 ns
 every port in shift                             both       10 ns           10 ns
 ==============================================  =========  ==============  ===============
 
-4.1 Engine abstract
-===================
+-----------------------------------
+6 Engine abstract and port budgets
+-----------------------------------
+
+6.1 Views
+=========
 
 ``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
-a session of its own from the final constraints without driving cells. The views of run e8 are
-listed below.
+a session of its own from the final constraints without driving cells. The views in the hand-off
+are those of engine run e8, built at commit ``1759f44``, and they are the files that the top's
+sign-off of run t34 read. They are listed below.
 
-=====================  =========================================================================
-View                   Contents
-=====================  =========================================================================
-LEF                    820.32 x 805.14 um, 328 signal pins on Metal4 at the north edge at a
-                       pitch of 2.34 um, supply pins on TopMetal1, obstructions on Metal1 to
-                       TopMetal1, pin antenna figures (each input with an antenna
-                       diode's diffusion area on Metal4)
-Liberty, slow          1.08 V, 125 C
-Liberty, typical       1.20 V, 25 C
-Liberty, fast          1.32 V, -40 C
-DEF, netlist and GDS   the signed-off layout
-=====================  =========================================================================
+=====================  ===============================  ==============================================
+View                   File                             Contents
+=====================  ===============================  ==============================================
+LEF                    ``me_engine.lef`` (e8)           820.32 x 805.14 um, 328 signal pins on Metal4
+                                                        at the north edge at a pitch of 2.34 um,
+                                                        supply pins on TopMetal1, obstructions on
+                                                        Metal1 to TopMetal1, pin antenna figures
+                                                        (each input with an antenna diode's diffusion
+                                                        area on Metal4)
+Liberty, slow          ``me_engine_slow.lib`` (e8)      1.08 V, 125 C
+Liberty, typical       ``me_engine_typ.lib`` (e8)       1.20 V, 25 C
+Liberty, fast          ``me_engine_fast.lib`` (e8)      1.32 V, -40 C (the reference SRAM's model
+                                                        at -55 C)
+netlist                ``me_engine.v`` (e8)             the signed-off netlist
+SPEF                   ``me_engine_CORNER.spef`` (e8)   the extraction of the engine's sign-off
+=====================  ===============================  ==============================================
 
 The engine's metal fill stays off TopMetal2 (commit ``d7eb39c``), so the LEF leaves TopMetal2
 free over the whole engine and the top's TopMetal2 supply straps cross it. With the fill on
@@ -159,17 +291,24 @@ TopMetal1. It leaves Activ and Metal1 to Metal5 under the kit's global minimum d
 inside the engine, so that rule is left to the top's fill, which is judged on the whole die (the
 same record, section 6).
 
-4.2 Engine port budgets
-=======================
+6.2 Port budgets
+================
 
 Every engine port is registered inside the engine, and every engine port meets a top station
-within its own column, so one budget holds for all four placements. Each registered port gets
-4.2 ns of the 8.474 ns period outside the engine in ``func`` and 20 ns of 40 ns in ``shift``, as
-input delay on inputs and output delay on outputs, with minimum delays of 0 ns. The delays are
-counted from the mean clock arrival at the engine's port registers.
+within its own column, so one budget holds for all four placements. The budgets of the engine's
+sign-off configuration are listed below. They are counted from the mean clock arrival at the
+engine's port registers.
 
-The engine's clock figures from the sign-off of run e8 are listed below. The top must clock its
-stations so that each engine port path fits the budget with the engine's latency added.
+======  ===========  ============  =======  ==============  ======
+Mode    Input delay  Output delay  Minimum  Driver          Load
+======  ===========  ============  =======  ==============  ======
+func    4.2 ns       4.2 ns        0 ns     sg13g2_buf_2    15 fF
+shift   20 ns        20 ns         0 ns     sg13g2_buf_2    15 fF
+======  ===========  ============  =======  ==============  ======
+
+Each budget is about half of the period outside the engine (8.474 ns in ``func``, 40 ns in
+``shift``). The engine's clock figures from the sign-off of run e8 are listed below. The top must
+clock its stations so that each engine port path fits the budget with the engine's latency added.
 
 ===================================================  ===========  ===========  ===========
 Figure                                               Slow         Typical      Fast
@@ -184,8 +323,19 @@ range of its input-slew table. Sign-off's latency of 1.548 ns is the mean arriva
 registers, and the top's timing of the engine ports reads the Liberty. Each engine input carries
 its own antenna diode, so the top needs none beside the engines' pins.
 
+6.3 Budgets in each placement
+=============================
+
+The worst slack of the top's paths into and out of each placement in ``func``, at the slow and
+fast corners, is listed in the table below. These figures are estimates, because the top's timing
+sees the engine through its Liberty abstract of run e8, not its netlist. Flat timing across both
+levels with the engine's netlist (``make own-signoff``, top t34 with engine e8) gives setup
++0.229 ns and hold +0.057 ns over the whole block.
+
+.. include:: generated/engine_budgets.rst
+
 -------------------
-5 Clocks and resets
+7 Clocks and resets
 -------------------
 
 The block needs the clocks and resets listed below. Both clocks must run during either reset.
@@ -210,7 +360,7 @@ streams running. The host must lower ``reg_req`` while ``ctl_rst_n`` is low. The
 Interface Specification, section 8, gives the outcome of a reset that cuts a register access.
 
 ----------------
-6 Scan and modes
+8 Scan and modes
 ----------------
 
 The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift``
@@ -238,9 +388,9 @@ and 1,158 flops in the routed netlist of run e8, and the top's chains 2,204 or 2
 each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t34. The project's scan shift
 simulation flushes all of them with a 0011 pattern.
 
-----------
-7 Power
-----------
+--------
+9 Power
+--------
 
 The block has one supply pair, VDD and VSS. Its supply pins are horizontal TopMetal2 straps
 10 um wide at a pitch of 60 um, one VDD and one VSS strap in each pitch with 20 um between them,
@@ -259,9 +409,13 @@ a drop of 0.032% (0.38 mV) at 19.8 mW on the workload, and sign-off of run t34 g
 a drop of 0.30% on VDD (3.60 mV) and 0.18% on VSS at 176.9 mW, the engines included. The
 project's IR-drop split check adds the two: 0.332% on VDD and 0.213% on VSS, against 3%.
 
--------------------------
-8 Open items
--------------------------
+These power and drop figures are estimates. Sign-off finds the power at the typical corner only,
+with the kit's typical SRAM models, and the top's figures take the engines from their typical
+Liberty abstract.
+
+-------------
+10 Open items
+-------------
 
 Both levels are signed off. The chip team should know the items below:
 
