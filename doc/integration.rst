@@ -427,3 +427,6 @@ Both levels are signed off. The chip team should know the items below:
   40, which holds at the full rate.
 - The kit's density rules, among them the 35% global minimum, were not run in sign-off, which
   runs them only when its configuration asks for them.
+- No sign-off check reads the top's own LEF and Liberty. They are written from the final
+  database that sign-off passed, but their timing was not compared with the signed-off timing
+  of the netlist, and the typical file was first written after run t34.
