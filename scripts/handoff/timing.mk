@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------
+# timing.mk
+# Generated engine port and bank timing tables
+# ------------------------------------------------------------------
+
+.PHONY: timing-tables timing-tables-bad-case
+
+TABLES_DIR        := build/timing-tables
+TABLES_TOP_RUN    ?= t34
+TABLES_ENGINE_RUN ?= e8
+TABLES_COMMIT     ?= 1759f44
+TABLES_BUDGETS    := doc/generated/engine_budgets.rst
+TABLES_BANKS      := doc/generated/bank_timing.rst
+
+# The flat timing check's inputs: routed netlists of both levels and the
+# sign-off parasitics of each, the engine's read once per placement
+TABLES_ENGINE_NETLIST ?= $(OWN_ENGINE_NETLIST)
+TABLES_TOP_NETLIST    ?= $(OWN_TOP_NETLIST)
+TABLES_ENGINE_SIGNOFF ?= $(OWN_ENGINE_SIGNOFF)
+TABLES_TOP_SIGNOFF    ?= $(OWN_TOP_SIGNOFF)
+TABLES_CORNERS        := slow fast
+
+# tables_session CORNER,DIR,TOP_SPEF,ENGINE_SPEF: one corner in a session
+# of its own
+tables_session = mkdir -p $(2); TABLES_OUT=$(2) TABLES_MODE=func TABLES_CORNER=$(1) \
+	TABLES_LIBS="$(own_libs_$(1))" TABLES_NETLISTS="$(TABLES_ENGINE_NETLIST) $(TABLES_TOP_NETLIST)" \
+	TABLES_SDC=constraints/me_top.func.sdc TABLES_SPEF=$(strip $(3)) TABLES_ENGINE_SPEF=$(strip $(4)) \
+	$(call run_layout_script,scripts/handoff/timing_tables.tcl,$(2)/func_$(1).log) > $(2)/func_$(1).out 2>&1
+
+timing-tables:
+	@rm -f $(TABLES_DIR)/func_*.figures
+	@$(foreach corner,$(TABLES_CORNERS),echo "timing tables, $(corner) corner"; \
+	    $(call tables_session,$(corner),$(TABLES_DIR),$(TABLES_TOP_SIGNOFF)/$(own_spef_$(corner)),\
+	        $(TABLES_ENGINE_SIGNOFF)/$(own_spef_$(corner))) \
+	    || { grep -h "^FAIL" $(TABLES_DIR)/func_$(corner).out \
+	        || echo "FAIL timing_tables: $(corner) session ended with no result, see $(TABLES_DIR)/func_$(corner).out"; exit 1; }; \
+	    grep -h "^PASS" $(TABLES_DIR)/func_$(corner).out;)
+	@mkdir -p $(dir $(TABLES_BUDGETS))
+	@TABLES_WRITE=1 TABLES_OUT=$(TABLES_DIR) TABLES_TARGET=timing-tables \
+	    TABLES_RUN="top run $(TABLES_TOP_RUN) with engine run $(TABLES_ENGINE_RUN), commit $(TABLES_COMMIT)" \
+	    TABLES_BUDGETS_RST=$(TABLES_BUDGETS) TABLES_BANKS_RST=$(TABLES_BANKS) \
+	    tclsh scripts/handoff/timing_tables.tcl
+
+# The engine's parasitics named by a path that does not exist, and a copy
+# of them in which one net's name is not the netlist's
+TABLES_CASES := $(TABLES_DIR)/cases
+
+timing-tables-bad-case:
+	@rm -rf $(TABLES_CASES); mkdir -p $(TABLES_CASES)/missing $(TABLES_CASES)/renamed
+	@if $(call tables_session,slow,$(TABLES_CASES)/missing,$(TABLES_TOP_SIGNOFF)/$(own_spef_slow),\
+	        $(TABLES_CASES)/missing.spef); then \
+	    echo "the timing tables passed without the engine's parasitics"; exit 1; fi
+	@grep -h "^FAIL timing_tables: missing input $(TABLES_CASES)/missing.spef" $(TABLES_CASES)/missing/func_slow.out
+	@sed 's/^\(\*[0-9]*\) _00175_$$/\1 _00175_renamed/' $(TABLES_ENGINE_SIGNOFF)/$(own_spef_slow) \
+	    > $(TABLES_CASES)/renamed.spef
+	@if $(call tables_session,slow,$(TABLES_CASES)/renamed,$(TABLES_TOP_SIGNOFF)/$(own_spef_slow),\
+	        $(TABLES_CASES)/renamed.spef); then \
+	    echo "the timing tables passed on parasitics with a net the netlist lacks"; exit 1; fi
+	@grep -h "^FAIL timing_tables: $(TABLES_CASES)/renamed.spef .* reads with" $(TABLES_CASES)/renamed/func_slow.out
+	@echo "the timing tables fail on a missing SPEF and on one that does not match the netlist, as they must"
