@@ -174,6 +174,131 @@ and every one passes.
        global route, which detailed routing clears with zero router violations, and its
        sign-off finds no overflow, router violation or timing miss in the channel.
 
+The rows below review the changes made after the plan was fixed: the crossbar channel of 440 um
+with the die of 3,460.32 x 1,880.80 um, the engine outline of 211 rows (820.32 x 805.14 um),
+both resets held at 1 in ``shift`` with ``test_mode`` passing the raw reset pins, the antenna
+diodes at the engine inputs and beside the top's gates on engine outputs, and the top's clock
+buffers joining their sinks' regions with the result clock gate moved up the tree. The cases
+were worked on the routed top of run t34 and the engine of run e8, read only: their DEF, netlists
+and sign-off reports, and a timer run at the slow corner on the top's sign-off database and
+parasitics. Timing is given at the slow corner, and a port's outside time is counted from the
+mean clock arrival at the engine's port registers (the engine's clock pin plus its latency of
+1.548 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 24 20 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 14
+     - The engine port budget of 4.2 ns outside the engine does not hold on the top's side.
+       One dispatcher register per bit drives all four engines, so ``cand_data[23]`` reaches
+       ``u_engine3`` 5.69 ns after its port clock, through four ``sg13g2_buf_1`` stages of
+       about 1 ns each. ``xb_phase`` arrives at 4.86 ns, ``sts_sel`` at 4.99 ns and
+       ``cand_kind`` at 4.35 ns. On outputs the top's logic after ``sts_data`` needs 6.77 ns
+       (status select into ``core_rdata``), after ``rreq_valid`` 6.52 ns (the bank select of
+       every pair) and after ``res_valid`` 4.85 ns. Flat timing passes only because the engine
+       uses at most 1.14 ns of its 4.27 ns on these outputs. An engine re-implemented within
+       its own budget would miss flat timing by up to 2.57 ns.
+     - high
+     - Proposed: budget these ports from the measured split, with 7.0 ns outside for
+       ``sts_data`` and ``rreq_valid``, 6.2 ns for ``cand_*``, ``sts_sel`` and ``xb_phase``
+       and 5.4 ns for ``res_valid``, keeping 4.2 ns for the crossbar returns, the addresses and
+       the rest. The engine needs at most 1.77 ns inside on any of them. Sign off the engine
+       again against the new budgets and correct the hand-off budgets.
+     - A top-side budget run: the top's timing with each engine output launched and each input
+       required at its budget, failing on negative slack, and the engine's sign-off with the
+       new budgets
+     - Open.
+   * - 15
+     - With ``rst_n`` and ``ctl_rst_n`` at 1 and ``test_mode`` at 1 through the whole scan
+       test, no clear is ever asserted, so a reset tree stuck at its inactive 1 cannot be
+       detected. The top has 8,374 clear pins and 1,760 buffers on the core reset tree, 49
+       clear pins on the control tree, and 69 gate inputs and one flop input that read the
+       synchronized core reset as data. Each engine has 2,313 clear pins, 409 buffers and 39
+       such gate inputs. Together that is about 24,700 of 678,000 uncollapsed stuck-at faults
+       (3.6%). The path from the second stage of each of the 7 reset synchronizers through its
+       bypass is never selected, so its faults are not observed either. The raw-pin path
+       through the bypass to every clear is timed in neither mode, because ``func`` holds
+       ``test_mode`` at 0 and ``shift`` holds both pins at 1.
+     - medium
+     - Proposed: add a reset capture to the test procedure (``test_mode`` 1, ``scan_en`` 0,
+       both clocks stopped, each reset pulsed low and released before the next shift edge), state
+       it in the specification's section 8.3, and time the raw pins through the bypass in
+       ``shift`` (recovery and removal against the 40 ns clock) in place of the case values.
+       The synchronizer outputs remain covered only by the functional reset tests.
+     - Scan shift simulation with a reset capture per reset: load the chains, pulse the reset
+       with the clocks stopped, unload and expect 0 from every flop on its tree. Its bad case
+       ties one clear pin high.
+     - Open.
+   * - 16
+     - The clock buffers join their sinks' region over three passes, from the leaves up, but
+       the result gate's subtree has four levels. Its root inverter ``clkbuf_0__00985_`` stays
+       at (2,767.7, 1,474.2) in the crossbar channel, 355 um south of the gate and 230 um below
+       the merge region, while the gate's clock pin moved to ``clknet_6_4_0_clk``, whose driver
+       stands 333 um west and 408 um south of the gate. That net now has 817 um of wire. The
+       gate's output slew is 0.509 ns (0.303 ns typical), against 0.07 to 0.10 ns at the bank
+       and return station gates, and the 64 ``res_data`` registers are still the latest port
+       registers, 0.327 ns after the mean with 0.5 ns allowed. No limit is broken (3 loads on
+       the moved net against the fanout limit of 8, and slews under 2.507 ns).
+     - low
+     - Proposed: repeat the join until a pass joins no buffer, and move a gate only to a net
+       whose driver stands in the gate's own region, then rebuild the tree.
+     - A flow check after the clock tree that lists every clock buffer or gate standing outside
+       the one region that holds all its sinks, and the slew at every gate output at the slow
+       corner
+     - Open.
+   * - 17
+     - Sign-off's IR-drop run takes every TopMetal2 strap as an ideal source over its whole
+       length, so its drop of 0.30% (3.60 mV) leaves out the straps' own drop. No layer lies above
+       TopMetal2, so the chip grid can join the straps only at the west and east edges. With run
+       t34's instance powers taken to the nearest strap, a 10 um strap at 0.0145 ohm/sq fed from
+       both ends drops up to 5.75 mV near x = 1,635 um (the strap at y = 1,300.24 um, 7.43 mA)
+       and 3.1 mV over the engine row. The total of at most 9.35 mV (0.78%) stays within the
+       top's 18 mV, but the integration notes ask the chip grid for the nominal supply along the
+       straps, which it cannot deliver.
+     - low
+     - Proposed: run the top's IR drop with sources only at the two ends of each strap, state
+       that figure, and ask the chip grid for the nominal supply at both ends of every strap.
+     - IR-drop run of the routed top fed at the strap ends, against 1.5%
+     - Open.
+
+The cases below were worked through the same changes and held.
+
+=============================  ================================================================
+Case                           Figures from runs t34 and e8
+=============================  ================================================================
+channel tracks                 1,098 to 1,184 nets cross the column boundaries in the
+                               channel, and 1,217 the middle of column 1. A strap's via stacks
+                               take 3 Metal5 tracks and 1 Metal3 track at every second rail,
+                               leaving 877 and 991 of 1,048.
+                               At the strap pair between engines 1 and 2 the crossing uses
+                               71.2% of Metal5 and 58.7% of Metal3.
+TopMetal1 over the banks       at most 146 signal wires over a south bank and 178 over a north
+                               bank, of 239 tracks (74%)
+TopMetal2 spacing and density  61 straps 10 um wide, 20 um apart (TM2.bR asks 5 um), 33% density
+die and engine outline         30.24 + 805.14 + 40 + 191.34 + 439.86 + 191.34 + 150.50 + 32.38
+                               = 1,880.80 um. The engine is 211 rows (797.58 um) by 814.56 um
+                               of core, and 244,340 + 93,181 um2 over 649,676 um2 is 52.0%.
+antenna diode load             1.12 fF per diode, within each engine input's 7.6 fF, and one
+                               diode beside each of 539 top gates on engine outputs. Return
+                               inputs arrive 1.10 to 1.31 ns after the port clock.
+engine long wires              engine setup +1.123 ns, whose worst path is in the
+                               normalization. The top's worst path, bank 6 to return station
+                               0, keeps +0.229 ns.
+moved gate hold and fanout     hold into ``res_data`` +0.28 ns at slow, and sign-off's worst
+                               hold is +0.073 ns at fast
+``rst_n`` noise                The flow warns of a 0.72 VDD swing. ``rst_n`` runs 851 um on
+                               Metal4 beside ``scan_in[0]`` at 1.245 um pitch, with 112 fF
+                               in total. The coupling is at most about 19 fF, under 15% of
+                               VDD even with the net undriven.
+=============================  ================================================================
+
 ------------------------------
 2 Register-port cases
 ------------------------------
