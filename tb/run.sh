@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${TB_BUILD:-build/tb}
 logs=$build/logs
 seed=${SEED:-1}
 jobs=${JOBS:-3}
