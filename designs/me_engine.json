@@ -52,6 +52,7 @@
       "tb/me_tb_pkg.sv",
       "tb/me_stream_monitor.sv",
       "tb/me_register_monitor.sv",
+      "tb/me_engine_port_driver.sv",
       "tb/me_top_tb.sv"
     ],
     "inc": [],
@@ -71,7 +72,8 @@
       "+test=reset_sweep",
       "+test=regs",
       "+test=random",
-      "+test=backlog"
+      "+test=backlog",
+      "+test=engine_ports"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,6 +105,22 @@ module me_top_tb;
   );
 
   // ------------------------------------------------------------------
+  // Spare engine at its own ports
+  // ------------------------------------------------------------------
+  // Its clock runs only in the run that uses it, which spares the other
+  // runs about a quarter of their time.
+  bit   port_clock_on = 1'b0;
+  logic port_clock;
+
+  assign port_clock = clk & port_clock_on;
+
+  me_engine_port_driver u_port_engine (
+    .clk       (port_clock),
+    .rst_n     (rst_n),
+    .test_mode (test_mode)
+  );
+
+  // ------------------------------------------------------------------
   // Run settings
   // ------------------------------------------------------------------
   string         test_name = "workload";
@@ -1774,6 +1790,179 @@ module me_top_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Test: engine_ports
+  // ------------------------------------------------------------------
+  // The spare engine stands outside the design, so that its return path
+  // can be corrupted at its own ports. The simulator's assertion control
+  // acts on every assertion at once, so the streams of dut stay idle for
+  // the whole run.
+  function automatic logic [66:0] engine_result(int block, int count, int score, int dx, int dy, int position);
+    logic [66:0] word;
+    word = '0;
+    word[66:64] = 3'(block % 8);
+    word[63:48] = 16'(count);
+    if (count != 0) begin
+      word[15:0] = 16'(score);
+      word[23:16] = 8'(dx);
+      word[31:24] = 8'(dy);
+      word[47:32] = 16'(position);
+    end
+    return word;
+  endfunction
+
+  task automatic wait_port_results(int count, string what);
+    int waited;
+    waited = 0;
+    while (u_port_engine.results.size() < count && !finished) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("%s: spare engine gave %0d of %0d results", what, u_port_engine.results.size(), count));
+    end
+  endtask
+
+  // Compares every status word with the expected counts
+  task automatic check_port_status(string what, int returns[BANKS], int mismatches[BANKS]);
+    logic [15:0] value;
+    string       line;
+    string       problem;
+    problem = "";
+    line = "";
+    for (int k = 0; k < sixteen; k++) begin
+      u_port_engine.read_status(k, value);
+      line = {line, $sformatf(" %0d", value)};
+      if (k < BANKS && value != 16'(returns[k]) && problem == "")
+        problem = $sformatf("returns from bank %0d read %0d, expected %0d", k, value, 16'(returns[k]));
+      if (k >= BANKS && value != 16'(mismatches[k - BANKS]) && problem == "")
+        problem = $sformatf("mismatches from bank %0d read %0d, expected %0d", k - BANKS, value, mismatches[k - BANKS]);
+      if (k == BANKS - 1)
+        line = {line, " |"};
+    end
+    $display("%s: spare engine status words%s", what, line);
+    if (problem != "")
+      fail($sformatf("%s: %s", what, problem));
+  endtask
+
+  task automatic test_engine_ports();
+    logic [66:0] expected [$];
+    logic [66:0] got;
+    int          returns [BANKS];
+    int          mismatches [BANKS];
+    longint      all_back;
+    int          margin;
+
+    // Eight end-of-block markers behind one candidate: blocks 0 to 2 leave
+    // the marker index at 3, block 3 holds the engine's one candidate, and
+    // blocks 4 to 10 bring only their header and marker, as for an engine
+    // that gets none of their candidates.
+    repeat (20) @(posedge clk);
+    for (int block = 0; block <= 10; block++) begin
+      u_port_engine.send(2'd1, u_port_engine.header_word(block));
+      if (block == 3)
+        u_port_engine.send(2'd0, u_port_engine.candidate_word(-7, 5, 0, 3, block));
+      u_port_engine.send(2'd2, u_port_engine.end_word(block));
+      expected.push_back(engine_result(block, block == 3, 0, -7, 5, 0));
+    end
+    all_back = -1;
+    while (u_port_engine.results.size() < 4 && !finished) begin
+      @(posedge clk);
+      if (all_back < 0 && u_port_engine.words.size() == 0 && u_port_engine.credits == me_pkg::CAND_QUEUE)
+        all_back = cycle_count;
+      if (cycle_count > 4000)
+        fail("engine_ports: block 3 got no result");
+    end
+    margin = int'(cycle_count - all_back);
+    if (all_back < 0 || margin < 3)
+      fail($sformatf("engine_ports: the last marker left the queue %0d cycles before block 3's result, not 3 or more",
+                     all_back < 0 ? -1 : margin));
+    $display("engine_ports: eight end-of-block markers waited behind one candidate for %0d cycles", margin);
+    wait_port_results(11, "engine_ports markers");
+    repeat (50) @(posedge clk);
+    if (u_port_engine.results.size() != 11)
+      fail($sformatf("engine_ports: %0d results for 11 blocks", u_port_engine.results.size()));
+    for (int block = 0; block <= 10 && !finished; block++) begin
+      got = u_port_engine.results.pop_front();
+      if (got !== expected[block])
+        fail($sformatf("engine_ports: block %0d result %h, expected %h", block, got, expected[block]));
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      returns[bank] = me_pkg::READS_PER_CAND / 4;
+      mismatches[bank] = 0;
+    end
+    check_port_status("engine_ports markers", returns, mismatches);
+
+    // Return faults, bank b taking b + 1 of them: one stray return in a
+    // cycle without a read, then phase and valid faults on the reads of
+    // block 11's two candidates
+    $assertoff;
+    for (int bank = 0; bank < BANKS; bank++)
+      u_port_engine.stray_faults[bank] = 1;
+    repeat (20) @(posedge clk);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      u_port_engine.phase_faults[bank] = bank / 2;
+      u_port_engine.valid_faults[bank] = bank - bank / 2;
+    end
+    u_port_engine.send(2'd1, u_port_engine.header_word(11));
+    u_port_engine.send(2'd0, u_port_engine.candidate_word(40, -20, 0, 17, 11));
+    u_port_engine.send(2'd0, u_port_engine.candidate_word(-88, 32, 1, 17, 11));
+    u_port_engine.send(2'd2, u_port_engine.end_word(11));
+    wait_port_results(1, "engine_ports faults");
+    got = u_port_engine.results.pop_front();
+    if (got[66:48] !== {3'(11 % 8), 16'd2})
+      fail($sformatf("engine_ports: block 11 result %h, expected slot 3 and 2 candidates", got));
+    if (u_port_engine.faults_waiting() != 0)
+      fail($sformatf("engine_ports: %0d return faults found no return to corrupt", u_port_engine.faults_waiting()));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (u_port_engine.faults_driven[bank] != bank + 1)
+        fail($sformatf("engine_ports: bench drove %0d faults on bank %0d, planned %0d",
+                       u_port_engine.faults_driven[bank], bank, bank + 1));
+      returns[bank] = u_port_engine.returns_driven[bank];
+      mismatches[bank] = bank + 1;
+    end
+    check_port_status("engine_ports faults", returns, mismatches);
+
+    // 65,535 more stray returns of banks 2 and 3: their mismatch words
+    // stop at 0xFFFF and their return words wrap
+    u_port_engine.stray_faults[2] = 65535;
+    u_port_engine.stray_faults[3] = 65535;
+    while (u_port_engine.faults_waiting() > 0 && !finished)
+      @(posedge clk);
+    repeat (5) @(posedge clk);
+    for (int bank = 2; bank <= 3; bank++) begin
+      returns[bank] = u_port_engine.returns_driven[bank];
+      mismatches[bank] = 65535;
+    end
+    check_port_status("engine_ports saturation", returns, mismatches);
+
+    // A clear word and a stray return of bank 5 in one cycle, and a stray
+    // of bank 7 in the next: the clear wins, and the later one counts
+    @(posedge clk);
+    u_port_engine.clear_counts();
+    u_port_engine.send(2'd3, '0);
+    u_port_engine.stray_faults[5] = 1;
+    u_port_engine.stray_faults[7] = 1;
+    repeat (10) @(posedge clk);
+    $asserton;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      returns[bank] = (bank == 7);
+      mismatches[bank] = (bank == 7);
+    end
+    check_port_status("engine_ports clear", returns, mismatches);
+
+    // Clean returns count again with the assertion on
+    u_port_engine.send(2'd1, u_port_engine.header_word(12));
+    u_port_engine.send(2'd0, u_port_engine.candidate_word(13, -31, 4, 9, 12));
+    u_port_engine.send(2'd2, u_port_engine.end_word(12));
+    wait_port_results(1, "engine_ports clean");
+    got = u_port_engine.results.pop_front();
+    if (got !== engine_result(12, 1, 0, 13, -31, 4))
+      fail($sformatf("engine_ports: block 12 result %h, expected %h", got, engine_result(12, 1, 0, 13, -31, 4)));
+    for (int bank = 0; bank < BANKS; bank++)
+      returns[bank] += me_pkg::READS_PER_CAND / 4;
+    check_port_status("engine_ports clean", returns, mismatches);
+  endtask
+
+  // ------------------------------------------------------------------
   // Sequencer
   // ------------------------------------------------------------------
   initial begin
@@ -1788,6 +1977,7 @@ module me_top_tb;
     result_random = new(seed, 3);
     register_random = new(seed, 4);
     $display("me_top_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    port_clock_on = (test_name == "engine_ports");
 
     // Both resets at their minimum length before the first clock edge; the
     // falling edge lets the simulator's asynchronous clears act. test_mode
@@ -1805,18 +1995,19 @@ module me_top_tb;
     ctl_rst_n = 1'b1;
 
     case (test_name)
-      "workload":    test_workload();
-      "stalls":      test_stalls();
-      "latency":     test_latency();
-      "backlog":     test_backlog();
-      "residues":    test_residues();
-      "scores":      test_scores();
-      "core_reset":  test_core_reset();
-      "ctl_reset":   test_ctl_reset();
-      "reset_sweep": test_reset_sweep();
-      "regs":        test_regs();
-      "random":      test_random();
-      default:       fail($sformatf("unknown test %s", test_name));
+      "workload":     test_workload();
+      "stalls":       test_stalls();
+      "latency":      test_latency();
+      "backlog":      test_backlog();
+      "residues":     test_residues();
+      "scores":       test_scores();
+      "core_reset":   test_core_reset();
+      "ctl_reset":    test_ctl_reset();
+      "reset_sweep":  test_reset_sweep();
+      "regs":         test_regs();
+      "random":       test_random();
+      "engine_ports": test_engine_ports();
+      default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
     #1;

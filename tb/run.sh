@@ -12,7 +12,7 @@ logs=$build/logs
 seed=${SEED:-1}
 jobs=${JOBS:-3}
 random_start=${RANDOM_START:-0}
-tests=(workload stalls latency residues scores core_reset ctl_reset reset_sweep regs random backlog)
+tests=(workload stalls latency residues scores core_reset ctl_reset reset_sweep regs random backlog engine_ports)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi
