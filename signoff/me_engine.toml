@@ -39,7 +39,9 @@ sdc  = ["constraints/me_engine.shift.sdc"]
 # Port budgets
 # ------------------------------------------------------------------
 
-# The engine's own budget, the same for all four placements
+# The engine's own budgets, which hold for all four placements: 4.2 ns
+# outside for ports that meet a top station in their own column, more
+# for those that the four engines share across the die's width
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
@@ -47,6 +49,56 @@ input_ns  = [0.0, 4.2]
 output_ns = [0.0, 4.2]
 driver    = "sg13g2_buf_2"
 load_ff   = 15.0
+
+[[timing.port]]
+name      = "cand_valid"
+modes     = ["func"]
+input_ns  = [0.0, 6.4]
+
+[[timing.port]]
+name      = "cand_kind*"
+modes     = ["func"]
+input_ns  = [0.0, 6.4]
+
+[[timing.port]]
+name      = "cand_data*"
+modes     = ["func"]
+input_ns  = [0.0, 6.4]
+
+[[timing.port]]
+name      = "xb_phase*"
+modes     = ["func"]
+input_ns  = [0.0, 5.8]
+
+[[timing.port]]
+name      = "sts_sel*"
+modes     = ["func"]
+input_ns  = [0.0, 5.8]
+
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 5.4]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "rreq_valid"
+modes     = ["func"]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name      = "sts_data*"
+modes     = ["func"]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name      = "res_valid"
+modes     = ["func"]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name      = "*"
