@@ -129,6 +129,51 @@ three cycles. A low ``res_ready`` holds the results in order and loses none. The
 pixel streams are then back-pressured, and nothing is dropped. BLOCKS_DONE counts the results
 transferred on the pins.
 
+2.5 Pixel input rate
+====================
+
+The engines score one candidate each every 40 cycles, the specification's throughput limit, only
+while the loader stays ahead of them. A block row averages 87.3 pixel beats per block, but the
+first block of a row needs 976 beats (16 reference beats and 12 strips) before it can start, and
+the loader's lead is bounded by the eight reference slots. The sustained figure of 40 cycles per
+candidate therefore needs ``px_valid`` high in at least 77% of ``clk`` cycles, which is 90.9
+million beats per second at 118 MHz. Below that rate the engines can wait at the first block of a
+row, for one frame of 40 cycles at 70% to 76% and longer at lower rates. No result is lost or
+reordered at any of these rates.
+
+The rates below were measured with the workload run of the testbench (``+test=workload
++px_rate=P +seed=S``) at commit ``856bdb7``, and a repeat of 293 of these runs at commit
+``5640114`` gave the same cycle counts. The plusarg sets, in whole percent, the chance that
+``px_valid`` rises in a cycle in which no beat is waiting. The draws are random and independent
+from cycle to cycle, taken from the seed, and the rate holds for the whole run. Each run measures
+two windows of 24 candidates per block at ``BLOCKS_PER_ROW`` 120 (blocks 4 to 128 and 134 to
+248), each across one block-row change. A seed counts as meeting 40.00 only when both windows
+take exactly 40 cycles per candidate and engine (29,760 and 27,360 cycles). A run stops after a
+first window above 40, so its second window is not measured.
+
+===============  =============  =====================  ==================================
+``px_valid``     Seeds          Seeds at 40.00         Highest cycles per candidate
+===============  =============  =====================  ==================================
+100%             1 to 3         3                      40.00
+80%              1 to 32        32                     40.00
+78%              1 to 256       256                    40.00
+77%              1 to 512       512                    40.00
+76%              1 to 256       255                    40.05 (seed 235)
+75%              1 to 96        95                     40.05 (seed 53)
+74%              1 to 96        91                     40.06
+73%              1 to 96        89                     40.06
+72%              1 to 96        57                     40.06
+71%              1 to 96        48                     40.06
+70%              1 to 32        6                      40.06
+50%              1 to 3         0                      40.54
+===============  =============  =====================  ==================================
+
+Every miss from 70% to 76% is exactly one frame of 40 cycles within the window (40.05 in the
+first window, 40.06 in the second). A pattern with ``px_valid`` spread regularly over the cycles
+was not measured. The figure of 40.53 at 50% in the Barbizon-ME Motion Estimator Specification,
+section 7.3, comes from the second part of the run without the plusarg, which drops to 50% after
+the first part has drained.
+
 ----------------
 3 Word formats
 ----------------
