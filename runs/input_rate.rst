@@ -1,0 +1,84 @@
+.. ------------------------------------------------------------------
+.. input_rate.rst
+.. Lowest pixel input rate for 40 cycles per candidate
+.. ------------------------------------------------------------------
+
+================================
+Run record: pixel input rate
+================================
+
+1. Run
+======
+
+The workload run met 40 cycles per candidate with ``px_valid`` high in every cycle and gave 40.53
+at half rate, but no document said what rate the vector-field processor must keep up. The
+testbench was built from a clone of commit ``856bdb7`` with ``tb/run.sh workload`` (seed 1), which
+reproduced both figures, and its binary was then run once for each rate and seed as below. The
+RTL and the testbench were not changed.
+
+::
+
+  build/tb/obj/me_top_tb +test=workload +seed=S +period_ns=8.474 +px_rate=P
+
+The plusarg takes a whole percent and overrides every rate that the workload run sets, so all
+three parts of the run go at P. In each cycle in which no beat is waiting, ``px_valid`` rises when
+a draw from the seeded pixel generator falls below P, so the pattern is random and differs by seed.
+Each run prints two figures, one for blocks 4 to 128 and one for blocks 134 to 248, each across a
+block-row change at 120 blocks a row. A run stops when the first figure is above 40, as below.
+
+::
+
+  workload: 2976 candidates in 29800 cycles between the results of blocks 4 and 128
+  FIGURE cycles_per_candidate 40.05
+  BENCH FAIL workload: 40.05 cycles per candidate at full input rate, over the frame of 40
+
+The rate was first bracketed by binary search on seed 1 (50, 75, 62, 68, 71, 73, 72): 40.00 held
+in both windows at 73%, and at 72% the second window gave 40.06. Other seeds put the step
+elsewhere. Seeds 2 and 3 held from 72% up, and seed 7 held at 70% and 71%, missed at 72% and 73%
+and held from 74% up, because each rate draws a different pattern. Every rate near the threshold
+was therefore run over many seeds. 293 of the runs (rates 70% to 78% on seeds 1 to 32, and five
+more that include the misses of seed 235 at 76%, seed 53 at 75% and seed 50 at 74%) were
+repeated at commit ``5640114``, whose testbench adds the ``engine_ports`` run, and gave the same
+cycle counts.
+
+2. Results
+==========
+
+The runs are summarized below. A seed meets 40.00 when both windows take exactly 29,760 and
+27,360 cycles.
+
+===============  =============  ================  ================================
+``px_valid``     Seeds          Seeds at 40.00    Highest cycles per candidate
+===============  =============  ================  ================================
+100%             1 to 3         3                 40.00
+90%, 85%         1 to 3         3                 40.00
+80%              1 to 32        32                40.00
+78%              1 to 256       256               40.00
+77%              1 to 512       512               40.00
+76%              1 to 256       255               40.05 (seed 235)
+75%              1 to 96        95                40.05 (seed 53)
+74%              1 to 96        91                40.06
+73%              1 to 96        89                40.06
+72%              1 to 96        57                40.06
+71%              1 to 96        48                40.06
+70%              1 to 32        6                 40.06
+68%, 62%         1              0                 40.05, 40.11
+50%              1 to 3         0                 40.43 to 40.54
+===============  =============  ================  ================================
+
+The threshold is 77%: it is the lowest rate at which every seed held 40.00, and 76% missed on one
+seed of 256. Every miss from 70% to 76% cost exactly one frame of 40 cycles. With ``+verbose``,
+the result times of three misses (76% seed 235, 74% seed 50 and 50% seed 1) show the lost cycles
+at the result of block 120 or 240, the first block of a row (280 cycles after the result before
+it at 76% and 74%, and 560 at 50%), and every other interval inside the windows at 240 cycles. All 1,875 runs ended in ``BENCH PASS`` or in the figure check above, with every result
+matching the model. The threshold went into the Barbizon-ME Interface Specification, section 2.5.
+
+3. Not checked
+==============
+
+The threshold is statistical. It rests on a random pattern with independent draws per cycle, and
+a seed beyond those run could still lose a frame at 77%. A regular pattern, or bursts with long
+gaps at the same average rate, was not measured, since the testbench has no such setting. The
+runs used flops starting at 0, 24 candidates per block and 120 blocks per row only, on the RTL.
+The estimate of about 58% in the Barbizon-ME Motion Estimator Specification, section 7.3, is
+below the measured 77%, and its lead of about 1,700 cycles was not measured.
