@@ -147,7 +147,7 @@ set figures_file [file join $out_dir ${mode}_${corner}.figures]
 file delete -force $figures_file
 
 # ------------------------------------------------------------------
-# Design and parasitics
+# Design
 # ------------------------------------------------------------------
 
 foreach library $libraries {
@@ -158,38 +158,30 @@ foreach netlist $netlists {
 }
 link_design $level
 
-proc spef_divider {path} {
-  set handle [open $path]
-  set divider /
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-      break
-    }
-  }
-  close $handle
-  return $divider
-}
+# ------------------------------------------------------------------
+# Antenna diodes
+# ------------------------------------------------------------------
 
-# A SPEF whose divider is not the netlist's needs the timer's own setting.
-proc read_with_divider {path arguments} {
-  set divider [spef_divider $path]
-  if {$divider eq "/"} {
-    read_spef {*}$arguments $path
-  } elseif {[info commands sta::set_path_divider] ne ""} {
-    sta::set_path_divider $divider
-    read_spef {*}$arguments $path
-    sta::set_path_divider /
-  } else {
-    fail "$path divides names by '$divider', which this timer cannot take"
+source [file join [file dirname [info script]] parasitics.tcl]
+
+set readings [list [list $spef ""]]
+if {$level eq "me_top"} {
+  foreach engine {0 1 2 3} {
+    lappend readings [list $engine_spef u_engine$engine/]
   }
 }
+puts "$level $mode $corner: [add_antenna_diodes $readings] antenna diodes added from the SPEFs"
+
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
 
 proc read_parasitics {} {
   global level spef engine_spef
-  read_with_divider $spef {}
+  read_spef_checked $spef {}
   if {$level eq "me_top"} {
     foreach engine {0 1 2 3} {
-      read_with_divider $engine_spef [list -path u_engine$engine]
+      read_spef_checked $engine_spef [list -path u_engine$engine]
     }
   }
 }
@@ -206,6 +198,9 @@ foreach clock [all_clocks] {
 # Arrivals asked for by the constraints fix each net's reduced model,
 # which a later set_load does not reach, so the parasitics are read again.
 read_parasitics
+
+# An input port that drives nothing has no net to annotate.
+puts "$level $mode $corner: every driven net annotated, [check_annotation] unconnected input ports"
 
 # ------------------------------------------------------------------
 # Slack

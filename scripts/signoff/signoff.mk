@@ -144,14 +144,34 @@ own-timing-flat:
 
 # Constraints with 3 ns of setup uncertainty leave the engine negative
 # slack. The case reads the flow's own netlist and extraction, which
-# always belong to one layout.
+# always belong to one layout. Copies of that extraction in which one
+# net's name is not the netlist's, or one net is left out, must fail
+# their reading.
+OWN_RENAMED := $(OWN_DIR)/cases/timing-renamed
+OWN_DROPPED := $(OWN_DIR)/cases/timing-dropped
+
 own-timing-bad-case:
-	@rm -rf $(OWN_DIR)/cases/timing; mkdir -p $(OWN_DIR)/cases/timing
+	@rm -rf $(OWN_DIR)/cases/timing $(OWN_RENAMED) $(OWN_DROPPED)
+	@mkdir -p $(OWN_DIR)/cases/timing $(OWN_RENAMED) $(OWN_DROPPED)
 	@$(call own_timing_session,me_engine,$(OWN_DIR)/cases/timing,func:slow,$(OWN_CASES)/me_engine.late.sdc,\
 	    $(OWN_ENGINE_RESULTS)/6_final.v,$(OWN_ENGINE_RESULTS)/6_final.spef,,)
 	@$(call own_expect_failure,flat_timing,$(OWN_DIR)/cases/timing.log,^FAIL flat_timing: me_engine .*setup WNS -,\
 	    $(call own_timing_summary,me_engine,$(OWN_DIR)/cases/timing,func:slow))
-	@echo "the flat timing check fails on $(OWN_CASES)/me_engine.late.sdc, as it must"
+	@sed 's/^\(\*[0-9]*\) _00175_$$/\1 _00175_renamed/' $(OWN_ENGINE_RESULTS)/6_final.spef > $(OWN_RENAMED)/renamed.spef
+	@$(call own_timing_session,me_engine,$(OWN_RENAMED),func:slow,constraints/me_engine.func.sdc,\
+	    $(OWN_ENGINE_RESULTS)/6_final.v,$(OWN_RENAMED)/renamed.spef,,)
+	@grep -h "^FAIL flat_timing: $(OWN_RENAMED)/renamed.spef reads with" $(OWN_RENAMED)/func_slow.out
+	@$(call own_expect_failure,flat_timing,$(OWN_DIR)/cases/timing_renamed.log,^FAIL flat_timing: me_engine .* 1 misses,\
+	    $(call own_timing_summary,me_engine,$(OWN_RENAMED),func:slow))
+	@awk '$$2 == "_00175_" && key == "" { key = $$1 } $$1 == "*D_NET" && $$2 == key { skip = 1 } !skip { print } \
+	    skip && $$1 == "*END" { skip = 0 }' $(OWN_ENGINE_RESULTS)/6_final.spef > $(OWN_DROPPED)/dropped.spef
+	@$(call own_timing_session,me_engine,$(OWN_DROPPED),func:slow,constraints/me_engine.func.sdc,\
+	    $(OWN_ENGINE_RESULTS)/6_final.v,$(OWN_DROPPED)/dropped.spef,,)
+	@grep -h "^FAIL flat_timing: driver .* has no parasitics" $(OWN_DROPPED)/func_slow.out
+	@$(call own_expect_failure,flat_timing,$(OWN_DIR)/cases/timing_dropped.log,^FAIL flat_timing: me_engine .* 1 misses,\
+	    $(call own_timing_summary,me_engine,$(OWN_DROPPED),func:slow))
+	@echo "the flat timing check fails on $(OWN_CASES)/me_engine.late.sdc and on parasitics with a net renamed"\
+	    "or left out, as it must"
 
 # ------------------------------------------------------------------
 # Floorplan and layout targets
