@@ -421,8 +421,10 @@ once its staging ring has passed on the previous block's reference, which needs 
 reference slot, so the block eight before it must have left the engines. The eight reference
 slots therefore limit the loader's lead. By estimate that point lies about 8 * 240 - 220 = 1,700
 cycles before the engines need the new block, the 220 cycles being the staging time and the
-results' latency, so the row change costs nothing at full input rate (976 cycles), and the loader
-keeps up at any input rate above about 58% (976 / 1,700).
+results' latency, so the row change costs nothing at full input rate (976 cycles). The same
+estimate would let the loader keep up at any input rate above about 58% (976 / 1,700), but the
+workload run measures the threshold at 77%, because the beats of a random input pattern arrive
+unevenly (interface specification, section 2.5).
 
 At 50% input rate (1,952 cycles) the engines wait at each row change. The estimate was about
 250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
