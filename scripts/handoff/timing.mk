@@ -20,11 +20,15 @@ TABLES_ENGINE_SIGNOFF ?= $(OWN_ENGINE_SIGNOFF)
 TABLES_TOP_SIGNOFF    ?= $(OWN_TOP_SIGNOFF)
 TABLES_CORNERS        := slow fast
 
-# tables_session CORNER,DIR,TOP_SPEF,ENGINE_SPEF: one corner in a session
-# of its own
+# The engine's port budgets, by port group
+TABLES_ENGINE_SDC := constraints/me_engine.func.sdc
+
+# tables_session CORNER,DIR,TOP_SPEF,ENGINE_SPEF[,ENGINE_SDC]: one corner
+# in a session of its own
 tables_session = mkdir -p $(2); TABLES_OUT=$(2) TABLES_MODE=func TABLES_CORNER=$(1) \
 	TABLES_LIBS="$(own_libs_$(1))" TABLES_NETLISTS="$(TABLES_ENGINE_NETLIST) $(TABLES_TOP_NETLIST)" \
 	TABLES_SDC=constraints/me_top.func.sdc TABLES_SPEF=$(strip $(3)) TABLES_ENGINE_SPEF=$(strip $(4)) \
+	TABLES_ENGINE_SDC=$(or $(strip $(5)),$(TABLES_ENGINE_SDC)) \
 	$(call run_layout_script,scripts/handoff/timing_tables.tcl,$(2)/func_$(1).log) > $(2)/func_$(1).out 2>&1
 
 timing-tables:
@@ -38,11 +42,12 @@ timing-tables:
 	@mkdir -p $(dir $(TABLES_BUDGETS))
 	@TABLES_WRITE=1 TABLES_OUT=$(TABLES_DIR) TABLES_TARGET=timing-tables \
 	    TABLES_RUN="top run $(TABLES_TOP_RUN) with engine run $(TABLES_ENGINE_RUN), commit $(TABLES_COMMIT)" \
-	    TABLES_BUDGETS_RST=$(TABLES_BUDGETS) TABLES_BANKS_RST=$(TABLES_BANKS) \
+	    TABLES_BUDGETS_RST=$(TABLES_BUDGETS) TABLES_BANKS_RST=$(TABLES_BANKS) TABLES_ENGINE_SDC=$(TABLES_ENGINE_SDC) \
 	    tclsh scripts/handoff/timing_tables.tcl
 
-# The engine's parasitics named by a path that does not exist, and a copy
-# of them in which one net's name is not the netlist's
+# The engine's parasitics named by a path that does not exist, a copy of
+# them in which one net's name is not the netlist's, and a copy of the
+# engine's constraints without the budget line of res_valid
 TABLES_CASES := $(TABLES_DIR)/cases
 
 timing-tables-bad-case:
@@ -57,4 +62,10 @@ timing-tables-bad-case:
 	        $(TABLES_CASES)/renamed.spef); then \
 	    echo "the timing tables passed on parasitics with a net the netlist lacks"; exit 1; fi
 	@grep -h "^FAIL timing_tables: $(TABLES_CASES)/renamed.spef .* reads with" $(TABLES_CASES)/renamed/func_slow.out
-	@echo "the timing tables fail on a missing SPEF and on one that does not match the netlist, as they must"
+	@sed '/-max $$result_budget *\[get_ports res_valid\]/d' $(TABLES_ENGINE_SDC) > $(TABLES_CASES)/no_budget.sdc
+	@if $(call tables_session,slow,$(TABLES_CASES)/no_budget,$(TABLES_TOP_SIGNOFF)/$(own_spef_slow),\
+	        $(TABLES_ENGINE_SIGNOFF)/$(own_spef_slow),$(TABLES_CASES)/no_budget.sdc); then \
+	    echo "the timing tables passed with a port that has no budget"; exit 1; fi
+	@grep -h "^FAIL timing_tables: output res_valid has no budget" $(TABLES_CASES)/no_budget/func_slow.out
+	@echo "the timing tables fail on a missing SPEF, on one that does not match the netlist and on a port"\
+	    "without a budget, as they must"

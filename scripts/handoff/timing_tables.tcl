@@ -41,9 +41,191 @@ proc read_figures {path} {
   return $figures
 }
 
+# ------------------------------------------------------------------
+# Port budgets from the engine's constraints
+# ------------------------------------------------------------------
+
+# A port list as the constraints write it, one name or a braced list
+proc port_patterns {text number} {
+  if {![string is list $text] || [llength $text] != 1} {
+    fail "line $number: port list '$text' not understood"
+  }
+  set patterns [lindex $text 0]
+  foreach pattern $patterns {
+    if {![regexp {^[A-Za-z0-9_*?\[\]]+$} $pattern]} {
+      fail "line $number: port pattern '$pattern' not understood"
+    }
+  }
+  return $patterns
+}
+
+# Each -max delay line makes a group of its budget variable and
+# direction. Every line must be one of the forms below, so that no delay
+# or exception on a port goes unseen.
+proc read_budgets {path} {
+  if {![file isfile $path]} {
+    fail "missing input $path"
+  }
+  set handle [open $path]
+  set lines [split [read $handle] \n]
+  close $handle
+
+  set values [dict create]
+  set references {}
+  set clocks {}
+  set constants {}
+  set groups {}
+  set minimums {}
+  set number 0
+  set pending ""
+  foreach line $lines {
+    incr number
+    set line [string trim $line]
+    if {[string index $line end] eq "\\"} {
+      append pending "[string range $line 0 end-1] "
+      continue
+    }
+    set line [string trim "$pending$line"]
+    set pending ""
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+
+    if {[regexp {^set\s+(\w+)\s+(\S+)$} $line -> name value] && [string is double -strict $value]} {
+      dict set values $name $value
+    } elseif {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]$} $line -> name]} {
+      lappend references $name
+    } elseif {[regexp {^(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+-(max|min)\s+(\S+)\s+\[get_ports\s+(.+)\]$} \
+        $line -> command reference side value ports]} {
+      if {$reference ni $references} {
+        fail "line $number: \$$reference is not the mean clock arrival"
+      }
+      set direction [expr {$command eq "set_input_delay" ? "input" : "output"}]
+      set name $value
+      if {[regexp {^\$(\w+)$} $value -> name]} {
+        if {![dict exists $values $name]} {
+          fail "line $number: \$$name is not set to a number above it"
+        }
+        set value [dict get $values $name]
+      } elseif {![string is double -strict $value]} {
+        fail "line $number: delay '$value' not understood"
+      }
+      set patterns [port_patterns $ports $number]
+      if {$side eq "min"} {
+        lappend minimums [list $direction $patterns $value $number]
+        continue
+      }
+      set index [lsearch -exact [lmap group $groups {lrange $group 0 1}] [list $name $direction]]
+      if {$index < 0} {
+        lappend groups [list $name $direction $value $patterns [list $number]]
+      } else {
+        lset groups $index 3 [concat [lindex $groups $index 3] $patterns]
+        lset groups $index 4 [concat [lindex $groups $index 4] $number]
+      }
+    } elseif {[regexp {^create_clock\s+-name\s+(\w+)\s+-period\s+(\S+)\s+\[get_ports\s+(\w+)\]$} \
+        $line -> clock value port] && [string is double -strict $value]} {
+      lappend clocks [list $clock $value $port]
+    } elseif {[regexp {^set_case_analysis\s+[01]\s+\[get_ports\s+(.+)\]$} $line -> ports]} {
+      lappend constants {*}[port_patterns $ports $number]
+    } elseif {[regexp {^source\s+\S+/signoff/sdc\.tcl$} $line]
+        || [regexp {^(set_clock_uncertainty|set_timing_derate|set_driving_cell|set_load|set_max_transition|set_max_capacitance|set_max_fanout)\s} $line]} {
+      continue
+    } else {
+      fail "line $number of $path not understood: $line"
+    }
+  }
+  if {[llength $clocks] != 1} {
+    fail "$path creates [llength $clocks] clocks, not one"
+  }
+  if {![llength $groups]} {
+    fail "$path sets no maximum port delay"
+  }
+  set input_minimums [lsort -unique -real [lmap item $minimums {
+    if {[lindex $item 0] ne "input"} continue
+    lindex $item 2
+  }]]
+  if {[llength $input_minimums] != 1} {
+    fail "$path sets [llength $input_minimums] different minimum input delays, not one"
+  }
+  lassign [lindex $clocks 0] clock period clock_port
+  return [dict create period $period clock_port $clock_port constants $constants groups $groups \
+    minimums $minimums input_minimum [lindex $input_minimums 0]]
+}
+
+proc matches {pattern name} {
+  string match [string map {[ \\[ ] \\]} $pattern] $name
+}
+
+# The group index of every engine port, from {name direction} pairs.
+# A port must have exactly one budget, a constant or the clock, and every
+# pattern must name a port of its direction.
+proc port_groups {budgets ports} {
+  set groups [dict get $budgets groups]
+  set assigned [dict create]
+  foreach item $ports {
+    lassign $item port direction
+    if {$port eq [dict get $budgets clock_port]} {
+      continue
+    }
+    set found {}
+    set values {}
+    set index 0
+    foreach group $groups {
+      lassign $group name side value patterns
+      foreach pattern $patterns {
+        if {$side eq $direction && [matches $pattern $port]} {
+          lappend found $index
+          lappend values $value
+        }
+      }
+      incr index
+    }
+    set values [lsort -unique -real $values]
+    if {[llength $values] > 1} {
+      fail "$direction $port has [llength $values] budgets in the engine's constraints: [join $values {, }] ns"
+    }
+    if {![llength $values]} {
+      set constant 0
+      foreach pattern [dict get $budgets constants] {
+        if {[matches $pattern $port]} {
+          set constant 1
+        }
+      }
+      if {!$constant} {
+        fail "$direction $port has no budget in the engine's constraints"
+      }
+      continue
+    }
+    dict set assigned $port [lindex $found end]
+  }
+
+  set lines [lmap group $groups {list [lindex $group 1] [lindex $group 3] [lindex $group 4]}]
+  foreach item [dict get $budgets minimums] {
+    lassign $item direction patterns value number
+    lappend lines [list $direction $patterns $number]
+  }
+  foreach line $lines {
+    lassign $line direction patterns number
+    foreach pattern $patterns {
+      set named 0
+      foreach item $ports {
+        if {[lindex $item 1] eq $direction && [matches $pattern [lindex $item 0]]} {
+          set named 1
+          break
+        }
+      }
+      if {!$named} {
+        fail "pattern $pattern (line [join $number {, }]) names no engine $direction"
+      }
+    }
+  }
+  return $assigned
+}
+
 set out_dir [setting TABLES_OUT]
-set period 8.474
-set port_budget 4.2
+set budgets [read_budgets [setting TABLES_ENGINE_SDC]]
+set period [dict get $budgets period]
+set groups [dict get $budgets groups]
 set engines {0 1 2 3}
 
 # ------------------------------------------------------------------
@@ -119,6 +301,11 @@ if {[info exists ::env(TABLES_WRITE)]} {
   # Engine port budgets
   # ----------------------------------------------------------------
 
+  if {[cell slow groups %s] ne [lmap group $groups {lrange $group 0 3}]
+      || [cell fast groups %s] ne [cell slow groups %s]} {
+    fail "the budget groups of the figures are not those of [setting TABLES_ENGINE_SDC]"
+  }
+
   set setup_rows {}
   set hold_rows {}
   foreach engine $engines {
@@ -128,7 +315,7 @@ if {[info exists ::env(TABLES_WRITE)]} {
       [cell slow e${engine}_in_setup] \
       [cell slow e${engine}_in_late] \
       [cell slow e${engine}_in_margin] \
-      "``[cell slow e${engine}_in_late_port %s]``" \
+      "``[cell slow e${engine}_in_margin_port %s]``" \
       "[cell slow e${engine}_in_over %d] of [cell slow e${engine}_in_count %d]" \
       [cell slow e${engine}_out_setup] \
       [cell slow e${engine}_out_late] \
@@ -144,7 +331,33 @@ if {[info exists ::env(TABLES_WRITE)]} {
       [cell slow e${engine}_out_hold] \
       [cell fast e${engine}_out_early]]
   }
-  set output_share [format %.3f [expr {$period - $port_budget}]]
+
+  # Budget groups, inputs first
+  set group_rows {}
+  set margin_rows {}
+  foreach side {input output} {
+    set index 0
+    foreach group $groups {
+      lassign $group variable direction budget patterns
+      if {$direction eq $side} {
+        set ports [join [lmap pattern $patterns {string cat ``$pattern``}] ", "]
+        lappend group_rows [list ``$variable`` $ports $direction $budget]
+        set row [list ``$variable`` $direction $budget]
+        set least ""
+        foreach engine $engines {
+          set margin [cell slow e${engine}_g${index}_margin]
+          lappend row $margin
+          if {$least eq "" || $margin < [lindex $least 0]} {
+            set least [list $margin "``[cell slow e${engine}_g${index}_margin_port %s]`` (u_engine$engine)"]
+          }
+        }
+        lappend row [lindex $least 1]
+        lappend margin_rows $row
+      }
+      incr index
+    }
+  }
+
   foreach side {in out} {
     set names [cell slow e0_${side}_left_out %s]
     foreach engine $engines {
@@ -174,31 +387,43 @@ if {[info exists ::env(TABLES_WRITE)]} {
       }
     }
   }
-  set verdict "In this run the budget holds on the inputs of $inputs_held of the four placements and on the\
-    outputs of $outputs_held."
+  if {$inputs_held == 4 && $outputs_held == 4} {
+    set verdict "In this run every port of all four placements is within its budget."
+  } else {
+    set verdict "In this run every port is within its budget on the inputs of $inputs_held of the four\
+      placements and on the outputs of $outputs_held."
+  }
   if {$negative} {
     append verdict " $negative of the flat slacks in these tables are negative."
-  } else {
-    append verdict " Every flat slack in these tables is positive: where a port exceeds the budget, the\
+  } elseif {$inputs_held < 4 || $outputs_held < 4} {
+    append verdict " Every flat slack in these tables is positive: where a port exceeds its budget, the\
       path still closes, because the engine uses less than its own share of the period."
+  } else {
+    append verdict " Every flat slack in these tables is positive."
   }
   set text [banner "Engine port timing in the four placements"]
   append text [join [list \
-    "Every engine port has a budget of $port_budget ns outside the engine, counted from the mean clock arrival" \
-    "at the engine's registers (the reference below), as the engine's constraints give it. The figures come" \
-    "from the flat timing of the routed top with all four engines, read with the sign-off parasitics of both" \
-    "levels, in mode ``func``, one corner per session. The reference is in ns from the clock edge at the" \
-    "top's ``clk`` pin, and every arrival below is counted from the reference." \
+    "The engine's port budgets are set by port group in its functional constraints, from which these" \
+    "tables take them. A budget is the time outside the engine, counted from the mean clock arrival at" \
+    "the engine's registers (the reference below), and it must hold in all four placements. The groups" \
+    "are listed below, each named by the constraints' variable that holds its budget." \
+    "" \
+    [table {Group Ports Direction "Budget (ns)"} $group_rows] \
+    "" \
+    "The figures come from the flat timing of the routed top with all four engines, read with the" \
+    "sign-off parasitics of both levels, in mode ``func``, one corner per session. The reference is in ns" \
+    "from the clock edge at the top's ``clk`` pin, and every arrival below is counted from the reference." \
     "" \
     "An input's pin arrival is read at the engine's antenna diode beside that pin, and an output's at the" \
     "output of the engine's port buffer that drives the pin, so both lie a few um inside the boundary. An" \
-    "input meets its budget when it arrives within $port_budget ns of the reference, and the margin is what" \
-    "is left of that. An output may arrive up to $output_share ns (the period less the budget) after the" \
-    "reference, and its margin is the flat slack at the top's register as it would be with the output that" \
-    "late, which is the top's own share of the path. Each figure is the worst over the engine's ports, and" \
-    "the port named is the one that sets it. The last column of each side counts the ports over their" \
-    "budget. The inputs held constant in ``func`` carry no arrival and are left out ($left_out(in)), and" \
-    "so are the outputs with no timed path to a register at the top ($left_out(out))." \
+    "input meets its budget when it arrives within its group's budget of the reference, and its margin is" \
+    "what is left of that. An output may arrive up to the period ($period ns) less its group's budget after" \
+    "the reference, and its margin is the flat slack at the top's register as it would be with the output" \
+    "that late, which is the top's own share of the path. Each figure is the worst over the engine's ports," \
+    "and the port named is the one with the least margin. The last column of each side counts the ports" \
+    "over their own budget. The inputs held constant in ``func`` carry no arrival and are left out" \
+    "($left_out(in)), and so are the outputs with no timed path to a register at the top" \
+    "($left_out(out))." \
     "" \
     "The setup figures at the slow corner (1.08 V, 125 C) are listed below. The flat slack of an input is" \
     "the slack at the engine's input register, and that of an output at the top's register." \
@@ -208,9 +433,15 @@ if {[info exists ::env(TABLES_WRITE)]} {
     "" \
     $verdict \
     "" \
+    "The least margin of each group in each placement is listed below, at the slow corner, with the port" \
+    "that sets the least of the four." \
+    "" \
+    [table {Group Direction "Budget (ns)" u_engine0 u_engine1 u_engine2 u_engine3 "Port that sets the least"} \
+      $margin_rows] \
+    "" \
     "The hold figures are listed below at the fast corner (1.32 V, -40 C) and, for the slack, at the slow" \
     "corner too. The earliest arrival is counted from the reference, and an input must arrive no earlier" \
-    "than the reference itself, the engine's minimum input delay of 0 ns." \
+    "than the reference plus the engine's minimum input delay of [dict get $budgets input_minimum] ns." \
     "" \
     [table {Instance "Input hold, fast" "Input hold, slow" "Earliest input" "Input that sets it" \
       "Output hold, fast" "Output hold, slow" "Earliest output"} $hold_rows] \
@@ -305,80 +536,28 @@ foreach netlist $netlists {
 }
 link_design me_top
 
+# Every engine port's budget, before the long steps
+set engine_ports [lmap pin [get_pins u_engine0/*] {list [get_name $pin] [get_property $pin direction]}]
+set port_group [port_groups $budgets $engine_ports]
+puts "$mode $corner: [dict size $port_group] engine ports in [llength $groups] budget groups"
+
 # ------------------------------------------------------------------
-# Antenna diodes
+# Antenna diodes and parasitics
 # ------------------------------------------------------------------
 
-# The routed netlists leave out the antenna diodes that both layouts
-# place, and their SPEFs hold them. Add each from the SPEF's connection
-# list before any parasitics are read, so that the diode loads and their
-# wire stubs are timed. Any other instance that the netlist lacks fails.
-set diode_master sg13g2_antennanp
+source [file join [file dirname [info script]] .. signoff parasitics.tcl]
 
-proc spef_name {name} {
-  regsub -all {\\(.)} $name {\1}
-}
-
-proc missing_instances {path prefix} {
-  set names [dict create]
-  set missing {}
-  set net ""
-  set handle [open $path]
-  while {[gets $handle line] >= 0} {
-    if {[regexp {^(\*\d+)\s+(\S+)$} $line -> key name]} {
-      dict set names $key [spef_name $name]
-    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> key]} {
-      set net [expr {[dict exists $names $key] ? [dict get $names $key] : [spef_name $key]}]
-    } elseif {[regexp {^\*I\s+(\S+):(\S+)\s+\S+(?:\s+\*D\s+(\S+))?} $line -> key pin master]} {
-      set instance [expr {[dict exists $names $key] ? [dict get $names $key] : [spef_name $key]}]
-      if {[sta::find_instance $prefix$instance] eq "NULL"} {
-        lappend missing [list $prefix$instance $pin $master $prefix$net]
-      }
-    }
-  }
-  close $handle
-  return $missing
-}
-
-set missing [missing_instances $top_spef ""]
+set readings [list [list $top_spef ""]]
 foreach engine $engines {
-  lappend missing {*}[missing_instances $engine_spef u_engine$engine/]
+  lappend readings [list $engine_spef u_engine$engine/]
 }
-set added [dict create]
-foreach item $missing {
-  lassign $item instance pin master net
-  if {$master ne $diode_master} {
-    fail "the SPEF names $instance ($master), which the netlist lacks"
-  }
-  if {![dict exists $added $instance]} {
-    make_instance $instance $master
-    dict set added $instance 1
-  }
-  if {![connect_pin $net $instance/$pin]} {
-    fail "$instance/$pin does not join net $net"
-  }
-}
-puts "$mode $corner: [dict size $added] antenna diodes added from the SPEFs"
-
-# ------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------
+puts "$mode $corner: [add_antenna_diodes $readings] antenna diodes added from the SPEFs"
 
 proc read_parasitics {} {
   global top_spef engine_spef engines
-  set readings [list [list $top_spef {}]]
+  read_spef_checked $top_spef {}
   foreach engine $engines {
-    lappend readings [list $engine_spef [list -path u_engine$engine]]
-  }
-  foreach reading $readings {
-    lassign $reading path arguments
-    if {[catch {with_output_to_variable text [list read_spef {*}$arguments $path]} error]} {
-      fail "$path $arguments does not read: $error"
-    }
-    set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR).*$} $text]
-    if {[llength $warnings]} {
-      fail "$path $arguments reads with [llength $warnings] warnings, first: [lindex $warnings 0]"
-    }
+    read_spef_checked $engine_spef [list -path u_engine$engine]
   }
 }
 
@@ -396,30 +575,7 @@ foreach clock [all_clocks] {
 read_parasitics
 
 # An input port that drives nothing has no net to annotate.
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  fail "no counts in the parasitic annotation report: [string range $annotation 0 200]"
-}
-if {$partial > 0} {
-  fail "$partial drivers are annotated only in part"
-}
-set open_ports {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
-    continue
-  }
-  set port [get_ports -quiet $name]
-  if {![llength $port] || [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
-    fail "driver $name has no parasitics"
-  }
-  lappend open_ports $name
-}
-if {[llength $open_ports] != $unannotated} {
-  fail "$unannotated unannotated drivers reported, [llength $open_ports] listed"
-}
-puts "$mode $corner: every driven net annotated, [llength $open_ports] unconnected input ports"
+puts "$mode $corner: every driven net annotated, [check_annotation] unconnected input ports"
 
 # ------------------------------------------------------------------
 # Pin figures
@@ -496,9 +652,19 @@ proc record {key pair} {
 # Engine ports
 # ------------------------------------------------------------------
 
+# A port held constant carries no arrival, so one that has an arrival
+# needs a budget.
+proc port_budget {port} {
+  global port_group groups
+  if {![dict exists $port_group $port]} {
+    fail "$port has an arrival but no budget in the engine's constraints"
+  }
+  return [lindex $groups [dict get $port_group $port] 2]
+}
+
 set memory_pattern RM_IHPSG13_*
 set port_file [open [file join $out_dir ${mode}_$corner.ports.csv] w]
-puts $port_file "engine,port,direction,late,early,setup,hold"
+puts $port_file "engine,port,direction,budget,late,early,setup,hold,margin"
 
 foreach engine $engines {
   set prefix u_engine$engine
@@ -528,6 +694,7 @@ foreach engine $engines {
   set ports 0
   set counts {in_count 0 in_over 0 out_count 0 out_over 0}
   set left_out {input {} output {}}
+  set group_margins [dict create]
   foreach boundary [get_pins $prefix/*] {
     set port [get_name $boundary]
     if {$port eq "clk"} {
@@ -540,6 +707,7 @@ foreach engine $engines {
     set early ""
     set setup ""
     set hold ""
+    set margin ""
     if {$direction eq "input"} {
       foreach pin $inner {
         set instance [get_cells -quiet -of_objects $pin]
@@ -558,12 +726,15 @@ foreach engine $engines {
         dict lappend left_out input [regsub {\[\d+\]$} $port ""]
         continue
       }
+      set budget [port_budget $port]
       set relative_late [expr {$late - $reference}]
+      set margin [expr {$budget - $relative_late}]
       dict lappend inputs in_late [list $relative_late $port]
       dict lappend inputs in_early [list [expr {$early - $reference}] $port]
-      dict lappend inputs in_margin [list [expr {$port_budget - $relative_late}] $port]
+      dict lappend inputs in_margin [list $margin $port]
+      dict lappend group_margins [dict get $port_group $port] [list $margin $port]
       dict incr counts in_count
-      if {$relative_late > $port_budget} {
+      if {$margin < 0} {
         dict incr counts in_over
       }
       dict lappend inputs in_setup [list $setup $port]
@@ -588,13 +759,15 @@ foreach engine $engines {
         dict lappend left_out output $port
         continue
       }
+      set budget [port_budget $port]
       set relative_late [expr {$late - $reference}]
       dict lappend outputs out_late [list $relative_late $port]
       dict lappend outputs out_early [list [expr {$early - $reference}] $port]
       dict lappend outputs out_setup [list $setup $port]
       dict lappend outputs out_hold [list $hold $port]
-      set margin [expr {$setup + $relative_late - ($period - $port_budget)}]
+      set margin [expr {$setup + $relative_late - ($period - $budget)}]
       dict lappend outputs out_margin [list $margin $port]
+      dict lappend group_margins [dict get $port_group $port] [list $margin $port]
       dict incr counts out_count
       if {$margin < 0} {
         dict incr counts out_over
@@ -603,7 +776,7 @@ foreach engine $engines {
       fail "$prefix/$port has direction $direction"
     }
     incr ports
-    puts $port_file [join [list $prefix $port $direction $late $early $setup $hold] ,]
+    puts $port_file [join [list $prefix $port $direction $budget $late $early $setup $hold $margin] ,]
   }
   if {$ports < 200} {
     fail "$prefix has $ports timed ports"
@@ -618,6 +791,12 @@ foreach engine $engines {
   }
   foreach {key side} {out_setup min out_hold min out_late max out_early min out_margin min} {
     record e${engine}_$key [worst [dict get $outputs $key] $side]
+  }
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {![dict exists $group_margins $index]} {
+      fail "$prefix has no timed port in budget group [lrange [lindex $groups $index] 0 1]"
+    }
+    record e${engine}_g${index}_margin [worst [dict get $group_margins $index] min]
   }
   puts [format "%s %s %s: reference %.3f, input slack %.3f margin %.3f (%s), output slack %.3f margin %.3f (%s), hold %.3f / %.3f" \
     $mode $corner $prefix $reference [dict get $figures e${engine}_in_setup] [dict get $figures e${engine}_in_margin] \
@@ -707,6 +886,7 @@ foreach macro $banks {
 # Figures
 # ------------------------------------------------------------------
 
+dict set figures groups [lmap group $groups {lrange $group 0 3}]
 set handle [open $figures_path w]
 dict for {key value} $figures {
   puts $handle [list $key $value]
