@@ -814,61 +814,75 @@ The model in ``model/`` is the reference for the arithmetic and the block behavi
 (``python3 -m unittest discover -s model``) run every check once against a model with a known fault
 as well. The self-checking testbench of ``me_top`` is written from this specification and the
 interface specification, checks every result against a model of the specification, and tests the
-engines where they stand. Its eleven runs, selected by ``+test=NAME``, are listed below. All eleven
-pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed 1), and
-the sign-off of run e6 runs them again on the synthesized and the routed engine netlists from
+engines where they stand. Its twelve runs, selected by ``+test=NAME``, are listed below. The first
+eleven pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed 1),
+and the sign-off of run e6 runs them again on the synthesized and the routed engine netlists from
 three random start states and from all ones, where every run passes.
 
-=====================  ============================================================================
-Run                    Stimulus, pass condition and result
-=====================  ============================================================================
-``+test=workload``     24 candidates per block at ``BLOCKS_PER_ROW`` 120, across a block-row
-                       change, at ``px_valid`` 100% and then 50%, and then at full rate until every
-                       engine has counted over 2^14 returns from each bank. Every result matches
-                       the model, and each engine's return count from each bank equals the reads
-                       of the candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at
-                       100%, fails above the frame of 40 cycles, and prints
-                       ``FIGURE cycles_per_candidate_half_input 40.53`` at 50% (section 7.3). The
-                       run gives the activity for power.
-``+test=latency``      Window words that hold their own bank number and address, and mostly
-                       unaligned columns, so that each read needs both banks of its pair. The
-                       status words read through the register port show returns from every bank
-                       at every engine (768 each at commit ``f1420a1``) and no tag or valid
-                       mismatch. Since every half is checked against the tag ``{bank, T}`` of the
-                       read formed six cycles earlier, this shows all 32 bank and engine
-                       combinations returning in exactly six cycles.
-``+test=residues``     dx over all residues mod 8, including an odd first word at the slot 23 to 0
-                       wrap, and dx = -88, -81, +81, +88 with dy = -32 and +32, on the first block
-                       of a row and in steady state with the loader at full lead.
-``+test=scores``       C = R, C = R + 20, C = 2R + 3 and C = 255 - R (expects -16384), zero
-                       variance in candidate and reference, out-of-range candidates that clamp,
-                       equal scores at different vectors for the tie rule, and low-contrast blocks
-                       whose variance product sweeps every normalization shift.
-``+test=stalls``       Random gaps on ``px_valid`` and ``cand_valid`` and random low ``res_ready``.
-                       No result is lost, repeated or reordered, and every result matches.
-``+test=core_reset``   ``rst_n`` alone in mid-traffic, and in each ``clk`` cycle of an open register
-                       read and an open write. Outcomes as the interface specification's section 8
-                       states, and an access in the first cycle after the reset ends. The same
-                       traffic after three cuts in mid-traffic moves in the same cycles after each
-                       release.
-``+test=ctl_reset``    ``ctl_rst_n`` alone in mid-traffic, with the streams running on, and in each
-                       ``ctl_clk`` cycle of an open read and an open write. Outcomes as stated, and
-                       an access in the first cycle after the reset ends.
-``+test=reset_sweep``  Both resets at the minimum length of 200 ns, alone and together, after
-                       random traffic, each followed by traffic that matches the model, and both
-                       resets together in each cycle of an open read and an open write.
-``+test=regs``         Every register's reset value and access type, unmapped addresses (also
-                       those that differ from a status word only in the page, while the counters
-                       hold counts), a ``CONTROL`` clear in traffic and at rest, ``BLOCKS_PER_ROW``
-                       of 0 and ``BLOCKS_PER_ROW`` written while blocks are in flight.
-``+test=random``       24 blocks of 1 to 40 candidates (one of 300) at random stream rates and
-                       row lengths, with random and flat references, candidates out of range and
-                       junk in the candidate word's ignored bits.
-``+test=backlog``      Short blocks back to back, first in bursts whose pixels must all be taken
-                       before their candidates start, then with results held back until every
-                       queue behind the result port is full, and let out one at a time. No
-                       result is lost or reordered, and each release lets exactly one more out.
-=====================  ============================================================================
+======================  ============================================================================
+Run                     Stimulus, pass condition and result
+======================  ============================================================================
+``+test=workload``      24 candidates per block at ``BLOCKS_PER_ROW`` 120, across a block-row
+                        change, at ``px_valid`` 100% and then 50%, and then at full rate until every
+                        engine has counted over 2^14 returns from each bank. Every result matches
+                        the model, and each engine's return count from each bank equals the reads
+                        of the candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at
+                        100%, fails above the frame of 40 cycles, and prints
+                        ``FIGURE cycles_per_candidate_half_input 40.53`` at 50% (section 7.3). The
+                        run gives the activity for power.
+``+test=latency``       Window words that hold their own bank number and address, and mostly
+                        unaligned columns, so that each read needs both banks of its pair. The
+                        status words read through the register port show returns from every bank
+                        at every engine (768 each at commit ``f1420a1``) and no tag or valid
+                        mismatch. Since every half is checked against the tag ``{bank, T}`` of the
+                        read formed six cycles earlier, this shows all 32 bank and engine
+                        combinations returning in exactly six cycles.
+``+test=residues``      dx over all residues mod 8, including an odd first word at the slot 23 to 0
+                        wrap, and dx = -88, -81, +81, +88 with dy = -32 and +32, on the first block
+                        of a row and in steady state with the loader at full lead.
+``+test=scores``        C = R, C = R + 20, C = 2R + 3 and C = 255 - R (expects -16384), zero
+                        variance in candidate and reference, out-of-range candidates that clamp,
+                        equal scores at different vectors for the tie rule, and low-contrast blocks
+                        whose variance product sweeps every normalization shift.
+``+test=stalls``        Random gaps on ``px_valid`` and ``cand_valid`` and random low ``res_ready``.
+                        No result is lost, repeated or reordered, and every result matches.
+``+test=core_reset``    ``rst_n`` alone in mid-traffic, and in each ``clk`` cycle of an open register
+                        read and an open write. Outcomes as the interface specification's section 8
+                        states, and an access in the first cycle after the reset ends. The same
+                        traffic after three cuts in mid-traffic moves in the same cycles after each
+                        release.
+``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, with the streams running on, and in each
+                        ``ctl_clk`` cycle of an open read and an open write. Outcomes as stated, and
+                        an access in the first cycle after the reset ends.
+``+test=reset_sweep``   Both resets at the minimum length of 200 ns, alone and together, after
+                        random traffic, each followed by traffic that matches the model, and both
+                        resets together in each cycle of an open read and an open write.
+``+test=regs``          Every register's reset value and access type, unmapped addresses (also
+                        those that differ from a status word only in the page, while the counters
+                        hold counts), a ``CONTROL`` clear in traffic and at rest, ``BLOCKS_PER_ROW``
+                        of 0 and ``BLOCKS_PER_ROW`` written while blocks are in flight.
+``+test=random``        24 blocks of 1 to 40 candidates (one of 300) at random stream rates and
+                        row lengths, with random and flat references, candidates out of range and
+                        junk in the candidate word's ignored bits.
+``+test=backlog``       Short blocks back to back, first in bursts whose pixels must all be taken
+                        before their candidates start, then with results held back until every
+                        queue behind the result port is full, and let out one at a time. No
+                        result is lost or reordered, and each release lets exactly one more out.
+``+test=engine_ports``  A spare engine outside the design, driven at its own ports. Eight
+                        end-of-block markers wait behind its one unscored candidate, and all eleven
+                        results match the interface specification's engine result word. Bank b then
+                        takes b + 1 return faults (stray returns, phase bit flips, dropped valid
+                        bits), and every status word matches the faults and returns driven. Banks 2
+                        and 3 take 65,535 more stray returns, so that their mismatch words saturate
+                        while their return words wrap, and a clear word meets a stray return in one
+                        cycle, where the clear wins.
+======================  ============================================================================
+
+The engine_ports run corrupts returns at a spare engine because the testbench never reaches inside
+the design, whose crossbar returns no faulty tag. The simulator switches assertions off for the
+whole testbench at once, so the streams of ``me_top`` stay idle in that run while the return
+check's assertion is off. The run passes on the frozen RTL from flops at 0, from all ones and from
+random start states 1 to 6 (commit ``e549c6d``). It has not yet run on the netlists.
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
@@ -885,26 +899,25 @@ every read stays in its block's window, and that ``rreq_pair`` matches the owner
 =======================
 
 The checks beyond the testbench runs and their results on the frozen RTL are listed below. The
-engine's figures come from the sign-off of run e6, and the top's from the sign-off command's
-coverage and mutant checks of ``me_top`` with the testbench of commit ``c93c94d``. Coverage runs
-in CI from commit ``a4a0b46`` on.
+coverage and mutant figures come from the sign-off command's coverage and mutant checks of both
+levels with the testbench of commit ``e549c6d``, and the other engine figures from the sign-off of
+run e6. Coverage runs in CI from commit ``a4a0b46`` on.
 
 =============================  ===========================  ==================================
 Check                          me_top                       me_engine
 =============================  ===========================  ==================================
-line coverage                  99.70%                       99.30%
-branch coverage                99.43%                       98.61%
-mutants caught, all            28 of 30                     26 of 30
-mutants caught, control        18 of 20                     17 of 20
+line coverage                  100% of 1,321 lines          100% of 575 lines
+branch coverage                100% of 522 branches         100% of 216 branches
+mutants caught, all            28 of 30                     27 of 30
+mutants caught, control        18 of 20                     19 of 20
 four-state reset               0 unknown control outputs    0 unknown credit and result valid
 (``make xcheck``)              on the RTL and the netlist   outputs, inside the top's run
 scan shift, 0011 flush         not run on the routed top    2 chains of 1,157 and 1,158 flops,
 (``make own-signoff``)                                      every bit out at its cycle
 =============================  ===========================  ==================================
 
-The lines left uncovered are the return check's mismatch marking and counting, which a passing
-run cannot reach, and the reset synchronizer's test-mode branch, which no functional run takes. Every surviving mutant is listed with the
-reason that it stands, as a comment in ``signoff/pending``. The four-state check starts every flop and
+No line or branch is left uncovered. Every surviving mutant is listed with the reason that it
+stands, as a comment in ``signoff/pending``. The four-state check starts every flop and
 memory unknown, applies both resets, and requires every control output of the top and the
 engines' credit and result valid to be known at every clock edge afterwards, on the RTL and on
 the synthesized top around the synthesized engine. Its failing case (``make xcheck-bad-case``)
