@@ -238,7 +238,7 @@ $(ROUTE_DIR)/grt.done: $(ROUTE_DIR)/stamps/grt.sha256 $(ROUTE_DIR)/cts.done
 	@$(call route_report,5_1_grt)
 	@$(PYTHON) scripts/judge_global_route.py --log $(ROUTE_LOGS)/5_1_grt.log \
 	    --summary $(ROUTE_DIR)/5_1_grt_summary.rpt \
-	    --floor $(call flow_variable,me_engine_route,GRT_SLACK_FLOOR)
+	    --floor $(call flow_variable,me_engine_route,GRT_SLACK_FLOOR) --left-after-repair '$(ROUTER_OVERFLOW_LEFT)'
 	@touch $@
 
 $(ROUTE_DIR)/route.done: $(ROUTE_DIR)/stamps/route.sha256 $(ROUTE_DIR)/grt.done
@@ -338,7 +338,7 @@ $(TOP_DIR)/inputs.sha256: FORCE build/synth/me_top/synth.v $(top_views_made)
 	done
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" "$(FLOW_TOOL_VARS_me_top_tree)" -- \
 	    build/synth/me_top/synth.v constraints/me_top.func.sdc flow/me_top flow/common \
-	    scripts/export_layout.tcl $(TOP_VIEW_FILES)
+	    flow/me_engine/eco.tcl scripts/export_layout.tcl $(TOP_VIEW_FILES)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/inputs.sha256
 	@echo "me_top: floorplan and placement"
@@ -363,14 +363,16 @@ TOP_OVERFLOW_ACCEPTED ?= 0
 $(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
 	flow/common/congestion_map.py scripts/judge_global_route.py
 	@echo "me_top: clock tree and global route"
-	@rm -f $@ $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide
+	@rm -f $@ $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide $(TOP_REPORTS)/congestion*.rpt
 	@$(call top_stage,global_route,5_1_grt.odb 5_1_grt.sdc)
 	@grep -h "CTS-0901" $(TOP_LOGS)/4_1_cts.log | sed 's/^/  /'
 	@grep -h "FLW-0931\|FLW-0991" $(TOP_LOGS)/2_4_floorplan_pdn.log $(TOP_LOGS)/5_1_grt.log | sed 's/^/  /'
 	@$(call top_report,5_1_grt)
 	@$(call top_export,5_1_grt,$(TOP_DIR)/global_route.def)
-	@$(PYTHON) flow/common/congestion_map.py --def $(TOP_DIR)/global_route.def \
-	    --congestion $(TOP_REPORTS)/congestion.rpt --out $(TOP_DIR)/congestion.png \
+	@# The router writes a congestion report only for a route that overflows
+	@congestion=$(TOP_REPORTS)/congestion.rpt; test -f $$congestion || congestion=; \
+	$(PYTHON) flow/common/congestion_map.py --def $(TOP_DIR)/global_route.def \
+	    $${congestion:+--congestion $$congestion} --out $(TOP_DIR)/congestion.png \
 	    --sizes me_engine=$$(sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1x\2/p' $(TOP_ENGINE_VIEWS)/me_engine.lef) \
 	    RM_IHPSG13_1P_512x64_c2_bm_bist=784.48x191.34
 	@status=0; $(PYTHON) flow/common/layer_use.py --def $(TOP_DIR)/global_route.def \
@@ -379,7 +381,7 @@ $(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
 	sed 's/^/  /' $(TOP_DIR)/layer_use.rpt; \
 	$(PYTHON) scripts/judge_global_route.py --log $(TOP_LOGS)/5_1_grt.log \
 	    --summary $(TOP_DIR)/5_1_grt_summary.rpt --floor $(call flow_variable,me_top,GRT_SLACK_FLOOR) \
-	    --overflow-limit $(TOP_OVERFLOW_ACCEPTED); \
+	    --overflow-limit $(TOP_OVERFLOW_ACCEPTED) --left-after-repair '$(ROUTER_OVERFLOW_LEFT)' || exit 1; \
 	test $$status -eq 0 || { echo "global route: Metal3 or Metal5 over its limit at a cut line"; exit 1; }
 	@touch $@
 
@@ -510,19 +512,16 @@ early-top: build/synth/me_top/synth.v
 
 # The whole sign-off of the top on its routed views. Its levels check reads
 # the engine's own run, so the engine is signed off first.
-signoff-top: route-top signoff-engine
+signoff-top: route-top $(if $(ENGINE_SIGNED_OFF),,signoff-engine)
 	$(call signoff_run,me_top) --out build/signoff/me_top
 
 # Every level from a clean checkout to GDS, the command's whole sign-off of
 # each, then the project's own checks. Runs one after the other, since the
 # own checks read both sign-off runs.
-# The top's global route leaves a few single-track overloads at the bank
-# rows' edges, which detailed routing clears (run record "Both levels to
-# sign-off"), so this build lets detailed routing start from up to six.
 signoff:
 	$(MAKE) signoff-engine
-	$(MAKE) signoff-top TOP_OVERFLOW_ACCEPTED=6
-	$(MAKE) views-top TOP_OVERFLOW_ACCEPTED=6
+	$(MAKE) signoff-top ENGINE_SIGNED_OFF=1
+	$(MAKE) views-top
 	$(MAKE) own-signoff
 
 # ------------------------------------------------------------------
@@ -560,9 +559,13 @@ route-judge-bad-case:
 	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/no_overflow.log \
 	    --summary tests/cases/global_route/summary.rpt --floor -0.15 > build/route/judge-bad-case.log 2>&1
 	grep -q "below the floor" build/route/judge-bad-case.log
+	! $(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/overflow_after_repair.log \
+	    --summary tests/cases/global_route/summary.rpt --floor -1.0 --left-after-repair 'overflow left: (\d+)' \
+	    > build/route/judge-bad-case.log 2>&1
+	grep -q "0 tracks of overflow, 2 after the last repair" build/route/judge-bad-case.log
 	$(PYTHON) scripts/judge_global_route.py --log tests/cases/global_route/no_overflow.log \
 	    --summary tests/cases/global_route/summary.rpt --floor -1.0
-	@echo "the global-route gate stops on overflow and on slack below its floor, as it must"
+	@echo "the global-route gate stops on overflow, also after the repairs, and on slack below its floor, as it must"
 
 # ------------------------------------------------------------------
 # Four-state reset check

@@ -16,14 +16,30 @@ def main():
     parser.add_argument("--floor", type=float, required=True)
     parser.add_argument("--overflow-limit", type=int, default=0,
                         help="tracks of overflow that detailed routing may start from")
+    parser.add_argument("--left-after-repair",
+                        help="regular expression of the router's line for the tracks of overflow "
+                             "left by an incremental route, the tracks as its first group")
     arguments = parser.parse_args()
 
-    # The last congestion table of the log holds the final overflow
-    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)",
-                        open(arguments.log).read(), re.M)
+    # The last congestion table holds the first route's overflow
+    log = open(arguments.log).read()
+    totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", log, re.M)
     if not totals:
         sys.exit(f"global route: no congestion total in {arguments.log}")
     overflow = int(totals[-1][2])
+
+    # Repairs after that route reroute their nets incrementally, and the
+    # last of those reroutes leaves the overflow that detailed routing gets
+    if arguments.left_after_repair:
+        reroutes = re.split(r"^global_route -end_incremental.*$", log, flags=re.M)[1:]
+        if not reroutes:
+            sys.exit(f"global route: no incremental route in {arguments.log}")
+        last = reroutes[-1].split("\nglobal_route ")[0]
+        left = re.findall(arguments.left_after_repair, last)
+        after_repair = int(left[-1]) if left else 0
+        print(f"  global route: first route {overflow} tracks of overflow, "
+              f"{after_repair} after the last repair")
+        overflow = max(overflow, after_repair)
 
     figures = {}
     for line in open(arguments.summary):

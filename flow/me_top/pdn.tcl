@@ -42,9 +42,9 @@ set column_pitch [expr { ($engine_width + $engine_channel) / double($dbu) }]
 # falls in every channel between engines and gap between banks, where
 # it joins the TopMetal2 straps over the bank rows to those over the
 # channel. Each strap joins every Metal1 rail through a via stack from
-# Metal2 to Metal5, which takes horizontal tracks from the crossbar
-# buses, but the rails themselves set the pitch: with two pairs a
-# column the flow's drop estimate reached 10.8%, with ten it is 1.2%.
+# Metal2 to Metal5, but the rails themselves set the pitch: with two
+# pairs a column the flow's drop estimate reached 10.8%, with ten it is
+# 1.2%.
 set straps_per_column 10
 set strap_width 4.0
 set strap_spacing 6.0
@@ -60,7 +60,11 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pit
   -offset $strap_offset -spacing $strap_spacing
 add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 60.0 -offset 10.0 -spacing 20.0 \
   -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# Two cuts a layer in each rail's via stack. Across the full 4 um strap
+# the stacks' Metal2 and Metal4 bars, one on every rail, closed eight
+# vertical tracks under each strap, and the top's last global-route
+# overloads sat in those gcells. A rail carries some 10 uA into a strap.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Engines take TopMetal2 on their TopMetal1 pins
