@@ -39,6 +39,50 @@ if { ![eco_figures before] } {
   return
 }
 
+# Timing repair leaves clock nets alone, and a tree buffer already at the
+# largest size can only shed load. Each clock driver over its capacitance
+# limit hands its farther half of the loads to a repeater beside it.
+proc eco_clock_loads { } {
+  set report $::env(REPORTS_DIR)/6_eco_capacitance.rpt
+  report_check_types -max_capacitance -violators > $report
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin] } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend loads [list [expr { abs($load_x - $x) + abs($load_y - $y) }] \
+          "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr { [llength $loads] / 2 - 1 }]]
+    if { [llength $far] == 0 } {
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap load $far { lindex $load 1 }] \
+      -location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]] \
+      -buffer_name clkeco -net_name clkeco
+    incr split
+  }
+  close $handle
+  utl::info FLW 988 "eco: $split clock nets over their capacitance limit split"
+}
+
 # One round: repair, place the new cells, reroute the nets of new, moved
 # and resized cells, cure antennas and refill the rows
 proc eco_round { round } {
@@ -50,6 +94,7 @@ proc eco_round { round } {
   }
 
   global_route -start_incremental
+  eco_clock_loads
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -92,15 +137,15 @@ proc eco_round { round } {
   eco_extract 6_eco_round$round
 }
 
-# Rounds while a check fails and setup still gains
+# Rounds while a check fails. A round may give back a little setup
+# slack while it clears the last capacitance misses, so only the checks
+# end the rounds.
 set round 1
-set setup [sta::worst_slack_cmd max]
+set failing 1
 while { $round <= $::env(ECO_ROUNDS) } {
   eco_round $round
   set failing [eco_figures "after round $round"]
-  set gain [expr { [sta::worst_slack_cmd max] - $setup }]
-  set setup [sta::worst_slack_cmd max]
-  if { !$failing || $gain <= 0 } {
+  if { !$failing } {
     break
   }
   incr round
@@ -111,3 +156,11 @@ report_checks -path_delay max -group_path_count 5 -digits 3 \
   > $::env(REPORTS_DIR)/6_eco_after_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 \
   > $::env(REPORTS_DIR)/6_eco_after_hold.rpt
+
+# Sign-off judges the same checks, so a layout that still fails one
+# stops here with the pins named
+if { $failing } {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $::env(REPORTS_DIR)/6_eco_after_electrical.rpt
+  utl::error FLW 987 "eco: checks still fail after $::env(ECO_ROUNDS) rounds, see 6_eco_after_electrical.rpt"
+}
