@@ -130,6 +130,61 @@ from   = ["u_reg_port.held_we", "u_reg_port.held_addr", "u_reg_port.held_wdata",
 reason = "held write flag, address, write data and read data of the register port, stable while the synchronized toggle selects them"
 
 # ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# Nothing lies above TopMetal2, so the chip's supply ring can meet the
+# top's straps only at their ends on the west and east edges. The drop
+# is taken with each strap fed at both ends: VDD straps 60 um apart from
+# y = 40.24 um, VSS straps 30 um above them.
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.0, 40.24], ["TopMetal2", 3459.32, 40.24], ["TopMetal2", 1.0, 100.24],
+  ["TopMetal2", 3459.32, 100.24], ["TopMetal2", 1.0, 160.24], ["TopMetal2", 3459.32, 160.24],
+  ["TopMetal2", 1.0, 220.24], ["TopMetal2", 3459.32, 220.24], ["TopMetal2", 1.0, 280.24],
+  ["TopMetal2", 3459.32, 280.24], ["TopMetal2", 1.0, 340.24], ["TopMetal2", 3459.32, 340.24],
+  ["TopMetal2", 1.0, 400.24], ["TopMetal2", 3459.32, 400.24], ["TopMetal2", 1.0, 460.24],
+  ["TopMetal2", 3459.32, 460.24], ["TopMetal2", 1.0, 520.24], ["TopMetal2", 3459.32, 520.24],
+  ["TopMetal2", 1.0, 580.24], ["TopMetal2", 3459.32, 580.24], ["TopMetal2", 1.0, 640.24],
+  ["TopMetal2", 3459.32, 640.24], ["TopMetal2", 1.0, 700.24], ["TopMetal2", 3459.32, 700.24],
+  ["TopMetal2", 1.0, 760.24], ["TopMetal2", 3459.32, 760.24], ["TopMetal2", 1.0, 820.24],
+  ["TopMetal2", 3459.32, 820.24], ["TopMetal2", 1.0, 880.24], ["TopMetal2", 3459.32, 880.24],
+  ["TopMetal2", 1.0, 940.24], ["TopMetal2", 3459.32, 940.24], ["TopMetal2", 1.0, 1000.24],
+  ["TopMetal2", 3459.32, 1000.24], ["TopMetal2", 1.0, 1060.24], ["TopMetal2", 3459.32, 1060.24],
+  ["TopMetal2", 1.0, 1120.24], ["TopMetal2", 3459.32, 1120.24], ["TopMetal2", 1.0, 1180.24],
+  ["TopMetal2", 3459.32, 1180.24], ["TopMetal2", 1.0, 1240.24], ["TopMetal2", 3459.32, 1240.24],
+  ["TopMetal2", 1.0, 1300.24], ["TopMetal2", 3459.32, 1300.24], ["TopMetal2", 1.0, 1360.24],
+  ["TopMetal2", 3459.32, 1360.24], ["TopMetal2", 1.0, 1420.24], ["TopMetal2", 3459.32, 1420.24],
+  ["TopMetal2", 1.0, 1480.24], ["TopMetal2", 3459.32, 1480.24], ["TopMetal2", 1.0, 1540.24],
+  ["TopMetal2", 3459.32, 1540.24], ["TopMetal2", 1.0, 1600.24], ["TopMetal2", 3459.32, 1600.24],
+  ["TopMetal2", 1.0, 1660.24], ["TopMetal2", 3459.32, 1660.24], ["TopMetal2", 1.0, 1720.24],
+  ["TopMetal2", 3459.32, 1720.24], ["TopMetal2", 1.0, 1780.24], ["TopMetal2", 3459.32, 1780.24],
+  ["TopMetal2", 1.0, 1840.24], ["TopMetal2", 3459.32, 1840.24]
+]
+sources.VSS = [
+  ["TopMetal2", 1.0, 70.24], ["TopMetal2", 3459.32, 70.24], ["TopMetal2", 1.0, 130.24],
+  ["TopMetal2", 3459.32, 130.24], ["TopMetal2", 1.0, 190.24], ["TopMetal2", 3459.32, 190.24],
+  ["TopMetal2", 1.0, 250.24], ["TopMetal2", 3459.32, 250.24], ["TopMetal2", 1.0, 310.24],
+  ["TopMetal2", 3459.32, 310.24], ["TopMetal2", 1.0, 370.24], ["TopMetal2", 3459.32, 370.24],
+  ["TopMetal2", 1.0, 430.24], ["TopMetal2", 3459.32, 430.24], ["TopMetal2", 1.0, 490.24],
+  ["TopMetal2", 3459.32, 490.24], ["TopMetal2", 1.0, 550.24], ["TopMetal2", 3459.32, 550.24],
+  ["TopMetal2", 1.0, 610.24], ["TopMetal2", 3459.32, 610.24], ["TopMetal2", 1.0, 670.24],
+  ["TopMetal2", 3459.32, 670.24], ["TopMetal2", 1.0, 730.24], ["TopMetal2", 3459.32, 730.24],
+  ["TopMetal2", 1.0, 790.24], ["TopMetal2", 3459.32, 790.24], ["TopMetal2", 1.0, 850.24],
+  ["TopMetal2", 3459.32, 850.24], ["TopMetal2", 1.0, 910.24], ["TopMetal2", 3459.32, 910.24],
+  ["TopMetal2", 1.0, 970.24], ["TopMetal2", 3459.32, 970.24], ["TopMetal2", 1.0, 1030.24],
+  ["TopMetal2", 3459.32, 1030.24], ["TopMetal2", 1.0, 1090.24], ["TopMetal2", 3459.32, 1090.24],
+  ["TopMetal2", 1.0, 1150.24], ["TopMetal2", 3459.32, 1150.24], ["TopMetal2", 1.0, 1210.24],
+  ["TopMetal2", 3459.32, 1210.24], ["TopMetal2", 1.0, 1270.24], ["TopMetal2", 3459.32, 1270.24],
+  ["TopMetal2", 1.0, 1330.24], ["TopMetal2", 3459.32, 1330.24], ["TopMetal2", 1.0, 1390.24],
+  ["TopMetal2", 3459.32, 1390.24], ["TopMetal2", 1.0, 1450.24], ["TopMetal2", 3459.32, 1450.24],
+  ["TopMetal2", 1.0, 1510.24], ["TopMetal2", 3459.32, 1510.24], ["TopMetal2", 1.0, 1570.24],
+  ["TopMetal2", 3459.32, 1570.24], ["TopMetal2", 1.0, 1630.24], ["TopMetal2", 3459.32, 1630.24],
+  ["TopMetal2", 1.0, 1690.24], ["TopMetal2", 3459.32, 1690.24], ["TopMetal2", 1.0, 1750.24],
+  ["TopMetal2", 3459.32, 1750.24], ["TopMetal2", 1.0, 1810.24], ["TopMetal2", 3459.32, 1810.24]
+]
+
+# ------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------
 
