@@ -79,15 +79,18 @@ own_expect_failure = mkdir -p $(dir $(strip $(2))); \
 # Scan shift
 # ------------------------------------------------------------------
 
-# own_scan TOP,NETLISTS,TEST_MODE,DIR: each step stops the check, since
-# the shell's exit on error does not hold inside a tested subshell
+# own_scan TOP,NETLISTS,TEST_MODE,DIR[,SIMULATED]: each step stops the check,
+# since the shell's exit on error does not hold inside a tested subshell.
+# SIMULATED replaces the netlists in the simulation only, so a fault copy
+# is judged against the values traced in the good netlist.
 own_scan = mkdir -p $(4) || exit 1; \
 	$(PYTHON) scripts/signoff/scan_shift.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
-	    --liberty $(OWN_CELL_LIB) --test-mode $(3) --out $(4) || exit 1; \
+	    $(addprefix --simulated-netlist ,$(5)) --liberty $(OWN_CELL_LIB) --test-mode $(3) --out $(4) || exit 1; \
 	yosys -q -p "read_liberty -ignore_miss_func $(OWN_CELL_LIB); write_verilog -noattr $(4)/cells.v" \
 	    > $(4)/cells.log 2>&1 || { echo "FAIL scan_shift: no cell models from $(OWN_CELL_LIB), see $(4)/cells.log"; exit 1; }; \
 	status=0; $(call run_simulation,$(4)/files.f,scan_shift_tb,$(4)/simulation.log) || status=$$?; \
-	$(PYTHON) scripts/signoff/scan_shift.py judge --chains $(4)/chains.txt --log $(4)/simulation.log --status $$status
+	$(PYTHON) scripts/signoff/scan_shift.py judge --chains $(4)/chains.txt --resets $(4)/resets.txt \
+	    --log $(4)/simulation.log --status $$status
 
 own-scan-engine:
 	@$(call own_run,scan_shift,$(OWN_DIR)/scan-engine/check.log,\
@@ -100,17 +103,28 @@ own-scan-top:
 # Fault 5 of the design review: with test_mode at 0 a 0 reaching the
 # reset synchronizer's second stage clears the domain, and the flush fails.
 # A netlist whose chain ends on a first stage, beside a flop on no chain,
-# fails the tracing.
+# fails the tracing. Fault 15: an engine copy with one clear pin tied high
+# must fail the reset capture on that flop alone.
+OWN_TIED_FLOP   := u_best.best_dx[0]$$_DFF_PP0_
+OWN_TIED_NAME   := u_best\.best_dx\[0\]
+OWN_TIED_ENGINE := $(OWN_DIR)/cases/scan-tied-clear/me_engine.v
+
 own-scan-bad-case:
 	@$(call own_expect_failure,scan_shift,$(OWN_DIR)/cases/scan_test_mode_0.log,\
-	    ^FAIL scan_shift: .*test_mode 0: chain,\
+	    ^FAIL scan_shift: .*test_mode 0.*: chain 0: [0-9]+ wrong bits,\
 	    $(call own_scan,me_engine,$(OWN_ENGINE_NETLIST),0,$(OWN_DIR)/cases/scan-test-mode-0))
 	@$(call own_expect_failure,scan_shift,$(OWN_DIR)/cases/scan_bad_chain.log,\
 	    chain 0 ends on a synchronizer's first stage,\
 	    $(PYTHON) scripts/signoff/scan_shift.py prepare --top scan_case --netlist $(OWN_CASES)/scan_bad_chain.v \
 	        --liberty $(OWN_CELL_LIB) --out $(OWN_DIR)/cases/scan-bad-chain)
 	@grep -E "^  [0-9]+ of [0-9]+ flops on no chain" $(OWN_DIR)/cases/scan_bad_chain.log
-	@echo "the scan shift check fails with test_mode at 0 and on $(OWN_CASES)/scan_bad_chain.v, as it must"
+	@$(PYTHON) $(OWN_CASES)/tie_clear_pin.py --netlist $(OWN_ENGINE_NETLIST) --flop '$(OWN_TIED_FLOP)' \
+	    --out $(OWN_TIED_ENGINE)
+	@$(call own_expect_failure,scan_shift,$(OWN_DIR)/cases/scan_tied_clear.log,\
+	    ^FAIL scan_shift: .*on no reset tree: rst_n capture$(comma) chain [0-9]+: $(OWN_TIED_NAME)[^ ;]* reads 1$$,\
+	    $(call own_scan,me_engine,$(OWN_ENGINE_NETLIST),1,$(OWN_DIR)/cases/scan-tied-clear,$(OWN_TIED_ENGINE)))
+	@echo "the scan shift check fails with test_mode at 0, on $(OWN_CASES)/scan_bad_chain.v" \
+	    "and on an engine with one clear pin tied high, as it must"
 
 # ------------------------------------------------------------------
 # Flat timing
