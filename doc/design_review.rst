@@ -227,15 +227,29 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        through the bypass to every clear is timed in neither mode, because ``func`` holds
        ``test_mode`` at 0 and ``shift`` holds both pins at 1.
      - medium
-     - Proposed: add a reset capture to the test procedure (``test_mode`` 1, ``scan_en`` 0,
-       both clocks stopped, each reset pulsed low and released before the next shift edge), state
-       it in the specification's section 8.3, and time the raw pins through the bypass in
-       ``shift`` (recovery and removal against the 40 ns clock) in place of the case values.
-       The synchronizer outputs remain covered only by the functional reset tests.
-     - Scan shift simulation with a reset capture per reset: load the chains, pulse the reset
-       with the clocks stopped, unload and expect 0 from every flop on its tree. Its bad case
-       ties one clear pin high.
-     - Open.
+     - The scan shift check now ends with a reset capture per reset. The chains are loaded with
+       the opposite of every flop's reset value, the reset is pulsed low for 40 ns with both
+       clocks stopped, ``scan_en`` at 0 and the other reset at 1, and the unload must show the
+       reset value on every flop of that reset's tree and the loaded value on every other flop.
+       The trees are traced in the netlist from each clear pin through buffers and the
+       synchronizers' bypass with ``test_mode`` at 1. On engine run e8 the capture checks 2,315
+       flops on ``rst_n`` (1,157 and 1,158 per chain). On top run t34 it checks 17,639 flops on
+       ``rst_n`` (2,204 or 2,205 in each of chains 0 to 7, 3 in chain 8) and 51 on
+       ``ctl_rst_n`` (all in chain 8), and 49 flops lie on no tree (the register port's held
+       write flag, address and data, which no reset clears). Every flop reads as expected. The
+       trees are taken from the netlist under test, so a clear pin tied high in that netlist
+       itself would show only as one more flop on no tree. The raw pins are still not timed
+       through the bypass, because the ``shift`` constraints hold both resets at 1 by case
+       analysis, so the path from each reset pin through the bypass to the clears is timed in
+       neither mode. The specification's section 8.3 does not yet describe the reset capture,
+       and the synchronizer outputs remain covered only by the functional reset tests.
+     - Scan shift simulation with a reset capture per reset (``make own-scan-engine`` and
+       ``make own-scan-top``), which fails on a reset with no flop on its tree. Its bad case
+       (``make own-scan-bad-case``) simulates an engine copy with the clear pin of
+       ``u_best.best_dx[0]`` tied high against the trees of the routed engine, and fails on
+       that flop alone.
+     - Partly closed. The reset capture passes at both levels. Recovery and removal of the raw
+       reset pins in ``shift`` are not timed.
    * - 16
      - The clock buffers join their sinks' region over three passes, from the leaves up, but
        the result gate's subtree has four levels. Its root inverter ``clkbuf_0__00985_`` stays
