@@ -489,7 +489,7 @@ build/equivalence/me_engine/passed: build/equivalence/me_engine/inputs.sha256 bu
 # Sign-off checks
 # ------------------------------------------------------------------
 
-signoff_run = signoff run signoff/$(1).toml -j $(THREADS)
+signoff_run = signoff run signoff/$(1).toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 lock-design-bench: lock-design-bench-engine lock-design-bench-top
 
@@ -516,11 +516,11 @@ signoff-top: route-top $(if $(ENGINE_SIGNED_OFF),,signoff-engine)
 	$(call signoff_run,me_top) --out build/signoff/me_top
 
 # Every level from a clean checkout to GDS, the command's whole sign-off of
-# each, then the project's own checks. Runs one after the other, since the
-# own checks read both sign-off runs.
+# each at its release bars, then the project's own checks. Runs one after
+# the other, since the own checks read both sign-off runs.
 signoff:
-	$(MAKE) signoff-engine
-	$(MAKE) signoff-top ENGINE_SIGNED_OFF=1
+	$(MAKE) signoff-engine SIGNOFF_ARGS=--release
+	$(MAKE) signoff-top ENGINE_SIGNED_OFF=1 SIGNOFF_ARGS=--release
 	$(MAKE) views-top
 	$(MAKE) own-signoff
 
