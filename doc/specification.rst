@@ -502,6 +502,12 @@ high while the chains shift, since a low reset would reach every flop's clear th
 and empty the chains. The ``shift`` constraints hold both resets at 1, so no reset path is timed
 in that mode.
 
+The reset trees are tested by a reset capture between two shifts. With ``test_mode`` at 1,
+``scan_en`` at 0 and both clocks stopped, the tester pulses one reset low for at least 40 ns,
+the other held high, and then shifts the chains out. Every flop on the pulsed reset's tree must
+read its reset value and every other flop must keep the value shifted in. The register port's
+held write flag, address and write data are on no reset tree.
+
 Every flop is a scan flop after the flow's swap. The top has 9 scan ports. Chains 0 to 7 run on
 ``clk``, and chain 2e + k runs through engine e's chain k and then the top's own ``clk`` flops.
 Chain 8 runs on ``ctl_clk``. No chain mixes clocks or ends on a synchronizer's first stage. In the
