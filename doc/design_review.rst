@@ -157,7 +157,7 @@ and every one passes.
        its reference reads so that these are exactly the queue's free cycles.
      - RTL assertion that a reference write never meets a reference read, and
        ``+test=workload`` with full reference traffic
-     - Closed. The assertion never fires in the eleven runs.
+     - Closed. The assertion never fires in the testbench runs.
    * - 13
      - The crossbar channel of 300 um did not route. Every bank data register feeds all four
        return stations, so about 1,150 wires cross each column boundary, against 714 tracks on
@@ -169,10 +169,10 @@ and every one passes.
        the bank pin edges.
      - Global route of run t19 (runs t4 to t19 in the run record "Top global route closure"),
        and the top's routed run t34 with its sign-off (run record "Both levels to sign-off")
-     - Open. Run t19 leaves 3 tracks of overflow, with Metal3 and Metal5 at most 65% at every
-       column boundary and setup +0.834 ns at global route. Run t34 leaves 2 single tracks at
-       global route, which detailed routing clears with zero router violations, and its
-       sign-off finds no overflow, router violation or timing miss in the channel.
+     - Closed. Run t34 left 2 single tracks at global route, both in gcells under a channel
+       strap, whose full-width via stacks closed eight Metal2 tracks on every rail. With two
+       cuts a layer in those stacks, run t35 and every later run route with no overflow, also
+       after the repairs' incremental routes (run record "Release closure").
 
 The rows below review the changes made after the plan was fixed: the crossbar channel of 440 um
 with the die of 3,460.32 x 1,880.80 um, the engine outline of 211 rows (820.32 x 805.14 um),
@@ -206,15 +206,17 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        uses at most 1.14 ns of its 4.27 ns on these outputs. An engine re-implemented within
        its own budget would miss flat timing by up to 2.57 ns.
      - high
-     - Proposed: budget these ports from the measured split, with 7.0 ns outside for
-       ``sts_data`` and ``rreq_valid``, 6.2 ns for ``cand_*``, ``sts_sel`` and ``xb_phase``
-       and 5.4 ns for ``res_valid``, keeping 4.2 ns for the crossbar returns, the addresses and
-       the rest. The engine needs at most 1.77 ns inside on any of them. Sign off the engine
-       again against the new budgets and correct the hand-off budgets.
-     - A top-side budget run: the top's timing with each engine output launched and each input
-       required at its budget, failing on negative slack, and the engine's sign-off with the
-       new budgets
-     - Open.
+     - The shared ports are budgeted by group for the farthest placement: 6.4 ns outside for
+       ``cand_*``, 5.8 ns for ``xb_phase``, ``sts_sel`` and ``cfg_engine_id``, 6.8 ns for
+       ``rreq_valid`` and ``sts_data``, 5.4 ns for ``rst_n``, 5.0 ns for ``res_valid`` and
+       ``scan_in``, and 4.2 ns for the rest. The engine's constraints and sign-off
+       configuration carry them, and the integration notes list them.
+     - The engine's sign-off with the new budgets, and the table of every port's margin in
+       each placement from the flat timing of the routed top (``make timing-tables``), which
+       fails on a port without a budget
+     - Closed. Every port of the four placements is within its budget in run t34 (smallest
+       margin +0.299 ns, ``cand_data[23]`` into ``u_engine3``), and the engine signs off
+       against the new budgets (run record "Release closure").
    * - 15
      - With ``rst_n`` and ``ctl_rst_n`` at 1 and ``test_mode`` at 1 through the whole scan
        test, no clear is ever asserted, so a reset tree stuck at its inactive 1 cannot be
@@ -241,8 +243,8 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        itself would show only as one more flop on no tree. The raw pins are still not timed
        through the bypass, because the ``shift`` constraints hold both resets at 1 by case
        analysis, so the path from each reset pin through the bypass to the clears is timed in
-       neither mode. The specification's section 8.3 does not yet describe the reset capture,
-       and the synchronizer outputs remain covered only by the functional reset tests.
+       neither mode. The specification's section 8.3 describes the reset capture, and the
+       synchronizer outputs remain covered only by the functional reset tests.
      - Scan shift simulation with a reset capture per reset (``make own-scan-engine`` and
        ``make own-scan-top``), which fails on a reset with no flop on its tree. Its bad case
        (``make own-scan-bad-case``) simulates an engine copy with the clear pin of
@@ -261,12 +263,15 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        registers, 0.327 ns after the mean with 0.5 ns allowed. No limit is broken (3 loads on
        the moved net against the fanout limit of 8, and slews under 2.507 ns).
      - low
-     - Proposed: repeat the join until a pass joins no buffer, and move a gate only to a net
-       whose driver stands in the gate's own region, then rebuild the tree.
-     - A flow check after the clock tree that lists every clock buffer or gate standing outside
-       the one region that holds all its sinks, and the slew at every gate output at the slow
-       corner
-     - Open.
+     - The join repeats until a pass joins no buffer (five passes in run t36), and a buffer
+       that moves over 200 um into its sinks' region gets a repeater where the tree had put it.
+       The gate is still moved to the highest net that takes back its lateness, wherever that
+       net's driver stands.
+     - Sign-off's clock, slew and capacitance checks of the routed top, and the ECO's stop on
+       any capacitance or slew miss left on the routed database
+     - Closed for the join. Run t35 showed the cost of long clock nets: two tree nets at 320 fF
+       over the 300 fF limit, which run t36 clears. No flow check lists buffers outside their
+       sinks' region.
    * - 17
      - Sign-off's IR-drop run takes every TopMetal2 strap as an ideal source over its whole
        length, so its drop of 0.30% (3.60 mV) leaves out the straps' own drop. No layer lies above
@@ -277,10 +282,11 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        top's 18 mV, but the integration notes ask the chip grid for the nominal supply along the
        straps, which it cannot deliver.
      - low
-     - Proposed: run the top's IR drop with sources only at the two ends of each strap, state
-       that figure, and ask the chip grid for the nominal supply at both ends of every strap.
+     - The top's sign-off feeds each strap only at its two ends, and the integration notes ask
+       the chip grid for the nominal supply there.
      - IR-drop run of the routed top fed at the strap ends, against 1.5%
-     - Open.
+     - Closed. The top drops 0.97% (11.65 mV) on run t35's layout, and the IR-drop split of
+       both levels stays within 3%.
 
 The cases below were worked through the same changes and held.
 
