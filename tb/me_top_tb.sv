@@ -107,8 +107,10 @@ module me_top_tb;
   // ------------------------------------------------------------------
   // Spare engine at its own ports
   // ------------------------------------------------------------------
-  // Its clock runs only in the run that uses it, which spares the other
-  // runs about a quarter of their time.
+  // Its clock runs only in the run that uses it and in the workload run,
+  // which spares the other runs about a quarter of their time. Sign-off's
+  // power check takes the engine's clock period from the last engine
+  // instance in the workload run, which is this one.
   bit   port_clock_on = 1'b0;
   logic port_clock;
 
@@ -1977,7 +1979,7 @@ module me_top_tb;
     result_random = new(seed, 3);
     register_random = new(seed, 4);
     $display("me_top_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    port_clock_on = (test_name == "engine_ports");
+    port_clock_on = (test_name == "engine_ports" || test_name == "workload");
 
     // Both resets at their minimum length before the first clock edge; the
     // falling edge lets the simulator's asynchronous clears act. test_mode
