@@ -14,18 +14,9 @@ set most_fanout 8
 # north strip was legalized below the north banks, 240 um from them,
 # and its pins' clock slew broke the limit. Each buffer whose sinks all
 # stand in one group joins it, at the centre of those sinks, from the
-# leaves up, pass by pass until a pass joins none: three fixed passes
-# left the result gate's fourth level in the channel, 355 um from it.
-set dbu [$block getDbUnitsPerMicron]
-set most_move 200
-set far_moves {}
+# leaves up.
 set joined 0
-set pass_joined 1
-for { set pass 1 } { $pass_joined > 0 } { incr pass } {
-  if { $pass > 20 } {
-    utl::error FLW 977 "clock buffers: still joining regions after 20 passes"
-  }
-  set pass_joined 0
+foreach pass {1 2 3} {
   foreach inst [$block getInsts] {
     if { [$inst getGroup] ne "NULL" || ![string match "clkbuf_*" [$inst getName]] } {
       continue
@@ -60,29 +51,12 @@ for { set pass 1 } { $pass_joined > 0 } { incr pass } {
     }
     set x [expr { round([tcl::mathop::+ {*}$xs] / double([llength $xs])) }]
     set y [expr { round([tcl::mathop::+ {*}$ys] / double([llength $ys])) }]
-    lassign [$inst getLocation] old_x old_y
-    if { abs($x - $old_x) + abs($y - $old_y) > $most_move * $dbu } {
-      lappend far_moves [list $inst $old_x $old_y]
-    }
     $inst setLocation $x $y
     $group_of($name) addInst $inst
     incr joined
-    incr pass_joined
   }
 }
-utl::info FLW 976 "clock buffers: $joined joined the region of their sinks in [expr { $pass - 1 }] passes"
-
-# A buffer that moved far hands its parent the wire to the region, and
-# one parent then drove 336 fF at sign-off's slow corner, over the
-# 300 fF limit. A repeater where the tree had put the buffer drives
-# that wire instead.
-foreach move $far_moves {
-  lassign $move inst old_x old_y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list "[$inst getName]/A"] \
-    -location [list [expr { $old_x / double($dbu) }] [expr { $old_y / double($dbu) }]] \
-    -buffer_name clkrep -net_name clkrep
-}
-utl::info FLW 978 "clock buffers: [llength $far_moves] moved over $most_move um, each behind a repeater"
+utl::info FLW 976 "clock buffers: $joined joined the region of their sinks"
 detailed_placement
 check_placement -verbose
 
