@@ -171,7 +171,9 @@ and every one passes.
        and the top's routed run t34 with its sign-off (run record "Both levels to sign-off")
      - Closed. Run t34 left 2 single tracks at global route, both in gcells under a channel
        strap, whose full-width via stacks closed eight Metal2 tracks on every rail. With two
-       cuts a layer in those stacks, run t35 and every later run route with no overflow, also
+       cuts a layer in those stacks, run t35 routed with no overflow. On the engine views with
+       the new port budgets, run t38 left one Metal3 track beside a channel strap, and with
+       each channel rail joined to every other strap run t40 routes with no overflow, also
        after the repairs' incremental routes (run record "Release closure").
 
 The rows below review the changes made after the plan was fixed: the crossbar channel of 440 um
@@ -263,14 +265,16 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        registers, 0.327 ns after the mean with 0.5 ns allowed. No limit is broken (3 loads on
        the moved net against the fanout limit of 8, and slews under 2.507 ns).
      - low
-     - The join repeats until a pass joins no buffer (five passes in run t36), and a buffer
-       that moves over 200 um into its sinks' region gets a repeater where the tree had put it.
-       The gate is still moved to the highest net that takes back its lateness, wherever that
-       net's driver stands.
+     - None kept. Run t36 repeated the join until a pass joined no buffer (five passes) and put
+       a repeater where the tree had put each buffer that moved over 200 um. The result gate's
+       branch then came 0.86 ns late, its move took back 0.81 ns, and port skew reached
+       0.88 ns against 0.5 ns, so both were taken out again in run t40. The three passes stay,
+       and no limit is broken.
      - Sign-off's clock, slew and capacitance checks of the routed top, and the ECO's stop on
        any capacitance or slew miss left on the routed database
-     - Closed for the join. Run t35 showed the cost of long clock nets: two tree nets at 320 fF
-       over the 300 fF limit, which run t36 clears. No flow check lists buffers outside their
+     - Open, low. Run t35 showed the cost of long clock nets in the tree: two nets at 320 fF
+       over the 300 fF limit. The tree's cells now stand at most 500 um apart, and the ECO
+       splits any clock net still over its limit. No flow check lists buffers outside their
        sinks' region.
    * - 17
      - Sign-off's IR-drop run takes every TopMetal2 strap as an ideal source over its whole
