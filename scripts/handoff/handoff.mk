@@ -9,12 +9,13 @@
 # Signed-off runs
 # ------------------------------------------------------------------
 
-# What make signoff leaves. The run names and their commit are those
-# of the README's results; a new sign-off run gives them on the command
-# line. The commit is checked against every source that sign-off read.
-HANDOFF_ENGINE_RUN     ?= e8
-HANDOFF_TOP_RUN        ?= t34
-HANDOFF_COMMIT         ?= 1759f44
+# What make signoff leaves. The run names are those of the README's
+# results, and the commit is the checkout's own; a new sign-off run gives
+# them on the command line. The commit is checked against every source
+# that sign-off read.
+HANDOFF_ENGINE_RUN     ?= e9
+HANDOFF_TOP_RUN        ?= t40
+HANDOFF_COMMIT         ?= $(shell git rev-parse --short HEAD)
 HANDOFF_VIEWS_COMMIT   ?= $(HANDOFF_COMMIT)
 HANDOFF_ENGINE_SIGNOFF ?= build/signoff/me_engine
 HANDOFF_TOP_SIGNOFF    ?= build/signoff/me_top

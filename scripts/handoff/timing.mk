@@ -6,9 +6,9 @@
 .PHONY: timing-tables timing-tables-bad-case
 
 TABLES_DIR        := build/timing-tables
-TABLES_TOP_RUN    ?= t34
-TABLES_ENGINE_RUN ?= e8
-TABLES_COMMIT     ?= 1759f44
+TABLES_TOP_RUN    ?= $(HANDOFF_TOP_RUN)
+TABLES_ENGINE_RUN ?= $(HANDOFF_ENGINE_RUN)
+TABLES_COMMIT     ?= $(HANDOFF_COMMIT)
 TABLES_BUDGETS    := doc/generated/engine_budgets.rst
 TABLES_BANKS      := doc/generated/bank_timing.rst
 
