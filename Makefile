@@ -82,6 +82,9 @@ help:
 	@echo "make signoff       every level to GDS, the whole sign-off of each and the own checks"
 	@echo "make own-signoff   the project's own sign-off scripts (scan flush, flat timing, floorplan and layout targets)"
 	@echo "make own-bad-cases each own sign-off script on its bad input, which it must fail"
+	@echo "make handoff       the hand-off folder build/handoff from what make signoff left, with its manifest"
+	@echo "make pin-list      the top's pin list as built, doc/generated/north_pins.rst"
+	@echo "make timing-tables the engine port and bank timing tables in doc/generated/"
 
 # ------------------------------------------------------------------
 # Synthesis
