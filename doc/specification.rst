@@ -692,35 +692,40 @@ its data registers.
 10.2 Engine ports
 =================
 
-Every engine port is registered inside the engine, and every engine port meets a top station
-within its own column. The budget is therefore written once and holds for all four placements.
-Each registered port gets about half of the period outside the engine (4.2 ns of 8.474 ns in
-``func``, 20 ns of 40 ns in ``shift``), as input delay on inputs and output delay on outputs, with
-minimum delays of 0 ns. The engine's constraints carry these values.
+Every engine port is registered inside the engine. The ports that meet a top station within their
+own column keep about half of the period outside the engine (4.2 ns of 8.474 ns in ``func``). The
+ports that all four engines share are driven from one top register, or read by logic that spans
+every pair, across the die's width, so their budgets are set for the farthest placement, which
+is 3.4 mm from the far end. In ``shift`` every port gets 20 ns of 40 ns. Minimum delays are 0 ns.
+The engine's constraints carry these values, and the budgets are listed below.
 
-The split is derived from the longest outside path. From an engine pin to a station in the channel
-above the same column the wire runs at most 40 + 191.34 + 440 = 671 um north and 860 um along the
-column, about 1.5 mm. The figures below take 0.6 ns per mm of repeated wire at the slow corner,
-0.5 ns of flop clock-to-output and 0.3 ns of clock skew between the levels, all three estimates
-until the first routed top, with the kit's scan-flop setup and the setup uncertainty.
+=================================================  =========  ======  =================================
+Ports                                              Direction  Budget  Outside path
+=================================================  =========  ======  =================================
+``rret_*``                                         input      4.2 ns  return station in the column
+``rreq_addr_*``, ``rreq_pair``                     output     4.2 ns  request station in the column
+``cand_credit``, ``res_data``, ``scan_out``        output     4.2 ns  merge queue or chain in the column
+``cand_valid``, ``cand_kind``, ``cand_data``       input      6.4 ns  dispatcher register, to all four
+``xb_phase``, ``sts_sel``, ``cfg_engine_id``       input      5.8 ns  one top register, to all four
+``rst_n``                                          input      5.4 ns  core reset synchronizer
+``scan_in``                                        input      5.0 ns  the top's chain before the engine
+``rreq_valid``                                     output     6.8 ns  the bank select of every pair
+``sts_data``                                       output     6.8 ns  status select at the north strip
+``res_valid``                                      output     5.0 ns  merge
+=================================================  =========  ======  =================================
 
-========================  ======================================  ========  ======  ========
-Port direction            Outside the engine                      Outside   Budget  Margin
-========================  ======================================  ========  ======  ========
-output (to a station)     wire 0.92, setup 0.34, unc. 0.25,       1.81 ns   4.2 ns  2.39 ns
-                          skew 0.30
-input (from a station)    clock-to-output 0.50, wire 0.92         1.42 ns   4.2 ns  2.78 ns
-========================  ======================================  ========  ======  ========
+The plan gave every port 4.2 ns, on the estimate that each port meets a station within one
+column (1.5 mm of wire at 0.6 ns per mm, about 1.8 ns outside). The flat timing of the routed top
+(run t34) put up to 6.37 ns outside the engine on the shared ports: ``cand_data`` reaches
+``u_engine3`` through four buffer stages from one dispatcher register, and ``sts_data`` and
+``rreq_valid`` feed logic at the far end of the die. Each group's budget is the worst of run t34
+with about 0.3 ns or more to spare. Inside the engine the port flops sit at the north edge, and
+the engine needs at most 1.3 ns of its side on any port with a larger budget.
 
-Inside the engine the port flops sit at the north edge, so an output needs about 0.7 ns and an
-input about 1.1 ns, each far inside its 4.2 ns. Both sides keep about 2.4 ns of margin, which
-would absorb a wire three times slower than estimated.
-
-The delays are counted from the mean clock arrival at the engine's port registers. In the sign-off
-of run e6 that arrival (the engine's clock latency) is 1.219 ns at the slow corner, the port
-registers lie within 0.055 ns of it, and every port path meets its budget in both modes at all
-three corners. The top's side of the budget is checked only by the top's sign-off and by flat
-timing across both levels.
+The delays are counted from the mean clock arrival at the engine's registers. The engine's
+sign-off of run e9 meets every port budget in both modes at all three corners, and the top's side
+of every port in every placement is measured from the flat timing of the routed top (integration
+notes, section 6.3).
 
 10.3 Top-level ports
 ====================
