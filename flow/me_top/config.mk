@@ -61,7 +61,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO    = 5 5
 export TAPCELL_TCL         = $(LEVEL_DIR)/rows.tcl
 export PDN_TCL             = $(LEVEL_DIR)/pdn.tcl
-export POST_PDN_TCL        = $(LEVEL_DIR)/pdn_rails.tcl
+export POST_PDN_TCL        = $(COMMON)/grid_check.tcl
 
 export REMOVE_ABC_BUFFERS = 1
 
