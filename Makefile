@@ -520,8 +520,10 @@ signoff-top: route-top $(if $(ENGINE_SIGNED_OFF),,signoff-engine)
 
 # Every level from a clean checkout to GDS, the command's whole sign-off of
 # each at its release bars, then the project's own checks. Runs one after
-# the other, since the own checks read both sign-off runs. SIGNOFF_RECORD
-# = --record writes the runs' figures into runs/signoff.csv.
+# the other, since the own checks read both sign-off runs. A release run
+# compares its figures with runs/signoff.csv, which a run of its own
+# writes: make signoff-engine signoff-top SIGNOFF_ARGS=--record
+# TOP_OVERFLOW_ACCEPTED=1.
 # The top's global route leaves one Metal3 track beside a channel strap,
 # which three attempts did not clear and detailed routing does (the open
 # item global_route_overflow in signoff/pending), so detailed routing may
@@ -529,9 +531,9 @@ signoff-top: route-top $(if $(ENGINE_SIGNED_OFF),,signoff-engine)
 SIGNOFF_OVERFLOW_ACCEPTED := 1
 
 signoff:
-	$(MAKE) signoff-engine SIGNOFF_ARGS="--release $(SIGNOFF_RECORD)"
+	$(MAKE) signoff-engine SIGNOFF_ARGS=--release
 	$(MAKE) signoff-top ENGINE_SIGNED_OFF=1 TOP_OVERFLOW_ACCEPTED=$(SIGNOFF_OVERFLOW_ACCEPTED) \
-	    SIGNOFF_ARGS="--release $(SIGNOFF_RECORD)"
+	    SIGNOFF_ARGS=--release
 	$(MAKE) views-top TOP_OVERFLOW_ACCEPTED=$(SIGNOFF_OVERFLOW_ACCEPTED)
 	$(MAKE) own-signoff
 
