@@ -1,30 +1,30 @@
 name,figure,value
 me_engine,bench_cycles_per_candidate,40
 me_engine,bench_cycles_per_candidate_half_input,40.53
-me_engine,cell_area_um2,272178
+me_engine,cell_area_um2,270041
 me_engine,core_area_um2,541910
 me_engine,die_area_um2,660472
 me_engine,excepted_endpoints,0
 me_engine,exceptions,3
-me_engine,hold_slack_ns,0.089214
+me_engine,hold_slack_ns,0.091782
 me_engine,period_ns,8.474
-me_engine,power_mw,19.777
-me_engine,setup_slack_ns,1.12275
-me_engine,synth_cells,12836
+me_engine,power_mw,19.4225
+me_engine,setup_slack_ns,0.788618
+me_engine,synth_cells,12816
 me_engine,timed_endpoints,16687
-me_engine,wire_length_um,625753
+me_engine,wire_length_um,609208
 me_top,bench_cycles_per_candidate,40
 me_top,bench_cycles_per_candidate_half_input,40.53
-me_top,cell_area_um2,780363
+me_top,cell_area_um2,777684
 me_top,core_area_um2,2.63454e+06
 me_top,die_area_um2,6.50817e+06
 me_top,excepted_endpoints,8815
 me_top,exceptions,15
-me_top,hold_slack_ns,0.072979
+me_top,hold_slack_ns,0.001541
 me_top,max_delays_ns,8.474
 me_top,period_ns,8.474
-me_top,power_mw,176.936
-me_top,setup_slack_ns,0.229487
+me_top,power_mw,174.852
+me_top,setup_slack_ns,0.12842
 me_top,synth_cells,20817
 me_top,timed_endpoints,54160
-me_top,wire_length_um,5.86505e+06
+me_top,wire_length_um,5.80523e+06
