@@ -48,11 +48,12 @@ The estimates add up to 15,000 cells per engine and 13,000 at the top, 28,000 un
 about 73,000 placed with the four engines. The first synthesis of both levels with the whole RTL
 (run record "First engine synthesis", section 4, commit ``8603990``) gave 12,026 cells for the
 engine and 19,737 for the top's own logic, both without synthesis buffers and before scan
-insertion. At the frozen RTL (commit ``5a1ec36``) the engine has 12,836 cells, 12,328 without
-buffers and ties (sign-off of run e6), and the top 20,829, 19,482 without buffers (synthesis of
-commit ``85f676c``, the netlist of runs t9 to t20). The engine is 18% under its estimate and the
-top 50% over it, so the design holds about 68,800 cells with the four engines, before scan and
-repair.
+insertion. At the frozen RTL (commit ``5a1ec36``) the engine has 12,816 cells, 12,310 without
+buffers and ties (sign-off of run e9, synthesized with the port budgets of section 10.2), and the
+top 20,829, 19,482 without buffers (synthesis of commit ``85f676c``, the netlist of runs t9 to
+t40), which the sign-off of run t42 counts as 19,468 without buffers and ties. The engine is 18%
+under its estimate and the top 50% over it, so the design holds 68,708 cells without buffers and
+ties with the four engines (sign-off of run t42), before scan and repair.
 
 ------------
 2 Parameters
@@ -404,7 +405,7 @@ The testbench's workload run (``+test=workload``, seed 1, commit ``f1420a1``) se
 per block at ``BLOCKS_PER_ROW`` 120 with ``px_valid`` high in every cycle, across a block-row
 change, and prints ``FIGURE cycles_per_candidate 40.00`` (2,976 candidates in 29,760 cycles
 between the results of blocks 4 and 128). The target of 40 cycles is met exactly, and the
-sign-off of run e6 measures the same 40.00 on the frozen RTL.
+sign-offs of runs e9 and t42 measure the same 40.00 on the frozen RTL.
 
 7.3 Block hazards
 =================
@@ -430,7 +431,8 @@ At 50% input rate (1,952 cycles) the engines wait at each row change. The estima
 250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
 ``px_valid`` high in half the cycles, prints ``FIGURE cycles_per_candidate_half_input 40.53``
 (2,736 candidates in 27,720 cycles between the results of blocks 134 and 248), 1.3% over the
-limit of 40, and the sign-off of run e6 measures the same 40.53. The half-rate case is open.
+limit of 40, and the sign-offs of runs e9 and t42 measure the same 40.53. The half-rate case is
+open.
 
 ------------------------------
 8 Clocks, resets and modes
@@ -525,7 +527,8 @@ SRAM area over core area at the start of placement. The flow swaps every flop fo
 the floorplan, so the cells count at that stage. The width is set by the reference SRAM, which lies
 along the south edge with its pins facing north, and the height by the area. The figures below
 come from the frozen RTL's synthesis and the floorplan of run e8 (run record "Both levels to
-sign-off").
+sign-off"). Run e9 keeps that outline, and its synthesis with the port budgets by group has 20
+cells fewer (12,816 against 12,836).
 
 ==============================================  ======================
 Item                                            Value
@@ -546,7 +549,8 @@ and scan, returns, results and configuration.
 
 Runs e1 to e7 used an outline of 185 rows (820.32 x 706.86 um), sized from the first synthesis
 without the scan flops' larger area, which gave 59.3% at the floorplan. The routed engine of run
-e8 holds 15,345 cells, 56.2% of the core after the clock tree and repair.
+e9 holds 15,404 placed cells at sign-off and fills 55.9% of the core after the clock tree and
+repair (the flow's figure). Run e8 held 15,345 cells at 56.2%.
 
 9.2 Top
 =======
@@ -654,9 +658,14 @@ In run t19 TopMetal1 over the worst south bank carries 63.4% and Metal3 and Meta
 rows stay under 9%. The 3 tracks left are one short in each of three gcells, beside the strap at
 x = 1,806 um above the south bank registers and at the north-west corner of bank 3. Run t20 leaves
 8 tracks in the same places. Run t29 is the top taken to GDS by ``make route-top`` on the views
-of engine run e6. Its global route leaves 6 tracks, and detailed routing clears them with zero
-router violations. Every use target of 80% is met, and the target of zero overflow at global
-route is not.
+of engine run e6. Its global route leaves 6 tracks, detailed routing clears them with zero router
+violations, and every use target of 80% is met.
+
+Run t34 left 2 single tracks on Metal2 under channel straps, and with two cuts a layer in the
+rail via stacks run t35 routed with no overflow. On the views of engine run e9 the global route
+of the released top (run t42) leaves one Metal3 track beside a channel strap, which detailed
+routing clears with zero router violations (run record "Release closure", section 2). The target
+of zero overflow at global route is therefore not met (section 12.3).
 
 ------------------
 10 Timing budgets
@@ -738,33 +747,48 @@ straight to or from a register in the north strip.
 10.4 Measured timing
 ====================
 
-The engine is routed and signed off (run e6), so its figures rest on extracted wires at the slow,
-typical and fast corners. The top's figures of runs t19 and t20 rest on global-route parasitics
-and on the engine views named with each run. Run t29 is the routed top on the views of run e6,
-timed by the flow on extracted wires. Setup is at the slow corner
-and hold at the fast corner, both with 5% OCV. The runs are listed below.
+Both levels are routed and signed off on extracted wires at the slow, typical and fast corners,
+the engine in run e9 and the top in run t42 on the views of run e9. Setup is at the slow corner
+and hold at the fast corner, both with 5% OCV. The earlier runs stay in the table below as the
+history of the timing. The top's figures of runs t19 and t20 rest on global-route parasitics and
+on the engine views named with each run, and run t29 is a routed top timed by the flow on
+extracted wires. The runs are listed below.
 
-=====  ==========  ==============================================  ==========  =========  ========
+=====  ==========  ==============================================  ==========  =========  ==========
 Run    Level       Stage                                           WNS (ns)    TNS (ns)   Hold (ns)
-=====  ==========  ==============================================  ==========  =========  ========
+=====  ==========  ==============================================  ==========  =========  ==========
 e1     me_engine   clock tree, first placement                     +0.932      0.000      +0.101
 e6     me_engine   sign-off, extracted, every mode and corner      +1.613      0.000      +0.079
+e8     me_engine   sign-off, extracted, every mode and corner      +1.123      0.000      +0.089
+e9     me_engine   sign-off, extracted, port budgets by group      +0.789      0.000      +0.092
 t19    me_top      placement, ideal clocks                         +0.890      0.000      not judged
 t19    me_top      global route, after repair (e1 views)           +0.834      0.000      +0.093
 t20    me_top      global route, after repair (e5 Liberty)         +0.984      0.000      +0.100
 t29    me_top      routed, extracted, the flow's timer (e6 views)  +0.896      0.000      +0.093
-=====  ==========  ==============================================  ==========  =========  ========
+t34    me_top      sign-off, extracted (e8 views)                  +0.229      0.000      +0.073
+t42    me_top      sign-off, extracted (e9 views)                  +0.128      0.000      +0.0015
+=====  ==========  ==============================================  ==========  =========  ==========
 
-The engine's worst setup path at sign-off lies inside the normalization (``u_norm.high[1]`` to
-``u_norm.high[40]``), and its worst hold path is the candidate input register. Sign-off reads a
-clock skew of 0.10 ns over every register, a port skew of 0.055 ns and a clock latency of 1.22 ns
-at the slow corner. The top's worst path at the global route of run t19 is arithmetic in the
-reference statistics (``u_ref_stats.input_data[2]`` to ``word_square[16]``). With the routed
-engine's Liberty (run t20) the engines' registers are clocked at 2.41 to 2.50 ns and 98% of the
-top's registers at 2.49 to 2.88 ns. The top's sign-off of run t29 meets setup in ``func`` but
-leaves the timing items of section 12.3 open. Flat timing across both levels, with the top of
-run t29 and the engine of run e6 (``make own-signoff``), meets ``func`` with setup +0.456 ns at the
-slow corner and hold +0.059 ns at the fast corner, and misses ``shift`` (section 12.3).
+The engine's worst setup path at the sign-off of run e9 lies inside the normalization
+(``u_norm.at_scale`` to ``u_norm.digit_product[40]``), and its worst hold path is the return tag's
+input register. Sign-off reads a clock skew of 0.144 ns over every register, and a port skew of
+0.087 ns and a clock latency of 1.378 ns at the slow corner.
+
+The top's sign-off of run t42 meets setup and hold in both modes at every corner. Its worst
+setup path is the crossbar's long haul from the data register of bank 0 to the return station of
+engine 3, across the die's width (``u_xbar.g_bank[0].u_bank.data[15]`` to
+``u_xbar.g_return[3].u_station.rret_data[15]``), and its worst hold path at the fast corner is a
+scan connection inside the reference staging. Sign-off reads a clock skew of 0.909 ns over every
+register, a clock latency of 2.725 ns at the slow corner and a clock-pin slew of 72.8 ps at the
+typical corner, against 150 ps. Its worst port skew, 0.512 ns, lies in ``shift``, where 1.2 ns is
+allowed, and every port register in ``func`` keeps within 0.5 ns.
+
+Flat timing across both levels (``make own-signoff``) times the top of run t42 with the netlist
+and parasitics of engine run e9 in both modes at the slow and fast corners, with the six-cycle
+read path from every bank to every engine. Its figures for the release are those of the release
+run (run record "Release closure", section 7). The top's side of every engine port in every
+placement comes from the same flat timing (integration notes, section 6.3), and in run t42 some
+ports exceed their budgets while every flat slack stays positive (section 12.3).
 
 --------
 11 Power
@@ -793,26 +817,44 @@ The activity for the power analysis comes from the testbench's workload run.
 The top's grid as built has TopMetal2 straps 10 um wide at a pitch of 60 um with 20 um between a
 power and a ground strap, over the whole die, as the supply pins. Ten pairs of 4 um TopMetal1
 straps stand in each column, so that one pair falls in every channel between engines and every gap
-between banks. Each bank takes Metal5 stripe pairs 2 um wide at a pitch of 60 um across its Metal4
-pins, which meet TopMetal1 straps at both ends of the bank. The engine's metal fill stays off
-TopMetal2, so that the top's straps cross the engines and meet their TopMetal1 straps.
+between banks. In the channel each Metal1 rail meets every TopMetal1 strap of its net through a
+via stack of two cuts a layer (run t35), which closes fewer routing tracks than a stack as wide as
+the strap. A rail carries about 10 uA into a strap, so two cuts serve. Each bank takes Metal5
+stripe pairs 2 um wide at a pitch of 60 um across its Metal4 pins, which meet TopMetal1 straps at
+both ends of the bank. The engine's metal fill stays off TopMetal2, so that the top's straps cross
+the engines and meet their TopMetal1 straps.
 
-The static drops found so far are listed below. Only the engine's comes from sign-off.
+No layer lies above TopMetal2, so the chip's supply ring can meet the top's straps only at their
+west and east ends. The top's sign-off therefore feeds each TopMetal2 strap at its two ends only,
+122 points in all, and the integration notes (section 9) ask the chip for the nominal supply
+there. The engine's sign-off feeds its grid where the top's TopMetal2 straps cross its TopMetal1
+straps. The static drops are listed below, the released runs first.
 
 =======  ==============================================  ==============  =====================
 Level    Analysis                                        Drop            Run
 =======  ==============================================  ==============  =====================
-engine   sign-off, fed where the top's TopMetal2 straps  0.033%          e6, 19.3 mW on the
+engine   sign-off, fed where the top's TopMetal2 straps  0.034%          e9, 19.4 mW on the
          cross the engine's TopMetal1 straps             (0.40 mV)       workload
+top      sign-off, each TopMetal2 strap fed at its two   1.033%          t42, 174.9 mW on the
+         ends, engines included                          (12.4 mV)       workload, engines
+                                                                         included
+top      the same                                        0.97%           t35
+top      the same, each channel rail joined at every     1.57%           t40, not kept
+         other strap
+top      sign-off, every TopMetal2 strap an ideal        0.30%           t34
+         source over its whole length
+engine   sign-off, as in run e9                          0.033%          e6, 19.3 mW on the
+                                                         (0.40 mV)       workload
 top      the flow's estimate, default activity,          1.21%           t19
          engines left out
 top      the same, two strap pairs a column              10.75%          t16, not kept
 =======  ==============================================  ==============  =====================
 
-Both supply nets pass the power grid check (``check_power_grid``) after the grid step and after
-the clock tree in run e1, after the grid step and global routing in runs t1, t2 and t19, and in
-the grid check of run e6's sign-off. Sign-off's static IR drop
-of the top has not been run.
+The worst drops of the two levels add to 1.07% (runs e9 and t42), within the 3% per rail. Run
+t40 joined each channel rail to every other strap only, to free routing tracks in the channel,
+and its rails' own drop took the top over its 1.5% (run record "Release closure", section 2), so
+every rail stays joined at every strap. Both supply nets pass the grid checks of the sign-offs
+of runs e9 and t42.
 
 ---------------------
 12 Verification plan
@@ -825,10 +867,11 @@ The model in ``model/`` is the reference for the arithmetic and the block behavi
 (``python3 -m unittest discover -s model``) run every check once against a model with a known fault
 as well. The self-checking testbench of ``me_top`` is written from this specification and the
 interface specification, checks every result against a model of the specification, and tests the
-engines where they stand. Its twelve runs, selected by ``+test=NAME``, are listed below. The first
-eleven pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed 1),
-and the sign-off of run e6 runs them again on the synthesized and the routed engine netlists from
-three random start states and from all ones, where every run passes.
+engines where they stand. Its twelve runs, selected by ``+test=NAME``, are listed below. All
+twelve pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed
+1), and the sign-off of run e9 runs all twelve again on the synthesized and the routed engine
+netlists from three random start states and from all ones, and the sign-off of run t42 on the
+top's synthesized and routed netlists in the same way. Every one of these runs passes.
 
 ======================  ============================================================================
 Run                     Stimulus, pass condition and result
@@ -893,7 +936,8 @@ The engine_ports run corrupts returns at a spare engine because the testbench ne
 the design, whose crossbar returns no faulty tag. The simulator switches assertions off for the
 whole testbench at once, so the streams of ``me_top`` stay idle in that run while the return
 check's assertion is off. The run passes on the frozen RTL from flops at 0, from all ones and from
-random start states 1 to 6 (commit ``e549c6d``). It has not yet run on the netlists.
+random start states 1 to 6 (commit ``e549c6d``), and on the synthesized and routed netlists of
+both levels in the sign-offs of runs e9 and t42.
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
@@ -910,22 +954,26 @@ every read stays in its block's window, and that ``rreq_pair`` matches the owner
 =======================
 
 The checks beyond the testbench runs and their results on the frozen RTL are listed below. The
-coverage and mutant figures come from the sign-off command's coverage and mutant checks of both
-levels with the testbench of commit ``e549c6d``, and the other engine figures from the sign-off of
-run e6. Coverage runs in CI from commit ``a4a0b46`` on.
+coverage and mutant figures come from the sign-off command's coverage and mutant checks in the
+sign-offs of runs e9 and t42. The scan figures come from the project's own check on the netlists
+of runs e8 and t34, whose flop counts the frozen RTL fixes. Coverage runs in CI from commit
+``a4a0b46`` on.
 
-=============================  ===========================  ==================================
-Check                          me_top                       me_engine
-=============================  ===========================  ==================================
-line coverage                  100% of 1,321 lines          100% of 575 lines
-branch coverage                100% of 522 branches         100% of 216 branches
-mutants caught, all            28 of 30                     27 of 30
-mutants caught, control        18 of 20                     19 of 20
-four-state reset               0 unknown control outputs    0 unknown credit and result valid
-(``make xcheck``)              on the RTL and the netlist   outputs, inside the top's run
-scan shift, 0011 flush         not run on the routed top    2 chains of 1,157 and 1,158 flops,
-(``make own-signoff``)                                      every bit out at its cycle
-=============================  ===========================  ==================================
+=============================  ==================================  ==================================
+Check                          me_top                              me_engine
+=============================  ==================================  ==================================
+line coverage                  100% of 1,321 lines                 100% of 575 lines
+branch coverage                100% of 522 branches                100% of 216 branches
+mutants caught, all            28 of 30                            27 of 30
+mutants caught, control        18 of 20                            19 of 20
+four-state reset               0 unknown control outputs on the    0 unknown credit and result valid
+(``make xcheck``)              RTL and the netlist                 outputs, inside the top's run
+scan shift, 0011 flush         9 chains, every bit out at its      2 chains of 1,157 and 1,158 flops,
+(``make own-signoff``)         cycle                               every bit out at its cycle
+reset capture                  17,639 flops on ``rst_n`` and 51    2,315 flops on ``rst_n``
+(``make own-signoff``)         on ``ctl_rst_n``, 49 on no reset
+                               tree
+=============================  ==================================  ==================================
 
 No line or branch is left uncovered. Every surviving mutant is listed with the reason that it
 stands, as a comment in ``signoff/pending``. The four-state check starts every flop and
@@ -942,35 +990,56 @@ the channels between engines, TopMetal2 spacing on long runs, the split of the I
 north pin order, and the clock-pin slew where the constraints limit it. At the top the scan chain
 check also requires chain 2e + k to run through chain k of engine e and hold no other engine's
 flops. ``make own-bad-cases`` shows each script failing on a generated bad input, the scan flush
-among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong. On the
-engine of run e8 and the top of run t34 every one of them passes: the scan flush of both engine
-chains and of the top's nine chains, flat timing in both modes at the slow and fast corners
-(setup +0.229 ns, hold +0.057 ns, with the six-cycle read path from every bank to every engine),
-the engine's start utilization of 52.0%, channels of 39.52 um, TopMetal2 spacing, the north pin
-order and the split of the IR-drop limit. No constraint sets a clock-path slew limit of its own,
-so the clock-pin slew check has nothing to measure and says so.
+among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong, and the
+reset capture on an engine copy with one clear pin tied high.
+
+The release run runs every one of these scripts on the engine of run e9 and the top of run t42,
+after both sign-offs, and its results are given in the run record "Release closure", section 7.
+On the engine of run e8 and the top of run t34 every one of them passed: the scan flush and the
+reset capture of both engine chains and of the top's nine chains, flat timing in both modes at
+the slow and fast corners (setup +0.229 ns, hold +0.057 ns, with the six-cycle read path from
+every bank to every engine), the engine's start utilization of 52.0%, channels of 39.52 um,
+TopMetal2 spacing, the north pin order and the split of the IR-drop limit. No constraint sets a
+clock-path slew limit of its own, so the clock-pin slew check has nothing to measure and says so.
 
 12.3 Open items
 ===============
 
-The items below are open:
+The items below are open. The project's own items stand in ``signoff/pending`` with their
+figures.
 
+- The top's global route leaves one Metal3 track over capacity beside a channel VSS strap
+  (runs t38, t39 and t42 on the views of engine run e9), where the rails' via stacks close about
+  two horizontal tracks each. Detailed routing clears it with zero router violations. Three
+  attempts did not clear it within the IR-drop limit: two cuts a layer in the rail stacks, the
+  stacks' vias on the routing tracks, and each channel rail joined at every other strap (run
+  record "Release closure", section 2).
+- In run t42 the top's clock tree reaches the clock pins of ``u_engine2`` and ``u_engine3``
+  earlier than those of ``u_engine0`` and ``u_engine1``, and some ports of those placements exceed
+  the budgets of section 10.2, while every flat slack across the boundary stays positive
+  (integration notes, section 6.3). In run t34 every port of the four placements met its budget.
+- The top's DRC leaves out the kit's extra rule sets, which sign-off does not run on a design of
+  over 10,000 cells, and in run t34 sets 0 and 4 did not end within 180 minutes. In run t34 its
+  main rules reported Metal2 width and space markers inside the engines, which sign-off sets
+  aside because the engines are signed off on their own. Sign-off checks no density at either
+  level (runs e9 and t42).
+- The throughput at half the pixel input rate is 40.53 cycles per candidate against 40. The
+  sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
+  specification, section 2.5).
 - From a random RTL start state (``RANDOM_START`` in ``tb/run.sh``) the engine's synchronized
   reset can start low, and its input then never falls, so the simulator's asynchronous clear
   does not act on it. The engine's return-check assertion then samples that reset at the first
   clock edge and fails. A change of the RTL that joined the reset pin to the synchronized resets
   (commit ``c40bf30``) was reverted (commit ``5a1ec36``), so the frozen RTL keeps this behaviour.
-  The testbench now holds ``test_mode`` high across its first reset edge (commit ``27207a6``), so
+  The testbench holds ``test_mode`` high across its first reset edge (commit ``27207a6``), so
   that the raw reset reaches every synchronizer with a falling edge, and all runs pass from random
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
-  at both levels (22 of 22 at the top, commit ``5d46bc5``). Before the testbench change every run
-  failed at the first edge from a random start.
-- The top's sign-off (run t34) leaves out the kit's extra DRC rule sets, as the release bars do
-  over 10,000 cells, since sets 0 and 4 did not end within 180 minutes. Its main rules report
-  Metal2 width and space markers inside the engines, which sign-off sets aside because the
-  engines are signed off on their own.
-- The top's global route leaves one to five single-track overloads (2 in run t34), which
-  detailed routing clears.
-- The throughput at half the pixel input rate is 40.53 cycles per candidate against 40.
+  at both levels (runs e9 and t42). Before the testbench change every run failed at the first
+  edge from a random start.
+- The raw reset pins are not timed through the synchronizers' bypass in either mode. ``func``
+  holds ``test_mode`` at 0, and the ``shift`` constraints hold both resets at 1 (design review,
+  fault 15). The reset capture of section 12.2 tests the reset trees' logic but not their timing.
+- No check compares the top's own Liberty views with its signed-off timing. The views are written
+  from the final database that sign-off passed.
 
 Every figure in this specification that names neither the model nor a run is an estimate.
