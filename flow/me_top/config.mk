@@ -117,7 +117,10 @@ export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/fill_check.tcl
 export ECO_SCRIPT            = $(REPO_DIR)/flow/me_engine/eco.tcl
 export ECO_WIRE_FACTOR       = 1.12
 export ECO_SETUP_MARGIN      = 0.3
-export ECO_HOLD_MARGIN       = 0.05
+# The ECO times hold on nominal extraction, which read +0.051 ns where
+# flat timing at sign-off's fast corner (0.88 of the capacitance) read
+# -0.024 ns on px_valid into the loader in run t42, so hold gets 0.1 ns.
+export ECO_HOLD_MARGIN       = 0.1
 export ECO_ROUNDS            = 5
 export ECO_ANTENNA_ROUNDS    = 5
 export ECO_FILL_CELLS        = $(FILL_CELLS)
