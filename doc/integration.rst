@@ -11,8 +11,8 @@ Barbizon-ME is delivered as one hard block, ``me_top``, 3,460.32 x 1,880.80 um i
 that holds four placements of the hardened partition ``me_engine`` and eight 512x64 window banks.
 Its three streams face the vector-field processor on the north edge, the register port the host
 on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
-to GDS and passes its whole sign-off (run e8). The top is routed to GDS on the engine's views
-(run t34), and it passes its whole sign-off too. Every position and figure below names the run
+to GDS and passes its whole sign-off (run e9). The top is routed to GDS on the engine's views
+(run t43), and it passes its whole sign-off too. Every position and figure below names the run
 that made it.
 
 ----------------
@@ -24,20 +24,20 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-assembled GDS of ``me_top``            the final GDS of run t34 with the engines and banks
+assembled GDS of ``me_top``            the final GDS of run t43 with the engines and banks
                                        merged, the file that sign-off read
 top LEF and Liberty (slow, typical,    written by ``make views-top`` from the final database of
-fast)                                  run t34, each corner in a session of its own
-top netlist and SPEF                   the final netlist of run t34, and the SPEF that its
+fast)                                  run t43, each corner in a session of its own
+top netlist and SPEF                   the final netlist of run t43, and the SPEF that its
                                        sign-off extracted at each corner
 top constraints                        one set for ``func`` and one for ``shift``
 engine abstract (LEF, Liberty at the   written by ``make views-engine`` from the routed engine
-slow, typical and fast corners)        of run e8 (section 6.1)
-engine netlist and SPEF                the final netlist of run e8, and the SPEF that its
+slow, typical and fast corners)        of run e9 (section 6.1)
+engine netlist and SPEF                the final netlist of run e9, and the SPEF that its
                                        sign-off extracted at each corner
 engine port budgets                    section 6.2, with the figures of each placement in 6.3
 bank map                               section 3
-north-edge pin list                    as built in run t34 (section 4)
+north-edge pin list                    as built in run t43 (section 4)
 =====================================  ==========================================================
 
 ``make handoff`` collects these files into ``build/handoff`` from what ``make signoff`` has left.
@@ -70,9 +70,9 @@ File                                 Contents
 ``manifest.csv``                     source, run, commit and sha256 of each file
 ===================================  ==========================================================
 
-Runs e8 and t34 were built at commit ``1759f44``, and ``make handoff`` checks that every source
-that their sign-off read is that commit's. The top's typical Liberty
-was added to ``make views-top`` after run t34 and is written from the same final database. Both
+Runs e9 and t43 are rebuilt by ``make signoff`` from a clean clone of the release commit (README,
+section 3), and ``make handoff`` checks that every source that their sign-off read is the
+checkout's commit. Both
 levels' constraints source the sign-off command's SDC helper, which defines the mean clock
 arrival that the port delays count from (``at_mean_arrival``), so a chip-level timer needs that
 helper or the resolved delays.
@@ -85,7 +85,7 @@ The engines stand in a row along the south edge, with the two bank rows and the 
 between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
 (440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
 Estimator Specification, section 9.2). The engines are placed as listed below in the final DEF
-of run t34. Positions are the lower-left corners in um from the die's lower-left corner.
+of run t43. Positions are the lower-left corners in um from the die's lower-left corner.
 
 =============  ===========  ==================  ===========
 Instance       Master       Position (um)       Orientation
@@ -112,7 +112,7 @@ family for its reference blocks (section 3.5).
 3.1 Placement
 =============
 
-The banks are placed as listed below in the final DEF of run t34. Positions are the lower-left
+The banks are placed as listed below in the final DEF of run t43. Positions are the lower-left
 corners of the placed macros in um from the die's lower-left corner. The instance of bank b is
 ``u_xbar.g_bank[b].u_bank.u_sram.u_macro``.
 
@@ -211,7 +211,7 @@ data leaves the macro in cycle n+3 and is held in the bank data register in cycl
 ==============================
 
 The clock arrival at each bank's ``A_CLK`` and the arrival of its address, control and data
-signals at the slow and fast corners are generated from the sign-off of run t34 and given below.
+signals at the slow and fast corners are generated from the sign-off of run t43 and given below.
 
 .. include:: generated/bank_timing.rst
 
@@ -221,7 +221,7 @@ signals at the slow and fast corners are generated from the sign-off of run t34 
 Each engine keeps its reference blocks in ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x
 118.78 um), instance ``u_engine<e>.u_ref_queue.u_memory.u_macro``, behind the wrapper
 ``me_sram_256x64`` with the same tie-offs as the banks. It is placed in MX with its pins facing
-north, at 17.76, 3.78 um inside the engine (run e8), so its lower-left corner lies at x = 48.00,
+north, at 17.76, 3.78 um inside the engine (run e9), so its lower-left corner lies at x = 48.00,
 907.84, 1,767.68 and 2,627.52 um and y = 34.02 um for engines 0 to 3. The reference block of
 block b is written to slot ``b mod 8`` as 32 words, row r (0 to 15) and half h at address
 ``32 * slot + 2r + h``, so all 256 words are in use.
@@ -230,7 +230,7 @@ block b is written to slot ``b mod 8`` as 32 words, row r (0 to 15) and half h a
 4 Pins
 ------
 
-The pins of the routed top are listed below as the final DEF of run t34 gives them. The list is
+The pins of the routed top are listed below as the final DEF of run t43 gives them. The list is
 written by ``make pin-list`` (``scripts/handoff/pin_list.py``), which fails unless the north pins
 stand exactly in the order that the Barbizon-ME Interface Specification, section 1, fixes. The
 north pin check of ``make own-signoff`` reads that order from the same section.
@@ -263,24 +263,24 @@ every port in shift                             both       10 ns           10 ns
 
 ``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
 a session of its own from the final constraints without driving cells. The views in the hand-off
-are those of engine run e8, built at commit ``1759f44``, and they are the files that the top's
-sign-off of run t34 read. They are listed below.
+are those of engine run e9, and they are the files that the top's sign-off of run t43 read. They
+are listed below.
 
 =====================  ===============================  ==============================================
 View                   File                             Contents
 =====================  ===============================  ==============================================
-LEF                    ``me_engine.lef`` (e8)           820.32 x 805.14 um, 328 signal pins on Metal4
+LEF                    ``me_engine.lef`` (e9)           820.32 x 805.14 um, 328 signal pins on Metal4
                                                         at the north edge at a pitch of 2.34 um,
                                                         supply pins on TopMetal1, obstructions on
                                                         Metal1 to TopMetal1, pin antenna figures
                                                         (each input with an antenna diode's diffusion
                                                         area on Metal4)
-Liberty, slow          ``me_engine_slow.lib`` (e8)      1.08 V, 125 C
-Liberty, typical       ``me_engine_typ.lib`` (e8)       1.20 V, 25 C
-Liberty, fast          ``me_engine_fast.lib`` (e8)      1.32 V, -40 C (the reference SRAM's model
+Liberty, slow          ``me_engine_slow.lib`` (e9)      1.08 V, 125 C
+Liberty, typical       ``me_engine_typ.lib`` (e9)       1.20 V, 25 C
+Liberty, fast          ``me_engine_fast.lib`` (e9)      1.32 V, -40 C (the reference SRAM's model
                                                         at -55 C)
-netlist                ``me_engine.v`` (e8)             the signed-off netlist
-SPEF                   ``me_engine_CORNER.spef`` (e8)   the extraction of the engine's sign-off
+netlist                ``me_engine.v`` (e9)             the signed-off netlist
+SPEF                   ``me_engine_CORNER.spef`` (e9)   the extraction of the engine's sign-off
 =====================  ===============================  ==============================================
 
 The engine's metal fill stays off TopMetal2 (commit ``d7eb39c``), so the LEF leaves TopMetal2
@@ -294,43 +294,57 @@ same record, section 6).
 6.2 Port budgets
 ================
 
-Every engine port is registered inside the engine, and every engine port meets a top station
-within its own column, so one budget holds for all four placements. The budgets of the engine's
-sign-off configuration are listed below. They are counted from the mean clock arrival at the
-engine's port registers.
+Every engine port is registered inside the engine. Ports that meet a top station in their own
+column (the crossbar returns and addresses, the results and the credit) keep 4.2 ns outside the
+engine, about half the period. The ports that all four engines share are driven or read across
+the die's width at the top, so their budgets are set for the farthest placement. The budgets of
+the engine's constraints and sign-off configuration are listed below. They are counted from the
+mean clock arrival at the engine's registers, with a minimum of 0 ns, a ``sg13g2_buf_2`` driver
+and a 15 fF load on every port.
 
-======  ===========  ============  =======  ==============  ======
-Mode    Input delay  Output delay  Minimum  Driver          Load
-======  ===========  ============  =======  ==============  ======
-func    4.2 ns       4.2 ns        0 ns     sg13g2_buf_2    15 fF
-shift   20 ns        20 ns         0 ns     sg13g2_buf_2    15 fF
-======  ===========  ============  =======  ==============  ======
+=================================================  =========  ==========  =========
+Ports                                              Direction  ``func``    ``shift``
+=================================================  =========  ==========  =========
+``rret_*``                                         input      4.2 ns      20 ns
+``xb_phase``, ``sts_sel``, ``cfg_engine_id``       input      5.8 ns      20 ns
+``cand_valid``, ``cand_kind``, ``cand_data``       input      6.4 ns      20 ns
+``rst_n``                                          input      5.4 ns      20 ns
+``scan_in``                                        input      5.0 ns      20 ns
+``rreq_addr_*``, ``rreq_pair``, ``cand_credit``,   output     4.2 ns      20 ns
+``res_data``, ``scan_out``
+``rreq_valid``, ``sts_data``                       output     6.8 ns      20 ns
+``res_valid``                                      output     5.0 ns      20 ns
+=================================================  =========  ==========  =========
 
-Each budget is about half of the period outside the engine (8.474 ns in ``func``, 40 ns in
-``shift``). The engine's clock figures from the sign-off of run e8 are listed below. The top must
-clock its stations so that each engine port path fits the budget with the engine's latency added.
+The engine needs at most 1.3 ns of its own side on the ports with the largest budgets. The
+engine's clock figures from the sign-off of run e9 are listed below. The top must clock its
+stations so that each engine port path fits its budget with the engine's latency added.
 
 ===================================================  ===========  ===========  ===========
 Figure                                               Slow         Typical      Fast
 ===================================================  ===========  ===========  ===========
-clock latency, clock pin to port registers (mean)    1.548 ns     0.953 ns     0.618 ns
-port register skew                                   0.039 ns     0.025 ns     0.014 ns
-clock skew over every register                       0.094 ns
+clock latency, clock pin to registers (mean)         1.378 ns     0.844 ns     0.544 ns
+port register skew, worst corner                     0.087 ns
+clock skew over every register, worst corner         0.144 ns
 ===================================================  ===========  ===========  ===========
 
-The slow Liberty of run e8 states the engine's clock tree path as 1.15 to 1.30 ns over the
-range of its input-slew table. Sign-off's latency of 1.548 ns is the mean arrival at the port
-registers, and the top's timing of the engine ports reads the Liberty. Each engine input carries
-its own antenna diode, so the top needs none beside the engines' pins.
+Each engine input carries its own antenna diode, so the top needs none beside the engines' pins.
 
 6.3 Budgets in each placement
 =============================
 
-The worst slack of the top's paths into and out of each placement in ``func``, at the slow and
-fast corners, is listed in the table below. These figures are estimates, because the top's timing
-sees the engine through its Liberty abstract of run e8, not its netlist. Flat timing across both
-levels with the engine's netlist (``make own-signoff``, top t34 with engine e8) gives setup
-+0.229 ns and hold +0.057 ns over the whole block.
+The margin of every engine port against its budget in each placement is listed below, from the
+flat timing of the routed top with all four engine netlists and both levels' sign-off parasitics
+(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t43 with
+engine e9) gives setup +0.131 ns and hold +0.009 ns over the whole block.
+
+In run t34 every port of the four placements met its budget, with a least margin of +0.299 ns.
+In run t43 the top's clock tree reaches the clock pins of ``u_engine2`` and ``u_engine3`` 0.21 ns
+before those of ``u_engine0`` and ``u_engine1``, and the port times count from each engine's own
+clock. Nine port paths then exceed their budgets, by up to 0.750 ns (``rst_n`` into
+``u_engine3``), as the tables show. Every one of those paths still closes in the flat timing,
+because the engine uses less than its own side of the budget. A chip that re-implements the
+engine within its full budgets needs the top's engine clocks balanced first. The item is open.
 
 .. include:: generated/engine_budgets.rst
 
@@ -384,8 +398,8 @@ Chain   Clock       Path
 ======  ==========  ======================================================================
 
 No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
-and 1,158 flops in the routed netlist of run e8, and the top's chains 2,204 or 2,205 flops on
-each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t34. The project's scan shift
+and 1,158 flops in the routed netlist of run e9, and the top's chains 2,204 or 2,205 flops on
+each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t43. The project's scan shift
 simulation flushes all of them with a 0011 pattern.
 
 --------
@@ -403,11 +417,13 @@ their TopMetal1 supply pins.
 The static IR-drop limit of 3% per rail is shared between the levels, because their drops add.
 The engine may drop 1.5% (18 mV at 1.2 V) below the points where the top's TopMetal2 straps
 cross its TopMetal1 straps, and the top 1.5% (18 mV) between its TopMetal2 pins and the engines'
-pins and its own cells. The chip grid must therefore deliver the nominal supply at the block's
-TopMetal2 straps, or carry its own drop outside this budget. Sign-off of run e8 gives the engine
-a drop of 0.032% (0.38 mV) at 19.8 mW on the workload, and sign-off of run t34 gives the top
-a drop of 0.30% on VDD (3.60 mV) and 0.18% on VSS at 176.9 mW, the engines included. The
-project's IR-drop split check adds the two: 0.332% on VDD and 0.213% on VSS, against 3%.
+pins and its own cells. No layer lies above TopMetal2, so the chip's supply ring meets the
+straps at their west and east ends, and it must deliver the nominal supply at both ends of every
+strap, or carry its own drop outside this budget. The top's sign-off feeds each strap at those
+two points only. Sign-off of run e9 gives the engine a drop of 0.034% (0.40 mV) at 19.4 mW on
+the workload, and sign-off of run t43 gives the top a drop of 1.04% on VDD (12.4 mV) and 0.67% on VSS at 174.9 mW, the
+engines included. The
+project's IR-drop split check adds the two: 1.07% on VDD and 0.70% on VSS, against 3%.
 
 These power and drop figures are estimates. Sign-off finds the power at the typical corner only,
 with the kit's typical SRAM models, and the top's figures take the engines from their typical
@@ -421,12 +437,12 @@ Both levels are signed off. The chip team should know the items below:
 
 - The top's DRC leaves out the kit's extra rule sets, as the sign-off command's release bars do
   over 10,000 cells; sets 0 and 4 did not end within 180 minutes on the top. The main rules
-  report 216 Metal2 width and space markers inside the engines, 54 in each, within 9 um of
-  their north edge, which sign-off sets aside because the engines are signed off on their own.
+  report 196 Metal2 width and space markers inside the engines, within 9 um of their north
+  edge, which sign-off sets aside because the engines are signed off on their own.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against a limit of
   40, which holds at the full rate.
 - The kit's density rules, among them the 35% global minimum, were not run in sign-off, which
   runs them only when its configuration asks for them.
 - No sign-off check reads the top's own LEF and Liberty. They are written from the final
   database that sign-off passed, but their timing was not compared with the signed-off timing
-  of the netlist, and the typical file was first written after run t34.
+  of the netlist.

@@ -51,9 +51,9 @@ engine and 19,737 for the top's own logic, both without synthesis buffers and be
 insertion. At the frozen RTL (commit ``5a1ec36``) the engine has 12,816 cells, 12,310 without
 buffers and ties (sign-off of run e9, synthesized with the port budgets of section 10.2), and the
 top 20,829, 19,482 without buffers (synthesis of commit ``85f676c``, the netlist of runs t9 to
-t40), which the sign-off of run t42 counts as 19,468 without buffers and ties. The engine is 18%
+t40), which the sign-off of run t43 counts as 19,468 without buffers and ties. The engine is 18%
 under its estimate and the top 50% over it, so the design holds 68,708 cells without buffers and
-ties with the four engines (sign-off of run t42), before scan and repair.
+ties with the four engines (sign-off of run t43), before scan and repair.
 
 ------------
 2 Parameters
@@ -405,7 +405,7 @@ The testbench's workload run (``+test=workload``, seed 1, commit ``f1420a1``) se
 per block at ``BLOCKS_PER_ROW`` 120 with ``px_valid`` high in every cycle, across a block-row
 change, and prints ``FIGURE cycles_per_candidate 40.00`` (2,976 candidates in 29,760 cycles
 between the results of blocks 4 and 128). The target of 40 cycles is met exactly, and the
-sign-offs of runs e9 and t42 measure the same 40.00 on the frozen RTL.
+sign-offs of runs e9 and t43 measure the same 40.00 on the frozen RTL.
 
 7.3 Block hazards
 =================
@@ -431,7 +431,7 @@ At 50% input rate (1,952 cycles) the engines wait at each row change. The estima
 250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
 ``px_valid`` high in half the cycles, prints ``FIGURE cycles_per_candidate_half_input 40.53``
 (2,736 candidates in 27,720 cycles between the results of blocks 134 and 248), 1.3% over the
-limit of 40, and the sign-offs of runs e9 and t42 measure the same 40.53. The half-rate case is
+limit of 40, and the sign-offs of runs e9 and t43 measure the same 40.53. The half-rate case is
 open.
 
 ------------------------------
@@ -663,7 +663,7 @@ violations, and every use target of 80% is met.
 
 Run t34 left 2 single tracks on Metal2 under channel straps, and with two cuts a layer in the
 rail via stacks run t35 routed with no overflow. On the views of engine run e9 the global route
-of the released top (run t42) leaves one Metal3 track beside a channel strap, which detailed
+of the released top (run t43) leaves one Metal3 track beside a channel strap, which detailed
 routing clears with zero router violations (run record "Release closure", section 2). The target
 of zero overflow at global route is therefore not met (section 12.3).
 
@@ -748,7 +748,7 @@ straight to or from a register in the north strip.
 ====================
 
 Both levels are routed and signed off on extracted wires at the slow, typical and fast corners,
-the engine in run e9 and the top in run t42 on the views of run e9. Setup is at the slow corner
+the engine in run e9 and the top in run t43 on the views of run e9. Setup is at the slow corner
 and hold at the fast corner, both with 5% OCV. The earlier runs stay in the table below as the
 history of the timing. The top's figures of runs t19 and t20 rest on global-route parasitics and
 on the engine views named with each run, and run t29 is a routed top timed by the flow on
@@ -767,6 +767,7 @@ t20    me_top      global route, after repair (e5 Liberty)         +0.984      0
 t29    me_top      routed, extracted, the flow's timer (e6 views)  +0.896      0.000      +0.093
 t34    me_top      sign-off, extracted (e8 views)                  +0.229      0.000      +0.073
 t42    me_top      sign-off, extracted (e9 views)                  +0.128      0.000      +0.0015
+t43    me_top      sign-off, extracted (e9 views), hold margin     +0.130      0.000      +0.025
 =====  ==========  ==============================================  ==========  =========  ==========
 
 The engine's worst setup path at the sign-off of run e9 lies inside the normalization
@@ -774,20 +775,22 @@ The engine's worst setup path at the sign-off of run e9 lies inside the normaliz
 input register. Sign-off reads a clock skew of 0.144 ns over every register, and a port skew of
 0.087 ns and a clock latency of 1.378 ns at the slow corner.
 
-The top's sign-off of run t42 meets setup and hold in both modes at every corner. Its worst
+The top's sign-off of run t43 meets setup and hold in both modes at every corner. Its worst
 setup path is the crossbar's long haul from the data register of bank 0 to the return station of
 engine 3, across the die's width (``u_xbar.g_bank[0].u_bank.data[15]`` to
 ``u_xbar.g_return[3].u_station.rret_data[15]``), and its worst hold path at the fast corner is a
-scan connection inside the reference staging. Sign-off reads a clock skew of 0.909 ns over every
-register, a clock latency of 2.725 ns at the slow corner and a clock-pin slew of 72.8 ps at the
-typical corner, against 150 ps. Its worst port skew, 0.512 ns, lies in ``shift``, where 1.2 ns is
-allowed, and every port register in ``func`` keeps within 0.5 ns.
+scan connection inside the reference staging. Sign-off reads a clock skew of 0.857 ns over every
+register, a clock latency of 2.718 ns at the slow corner and a clock-pin slew of 72.8 ps at the
+typical corner, against 150 ps. Its worst port skew, 0.466 ns, lies in ``shift``, where 1.2 ns is
+allowed, and in ``func`` it is 0.395 ns against 0.5 ns. Run t42 read hold +0.0015 ns there, and
+the project's flat timing of it missed hold by 0.024 ns at the fast corner, from ``px_valid`` into
+the loader, so run t43 gives the ECO a hold margin of 0.1 ns.
 
-Flat timing across both levels (``make own-signoff``) times the top of run t42 with the netlist
+Flat timing across both levels (``make own-signoff``) times the top of run t43 with the netlist
 and parasitics of engine run e9 in both modes at the slow and fast corners, with the six-cycle
 read path from every bank to every engine. Its figures for the release are those of the release
-run (run record "Release closure", section 7). The top's side of every engine port in every
-placement comes from the same flat timing (integration notes, section 6.3), and in run t42 some
+run (run record "Release closure", section 8). The top's side of every engine port in every
+placement comes from the same flat timing (integration notes, section 6.3), and in run t43 some
 ports exceed their budgets while every flat slack stays positive (section 12.3).
 
 --------
@@ -835,7 +838,7 @@ Level    Analysis                                        Drop            Run
 =======  ==============================================  ==============  =====================
 engine   sign-off, fed where the top's TopMetal2 straps  0.034%          e9, 19.4 mW on the
          cross the engine's TopMetal1 straps             (0.40 mV)       workload
-top      sign-off, each TopMetal2 strap fed at its two   1.033%          t42, 174.9 mW on the
+top      sign-off, each TopMetal2 strap fed at its two   1.035%          t43, 174.9 mW on the
          ends, engines included                          (12.4 mV)       workload, engines
                                                                          included
 top      the same                                        0.97%           t35
@@ -850,11 +853,11 @@ top      the flow's estimate, default activity,          1.21%           t19
 top      the same, two strap pairs a column              10.75%          t16, not kept
 =======  ==============================================  ==============  =====================
 
-The worst drops of the two levels add to 1.07% (runs e9 and t42), within the 3% per rail. Run
+The worst drops of the two levels add to 1.07% (runs e9 and t43), within the 3% per rail. Run
 t40 joined each channel rail to every other strap only, to free routing tracks in the channel,
 and its rails' own drop took the top over its 1.5% (run record "Release closure", section 2), so
 every rail stays joined at every strap. Both supply nets pass the grid checks of the sign-offs
-of runs e9 and t42.
+of runs e9 and t43.
 
 ---------------------
 12 Verification plan
@@ -870,7 +873,7 @@ interface specification, checks every result against a model of the specificatio
 engines where they stand. Its twelve runs, selected by ``+test=NAME``, are listed below. All
 twelve pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed
 1), and the sign-off of run e9 runs all twelve again on the synthesized and the routed engine
-netlists from three random start states and from all ones, and the sign-off of run t42 on the
+netlists from three random start states and from all ones, and the sign-off of run t43 on the
 top's synthesized and routed netlists in the same way. Every one of these runs passes.
 
 ======================  ============================================================================
@@ -937,7 +940,7 @@ the design, whose crossbar returns no faulty tag. The simulator switches asserti
 whole testbench at once, so the streams of ``me_top`` stay idle in that run while the return
 check's assertion is off. The run passes on the frozen RTL from flops at 0, from all ones and from
 random start states 1 to 6 (commit ``e549c6d``), and on the synthesized and routed netlists of
-both levels in the sign-offs of runs e9 and t42.
+both levels in the sign-offs of runs e9 and t43.
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
@@ -955,7 +958,7 @@ every read stays in its block's window, and that ``rreq_pair`` matches the owner
 
 The checks beyond the testbench runs and their results on the frozen RTL are listed below. The
 coverage and mutant figures come from the sign-off command's coverage and mutant checks in the
-sign-offs of runs e9 and t42. The scan figures come from the project's own check on the netlists
+sign-offs of runs e9 and t43. The scan figures come from the project's own check on the netlists
 of runs e8 and t34, whose flop counts the frozen RTL fixes. Coverage runs in CI from commit
 ``a4a0b46`` on.
 
@@ -993,7 +996,7 @@ flops. ``make own-bad-cases`` shows each script failing on a generated bad input
 among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong, and the
 reset capture on an engine copy with one clear pin tied high.
 
-The release run runs every one of these scripts on the engine of run e9 and the top of run t42,
+The release run runs every one of these scripts on the engine of run e9 and the top of run t43,
 after both sign-offs, and its results are given in the run record "Release closure", section 7.
 On the engine of run e8 and the top of run t34 every one of them passed: the scan flush and the
 reset capture of both engine chains and of the top's nine chains, flat timing in both modes at
@@ -1009,12 +1012,12 @@ The items below are open. The project's own items stand in ``signoff/pending`` w
 figures.
 
 - The top's global route leaves one Metal3 track over capacity beside a channel VSS strap
-  (runs t38, t39 and t42 on the views of engine run e9), where the rails' via stacks close about
+  (runs t38, t39, t42 and t43 on the views of engine run e9), where the rails' via stacks close about
   two horizontal tracks each. Detailed routing clears it with zero router violations. Three
   attempts did not clear it within the IR-drop limit: two cuts a layer in the rail stacks, the
   stacks' vias on the routing tracks, and each channel rail joined at every other strap (run
   record "Release closure", section 2).
-- In run t42 the top's clock tree reaches the clock pins of ``u_engine2`` and ``u_engine3``
+- In run t43 the top's clock tree reaches the clock pins of ``u_engine2`` and ``u_engine3``
   earlier than those of ``u_engine0`` and ``u_engine1``, and some ports of those placements exceed
   the budgets of section 10.2, while every flat slack across the boundary stays positive
   (integration notes, section 6.3). In run t34 every port of the four placements met its budget.
@@ -1022,7 +1025,7 @@ figures.
   over 10,000 cells, and in run t34 sets 0 and 4 did not end within 180 minutes. In run t34 its
   main rules reported Metal2 width and space markers inside the engines, which sign-off sets
   aside because the engines are signed off on their own. Sign-off checks no density at either
-  level (runs e9 and t42).
+  level (runs e9 and t43).
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40. The
   sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
   specification, section 2.5).
@@ -1034,7 +1037,7 @@ figures.
   The testbench holds ``test_mode`` high across its first reset edge (commit ``27207a6``), so
   that the raw reset reaches every synchronizer with a falling edge, and all runs pass from random
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
-  at both levels (runs e9 and t42). Before the testbench change every run failed at the first
+  at both levels (runs e9 and t43). Before the testbench change every run failed at the first
   edge from a random start.
 - The raw reset pins are not timed through the synchronizers' bypass in either mode. ``func``
   holds ``test_mode`` at 0, and the ``shift`` constraints hold both resets at 1 (design review,

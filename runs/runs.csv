@@ -70,3 +70,18 @@ e8,me_engine,synthesis of 5a1ec36 (12836 cells),as e7 at 211 rows (820.32 x 805.
 e8,me_engine,synthesis of 5a1ec36 (12836 cells),sign-off build/signoff/me_engine,signoff,1.123,0.000,0.089,0,0,272178,n/a,signoff_closure.rst
 t34,me_top,synthesis of 85f676c (20829 cells),as t33 on e8 views with the die 98.28 um higher,6_final,0.963,0.000,0.088,2,0 (router),780363,74.8,signoff_closure.rst
 t34,me_top,synthesis of 85f676c (20829 cells),sign-off build/signoff/me_top (SIGNOFF PASS; extra DRC rules left out),signoff,0.229,0.000,0.073,2,0 (216 inside the engines set aside),780363,n/a,signoff_closure.rst
+t35,me_top,synthesis of 85f676c (20829 cells),as t34 with the channel strap via stacks at two cuts a layer,6_final,1.030,0.000,0.085,0,0 (router),771122,74.6,release_closure.rst
+t35,me_top,synthesis of 85f676c (20829 cells),sign-off without the whole-run checks,signoff,0.323,0.000,0.076,0,0,771122,n/a,release_closure.rst
+t36,me_top,synthesis of 85f676c (20829 cells),t35 with tree cells 500 um apart; join to a fixed point with repeaters; ECO clock split,6_final,0.877,0.000,0.099,0,0 (router),783443,74.8,release_closure.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),as e8 with the port budgets by group,6_final,0.807,0.000,0.090,0,0 (router),270041,55.9,release_closure.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),sign-off build/signoff/me_engine (SIGNOFF PASS),signoff,0.789,0.000,0.092,0,0,270041,n/a,release_closure.rst
+t37,me_top,synthesis of 85f676c (20829 cells),t36's flow on e9 views,signoff (slack and clocks only),n/a,n/a,-0.016,0,not run,n/a,n/a,release_closure.rst
+t38,me_top,synthesis of 85f676c (20829 cells),t35 with tree cells 500 um apart and the ECO clock split on e9 views,5_1_grt,1.239,0.000,0.099,1,not run,n/a,n/a,release_closure.rst
+t39,me_top,synthesis of 85f676c (20829 cells),t38 with the rail stack vias on the Metal3 and Metal5 tracks,5_1_grt,1.239,0.000,0.099,1,not run,n/a,n/a,release_closure.rst
+t40,me_top,synthesis of 85f676c (20829 cells),t38 with each channel rail joined at every other strap,6_final,1.126,0.000,0.079,0,0 (router),771922,74.6,release_closure.rst
+t40,me_top,synthesis of 85f676c (20829 cells),sign-off without the whole-run checks (IR drop 1.57% over 1.5%),signoff,n/a,n/a,n/a,0,not run,771922,n/a,release_closure.rst
+t41,me_top,synthesis of 85f676c (20829 cells),t40 with 16 um TopMetal2 straps,6_final,0.736,0.000,0.079,0,0 (router),n/a,n/a,release_closure.rst
+t42,me_top,synthesis of 85f676c (20829 cells),t38 routed with its one track left to detailed routing,6_final,0.980,0.000,0.062,1,0 (router),777684,74.7,release_closure.rst
+t42,me_top,synthesis of 85f676c (20829 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run; own flat hold -0.024 in the first release run),signoff,0.128,0.000,0.002,1,0 (196 inside the engines set aside),777684,n/a,release_closure.rst
+t43,me_top,synthesis of 85f676c (20829 cells),t42 with the ECO's hold margin at 0.1 ns,6_final,1.012,0.000,0.109,1,0 (router),785477,n/a,release_closure.rst
+t43,me_top,synthesis of 85f676c (20829 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.130,0.000,0.025,1,0 (196 inside the engines set aside),785477,n/a,release_closure.rst
