@@ -239,13 +239,9 @@ input diodes' vias::
     'M2.a' me_top edge-pair: (3239.9,830.065;3239.895,830.065)|(3239.895,830.195;3239.9,830.195)
 
 Sign-off sets them aside, since the engines are signed off on their own.
-It reads each engine at the top as the wires of its pin nets, without
-the via cells that join them. In the top's GDS the patch at that marker
-merges with the pads of a Via1 and a Via2 into one Metal2 shape with no
-edge closer than the rules allow, and the engine's own sign-off of the
-same GDS finds no marker. ``make own-engine-edge-drc`` takes each marker
-inside an engine back to the top's GDS and checks width and space there:
-none of the 216 is found, and a generated lone sliver fails it.
+A script of the project's own that judged those markers again on the
+top's GDS was removed afterwards, since the project does not re-judge
+the sign-off command's checks.
 
 ``make signoff THREADS=6`` from a clean clone rebuilt both levels to the
 same DEF, netlist, LEF and Liberty files as runs e8 and t34, and the
