@@ -319,13 +319,18 @@ top_stage = $(call flow_make,me_top) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESU
 	$(addprefix $(TOP_RESULTS)/,$(2)) > $(TOP_DIR)/$(1).log 2>&1 || { tail -40 $(TOP_DIR)/$(1).log; exit 1; }
 
 # top_report STAGE: slack, area and worst paths of a stage's database,
-# with the crossbar's long-wire stages, bank reads and clock arrivals
+# with the crossbar's long-wire stages, bank reads and clock arrivals,
+# and once the tree stands, its branches from the port to each engine
 top_report = $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl \
 	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=report_$(1) run > $(TOP_DIR)/report_$(1).log 2>&1 \
 	    || { tail -40 $(TOP_DIR)/report_$(1).log; exit 1; }; \
 	$(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/me_top/crossbar_report.tcl \
 	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=crossbar_$(1) run > $(TOP_DIR)/crossbar_$(1).log 2>&1 \
 	    || { tail -40 $(TOP_DIR)/crossbar_$(1).log; exit 1; }; \
+	$(if $(filter-out 3_%,$(1)),$(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/me_top/clock_branches.tcl \
+	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=clock_branches_$(1) run > $(TOP_DIR)/clock_branches_$(1).log 2>&1 \
+	    || { tail -40 $(TOP_DIR)/clock_branches_$(1).log; exit 1; }; \
+	cp $(TOP_REPORTS)/$(1)_clock_branches.rpt $(TOP_DIR)/;) \
 	cp $(TOP_REPORTS)/$(1)_summary.rpt $(TOP_REPORTS)/$(1)_setup.rpt $(TOP_REPORTS)/$(1)_hold.rpt \
 	    $(TOP_REPORTS)/$(1)_crossbar.rpt $(TOP_DIR)/; \
 	sed 's/^/  /' $(TOP_DIR)/$(1)_summary.rpt $(TOP_DIR)/$(1)_crossbar.rpt
@@ -368,7 +373,7 @@ $(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
 	@echo "me_top: clock tree and global route"
 	@rm -f $@ $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/route.guide $(TOP_REPORTS)/congestion*.rpt
 	@$(call top_stage,global_route,5_1_grt.odb 5_1_grt.sdc)
-	@grep -h "CTS-0901" $(TOP_LOGS)/4_1_cts.log | sed 's/^/  /'
+	@grep -h "CTS-0901\|FLW-093[23]\|FLW-094[5689]" $(TOP_LOGS)/4_1_cts.log | sed 's/^/  /'
 	@grep -h "FLW-0931\|FLW-0991" $(TOP_LOGS)/2_4_floorplan_pdn.log $(TOP_LOGS)/5_1_grt.log | sed 's/^/  /'
 	@$(call top_report,5_1_grt)
 	@$(call top_export,5_1_grt,$(TOP_DIR)/global_route.def)

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] engine_view.tcl]
 
 set stem $::env(REPORT_STAGE)
 load_design $stem.odb $stem.sdc
@@ -67,23 +68,7 @@ if { $clocks_built } {
   puts $report ""
   puts $report [format "%-34s %9s %9s" "clock sink" "pin (ns)" "sinks (ns)"]
 
-  # The engine's own tree, from the first entry (zero slew) of the rising
-  # max_clock_tree_path table in its slow view
-  set insertion ""
-  set view [open $::env(ENGINE_VIEWS)/me_engine_slow.lib]
-  set in_tree 0
-  while { [gets $view line] >= 0 } {
-    if { [string match "*timing_type : max_clock_tree_path*" $line] } {
-      set in_tree 1
-    } elseif { $in_tree && [regexp {values\("([0-9.]+)} $line match first] } {
-      set insertion $first
-      break
-    }
-  }
-  close $view
-  if { $insertion eq "" } {
-    utl::error FLW 993 "crossbar report: no max_clock_tree_path in the engine's slow view"
-  }
+  set insertion [engine_insertion slow]
   for { set engine 0 } { $engine < 4 } { incr engine } {
     set pin [arrival u_engine$engine/clk]
     puts $report [format "%-34s %9.3f %9.3f" "u_engine$engine/clk, + view's tree" $pin [expr { $pin + $insertion }]]

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # cts.tcl
-# Clock buffers into their sinks' regions, clock gates moved up
+# Clock buffers into their regions, trunk, gates and engine branch
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -60,6 +60,8 @@ utl::info FLW 976 "clock buffers: $joined joined the region of their sinks"
 detailed_placement
 check_placement -verbose
 
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # The tree builder gives a clock gate's own branch no credit for the
 # gate's delay, so the result registers behind their gate arrived about
 # 0.5 ns after the mean of the port registers. Each gate whose port
@@ -70,6 +72,34 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tree cells left driving nothing go, from the given net up to the first
+# cell that still drives other loads
+proc prune_clock_net { net } {
+  while { 1 } {
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      } elseif { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $loads > 0 || $driver eq "" || ![is_buffer [$driver getInst]] } {
+      return
+    }
+    set cell [$driver getInst]
+    set input [[$cell findITerm A] getNet]
+    utl::info FLW 946 "clock tree: [$cell getName] removed, it drove nothing"
+    foreach iterm [$cell getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
 
 proc is_buffer { inst } {
   return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
@@ -243,12 +273,16 @@ dict for {gate_name times} $groups {
     utl::warn FLW 973 [format "clock gates: %s is %.3f ns late with no net to move to" $gate_name $late]
     continue
   }
+  set left [$gate_clock getNet]
   $gate_clock disconnect
   $gate_clock connect $target
+  prune_clock_net $left
   incr moved
   utl::info FLW 974 [format "clock gates: %s, %.3f ns late, moved to %s (%.3f ns earlier)" \
     $gate_name $late [$target getName] $target_gain]
 }
 utl::info FLW 975 "clock gates: $moved moved"
+
+source [file join [file dirname [info script]] engine_clock.tcl]
 
 source [file join [file dirname [info script]] .. common post_cts.tcl]
