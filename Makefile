@@ -308,7 +308,9 @@ TOP_VIEW_FILES        := $(addprefix $(TOP_ENGINE_VIEWS)/,me_engine.lef me_engin
 top_views_made        := $(if $(filter $(ENGINE_VIEWS),$(TOP_ENGINE_VIEWS)),$(ENGINE_VIEWS)/views.done)
 FLOW_CONFIG_me_top    := flow/me_top/config.mk
 FLOW_WORK_me_top      := $(CURDIR)/$(TOP_DIR)/flow
-FLOW_TOOL_VARS_me_top  = ENGINE_VIEWS=$(abspath $(TOP_ENGINE_VIEWS)) $(FLOW_TOOL_VARS_me_top_tree)
+TOP_BUDGET_VIEW       := $(TOP_DIR)/budget_view/me_engine_slow.lib
+FLOW_TOOL_VARS_me_top  = ENGINE_VIEWS=$(abspath $(TOP_ENGINE_VIEWS)) $(FLOW_TOOL_VARS_me_top_tree) \
+	ENGINE_BUDGET_VIEW=$(abspath $(TOP_BUDGET_VIEW))
 TOP_RESULTS           := $(FLOW_WORK_me_top)/results/ihp-sg13g2/me_top/base
 TOP_REPORTS           := $(FLOW_WORK_me_top)/reports/ihp-sg13g2/me_top/base
 TOP_LOGS              := $(FLOW_WORK_me_top)/logs/ihp-sg13g2/me_top/base
@@ -345,14 +347,17 @@ $(TOP_DIR)/inputs.sha256: FORCE build/synth/me_top/synth.v $(top_views_made)
 	    test -f $$view || { echo "missing engine view $$view: make views-engine, or give TOP_ENGINE_VIEWS"; exit 1; }; \
 	done
 	@scripts/stamp.sh $@ "$(LAYOUT_VERSION)" "$(THREADS)" "$(FLOW_TOOL_VARS_me_top_tree)" -- \
-	    build/synth/me_top/synth.v constraints/me_top.func.sdc flow/me_top flow/common \
-	    flow/me_engine/eco.tcl scripts/export_layout.tcl $(TOP_VIEW_FILES)
+	    build/synth/me_top/synth.v constraints/me_top.func.sdc constraints/me_engine.func.sdc \
+	    flow/me_top flow/common flow/me_engine/eco.tcl scripts/engine_budgets.tcl \
+	    scripts/export_layout.tcl $(TOP_VIEW_FILES)
 
 $(TOP_DIR)/placed.def: $(TOP_DIR)/inputs.sha256
 	@echo "me_top: floorplan and placement"
 	@test -n "$(LAYOUT_EXE)" || { echo "the layout tool is not installed"; exit 1; }
-	@rm -rf $(FLOW_WORK_me_top) $(TOP_DIR)/placed.* $(TOP_DIR)/global_route.*
-	@mkdir -p $(TOP_RESULTS)
+	@rm -rf $(FLOW_WORK_me_top) $(TOP_DIR)/placed.* $(TOP_DIR)/global_route.* $(dir $(TOP_BUDGET_VIEW))
+	@mkdir -p $(TOP_RESULTS) $(dir $(TOP_BUDGET_VIEW))
+	@BUDGET_SDC=constraints/me_engine.func.sdc BUDGET_LIB_IN=$(TOP_ENGINE_VIEWS)/me_engine_slow.lib \
+	    BUDGET_LIB_OUT=$(TOP_BUDGET_VIEW) tclsh flow/me_top/budget_view.tcl | sed 's/^/  /'
 	@cp build/synth/me_top/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	@cp $(call flow_variable,me_top,SDC_FILE) $(TOP_RESULTS)/1_2_yosys.sdc
 	@$(call top_stage,place,3_place.odb 3_place.sdc)
@@ -462,7 +467,7 @@ $(TOP_HANDOFF)/views.done: $(TOP_DIR)/final.done flow/common/abstract.tcl
 	@mkdir -p $(@D)
 	@for corner in $(TOP_VIEW_CORNERS); do \
 	    $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl \
-	        ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" \
+	        ADDITIONAL_TYP_LIBS="$(TOP_TYP_LIBS)" ENGINE_BUDGET_VIEW=$(abspath $(TOP_ENGINE_VIEWS))/me_engine_slow.lib \
 	        ABSTRACT_SOURCE=6_final CORNERS=$$corner RUN_LOG_NAME_STEM=abstract_$$corner \
 	        run > $(TOP_DIR)/abstract_$$corner.log 2>&1 \
 	        || { tail -30 $(TOP_DIR)/abstract_$$corner.log; exit 1; }; \

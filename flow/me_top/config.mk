@@ -21,11 +21,16 @@ export PLATFORM        = ihp-sg13g2
 # read data's capacitance limit in the wrong unit, so repair gave up
 # on all 512 read data nets of the banks.
 export ENGINE_VIEWS ?= $(REPO_DIR)/build/place/me_engine/views
+# The layout is timed against a copy of the slow view whose input setup
+# and clock-to-output times are those that the engine's port budgets
+# allow (budget_view.tcl), so that the top meets the budgets. Sign-off
+# and the hand-off views use the engine's own view.
+export ENGINE_BUDGET_VIEW ?= $(REPO_DIR)/build/place/me_top/budget_view/me_engine_slow.lib
 export BANK = RM_IHPSG13_1P_512x64_c2_bm_bist
 export BANK_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/$(BANK).lef $(ENGINE_VIEWS)/me_engine.lef
 export ADDITIONAL_SLOW_LIBS = $(BANK_LIB_DIR)/$(BANK)_slow_1p08V_125C.lib \
-                              $(ENGINE_VIEWS)/me_engine_slow.lib
+                              $(ENGINE_BUDGET_VIEW)
 export ADDITIONAL_FAST_LIBS = $(BANK_LIB_DIR)/$(BANK)_fast_1p32V_m55C.lib \
                               $(ENGINE_VIEWS)/me_engine_fast.lib
 export ADDITIONAL_GDS       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(BANK).gds \
