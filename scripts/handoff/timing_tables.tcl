@@ -145,6 +145,7 @@ if {[info exists ::env(TABLES_WRITE)]} {
       "``[cell slow e${engine}_out_margin_port %s]``" \
       "[cell slow e${engine}_out_over %d] of [cell slow e${engine}_out_count %d]"]
     lappend hold_rows [list $name \
+      [cell fast e${engine}_reference] \
       [cell fast e${engine}_in_hold] \
       [cell slow e${engine}_in_hold] \
       [cell fast e${engine}_in_early] \
@@ -223,6 +224,13 @@ if {[info exists ::env(TABLES_WRITE)]} {
   } else {
     append verdict " Every flat slack in these tables is positive."
   }
+  set spreads {}
+  foreach corner {slow fast} {
+    set references [lmap engine $engines {cell $corner e${engine}_reference}]
+    lappend spreads [format %.3f [expr {[tcl::mathfunc::max {*}$references] - [tcl::mathfunc::min {*}$references]}]]
+  }
+  append verdict " The four references lie within [lindex $spreads 0] ns of each other at the slow corner\
+    and within [lindex $spreads 1] ns at the fast corner."
   set text [banner "Engine port timing in the four placements"]
   append text [join [list \
     "The engine's port budgets are set by port group in its functional constraints, from which these" \
@@ -262,10 +270,11 @@ if {[info exists ::env(TABLES_WRITE)]} {
       $margin_rows] \
     "" \
     "The hold figures are listed below at the fast corner (1.32 V, -40 C) and, for the slack, at the slow" \
-    "corner too. The earliest arrival is counted from the reference, and an input must arrive no earlier" \
-    "than the reference plus the engine's minimum input delay of [dict get $budgets input_minimum] ns." \
+    "corner too, with the reference at the fast corner. The earliest arrival is counted from that" \
+    "reference, and an input must arrive no earlier than the reference plus the engine's minimum input" \
+    "delay of [dict get $budgets input_minimum] ns." \
     "" \
-    [table {Instance "Input hold, fast" "Input hold, slow" "Earliest input" "Input that sets it" \
+    [table {Instance "Reference, fast" "Input hold, fast" "Input hold, slow" "Earliest input" "Input that sets it" \
       "Output hold, fast" "Output hold, slow" "Earliest output"} $hold_rows] \
     ""] \n]
   set handle [open [setting TABLES_BUDGETS_RST] w]
