@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] clock_nets.tcl]
 
 set stem $::env(REPORT_STAGE)
 load_design $stem.odb $stem.sdc
@@ -21,28 +22,6 @@ if { [string match "5_1_*" $stem] } {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_of { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc pin_name { iterm } {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 proc arrival { iterm corner } {
   set pin [get_pins [pin_name $iterm]]

@@ -13,10 +13,6 @@
 set trunk_span 1250.0
 set trunk_cell sg13g2_buf_16
 
-proc is_tree_cell { inst } {
-  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunks {}

@@ -60,6 +60,7 @@ utl::info FLW 976 "clock buffers: $joined joined the region of their sinks"
 detailed_placement
 check_placement -verbose
 
+source [file join [file dirname [info script]] clock_nets.tcl]
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # The tree builder gives a clock gate's own branch no credit for the
@@ -73,63 +74,8 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Tree cells left driving nothing go, from the given net up to the first
-# cell that still drives other loads
-proc prune_clock_net { net } {
-  while { 1 } {
-    set loads 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        incr loads
-      } elseif { [$iterm isOutputSignal] } {
-        set driver $iterm
-      }
-    }
-    if { $loads > 0 || $driver eq "" || ![is_buffer [$driver getInst]] } {
-      return
-    }
-    set cell [$driver getInst]
-    set input [[$cell findITerm A] getNet]
-    utl::info FLW 946 "clock tree: [$cell getName] removed, it drove nothing"
-    foreach iterm [$cell getITerms] {
-      $iterm disconnect
-    }
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $net
-    set net $input
-  }
-}
-
-proc is_buffer { inst } {
-  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
-}
-
-proc is_register { inst } {
-  return [expr { [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" }]
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_of { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc arrival { iterm } {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  return [get_property [get_pins $name] arrival_max_rise]
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
 # Gate that clocks a pin, or "" for the tree's root port
@@ -244,7 +190,7 @@ dict for {gate_name times} $groups {
   set inverted 0
   while { 1 } {
     set driver [driver_of $net]
-    if { $driver eq "" || ![is_buffer [$driver getInst]] } {
+    if { $driver eq "" || ![is_tree_cell [$driver getInst]] } {
       break
     }
     if { [string match "sg13g2_inv_*" [[[$driver getInst] getMaster] getName]] } {

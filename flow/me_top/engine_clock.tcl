@@ -21,20 +21,8 @@ set excluded_pins {clk scan_en test_mode}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc pin_name { iterm } {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 proc slow_arrival { iterm } {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-}
-
-proc is_register { inst } {
-  return [expr { [$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL" }]
-}
-
-proc is_tree_cell { inst } {
-  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
 }
 
 proc microns { value } {
@@ -148,7 +136,6 @@ set insertion [engine_insertion slow]
 # ------------------------------------------------------------------
 
 # Each engine pin leaves its net, and tree cells left driving nothing go
-# (prune_clock_net, in cts.tcl)
 set rule "NULL"
 foreach engine $engines {
   set clock_pin [[lindex $engine 1] findITerm clk]
