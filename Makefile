@@ -532,13 +532,9 @@ signoff-top: route-top $(if $(ENGINE_SIGNED_OFF),,signoff-engine)
 # each at its release bars, then the project's own checks. Runs one after
 # the other, since the own checks read both sign-off runs. A release run
 # compares its figures with runs/signoff.csv, which a run of its own
-# writes: make signoff-engine signoff-top SIGNOFF_ARGS=--record
-# TOP_OVERFLOW_ACCEPTED=1.
-# The top's global route leaves one Metal3 track beside a channel strap,
-# which three attempts did not clear and detailed routing does (the open
-# item global_route_overflow in signoff/pending), so detailed routing may
-# start from that one track.
-SIGNOFF_OVERFLOW_ACCEPTED := 1
+# writes: make signoff-engine signoff-top SIGNOFF_ARGS=--record.
+# Detailed routing starts only from a global route without overflow.
+SIGNOFF_OVERFLOW_ACCEPTED := 0
 
 signoff:
 	$(MAKE) signoff-engine SIGNOFF_ARGS=--release
