@@ -169,14 +169,15 @@ and every one passes.
        the bank pin edges.
      - Global route of run t19 (runs t4 to t19 in the run record "Top global route closure"),
        and the top's routed run t34 with its sign-off (run record "Both levels to sign-off")
-     - Open, one track. Run t34 left 2 single tracks at global route, both in gcells under a
+     - Closed. Run t34 left 2 single tracks at global route, both in gcells under a
        channel strap, whose full-width via stacks closed eight Metal2 tracks on every rail.
        With two cuts a layer in those stacks, run t35 routed with no overflow. On the engine
        views with the new port budgets, runs t38, t42 and t43 leave one Metal3 track beside a
        channel strap. Joining each channel rail to every other strap cleared it (runs t40 and
-       t41) but raised the top's IR drop to 1.57%, over its 1.5%, so it was taken out. Detailed
-       routing clears the track with no router violation, and it stands in
-       ``signoff/pending`` (run record "Release closure", section 2).
+       t41) but raised the top's IR drop to 1.57%, over its 1.5%, so it was taken out (run
+       record "Release closure", section 2). Closed in release 1.1: with the engines on their
+       own clock branch, runs t44 to t48 route globally with no overflow (run record "Engine
+       clock branch and port budgets", section 5).
 
 The rows below review the changes made after the plan was fixed: the crossbar channel of 440 um
 with the die of 3,460.32 x 1,880.80 um, the engine outline of 211 rows (820.32 x 805.14 um),
@@ -218,12 +219,14 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
      - The engine's sign-off with the new budgets, and the table of every port's margin in
        each placement from the flat timing of the routed top (``make timing-tables``), which
        fails on a port without a budget
-     - Open. Every port of the four placements is within its budget in run t34 (smallest
-       margin +0.299 ns, ``cand_data[23]`` into ``u_engine3``), and the engine signs off
-       against the new budgets (run e9). In run t43 the top's tree clocks ``u_engine2`` and
-       ``u_engine3`` 0.21 ns before the other two, and ``rst_n``, ``cand_data``, ``scan_in``
-       and ``res_valid`` exceed their budgets by up to 0.750 ns, while every flat slack stays
-       positive. It stands in ``signoff/pending``.
+     - Closed in release 1.1. Every port of the four placements is within its budget in run
+       t34 (smallest margin +0.299 ns) and in run t48 (+0.531 ns, ``rreq_valid`` out of
+       ``u_engine0``), and the engine signs off against the new budgets (run e9). In run t43
+       the ECO's split of one trunk net clocked ``u_engine0`` and ``u_engine1`` 0.21 ns after
+       the other two, and nine port paths exceeded their budgets by up to 0.750 ns. Since
+       run t44 the engines have their own clock branch, and since run t47 the top is laid
+       out against a view of the engine that holds each port to its budget (run record
+       "Engine clock branch and port budgets"). The budgets themselves are unchanged.
    * - 15
      - With ``rst_n`` and ``ctl_rst_n`` at 1 and ``test_mode`` at 1 through the whole scan
        test, no clear is ever asserted, so a reset tree stuck at its inactive 1 cannot be
@@ -294,8 +297,8 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
      - The top's sign-off feeds each strap only at its two ends, and the integration notes ask
        the chip grid for the nominal supply there.
      - IR-drop run of the routed top fed at the strap ends, against 1.5%
-     - Closed. The top drops 0.97% (11.65 mV) on run t35's layout and 1.04% in run t43, and
-       the IR-drop split of both levels stays within 3%.
+     - Closed. The top drops 0.97% (11.65 mV) on run t35's layout, 1.04% in run t43 and 1.03%
+       in run t48, and the IR-drop split of both levels stays within 3%.
 
 The cases below were worked through the same changes and held.
 

@@ -12,7 +12,7 @@ that holds four placements of the hardened partition ``me_engine`` and eight 512
 Its three streams face the vector-field processor on the north edge, the register port the host
 on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
 to GDS and passes its whole sign-off (run e9). The top is routed to GDS on the engine's views
-(run t43), and it passes its whole sign-off too. Every position and figure below names the run
+(run t48, release 1.1), and it passes its whole sign-off too. Every position and figure below names the run
 that made it.
 
 ----------------
@@ -24,11 +24,11 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-assembled GDS of ``me_top``            the final GDS of run t43 with the engines and banks
+assembled GDS of ``me_top``            the final GDS of run t48 with the engines and banks
                                        merged, the file that sign-off read
 top LEF and Liberty (slow, typical,    written by ``make views-top`` from the final database of
-fast)                                  run t43, each corner in a session of its own
-top netlist and SPEF                   the final netlist of run t43, and the SPEF that its
+fast)                                  run t48, each corner in a session of its own
+top netlist and SPEF                   the final netlist of run t48, and the SPEF that its
                                        sign-off extracted at each corner
 top constraints                        one set for ``func`` and one for ``shift``
 engine abstract (LEF, Liberty at the   written by ``make views-engine`` from the routed engine
@@ -37,7 +37,7 @@ engine netlist and SPEF                the final netlist of run e9, and the SPEF
                                        sign-off extracted at each corner
 engine port budgets                    section 6.2, with the figures of each placement in 6.3
 bank map                               section 3
-north-edge pin list                    as built in run t43 (section 4)
+north-edge pin list                    as built in run t48 (section 4)
 =====================================  ==========================================================
 
 ``make handoff`` collects these files into ``build/handoff`` from what ``make signoff`` has left.
@@ -70,8 +70,8 @@ File                                 Contents
 ``manifest.csv``                     source, run, commit and sha256 of each file
 ===================================  ==========================================================
 
-Runs e9 and t43 are rebuilt by ``make signoff`` from a clean clone of the release commit (README,
-section 3), and ``make handoff`` checks that every source that their sign-off read is the
+Runs e9 and t48 are rebuilt by ``make signoff`` from a clean clone of the release commit
+(README, section 6), and ``make handoff`` checks that every source that their sign-off read is the
 checkout's commit. Both
 levels' constraints source the sign-off command's SDC helper, which defines the mean clock
 arrival that the port delays count from (``at_mean_arrival``), so a chip-level timer needs that
@@ -85,7 +85,7 @@ The engines stand in a row along the south edge, with the two bank rows and the 
 between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
 (440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
 Estimator Specification, section 9.2). The engines are placed as listed below in the final DEF
-of run t43. Positions are the lower-left corners in um from the die's lower-left corner.
+of run t48. Positions are the lower-left corners in um from the die's lower-left corner.
 
 =============  ===========  ==================  ===========
 Instance       Master       Position (um)       Orientation
@@ -112,7 +112,7 @@ family for its reference blocks (section 3.5).
 3.1 Placement
 =============
 
-The banks are placed as listed below in the final DEF of run t43. Positions are the lower-left
+The banks are placed as listed below in the final DEF of run t48. Positions are the lower-left
 corners of the placed macros in um from the die's lower-left corner. The instance of bank b is
 ``u_xbar.g_bank[b].u_bank.u_sram.u_macro``.
 
@@ -211,7 +211,7 @@ data leaves the macro in cycle n+3 and is held in the bank data register in cycl
 ==============================
 
 The clock arrival at each bank's ``A_CLK`` and the arrival of its address, control and data
-signals at the slow and fast corners are generated from the sign-off of run t43 and given below.
+signals at the slow and fast corners are generated from the sign-off of run t48 and given below.
 
 .. include:: generated/bank_timing.rst
 
@@ -230,7 +230,7 @@ block b is written to slot ``b mod 8`` as 32 words, row r (0 to 15) and half h a
 4 Pins
 ------
 
-The pins of the routed top are listed below as the final DEF of run t43 gives them. The list is
+The pins of the routed top are listed below as the final DEF of run t48 gives them. The list is
 written by ``make pin-list`` (``scripts/handoff/pin_list.py``), which fails unless the north pins
 stand exactly in the order that the Barbizon-ME Interface Specification, section 1, fixes. The
 north pin check of ``make own-signoff`` reads that order from the same section.
@@ -263,7 +263,7 @@ every port in shift                             both       10 ns           10 ns
 
 ``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
 a session of its own from the final constraints without driving cells. The views in the hand-off
-are those of engine run e9, and they are the files that the top's sign-off of run t43 read. They
+are those of engine run e9, and they are the files that the top's sign-off of run t48 read. They
 are listed below.
 
 =====================  ===============================  ==============================================
@@ -335,16 +335,18 @@ Each engine input carries its own antenna diode, so the top needs none beside th
 
 The margin of every engine port against its budget in each placement is listed below, from the
 flat timing of the routed top with all four engine netlists and both levels' sign-off parasitics
-(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t43 with
-engine e9) gives setup +0.131 ns and hold +0.009 ns over the whole block.
+(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t48 with
+engine e9) gives setup +0.245 ns and hold +0.109 ns over the whole block.
 
-In run t34 every port of the four placements met its budget, with a least margin of +0.299 ns.
-In run t43 the top's clock tree reaches the clock pins of ``u_engine2`` and ``u_engine3`` 0.21 ns
-before those of ``u_engine0`` and ``u_engine1``, and the port times count from each engine's own
-clock. Nine port paths then exceed their budgets, by up to 0.750 ns (``rst_n`` into
-``u_engine3``), as the tables show. Every one of those paths still closes in the flat timing,
-because the engine uses less than its own side of the budget. A chip that re-implements the
-engine within its full budgets needs the top's engine clocks balanced first. The item is open.
+In run t48 every port of the four placements meets its budget, with a least margin of +0.531 ns
+(``rreq_valid`` out of ``u_engine0``), and the four engines' references lie within 0.018 ns of
+each other at the slow corner and 0.013 ns at the fast corner. The top gives the engines their
+own branch of its clock tree, with equal cells and wire lengths from one tap to every engine's
+clock pin, and it is laid out against a copy of the engine's slow view that holds every port to
+its budget (Barbizon-ME Motion Estimator Specification, sections 8.1 and 10.2). A chip that
+re-implements the engine within its full budgets can therefore use the top as it stands. In
+release 1.0 (run t43) the top's tree clocked ``u_engine2`` and ``u_engine3`` 0.21 ns before the
+other two, and nine port paths exceeded their budgets by up to 0.750 ns.
 
 .. include:: generated/engine_budgets.rst
 
@@ -399,7 +401,7 @@ Chain   Clock       Path
 
 No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
 and 1,158 flops in the routed netlist of run e9, and the top's chains 2,204 or 2,205 flops on
-each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t43. The project's scan shift
+each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t48. The project's scan shift
 simulation flushes all of them with a 0011 pattern.
 
 --------
@@ -421,9 +423,9 @@ pins and its own cells. No layer lies above TopMetal2, so the chip's supply ring
 straps at their west and east ends, and it must deliver the nominal supply at both ends of every
 strap, or carry its own drop outside this budget. The top's sign-off feeds each strap at those
 two points only. Sign-off of run e9 gives the engine a drop of 0.034% (0.40 mV) at 19.4 mW on
-the workload, and sign-off of run t43 gives the top a drop of 1.04% on VDD (12.4 mV) and 0.67% on VSS at 174.9 mW, the
-engines included. The
-project's IR-drop split check adds the two: 1.07% on VDD and 0.70% on VSS, against 3%.
+the workload, and sign-off of run t48 gives the top a drop of 1.03% on VDD (12.3 mV) and 0.73%
+on VSS at 175.6 mW, the engines included. The project's IR-drop split check adds the two: 1.06%
+on VDD and 0.76% on VSS, against 3%.
 
 These power and drop figures are estimates. Sign-off finds the power at the typical corner only,
 with the kit's typical SRAM models, and the top's figures take the engines from their typical

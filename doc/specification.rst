@@ -50,10 +50,11 @@ about 73,000 placed with the four engines. The first synthesis of both levels wi
 engine and 19,737 for the top's own logic, both without synthesis buffers and before scan
 insertion. At the frozen RTL (commit ``5a1ec36``) the engine has 12,816 cells, 12,310 without
 buffers and ties (sign-off of run e9, synthesized with the port budgets of section 10.2), and the
-top 20,829, 19,482 without buffers (synthesis of commit ``85f676c``, the netlist of runs t9 to
-t40), which the sign-off of run t43 counts as 19,468 without buffers and ties. The engine is 18%
-under its estimate and the top 50% over it, so the design holds 68,708 cells without buffers and
-ties with the four engines (sign-off of run t43), before scan and repair.
+top 20,817, 19,468 without buffers and ties (sign-off of run t48, whose synthesis is that of run
+t43). The engine is 18% under its estimate and the top 50% over it, so the design holds 68,708
+cells without buffers and ties with the four engines (sign-off of run t48), before scan and
+repair. At its own level the routed top of run t48 holds 36,465 placed cells with 788,694 um2 of
+cell area.
 
 ------------
 2 Parameters
@@ -405,7 +406,7 @@ The testbench's workload run (``+test=workload``, seed 1, commit ``f1420a1``) se
 per block at ``BLOCKS_PER_ROW`` 120 with ``px_valid`` high in every cycle, across a block-row
 change, and prints ``FIGURE cycles_per_candidate 40.00`` (2,976 candidates in 29,760 cycles
 between the results of blocks 4 and 128). The target of 40 cycles is met exactly, and the
-sign-offs of runs e9 and t43 measure the same 40.00 on the frozen RTL.
+sign-offs of runs e9 and t48 measure the same 40.00 on the frozen RTL.
 
 7.3 Block hazards
 =================
@@ -431,7 +432,7 @@ At 50% input rate (1,952 cycles) the engines wait at each row change. The estima
 250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
 ``px_valid`` high in half the cycles, prints ``FIGURE cycles_per_candidate_half_input 40.53``
 (2,736 candidates in 27,720 cycles between the results of blocks 134 and 248), 1.3% over the
-limit of 40, and the sign-offs of runs e9 and t43 measure the same 40.53. The half-rate case is
+limit of 40, and the sign-offs of runs e9 and t48 measure the same 40.53. The half-rate case is
 open.
 
 ------------------------------
@@ -454,6 +455,23 @@ Clock        Frequency  Period    Clocks
 Wide registers with an enable (reference staging, accumulators, queues, status counters and
 result registers) sit behind ``me_clock_gate`` instances, the kit's gate with test enable, whose
 test enable is tied to ``scan_en``.
+
+The top's clock tree is built by the flow's tree builder for the top's registers, banks and clock
+gates. The four engine clock pins hang on a branch of their own, which a flow script builds after
+the tree. The branch starts at a root on a trunk net of the tree and holds two drivers side by
+side above the middle of the engine row, one buffer over the middle of each engine pair, 860 um
+from the middle, and one buffer over each engine's clock pin. These cells are all of one size, so
+every path from the root to an engine pin has the same cells and wire lengths. The branch keeps
+the tree's non-default rule.
+
+The tap on the trunk and the size of the root are chosen so that the engines' registers, behind
+the 1.000 ns insertion delay of the engine's slow view, come nearest the mean arrival of the 2,879
+top registers that face the engine ports. In run t48 they lie 0.016 ns from that mean. Every trunk
+net longer than 1,250 um gets one buffer per load beside its driver before timing repair. The ECO
+buffers the far half of the loads of a clock net over its capacitance limit, and on the trunk net
+that parts the tree into its halves this clocked the west half of the die 0.21 ns late in run t43.
+With a buffer for each load beside the driver, each half takes the same delay, and the ECO no
+longer clocks one half of the die late.
 
 8.2 Resets
 ==========
@@ -526,19 +544,19 @@ The engine outline follows from its synthesis at 52% utilization, counted as sta
 SRAM area over core area at the start of placement. The flow swaps every flop for its scan flop at
 the floorplan, so the cells count at that stage. The width is set by the reference SRAM, which lies
 along the south edge with its pins facing north, and the height by the area. The figures below
-come from the frozen RTL's synthesis and the floorplan of run e8 (run record "Both levels to
-sign-off"). Run e9 keeps that outline, and its synthesis with the port budgets by group has 20
-cells fewer (12,816 against 12,836).
+come from the frozen RTL's synthesis with the port budgets by group and the floorplan of engine
+run e9, which is the engine of releases 1.0 and 1.1. Run e9 keeps the outline that run e8 derived
+(run record "Both levels to sign-off"), where 20 cells more gave 12,553 cells of 244,340 um2.
 
 ==============================================  ======================
 Item                                            Value
 ==============================================  ======================
-standard cells after the scan swap              12,553 cells, 244,340 um2
+standard cells after the scan swap              12,535 cells, 244,137 um2
 reference SRAM, 784.48 x 118.78 um              93,181 um2
-core area at 52%                                649,079 um2
+core area at 52%                                648,688 um2
 core width (SRAM, 10 um halo, rows)             814.56 um
 core height, 211 rows of 3.78 um                797.58 um
-core utilization                                52.0%
+core area and utilization                       649,677 um2, 51.9%
 outline                                         820.32 x 805.14 um
 ==============================================  ======================
 
@@ -662,10 +680,14 @@ of engine run e6. Its global route leaves 6 tracks, detailed routing clears them
 violations, and every use target of 80% is met.
 
 Run t34 left 2 single tracks on Metal2 under channel straps, and with two cuts a layer in the
-rail via stacks run t35 routed with no overflow. On the views of engine run e9 the global route
-of the released top (run t43) leaves one Metal3 track beside a channel strap, which detailed
-routing clears with zero router violations (run record "Release closure", section 2). The target
-of zero overflow at global route is therefore not met (section 12.3).
+rail via stacks run t35 routed with no overflow. On the views of engine run e9 the global routes
+of runs t38, t39, t42 and t43 left one Metal3 track beside a channel strap, which detailed routing
+cleared with zero router violations (run record "Release closure", section 2). The engines' own
+clock branch (section 8.1) changed the channel's track use, and from run t44 on the global route
+has no overflow, with Metal3 and Metal5 at most 59.9% at the column boundaries (run record
+"Engine clock branch and port budgets", section 5). Detailed routing of run t48 ends with zero
+router violations. The target of zero overflow at global route is therefore met, and ``make
+signoff`` again starts detailed routing only from a global route without overflow.
 
 ------------------
 10 Timing budgets
@@ -733,8 +755,22 @@ the engine needs at most 1.3 ns of its side on any port with a larger budget.
 
 The delays are counted from the mean clock arrival at the engine's registers. The engine's
 sign-off of run e9 meets every port budget in both modes at all three corners, and the top's side
-of every port in every placement is measured from the flat timing of the routed top (integration
-notes, section 6.3).
+of every port in every placement is measured from the flat timing of the routed top. The tables
+of each placement's margins are in the integration notes, section 6.3 (``make timing-tables``).
+
+The top is laid out (placement, clock tree, repair and ECO) against a copy of the engine's slow
+view in which each input's setup is the period less the setup uncertainty, the insertion delay
+and the input's budget. Each output's clock-to-output in that copy is the insertion delay plus
+the period less the output's budget. The top's repair therefore treats every budget as a timing
+check. Sign-off, flat timing and the hand-off views use the engine's own views.
+
+In run t48 every engine port meets its group's budget in all four placements, with a least margin
+of +0.531 ns (``rreq_valid`` out of ``u_engine0``). The engines' references, the mean clock
+arrival at each engine's registers, lie between 2.666 and 2.684 ns at the slow corner and between
+1.120 and 1.133 ns at the fast corner, within 0.018 ns and 0.013 ns of each other. In release 1.0
+(run t43) nine port paths exceeded their budgets by up to 0.750 ns, because the ECO split the
+trunk net that parts the clock tree into its halves on one side only and clocked the west half
+0.21 ns late (section 8.1).
 
 10.3 Top-level ports
 ====================
@@ -748,7 +784,7 @@ straight to or from a register in the north strip.
 ====================
 
 Both levels are routed and signed off on extracted wires at the slow, typical and fast corners,
-the engine in run e9 and the top in run t43 on the views of run e9. Setup is at the slow corner
+the engine in run e9 and the top in run t48 on the views of run e9. Setup is at the slow corner
 and hold at the fast corner, both with 5% OCV. The earlier runs stay in the table below as the
 history of the timing. The top's figures of runs t19 and t20 rest on global-route parasitics and
 on the engine views named with each run, and run t29 is a routed top timed by the flow on
@@ -768,6 +804,8 @@ t29    me_top      routed, extracted, the flow's timer (e6 views)  +0.896      0
 t34    me_top      sign-off, extracted (e8 views)                  +0.229      0.000      +0.073
 t42    me_top      sign-off, extracted (e9 views)                  +0.128      0.000      +0.0015
 t43    me_top      sign-off, extracted (e9 views), hold margin     +0.130      0.000      +0.025
+t48    me_top      sign-off, extracted (e9 views), engine branch   +0.243      0.000      +0.115
+                   and budget view
 =====  ==========  ==============================================  ==========  =========  ==========
 
 The engine's worst setup path at the sign-off of run e9 lies inside the normalization
@@ -775,23 +813,27 @@ The engine's worst setup path at the sign-off of run e9 lies inside the normaliz
 input register. Sign-off reads a clock skew of 0.144 ns over every register, and a port skew of
 0.087 ns and a clock latency of 1.378 ns at the slow corner.
 
-The top's sign-off of run t43 meets setup and hold in both modes at every corner. Its worst
-setup path is the crossbar's long haul from the data register of bank 0 to the return station of
-engine 3, across the die's width (``u_xbar.g_bank[0].u_bank.data[15]`` to
-``u_xbar.g_return[3].u_station.rret_data[15]``), and its worst hold path at the fast corner is a
-scan connection inside the reference staging. Sign-off reads a clock skew of 0.857 ns over every
-register, a clock latency of 2.718 ns at the slow corner and a clock-pin slew of 72.8 ps at the
-typical corner, against 150 ps. Its worst port skew, 0.466 ns, lies in ``shift``, where 1.2 ns is
-allowed, and in ``func`` it is 0.395 ns against 0.5 ns. Run t42 read hold +0.0015 ns there, and
-the project's flat timing of it missed hold by 0.024 ns at the fast corner, from ``px_valid`` into
-the loader, so run t43 gives the ECO a hold margin of 0.1 ns.
+The top's sign-off of run t48 meets setup and hold in both modes at every corner, with a TNS of
+0. Its worst setup path is the crossbar's long haul from the data register of bank 0 to the
+return station of engine 3, across the die's width (``u_xbar.g_bank[0].u_bank.data[16]`` to
+``u_xbar.g_return[3].u_station.rret_data[16]``). Its worst hold path at the fast corner is a
+window write into bank 7, from the loader's queue (``u_loader.g_queue[3].u_queue.head_data[67]``)
+to the ``A_DIN[3]`` pin of the bank's SRAM. Sign-off reads a clock skew of 0.561 ns over every
+register, a clock latency of 2.735 ns at the slow corner and a clock-pin slew of 74.5 ps at the
+typical corner, against 150 ps. Its worst port skew, 0.309 ns, lies in ``shift``, where 1.2 ns is
+allowed, and in ``func`` it is 0.276 ns at the slow corner against 0.5 ns.
 
-Flat timing across both levels (``make own-signoff``) times the top of run t43 with the netlist
+Run t42 read hold +0.0015 ns, and the project's flat timing of it missed hold by 0.024 ns at the
+fast corner, from ``px_valid`` into the loader. Run t43 therefore gave the ECO a hold margin of
+0.1 ns, which the top's flow keeps, and read hold +0.025 ns.
+
+Flat timing across both levels (``make own-signoff``) times the top of run t48 with the netlist
 and parasitics of engine run e9 in both modes at the slow and fast corners, with the six-cycle
-read path from every bank to every engine. Its figures for the release are those of the release
-run (run record "Release closure", section 8). The top's side of every engine port in every
-placement comes from the same flat timing (integration notes, section 6.3), and in run t43 some
-ports exceed their budgets while every flat slack stays positive (section 12.3).
+read path from every bank to every engine. In the release run of 1.1 it gives setup +0.245 ns
+at the slow corner and hold +0.109 ns at the fast corner, both in ``func``, and meets all 80
+read-path stages (run record "Engine clock branch and port budgets", section 6). The top's side
+of every engine port in every placement comes from the same flat timing (integration notes,
+section 6.3), and in run t48 every port meets its budget (section 10.2).
 
 --------
 11 Power
@@ -838,9 +880,11 @@ Level    Analysis                                        Drop            Run
 =======  ==============================================  ==============  =====================
 engine   sign-off, fed where the top's TopMetal2 straps  0.034%          e9, 19.4 mW on the
          cross the engine's TopMetal1 straps             (0.40 mV)       workload
-top      sign-off, each TopMetal2 strap fed at its two   1.035%          t43, 174.9 mW on the
-         ends, engines included                          (12.4 mV)       workload, engines
+top      sign-off, each TopMetal2 strap fed at its two   1.03%           t48, 175.6 mW on the
+         ends, engines included                          (12.3 mV)       workload, engines
                                                                          included
+top      the same                                        1.035%          t43, 174.9 mW on the
+                                                         (12.4 mV)       workload
 top      the same                                        0.97%           t35
 top      the same, each channel rail joined at every     1.57%           t40, not kept
          other strap
@@ -853,11 +897,12 @@ top      the flow's estimate, default activity,          1.21%           t19
 top      the same, two strap pairs a column              10.75%          t16, not kept
 =======  ==============================================  ==============  =====================
 
-The worst drops of the two levels add to 1.07% (runs e9 and t43), within the 3% per rail. Run
-t40 joined each channel rail to every other strap only, to free routing tracks in the channel,
-and its rails' own drop took the top over its 1.5% (run record "Release closure", section 2), so
-every rail stays joined at every strap. Both supply nets pass the grid checks of the sign-offs
-of runs e9 and t43.
+In run t48 the top's VDD drops 1.03% and its VSS 0.73% (8.8 mV). The worst drops of the two
+levels add to 1.06% on VDD (0.034% and 1.028%) and 0.76% on VSS (0.030% and 0.731%) in runs e9
+and t48, within the 3% per rail. Run t40 joined each channel rail to every other strap only, to
+free routing tracks in the channel, and its rails' own drop took the top over its 1.5% (run
+record "Release closure", section 2), so every rail stays joined at every strap. Both supply
+nets pass the grid checks of the sign-offs of runs e9 and t48.
 
 ---------------------
 12 Verification plan
@@ -873,7 +918,7 @@ interface specification, checks every result against a model of the specificatio
 engines where they stand. Its twelve runs, selected by ``+test=NAME``, are listed below. All
 twelve pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed
 1), and the sign-off of run e9 runs all twelve again on the synthesized and the routed engine
-netlists from three random start states and from all ones, and the sign-off of run t43 on the
+netlists from three random start states and from all ones, and the sign-off of run t48 on the
 top's synthesized and routed netlists in the same way. Every one of these runs passes.
 
 ======================  ============================================================================
@@ -940,7 +985,7 @@ the design, whose crossbar returns no faulty tag. The simulator switches asserti
 whole testbench at once, so the streams of ``me_top`` stay idle in that run while the return
 check's assertion is off. The run passes on the frozen RTL from flops at 0, from all ones and from
 random start states 1 to 6 (commit ``e549c6d``), and on the synthesized and routed netlists of
-both levels in the sign-offs of runs e9 and t43.
+both levels in the sign-offs of runs e9 and t48.
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
@@ -958,7 +1003,7 @@ every read stays in its block's window, and that ``rreq_pair`` matches the owner
 
 The checks beyond the testbench runs and their results on the frozen RTL are listed below. The
 coverage and mutant figures come from the sign-off command's coverage and mutant checks in the
-sign-offs of runs e9 and t43. The scan figures come from the project's own check on the netlists
+sign-offs of runs e9 and t48. The scan figures come from the project's own check on the netlists
 of runs e8 and t34, whose flop counts the frozen RTL fixes. Coverage runs in CI from commit
 ``a4a0b46`` on.
 
@@ -996,36 +1041,29 @@ flops. ``make own-bad-cases`` shows each script failing on a generated bad input
 among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong, and the
 reset capture on an engine copy with one clear pin tied high.
 
-The release run runs every one of these scripts on the engine of run e9 and the top of run t43,
-after both sign-offs, and its results are given in the run record "Release closure", section 7.
-On the engine of run e8 and the top of run t34 every one of them passed: the scan flush and the
-reset capture of both engine chains and of the top's nine chains, flat timing in both modes at
-the slow and fast corners (setup +0.229 ns, hold +0.057 ns, with the six-cycle read path from
-every bank to every engine), the engine's start utilization of 52.0%, channels of 39.52 um,
-TopMetal2 spacing, the north pin order and the split of the IR-drop limit. No constraint sets a
-clock-path slew limit of its own, so the clock-pin slew check has nothing to measure and says so.
+The release run of 1.1 runs every one of these scripts on the engine of run e9 and the top of run
+t48, after both sign-offs. All 11 pass, and the two clock-slew checks among them skip with their
+reason (run record "Engine clock branch and port budgets", section 6). On the engine of run e8
+and the top of run t34 every one of them passed: the scan flush and the reset capture of both
+engine chains and of the top's nine chains, flat timing in both modes at the slow and fast
+corners (setup +0.229 ns, hold +0.057 ns, with the six-cycle read path from every bank to every
+engine), the engine's start utilization of 52.0%, channels of 39.52 um, TopMetal2 spacing, the
+north pin order and the split of the IR-drop limit. No constraint sets a clock-path slew limit of
+its own, so the clock-pin slew check has nothing to measure and says so.
 
 12.3 Open items
 ===============
 
 The items below are open. The project's own items stand in ``signoff/pending`` with their
-figures.
+figures. Release 1.1 closes two items of release 1.0. The top's global route has no overflow from
+run t44 on (section 9.4), and in run t48 every engine port meets its budget in all four placements
+(section 10.2).
 
-- The top's global route leaves one Metal3 track over capacity beside a channel VSS strap
-  (runs t38, t39, t42 and t43 on the views of engine run e9), where the rails' via stacks close about
-  two horizontal tracks each. Detailed routing clears it with zero router violations. Three
-  attempts did not clear it within the IR-drop limit: two cuts a layer in the rail stacks, the
-  stacks' vias on the routing tracks, and each channel rail joined at every other strap (run
-  record "Release closure", section 2).
-- In run t43 the top's clock tree reaches the clock pins of ``u_engine2`` and ``u_engine3``
-  earlier than those of ``u_engine0`` and ``u_engine1``, and some ports of those placements exceed
-  the budgets of section 10.2, while every flat slack across the boundary stays positive
-  (integration notes, section 6.3). In run t34 every port of the four placements met its budget.
 - The top's DRC leaves out the kit's extra rule sets, which sign-off does not run on a design of
   over 10,000 cells, and in run t34 sets 0 and 4 did not end within 180 minutes. In run t34 its
   main rules reported Metal2 width and space markers inside the engines, which sign-off sets
   aside because the engines are signed off on their own. Sign-off checks no density at either
-  level (runs e9 and t43).
+  level (runs e9 and t48).
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40. The
   sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
   specification, section 2.5).
@@ -1037,7 +1075,7 @@ figures.
   The testbench holds ``test_mode`` high across its first reset edge (commit ``27207a6``), so
   that the raw reset reaches every synchronizer with a falling edge, and all runs pass from random
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
-  at both levels (runs e9 and t43). Before the testbench change every run failed at the first
+  at both levels (runs e9 and t48). Before the testbench change every run failed at the first
   edge from a random start.
 - The raw reset pins are not timed through the synchronizers' bypass in either mode. ``func``
   holds ``test_mode`` at 0, and the ``shift`` constraints hold both resets at 1 (design review,
