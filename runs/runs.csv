@@ -85,3 +85,21 @@ t42,me_top,synthesis of 85f676c (20829 cells),t38 routed with its one track left
 t42,me_top,synthesis of 85f676c (20829 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run; own flat hold -0.024 in the first release run),signoff,0.128,0.000,0.002,1,0 (196 inside the engines set aside),777684,n/a,release_closure.rst
 t43,me_top,synthesis of 85f676c (20829 cells),t42 with the ECO's hold margin at 0.1 ns,6_final,1.012,0.000,0.109,1,0 (router),785477,n/a,release_closure.rst
 t43,me_top,synthesis of 85f676c (20829 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.130,0.000,0.025,1,0 (196 inside the engines set aside),785477,n/a,release_closure.rst
+t44,me_top,synthesis of the frozen RTL (20817 cells),engine clock branch and even trunk split on t43's placement,5_1_grt,1.102,0.000,0.094,0,not run,774306,74.7,engine_clock_branch.rst
+t44,me_top,synthesis of the frozen RTL (20817 cells),engine clock branch and even trunk split on t43's placement,6_final,1.017,0.000,0.105,0,0 (router),786252,74.9,engine_clock_branch.rst
+t44,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; 2 engine ports over budget,signoff,0.349,0.000,0.062,0,not run,786252,n/a,engine_clock_branch.rst
+t45,me_top,synthesis of the frozen RTL (20817 cells),t44 with the candidate registers and core reset synchronizer in a region over the engine row's middle,5_1_grt,1.088,0.000,0.092,0,not run,775451,74.7,engine_clock_branch.rst
+t45,me_top,synthesis of the frozen RTL (20817 cells),t44 with the candidate registers and core reset synchronizer in a region over the engine row's middle,6_final,0.766,0.000,0.126,0,0 (router),798844,75.1,engine_clock_branch.rst
+t45,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; port skew 0.508 ns over 0.5; budget tables stopped on a tree buffer driving nothing,signoff,0.297,0.000,0.030,0,not run,798844,n/a,engine_clock_branch.rst
+t46,me_top,synthesis of the frozen RTL (20817 cells),t45 with tree cells that drive nothing removed by the engine step,5_1_grt,0.813,0.000,0.096,0,not run,779751,74.8,engine_clock_branch.rst
+t46,me_top,synthesis of the frozen RTL (20817 cells),t45 with tree cells that drive nothing removed by the engine step,6_final,0.479,0.000,0.134,0,0 (router),803346,75.2,engine_clock_branch.rst
+t46,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; port skew 0.619 ns; 6 engine ports over budget,signoff,0.221,0.000,-0.041,0,not run,803346,n/a,engine_clock_branch.rst
+t46b,me_top,synthesis of the frozen RTL (20817 cells),t46 with the tree cells held to 60% of their capacitance limit; layout identical to t46,6_final,0.479,0.000,0.134,0,0 (router),803346,75.2,engine_clock_branch.rst
+t47,me_top,synthesis of the frozen RTL (20817 cells),t44 laid out against the engine's budget view (flow slack against that view),5_1_grt,0.704,0.000,0.097,0,not run,774919,74.7,engine_clock_branch.rst
+t47,me_top,synthesis of the frozen RTL (20817 cells),t44 laid out against the engine's budget view (flow slack against that view),6_final,0.680,0.000,0.133,0,0 (router),788694,74.9,engine_clock_branch.rst
+t47,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; every engine port within its budget,signoff,0.243,0.000,0.115,0,not run,788694,n/a,engine_clock_branch.rst
+t47b,me_top,synthesis of the frozen RTL (20817 cells),t47 with the region of t45 (flow slack against the budget view),5_1_grt,0.400,0.000,0.089,0,not run,780346,74.8,engine_clock_branch.rst
+t47b,me_top,synthesis of the frozen RTL (20817 cells),t47 with the region of t45 (flow slack against the budget view),6_final,0.488,0.000,0.107,0,0 (router),801723,75.1,engine_clock_branch.rst
+t47b,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; port skew 0.618 ns; budget tables stopped on a tree buffer driving nothing,signoff,0.071,0.000,0.100,0,not run,801723,n/a,engine_clock_branch.rst
+t48,me_top,synthesis of the frozen RTL (20817 cells),t47 with tree cells left driving nothing by the gates' move removed (flow slack against the budget view),6_final,0.680,0.000,0.133,0,0 (router),788694,74.9,engine_clock_branch.rst
+t48,me_top,synthesis of the frozen RTL (20817 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.243,0.000,0.115,0,0,788694,n/a,engine_clock_branch.rst
