@@ -227,9 +227,12 @@ budget::
     result_budget     output  5.0  -0.359 -0.028   2.007   2.218  res_valid (u_engine0)
 
 Every flat slack across the boundary is positive, since the engine uses
-less than its own side. The imbalance came with the tree cells held
-500 um apart, and balancing the engines' clock pins is the next work. It
-stands in ``signoff/pending`` as ``engine_port_budgets``.
+less than its own side. The imbalance was taken to come with the tree
+cells held 500 um apart, and balancing the engines' clock pins is the
+next work. It stood in ``signoff/pending`` as ``engine_port_budgets``.
+The tree was traced later (run record "Engine clock branch and port
+budgets", section 2): the cause was the ECO's split of one trunk net on
+one side only, and release 1.1 closes the item.
 
 5 IR drop fed at the strap ends
 -------------------------------

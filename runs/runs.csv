@@ -103,3 +103,5 @@ t47b,me_top,synthesis of the frozen RTL (20817 cells),t47 with the region of t45
 t47b,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; port skew 0.618 ns; budget tables stopped on a tree buffer driving nothing,signoff,0.071,0.000,0.100,0,not run,801723,n/a,engine_clock_branch.rst
 t48,me_top,synthesis of the frozen RTL (20817 cells),t47 with tree cells left driving nothing by the gates' move removed (flow slack against the budget view),6_final,0.680,0.000,0.133,0,0 (router),788694,74.9,engine_clock_branch.rst
 t48,me_top,synthesis of the frozen RTL (20817 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.243,0.000,0.115,0,0,788694,n/a,engine_clock_branch.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.1 from a clean clone of 7530474 (SIGNOFF PASS at the release bars; record check passed),signoff,0.789,0.000,0.092,0,0,270041,n/a,engine_clock_branch.rst
+t48,me_top,synthesis of the frozen RTL (20817 cells),release run of 1.1 from a clean clone of 7530474 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t48's),signoff,0.243,0.000,0.115,0,0,788694,n/a,engine_clock_branch.rst
