@@ -48,12 +48,13 @@ FLOW_TOOL_VARS  = OPENROAD_EXE=$(LAYOUT_EXE)
 FLOW_TOOL_VARS_me_engine_route = \
 	CTS_ARGS='-sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.2'
 
-# The top's tree, with the same options and a bound of 0.3 ns: unbounded,
-# the registers at the top's ports spread 0.58 ns about their mean. Tree
-# cells stand at most 500 um apart, since an upper net of 1.6 mm drove
-# 320 fF at sign-off's slow corner, over the 300 fF limit.
-FLOW_TOOL_VARS_me_top_tree = \
-	CTS_ARGS='-sink_clustering_enable -sink_clustering_size 8 -repair_clock_nets -max_skew 0.3 -distance_between_buffers 500'
+# The top's trunk and region drivers are the flow's own (PRE_CTS_TCL),
+# which runs the tree builder below them with CLOCK_TREE_ARGS, so the
+# stock step keeps that tree. The builder takes no inverters, since the
+# stock step clones a tree's inverters beside their loads before its own
+# tree step, which left nets of 48 loads (run t52).
+FLOW_TOOL_VARS_me_top_tree = CTS_ARGS='-keep_tree' \
+	CLOCK_TREE_ARGS='-sink_clustering_size 8 -max_skew 0.1 -no_inverters'
 
 # The router's line for the overflow that an incremental route leaves
 # after a repair, with its tracks as the first group; the gate on the
