@@ -332,7 +332,11 @@ top_report = $(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/common/report.tc
 	$(if $(filter-out 3_%,$(1)),$(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/me_top/clock_branches.tcl \
 	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=clock_branches_$(1) run > $(TOP_DIR)/clock_branches_$(1).log 2>&1 \
 	    || { tail -40 $(TOP_DIR)/clock_branches_$(1).log; exit 1; }; \
-	cp $(TOP_REPORTS)/$(1)_clock_branches.rpt $(TOP_DIR)/;) \
+	cp $(TOP_REPORTS)/$(1)_clock_branches.rpt $(TOP_DIR)/; \
+	$(call flow_make,me_top) RUN_SCRIPT=$(CURDIR)/flow/me_top/clock_regions.tcl \
+	REPORT_STAGE=$(1) RUN_LOG_NAME_STEM=clock_regions_$(1) run > $(TOP_DIR)/clock_regions_$(1).log 2>&1 \
+	    || { tail -40 $(TOP_DIR)/clock_regions_$(1).log; exit 1; }; \
+	cp $(TOP_REPORTS)/$(1)_clock_regions.rpt $(TOP_DIR)/;) \
 	cp $(TOP_REPORTS)/$(1)_summary.rpt $(TOP_REPORTS)/$(1)_setup.rpt $(TOP_REPORTS)/$(1)_hold.rpt \
 	    $(TOP_REPORTS)/$(1)_crossbar.rpt $(TOP_DIR)/; \
 	sed 's/^/  /' $(TOP_DIR)/$(1)_summary.rpt $(TOP_DIR)/$(1)_crossbar.rpt
@@ -399,6 +403,10 @@ $(TOP_DIR)/global_route.done: $(TOP_DIR)/placed.def flow/common/layer_use.py \
 	@touch $@
 
 grt-top: $(TOP_DIR)/global_route.done
+
+# The reports of one stage again, from its database
+report-top-%:
+	@$(call top_report,$*)
 
 # ------------------------------------------------------------------
 # Top from global route to GDS

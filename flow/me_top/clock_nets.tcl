@@ -60,3 +60,76 @@ proc prune_clock_net { net } {
     set net $input
   }
 }
+
+proc late_arrival { iterm } {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# Register clock pins below a net, through tree cells and clock gates
+proc registers_below { net } {
+  set pins {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [is_tree_cell $inst] || [$inst findITerm GCLK] ne "NULL" } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif { [is_register $inst] } {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { iterms } {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr { $total + [late_arrival $iterm] }]
+  }
+  return [expr { $total / [llength $iterms] }]
+}
+
+proc load_count { net } {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
+# Clock input of a tree cell or a clock gate
+proc head_of { inst } {
+  set input [$inst findITerm A]
+  if { $input eq "NULL" } {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+# The platform's clock wire (2.49 ohm/um, 0.145 fF/um) is far from the
+# routed clock nets of run t54, which the router took to upper layers:
+# the trunk nets read about 0.5 ohm/um and 0.25 fF/um extracted, so the
+# tree's own steps estimate clock wires with those figures.
+proc clock_wire_rc { } {
+  set_wire_rc -clock -resistance 5.0e-4 -capacitance 2.5e-4
+}
+
+# A clock net within the fanout limit and with its capacitance, scaled
+# as at sign-off's slow corner, under 90% of the cells' limit, on the
+# wires last estimated
+proc net_fits { net } {
+  if { [load_count $net] > 8 } {
+    return 0
+  }
+  set capacitance [get_property [get_nets [$net getName]] capacitance]
+  return [expr { $capacitance * 1.12 <= 0.27 }]
+}

@@ -87,7 +87,11 @@ export POST_DETAIL_PLACE_TCL        = $(LEVEL_DIR)/place_repair.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_plan.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
+# Planned lead of each bank SRAM's clock over its data registers at the
+# slow corner, in ns (specification, section 10.1)
+export BANK_CLOCK_ADVANCE     = 0.80
 export HOLD_SLACK_MARGIN      = 0.1
 
 # ------------------------------------------------------------------
@@ -120,6 +124,8 @@ export FILL_CELLS                   = sg13g2_fill_1 sg13g2_fill_2
 export PRE_DENSITY_FILL_TCL  = $(LEVEL_DIR)/eco.tcl
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/fill_check.tcl
 export ECO_SCRIPT            = $(REPO_DIR)/flow/me_engine/eco.tcl
+# Rounds of the clock trim on the routed database before the ECO
+export CLOCK_TRIM_ROUNDS     = 6
 export ECO_WIRE_FACTOR       = 1.12
 export ECO_SETUP_MARGIN      = 0.3
 # The ECO times hold on nominal extraction, which read +0.051 ns where

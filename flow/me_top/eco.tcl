@@ -16,6 +16,7 @@ proc read_spef { args } {
   read_spef_nominal {*}$args
 }
 
+source [file join [file dirname [info script]] clock_trim.tcl]
 source $::env(ECO_SCRIPT)
 
 rename read_spef {}

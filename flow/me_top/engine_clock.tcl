@@ -140,6 +140,9 @@ set rule "NULL"
 foreach engine $engines {
   set clock_pin [[lindex $engine 1] findITerm clk]
   set net [$clock_pin getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
   if { [$net getNonDefaultRule] ne "NULL" } {
     set rule [$net getNonDefaultRule]
   }
@@ -243,6 +246,9 @@ foreach tap $taps {
   foreach master $root_cells {
     $root swapMaster [[ord::get_db] findMaster $master]
     estimate_parasitics -placement
+    if { [info procs net_fits] ne "" && ![net_fits $tap] } {
+      continue
+    }
     set error [expr { [mean_arrival $engine_clocks] + $insertion - [mean_arrival $facing_clocks] }]
     utl::info FLW 947 [format "engine clock: tap %s, root %s, engine registers %+.3f ns from the facing ones" \
       [$tap getName] $master $error]

@@ -179,6 +179,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# With BROADCAST_REGION set, the registers that drive the engines'
+# candidate inputs and the core reset synchronizer stand in a region on
+# the channel's south rows over the middle of the engine row, as in run
+# t45, which tested the clock tree's dependence on placement.
+if { [info exists ::env(BROADCAST_REGION)] && $::env(BROADCAST_REGION) } {
+  set middle [expr { ([lindex $engines 1 1] + [lindex $engines 2 0]) / 2 }]
+  make_region broadcast [expr { $middle - [microns 80] }] $channel_low [expr { $middle + [microns 80] }] \
+    [expr { $channel_low + [microns 80] }]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "me_engine" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if { ![string match "cand_*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL" } {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        set source [$driver getInst]
+        if { [$driver isOutputSignal] && [[$source getMaster] isSequential] && [$source getGroup] eq "NULL" } {
+          [dict get $regions broadcast] addInst $source
+          dict incr members broadcast
+          dict lappend registers broadcast $source
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [regexp {^u_core_reset\.} [$inst getName]] && [$inst getGroup] eq "NULL" } {
+      [dict get $regions broadcast] addInst $inst
+      dict incr members broadcast
+      dict lappend registers broadcast $inst
+    }
+  }
+}
+
 # Logic in front of each region's registers, back to the next register,
 # macro or port. A cell that feeds two regions joins neither.
 proc fan_in { inst } {
