@@ -6,7 +6,7 @@
 .PHONY: own-signoff own-bad-cases own-cases \
 	own-scan-engine own-scan-top own-timing-engine own-timing-flat own-utilization \
 	own-channels own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top \
-	own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
+	own-clock-arrival own-clock-arrival-bad-case own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
 	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case
 
 OWN_DIR       := build/signoff/own
@@ -288,13 +288,56 @@ own-clock-slew-bad-case:
 	@echo "the clock-pin slew check fails on $(OWN_CASES)/me_engine.clock_slew.sdc, as it must"
 
 # ------------------------------------------------------------------
+# clk arrival across both levels
+# ------------------------------------------------------------------
+
+# Limits of the specification's clock distribution, by corner: spread of
+# the top's registers, spread of the four engines' mean arrivals, mean
+# arrival over both levels (limited at the slow corner only), and each
+# bank SRAM's advance over its data registers with its tolerance
+OWN_ARRIVAL_LIMITS := slow {top_spread 0.25 engine_reference_spread 0.05 insertion 2.838 \
+	advance_planned 0.80 advance_tolerance 0.1} \
+	fast {top_spread 0.12 engine_reference_spread 0.05 insertion none \
+	advance_planned 0.35 advance_tolerance 0.1}
+OWN_ARRIVAL_CORNERS := slow fast
+
+# own_arrival_session DIR,CORNER,EXTRA_SDC
+own_arrival_session = ARRIVAL_OUT=$(strip $(1)) ARRIVAL_CORNER=$(strip $(2)) ARRIVAL_LIBS="$(own_libs_$(strip $(2)))" \
+	ARRIVAL_SDC=constraints/me_top.func.sdc ARRIVAL_EXTRA_SDC=$(strip $(3)) \
+	ARRIVAL_NETLISTS="$(OWN_ENGINE_NETLIST) $(OWN_TOP_NETLIST)" \
+	ARRIVAL_SPEF=$(OWN_TOP_SIGNOFF)/$(own_spef_$(strip $(2))) \
+	ARRIVAL_ENGINE_SPEF=$(OWN_ENGINE_SIGNOFF)/$(own_spef_$(strip $(2))) \
+	$(call run_layout_script,scripts/signoff/clock_arrival.tcl,$(1)/func_$(strip $(2)).log) \
+	    > $(1)/func_$(strip $(2)).out 2>&1 || grep -h "^FAIL" $(1)/func_$(strip $(2)).out | sed 's/^/  /' || true;
+
+own_arrival_summary = ARRIVAL_SUMMARY=1 ARRIVAL_OUT=$(strip $(1)) ARRIVAL_CORNERS="$(OWN_ARRIVAL_CORNERS)" \
+	ARRIVAL_LIMITS="$(OWN_ARRIVAL_LIMITS)" tclsh scripts/signoff/clock_arrival.tcl
+
+own-clock-arrival:
+	@rm -rf $(OWN_DIR)/arrival; mkdir -p $(OWN_DIR)/arrival
+	@$(foreach corner,$(OWN_ARRIVAL_CORNERS),$(call own_arrival_session,$(OWN_DIR)/arrival,$(corner),))
+	@$(call own_arrival_summary,$(OWN_DIR)/arrival)
+
+# One clock gate of each engine's result queue 0.6 ns late, as a branch
+# with a slow buffer would make it
+own-clock-arrival-bad-case:
+	@rm -rf $(OWN_DIR)/cases/arrival; mkdir -p $(OWN_DIR)/cases/arrival
+	@$(foreach corner,$(OWN_ARRIVAL_CORNERS),$(call own_arrival_session,$(OWN_DIR)/cases/arrival,$(corner),\
+	    $(OWN_CASES)/me_top.late_gate.sdc))
+	@$(call own_expect_failure,clock_arrival,$(OWN_DIR)/cases/arrival.log,^FAIL clock_arrival: [0-9]+ figures over,\
+	    $(call own_arrival_summary,$(OWN_DIR)/cases/arrival))
+	@grep -E "top register spread" $(OWN_DIR)/cases/arrival.log | head -1
+	@echo "the clock arrival check fails with $(OWN_CASES)/me_top.late_gate.sdc, as it must"
+
+# ------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------
 
 OWN_CHECKS := own-scan-engine own-scan-top own-timing-engine own-timing-flat own-utilization own-channels \
-	own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top
+	own-topmetal2 own-ir-split own-north-pins own-clock-slew-engine own-clock-slew-top own-clock-arrival
 OWN_BAD_CASES := own-scan-bad-case own-timing-bad-case own-utilization-bad-case own-channels-bad-case \
-	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case
+	own-topmetal2-bad-case own-ir-split-bad-case own-north-pins-bad-case own-clock-slew-bad-case \
+	own-clock-arrival-bad-case
 
 own-signoff:
 	@failed=0; \
