@@ -105,3 +105,18 @@ t48,me_top,synthesis of the frozen RTL (20817 cells),t47 with tree cells left dr
 t48,me_top,synthesis of the frozen RTL (20817 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.243,0.000,0.115,0,0,788694,n/a,engine_clock_branch.rst
 e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.1 from a clean clone of 7530474 (SIGNOFF PASS at the release bars; record check passed),signoff,0.789,0.000,0.092,0,0,270041,n/a,engine_clock_branch.rst
 t48,me_top,synthesis of the frozen RTL (20817 cells),release run of 1.1 from a clean clone of 7530474 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t48's),signoff,0.243,0.000,0.115,0,0,788694,n/a,engine_clock_branch.rst
+t49,me_top,synthesis of the frozen RTL (20817 cells),designed trunk and region drivers; gates' trees built with the regions' (flow),5_1_grt,0.613,0.000,0.097,2,not run,938562,77.3,clock_distribution.rst
+t50,me_top,synthesis of the frozen RTL (20817 cells),t49 with the gates' trees built first (flow),5_1_grt,0.867,0.000,not recorded,0,not run,not recorded,not recorded,clock_distribution.rst
+t51,me_top,synthesis of the frozen RTL (20817 cells),one driver for each column's gates and delay buffers to the latest group (flow),5_1_grt,0.966,0.000,not recorded,2,not run,not recorded,not recorded,clock_distribution.rst
+t52,me_top,synthesis of the frozen RTL (20817 cells),gates in their regions and late gates moved to the trunk (flow),5_1_grt,1.239,0.000,0.097,1,not run,not recorded,not recorded,clock_distribution.rst
+t52,me_top,synthesis of the frozen RTL (20817 cells),stopped in the ECO: 2037 hold misses on cloned tree inverters; legalization 615 sites short (flow),5_route,0.613,0.000,0.041,1,not recorded,not recorded,not recorded,clock_distribution.rst
+t53,me_top,synthesis of the frozen RTL (20817 cells),t52 with a tree of buffers only; sign-off timing groups only; spread 0.715 ns,signoff,0.377,0.000,0.056,not recorded,not run,not recorded,n/a,clock_distribution.rst
+t54,me_top,synthesis of the frozen RTL (20817 cells),t53 with the trim on the routed database; sign-off timing groups only; spread 0.625 ns,signoff,0.122,0.000,0.097,not recorded,not run,not recorded,n/a,clock_distribution.rst
+t55,me_top,synthesis of the frozen RTL (20817 cells),root buffers and measured clock wire; sign-off timing groups only; spread 0.456 ns,signoff,0.204,0.000,0.079,not recorded,not run,not recorded,n/a,clock_distribution.rst
+t56,me_top,synthesis of the frozen RTL (20817 cells),groups on column nets only; the ECO split column 1's net; sign-off not completed,6_final,not recorded,not recorded,not recorded,not recorded,not run,not recorded,not recorded,clock_distribution.rst
+t57,me_top,synthesis of the frozen RTL (20817 cells),a feeder per column; sign-off timing groups only; spread 0.276 ns,signoff,0.746,0.000,0.110,0,not run,not recorded,n/a,clock_distribution.rst
+t58,me_top,synthesis of the frozen RTL (20817 cells),t57 with the trim's size changes and 70% steps; sign-off timing groups only; spread 0.322 ns,signoff,0.306,0.000,0.107,0,not run,not recorded,n/a,clock_distribution.rst
+t59,me_top,synthesis of the frozen RTL (20817 cells),channel halves on their own drivers and SRAMs trimmed to the plan (flow),5_1_grt,0.521,0.000,0.099,0,not run,811721,75.3,clock_distribution.rst
+t59,me_top,synthesis of the frozen RTL (20817 cells),channel halves on their own drivers and SRAMs trimmed to the plan (flow),6_final,0.603,0.000,0.122,0,0 (router),829738,75.6,clock_distribution.rst
+t59,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; spread 0.214 ns,signoff,0.339,0.000,0.120,0,not run,829738,n/a,clock_distribution.rst
+t60,me_top,synthesis of the frozen RTL (20817 cells),t59 with the region of t45; 15 tracks accepted at global route; sign-off timing groups only; spread 0.369 ns,signoff,0.292,0.000,0.114,15,not run,not recorded,n/a,clock_distribution.rst

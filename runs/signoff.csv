@@ -15,16 +15,16 @@ me_engine,timed_endpoints,16687
 me_engine,wire_length_um,609208
 me_top,bench_cycles_per_candidate,40
 me_top,bench_cycles_per_candidate_half_input,40.53
-me_top,cell_area_um2,788694
+me_top,cell_area_um2,829738
 me_top,core_area_um2,2.63454e+06
 me_top,die_area_um2,6.50817e+06
 me_top,excepted_endpoints,8815
 me_top,exceptions,15
-me_top,hold_slack_ns,0.114879
+me_top,hold_slack_ns,0.120271
 me_top,max_delays_ns,8.474
 me_top,period_ns,8.474
-me_top,power_mw,175.572
-me_top,setup_slack_ns,0.243185
+me_top,power_mw,182.283
+me_top,setup_slack_ns,0.339142
 me_top,synth_cells,20817
 me_top,timed_endpoints,54160
-me_top,wire_length_um,5.8512e+06
+me_top,wire_length_um,5.84911e+06
