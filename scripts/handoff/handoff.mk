@@ -14,7 +14,7 @@
 # them on the command line. The commit is checked against every source
 # that sign-off read.
 HANDOFF_ENGINE_RUN     ?= e9
-HANDOFF_TOP_RUN        ?= t48
+HANDOFF_TOP_RUN        ?= t59
 HANDOFF_COMMIT         ?= $(shell git rev-parse --short HEAD)
 HANDOFF_VIEWS_COMMIT   ?= $(HANDOFF_COMMIT)
 HANDOFF_ENGINE_SIGNOFF ?= build/signoff/me_engine
