@@ -53,8 +53,9 @@ buffers and ties (sign-off of run e9, synthesized with the port budgets of secti
 top 20,817, 19,468 without buffers and ties (sign-off of run t48, whose synthesis is that of run
 t43). The engine is 18% under its estimate and the top 50% over it, so the design holds 68,708
 cells without buffers and ties with the four engines (sign-off of run t48), before scan and
-repair. At its own level the routed top of run t48 holds 36,465 placed cells with 788,694 um2 of
-cell area.
+repair. At its own level the routed top of run t59 holds 36,661 placed cells with 829,738 um2 of
+cell area (the flow's figures), against 36,465 cells and 788,694 um2 in run t48 before the designed
+clock distribution.
 
 ------------
 2 Parameters
@@ -454,24 +455,90 @@ Clock        Frequency  Period    Clocks
 
 Wide registers with an enable (reference staging, accumulators, queues, status counters and
 result registers) sit behind ``me_clock_gate`` instances, the kit's gate with test enable, whose
-test enable is tied to ``scan_en``.
+test enable is tied to ``scan_en``. The top has 69 gates on ``clk``, and 6,938 of its 8,376
+registers on ``clk`` sit behind one of them. ``ctl_clk`` clocks 103 registers at the west end of
+the north strip and keeps the tree builder's own tree, with 5 ps of skew.
 
-The top's clock tree is built by the flow's tree builder for the top's registers, banks and clock
-gates. The four engine clock pins hang on a branch of their own, which a flow script builds after
-the tree. The branch starts at a root on a trunk net of the tree and holds two drivers side by
-side above the middle of the engine row, one buffer over the middle of each engine pair, 860 um
-from the middle, and one buffer over each engine's clock pin. These cells are all of one size, so
-every path from the root to an engine pin has the same cells and wire lengths. The branch keeps
-the tree's non-default rule.
+The top's distribution of ``clk`` is designed from the floorplan (section 9.2). ``clk`` enters on
+the south edge in the plain channel between engines 1 and 2, on the die's centre line, so the
+trunk's west and east halves are mirror images. Rows exist only in the crossbar channel and the
+north strip, so the pin's wire runs 1,073 um unbuffered through the engine row, the escape
+channel and the gap between banks 3 and 5 to the root on the channel's south row. The levels of
+the distribution are listed below from the root down. Every cell is an ``sg13g2_buf_16`` except
+the root, an ``sg13g2_buf_8`` that keeps the load at the end of the pin's wire small.
 
-The tap on the trunk and the size of the root are chosen so that the engines' registers, behind
-the 1.000 ns insertion delay of the engine's slow view, come nearest the mean arrival of the 2,879
-top registers that face the engine ports. In run t48 they lie 0.016 ns from that mean. Every trunk
-net longer than 1,250 um gets one buffer per load beside its driver before timing repair. The ECO
-buffers the far half of the loads of a clock net over its capacitance limit, and on the trunk net
-that parts the tree into its halves this clocked the west half of the die 0.21 ns late in run t43.
-With a buffer for each load beside the driver, each half takes the same delay, and the ECO no
-longer clocks one half of the die late.
+=====================  ==========================================  ================================
+Level                  Placed                                      Drives
+=====================  ==========================================  ================================
+root                   channel's south row, at the pin's x         the two root buffers
+west and east root     beside the root                             one trunk driver each, 1,060 um
+buffers                                                            away
+west and east drivers  channel's middle row, half way between      two column drivers each, 430 um
+                       columns 0 and 1 and between 2 and 3         away
+column driver p        channel's middle row, centre of column p    feeder p, the drivers of the
+                                                                   channel's two halves and of
+                                                                   bank 2p+1's data gate
+feeder p               channel's north rows, centre of column p    the drivers of the north strip
+                                                                   and of bank 2p's data gate
+region drivers         centre of their sinks                       the tree builder's tree below
+engines' branch        a root on a trunk net, two drivers, pair    the four engine clock pins
+                       and pin buffers over the engine row
+=====================  ==========================================  ================================
+
+A column has five region drivers: the north strip, the west and east halves of the channel (the
+free registers of the channel and of the bank bands, and the channel's clock gates), and the data
+gate of each of its two banks. Registers and gates go to a region by their placement, the bank
+data gates by their placement group. The root's two trunk nets together would carry about
+0.31 pF, and a column driver's net to the north strip, both bank bands and the channel about
+1,000 um of wire, both over the cells' capacitance limit of 0.30 pF, hence the root buffers and
+the feeders. Every net of the distribution stays under 90% of that limit at sign-off's slow
+corner, and the ECO splits none (run t59).
+
+The tree builder then builds the tree below each clock gate, with buffers only, and after that
+the tree below each region driver, whose sinks are the region's free registers and gates. It
+balances each gate by the delay of the gate and its tree. The builder takes no inverters, because
+the flow clones a tree's inverters beside their loads before its own tree step, which gave clock
+nets of 48 loads in run t52.
+
+Each region driver heads a group of registers. A balance step on estimated wires sets the target,
+the latest group mean at the slow corner with each group on its earliest allowed net, and gives
+every group the delay buffers (``sg13g2_buf_1`` to ``sg13g2_buf_16``, chosen one at a time beside
+the driver) that bring its mean nearest the target. A gate whose registers are still later than
+the target moves up to its column driver's or feeder's net. The estimate takes the clock wire at
+0.5 ohm/um and 0.25 fF/um, read from the routed trunk nets of run t54, because the platform's
+2.49 ohm/um and 0.145 fF/um put the routed trunk up to 0.4 ns away from its estimate (run t53).
+
+A trim step then times every group on the routed database's extraction, scaled as at sign-off's
+slow corner. Its target is the latest mean that a group reaches without its delay buffers. Each
+group takes the one change to its delay buffers (another size, one more or one fewer) whose
+estimated change in delay comes nearest 70% of its distance from the target, and the engines'
+branch is a group too, its registers behind the 1.000 ns insertion delay of the engine's slow
+view. Each bank SRAM takes the clock net above its data gate that brings its advance nearest the
+plan (section 10.1). The changed nets are routed again and the step repeats on a new extraction,
+at most six times, until every group lies within 20 ps of the target and every SRAM within 40 ps
+of its planned advance. The ECO that follows changes no clock net.
+
+The limits on the distribution and the figures of run t59 are listed below. The figures come from
+the project's clock check (``make own-signoff``) on the sign-off parasitics, flat across both
+levels, in ``func``, and the check fails on any figure over its limit. The insertion delay is the
+mean arrival over the registers of both levels. The spread follows from the trees below the
+drivers, whose registers span up to 0.12 ns, and from the trim's 20 ps.
+
+==========================================  ===============  ===============  =================
+Figure                                      Slow corner      Fast corner      Run t48 (slow,
+                                                                              fast)
+==========================================  ===============  ===============  =================
+spread over the top's registers, limit      0.214, 0.25      0.081, 0.12      0.589, 0.223
+spread of the four engines' means, limit    0.023, 0.05      0.015, 0.05      0.019, 0.014
+insertion delay, limit                      2.789, 2.838     1.199, none      2.838, 1.184
+bank SRAM advance, planned within 0.1       0.759 to 0.833,  0.333 to 0.361,  0.278 to 0.442,
+                                            0.80             0.35             0.105 to 0.165
+==========================================  ===============  ===============  =================
+
+All figures are in ns. The insertion delay is limited at the slow corner only, where it was 2.838
+ns in release 1.1 (run t48). At the fast corner it is 1.199 ns against 1.184 ns in run t48,
+because the engines' branch is matched to the top at the slow corner and their registers come
+0.03 ns after the top's at the fast corner.
 
 8.2 Resets
 ==========
@@ -686,7 +753,8 @@ cleared with zero router violations (run record "Release closure", section 2). T
 clock branch (section 8.1) changed the channel's track use, and from run t44 on the global route
 has no overflow, with Metal3 and Metal5 at most 59.9% at the column boundaries (run record
 "Engine clock branch and port budgets", section 5). Detailed routing of run t48 ends with zero
-router violations. The target of zero overflow at global route is therefore met, and ``make
+router violations, and so do the global and detailed routes of run t59 with the designed clock
+distribution. The target of zero overflow at global route is therefore met, and ``make
 signoff`` again starts detailed routing only from a global route without overflow.
 
 ------------------
@@ -714,11 +782,28 @@ left for the output wire and the clock skew                  1.009
 ===========================================================  ==========
 
 About 1.0 ns is left. The 64 data registers and the valid and tag registers of each bank therefore
-sit within 100 um of its pins, with no logic between, and the SRAM clock arrives no later than
-theirs. The long-haul cycles n+2 and n+4 carry up to about 3.5 mm of repeated wire each, with
-about 7 ns available. At the global route of run t19 the bank read keeps 1.47 to 1.70 ns after
-the clock tree, more than the budget, because the tree clocks every bank 0.58 to 1.00 ns ahead of
-its data registers.
+sit within 100 um of its pins, with no logic between, and the SRAM clock arrives ahead of theirs.
+The long-haul cycles n+2 and n+4 carry up to about 3.5 mm of repeated wire each, with about 7 ns
+available.
+
+The SRAM's clock leads its data registers' by a planned advance. The read side gains what the
+advance gives, and the request cycle n+2, which ends at the SRAM's pins, loses it. That cycle kept
+3.2 ns of slack in run t48, so the read side sets no upper bound that matters. The write side
+sets the lower bound. The loader's queue and the bank select launch into the SRAM's data, mask,
+address and enable pins, whose hold at the fast corner is up to 0.41 ns (``A_DIN``, ``A_BM``) at
+the smallest slew, plus 0.05 ns of hold uncertainty. A register's clock-to-output at the fast
+corner is about 0.13 ns, so with no delay on the path the advance must be at least
+0.41 + 0.05 - 0.13 = 0.33 ns at the fast corner, or hold repair must pad every such path. The
+planned advance is 0.35 ns at the fast corner. The tree's delays at the slow corner are about
+2.3 times those at the fast corner, which makes 0.80 ns at the slow corner. Both hold within
+0.1 ns.
+
+The bank's data gate and its tree, an ``sg13g2_slgcp_1`` driving the buffers of 64 registers along
+the bank's pin edge, take about that long, so each SRAM hangs on the clock net above its data
+gate (section 8.1). In run t59 the advance is 0.759 to 0.833 ns at the slow corner and 0.333 to
+0.361 ns at the fast corner, and each bank read keeps about 1.8 ns of slack at the flow's timing.
+Release 1.1 (run t48) clocked the banks 0.28 to 0.44 ns ahead by the tree builder's placement
+alone, which nothing planned or checked.
 
 10.2 Engine ports
 =================
@@ -764,13 +849,13 @@ and the input's budget. Each output's clock-to-output in that copy is the insert
 the period less the output's budget. The top's repair therefore treats every budget as a timing
 check. Sign-off, flat timing and the hand-off views use the engine's own views.
 
-In run t48 every engine port meets its group's budget in all four placements, with a least margin
-of +0.531 ns (``rreq_valid`` out of ``u_engine0``). The engines' references, the mean clock
-arrival at each engine's registers, lie between 2.666 and 2.684 ns at the slow corner and between
-1.120 and 1.133 ns at the fast corner, within 0.018 ns and 0.013 ns of each other. In release 1.0
-(run t43) nine port paths exceeded their budgets by up to 0.750 ns, because the ECO split the
-trunk net that parts the clock tree into its halves on one side only and clocked the west half
-0.21 ns late (section 8.1).
+In run t59 every engine port meets its group's budget in all four placements, with a least margin
+of +0.629 ns (``res_valid`` out of ``u_engine0``). The engines' references, the mean clock arrival at each engine's registers,
+lie within 0.022 ns of each other at the slow corner and 0.014 ns at the fast corner. In release
+1.0 (run t43) nine port paths exceeded their budgets by up to 0.750 ns, because the ECO split the
+trunk net that parted the clock tree into its halves on one side only and clocked the west half
+0.21 ns late. The designed distribution of release 1.2 keeps every clock net under its
+capacitance limit, so the ECO splits none (section 8.1).
 
 10.3 Top-level ports
 ====================
@@ -784,7 +869,7 @@ straight to or from a register in the north strip.
 ====================
 
 Both levels are routed and signed off on extracted wires at the slow, typical and fast corners,
-the engine in run e9 and the top in run t48 on the views of run e9. Setup is at the slow corner
+the engine in run e9 and the top in run t59 on the views of run e9. Setup is at the slow corner
 and hold at the fast corner, both with 5% OCV. The earlier runs stay in the table below as the
 history of the timing. The top's figures of runs t19 and t20 rest on global-route parasitics and
 on the engine views named with each run, and run t29 is a routed top timed by the flow on
@@ -806,6 +891,8 @@ t42    me_top      sign-off, extracted (e9 views)                  +0.128      0
 t43    me_top      sign-off, extracted (e9 views), hold margin     +0.130      0.000      +0.025
 t48    me_top      sign-off, extracted (e9 views), engine branch   +0.243      0.000      +0.115
                    and budget view
+t59    me_top      sign-off, extracted (e9 views), designed clock  +0.339      0.000      +0.120
+                   distribution
 =====  ==========  ==============================================  ==========  =========  ==========
 
 The engine's worst setup path at the sign-off of run e9 lies inside the normalization
@@ -813,27 +900,27 @@ The engine's worst setup path at the sign-off of run e9 lies inside the normaliz
 input register. Sign-off reads a clock skew of 0.144 ns over every register, and a port skew of
 0.087 ns and a clock latency of 1.378 ns at the slow corner.
 
-The top's sign-off of run t48 meets setup and hold in both modes at every corner, with a TNS of
-0. Its worst setup path is the crossbar's long haul from the data register of bank 0 to the
-return station of engine 3, across the die's width (``u_xbar.g_bank[0].u_bank.data[16]`` to
-``u_xbar.g_return[3].u_station.rret_data[16]``). Its worst hold path at the fast corner is a
-window write into bank 7, from the loader's queue (``u_loader.g_queue[3].u_queue.head_data[67]``)
-to the ``A_DIN[3]`` pin of the bank's SRAM. Sign-off reads a clock skew of 0.561 ns over every
-register, a clock latency of 2.735 ns at the slow corner and a clock-pin slew of 74.5 ps at the
-typical corner, against 150 ps. Its worst port skew, 0.309 ns, lies in ``shift``, where 1.2 ns is
-allowed, and in ``func`` it is 0.276 ns at the slow corner against 0.5 ns.
+The top's sign-off of run t59 meets setup and hold in both modes at every corner, with a TNS of
+0. Its worst setup path is still the crossbar's long haul from a bank data register of bank 0 to
+the return station of engine 3 (``u_xbar.g_bank[0].u_bank.data[31]`` to
+``u_xbar.g_return[3].u_station.rret_data[31]``), and its worst hold path at the fast corner runs
+from bank 7's read valid register into the merge's queue of engine 3. Sign-off reads a clock skew of 0.204 ns over every register, a clock latency of
+2.620 ns at the slow corner and a clock-pin slew of 57.4 ps at the typical corner, against
+150 ps. Its port skew is 0.065 ns in ``func`` at the slow corner and 0.118 ns in ``shift``,
+against 0.5 ns and 1.2 ns. Run t48 of release 1.1 read +0.243 ns of setup, +0.115 ns of hold, a
+clock skew of 0.561 ns and port skews of 0.276 and 0.309 ns.
 
 Run t42 read hold +0.0015 ns, and the project's flat timing of it missed hold by 0.024 ns at the
 fast corner, from ``px_valid`` into the loader. Run t43 therefore gave the ECO a hold margin of
 0.1 ns, which the top's flow keeps, and read hold +0.025 ns.
 
-Flat timing across both levels (``make own-signoff``) times the top of run t48 with the netlist
+Flat timing across both levels (``make own-signoff``) times the top of run t59 with the netlist
 and parasitics of engine run e9 in both modes at the slow and fast corners, with the six-cycle
-read path from every bank to every engine. In the release run of 1.1 it gives setup +0.245 ns
-at the slow corner and hold +0.109 ns at the fast corner, both in ``func``, and meets all 80
-read-path stages (run record "Engine clock branch and port budgets", section 6). The top's side
-of every engine port in every placement comes from the same flat timing (integration notes,
-section 6.3), and in run t48 every port meets its budget (section 10.2).
+read path from every bank to every engine. In the release run of 1.2 it gives setup
++0.340 ns at the slow corner and hold +0.109 ns at the fast corner, both in ``func``, and
+meets all 80 read-path stages (run record "Top clock distribution", section 7). The top's side of
+every engine port in every placement comes from the same flat timing (integration notes, section
+6.3), and in run t59 every port meets its budget (section 10.2).
 
 --------
 11 Power
@@ -880,9 +967,11 @@ Level    Analysis                                        Drop            Run
 =======  ==============================================  ==============  =====================
 engine   sign-off, fed where the top's TopMetal2 straps  0.034%          e9, 19.4 mW on the
          cross the engine's TopMetal1 straps             (0.40 mV)       workload
-top      sign-off, each TopMetal2 strap fed at its two   1.03%           t48, 175.6 mW on the
-         ends, engines included                          (12.3 mV)       workload, engines
+top      sign-off, each TopMetal2 strap fed at its two   1.07%           t59, 182.3 mW on the
+         ends, engines included                          (12.9 mV)       workload, engines
                                                                          included
+top      the same                                        1.03%           t48, 175.6 mW on the
+                                                         (12.3 mV)       workload
 top      the same                                        1.035%          t43, 174.9 mW on the
                                                          (12.4 mV)       workload
 top      the same                                        0.97%           t35
@@ -897,12 +986,14 @@ top      the flow's estimate, default activity,          1.21%           t19
 top      the same, two strap pairs a column              10.75%          t16, not kept
 =======  ==============================================  ==============  =====================
 
-In run t48 the top's VDD drops 1.03% and its VSS 0.73% (8.8 mV). The worst drops of the two
-levels add to 1.06% on VDD (0.034% and 1.028%) and 0.76% on VSS (0.030% and 0.731%) in runs e9
-and t48, within the 3% per rail. Run t40 joined each channel rail to every other strap only, to
+In run t59 the top's VDD drops 1.07% and its VSS 0.70% (8.5 mV). The worst drops of the two
+levels add to 1.11% on VDD (0.034% and 1.073%) and 0.74% on VSS (0.030% and 0.705%) in runs e9
+and t59, within the 3% per rail. The designed clock distribution of run t59 takes 15.1 mW of
+clock power against 8.5 mW in run t48, from its delay buffers and the drivers' own trees, and
+the top's power rises from 175.6 to 182.3 mW. Run t40 joined each channel rail to every other strap only, to
 free routing tracks in the channel, and its rails' own drop took the top over its 1.5% (run
 record "Release closure", section 2), so every rail stays joined at every strap. Both supply
-nets pass the grid checks of the sign-offs of runs e9 and t48.
+nets pass the grid checks of the sign-offs of runs e9 and t59.
 
 ---------------------
 12 Verification plan
@@ -918,7 +1009,7 @@ interface specification, checks every result against a model of the specificatio
 engines where they stand. Its twelve runs, selected by ``+test=NAME``, are listed below. All
 twelve pass on the frozen RTL (commit ``5a1ec36``) with flops starting at 0 (``tb/run.sh``, seed
 1), and the sign-off of run e9 runs all twelve again on the synthesized and the routed engine
-netlists from three random start states and from all ones, and the sign-off of run t48 on the
+netlists from three random start states and from all ones, and the sign-off of run t59 on the
 top's synthesized and routed netlists in the same way. Every one of these runs passes.
 
 ======================  ============================================================================
@@ -985,7 +1076,7 @@ the design, whose crossbar returns no faulty tag. The simulator switches asserti
 whole testbench at once, so the streams of ``me_top`` stay idle in that run while the return
 check's assertion is off. The run passes on the frozen RTL from flops at 0, from all ones and from
 random start states 1 to 6 (commit ``e549c6d``), and on the synthesized and routed netlists of
-both levels in the sign-offs of runs e9 and t48.
+both levels in the sign-offs of runs e9 and t59.
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
@@ -1003,7 +1094,7 @@ every read stays in its block's window, and that ``rreq_pair`` matches the owner
 
 The checks beyond the testbench runs and their results on the frozen RTL are listed below. The
 coverage and mutant figures come from the sign-off command's coverage and mutant checks in the
-sign-offs of runs e9 and t48. The scan figures come from the project's own check on the netlists
+sign-offs of runs e9 and t59. The scan figures come from the project's own check on the netlists
 of runs e8 and t34, whose flop counts the frozen RTL fixes. Coverage runs in CI from commit
 ``a4a0b46`` on.
 
@@ -1035,15 +1126,18 @@ The project's own sign-off scripts (``make own-signoff``, in ``scripts/signoff/`
 sign-off command does not measure: the scan shift simulation of every chain, flat timing per mode
 and corner with the six-cycle read path at the top, the engine's utilization at its floorplan,
 the channels between engines, TopMetal2 spacing on long runs, the split of the IR-drop limit, the
-north pin order, and the clock-pin slew where the constraints limit it. At the top the scan chain
+north pin order, the clock-pin slew where the constraints limit it, and the flat ``clk`` arrival at
+every register of both levels against the limits of section 8.1. At the top the scan chain
 check also requires chain 2e + k to run through chain k of engine e and hold no other engine's
 flops. ``make own-bad-cases`` shows each script failing on a generated bad input, the scan flush
-among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong, and the
-reset capture on an engine copy with one clear pin tied high.
+among them with ``test_mode`` at 0, where 8 bits of each engine chain come out wrong, the
+reset capture on an engine copy with one clear pin tied high, and the clock check with one clock
+gate of the merge made 0.9 ns slow, where the top's spread reads 0.561 ns on run t59.
 
-The release run of 1.1 runs every one of these scripts on the engine of run e9 and the top of run
-t48, after both sign-offs. All 11 pass, and the two clock-slew checks among them skip with their
-reason (run record "Engine clock branch and port budgets", section 6). On the engine of run e8
+The release run of 1.2 runs every one of these scripts on the engine of run e9 and the top of run
+t59, after both sign-offs. All 12 pass, and the two clock-slew checks among them skip with their
+reason (run record "Top clock distribution", section 7). Run t48 of release 1.1 fails the clock
+check, with a spread of 0.589 ns over the top's registers and its banks 0.28 to 0.44 ns ahead. On the engine of run e8
 and the top of run t34 every one of them passed: the scan flush and the reset capture of both
 engine chains and of the top's nine chains, flat timing in both modes at the slow and fast
 corners (setup +0.229 ns, hold +0.057 ns, with the six-cycle read path from every bank to every
@@ -1055,15 +1149,16 @@ its own, so the clock-pin slew check has nothing to measure and says so.
 ===============
 
 The items below are open. The project's own items stand in ``signoff/pending`` with their
-figures. Release 1.1 closes two items of release 1.0. The top's global route has no overflow from
-run t44 on (section 9.4), and in run t48 every engine port meets its budget in all four placements
-(section 10.2).
+figures. Release 1.1 closed two items of release 1.0: the top's global route has no overflow from
+run t44 on (section 9.4), and every engine port meets its budget in all four placements (section
+10.2). Release 1.2 designs the top's clock distribution (section 8.1), which meets every limit of
+that section in run t59.
 
 - The top's DRC leaves out the kit's extra rule sets, which sign-off does not run on a design of
   over 10,000 cells, and in run t34 sets 0 and 4 did not end within 180 minutes. In run t34 its
   main rules reported Metal2 width and space markers inside the engines, which sign-off sets
   aside because the engines are signed off on their own. Sign-off checks no density at either
-  level (runs e9 and t48).
+  level (runs e9 and t59).
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40. The
   sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
   specification, section 2.5).
@@ -1075,7 +1170,7 @@ run t44 on (section 9.4), and in run t48 every engine port meets its budget in a
   The testbench holds ``test_mode`` high across its first reset edge (commit ``27207a6``), so
   that the raw reset reaches every synchronizer with a falling edge, and all runs pass from random
   start states 1, 2, 3 and 5. The sign-off command's gate-level runs from random start states pass
-  at both levels (runs e9 and t48). Before the testbench change every run failed at the first
+  at both levels (runs e9 and t59). Before the testbench change every run failed at the first
   edge from a random start.
 - The raw reset pins are not timed through the synchronizers' bypass in either mode. ``func``
   holds ``test_mode`` at 0, and the ``shift`` constraints hold both resets at 1 (design review,
