@@ -280,10 +280,12 @@ mean clock arrival at the engine's port registers (the engine's clock pin plus i
        and no limit is broken.
      - Sign-off's clock, slew and capacitance checks of the routed top, and the ECO's stop on
        any capacitance or slew miss left on the routed database
-     - Open, low. Run t35 showed the cost of long clock nets in the tree: two nets at 320 fF
-       over the 300 fF limit. The tree's cells now stand at most 500 um apart, and the ECO
-       splits any clock net still over its limit. No flow check lists buffers outside their
-       sinks' region.
+     - Closed in release 1.2. The designed distribution (section 3 below) gives the north
+       strip its own driver at the centre of its registers, and the result gate hangs on a trunk
+       net with delay buffers chosen for its registers' arrival. In run t59 the latest port
+       register in ``func`` lies 0.065 ns from the mean at the slow corner, no clock net is over
+       its capacitance limit, and the ECO splits none. The three joining passes stay for the
+       tree builder's own buffers, and no flow check lists buffers outside their sinks' region.
    * - 17
      - Sign-off's IR-drop run takes every TopMetal2 strap as an ideal source over its whole
        length, so its drop of 0.30% (3.60 mV) leaves out the straps' own drop. No layer lies above
@@ -367,3 +369,90 @@ of every reset that cuts an access.
      - Register-port testbench sweeps of ``ctl_rst_n`` and of both resets over every ``clk``
        cycle of an open access, ``+test=ctl_reset``, ``+test=reset_sweep``
      - Fixed in the design. All pass.
+
+------------------------------
+3 Clock distribution
+------------------------------
+
+Release 1.2 replaces the top's clock tree by a distribution designed from the floorplan
+(Barbizon-ME Motion Estimator Specification, section 8.1). Before it was built, the plan (the
+floorplan facts, the levels of the distribution, the tree builder's part, the balance, the bank
+SRAMs' advance, the engines' branch and the targets) was reviewed by reading and arithmetic only,
+at both corners and in ``shift``, with the flow's clock wire estimate. The faults shown are listed
+below with their fixes and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 16 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The root drives both trunk drivers over at least 1,940 um of wire, 313 fF at the slow
+       corner against the cells' limit of 300 fF, so the ECO would buffer one side of the net
+       and clock that half of the die late, as in release 1.0.
+     - high
+     - Two root buffers beside the root, each driving one side's 1,060 um net
+     - The ECO's count of split clock nets, and sign-off's capacitance check
+     - Fixed. Run t54 showed the case (the ECO split the root's net). From run t55 on the root
+       has its two buffers, and in run t59 the ECO splits no clock net.
+   * - 2
+     - With the platform's clock wire (2.49 ohm/um), the engines' branch after any trunk net
+       takes 2.07 ns plus the view's 1.000 ns, so the engines would land 0.4 to 0.9 ns after the
+       top's registers, the output margins of ``rreq_valid`` and the input hold of ``rret_``
+       would go negative, and port skew would reach 0.4 to 0.9 ns.
+     - high
+     - The engines' branch is one of the trim's groups, with its registers behind the view's
+       insertion delay, and its root is chosen on a net that fits its load
+     - The project's clock check (engines' means within 0.05 ns of each other), the port
+       budget tables (``make timing-tables``) and sign-off's port skew
+     - Not met in the built design. The routed trunk is far faster than the estimate (0.5 ohm/um
+       read from run t54). In run t59 the engines' registers come 0.06 ns after the top's at the
+       slow corner, every port is within its budget, and port skew is 0.118 ns at most.
+   * - 3
+     - A gate that moves to the trunk lands up to 0.23 ns early at the slow corner, which alone
+       uses up the spread target, takes that much from the return cycle, and leaves the write
+       hold into ``A_DIN`` 0.12 ns short.
+     - high
+     - A moved gate takes delay buffers like a region driver, chosen for its registers' mean
+     - The project's clock check (spread over the top's registers), sign-off's hold
+     - Fixed. In run t59 the two moved gates of the merge (96 registers) lie within the top's
+       spread of 0.214 ns, and sign-off's hold is +0.120 ns.
+   * - 4
+     - One delay buffer costs 0.13 to 0.22 ns, so a group between 15 and 149 ps early has no
+       end state within the 15 ps window, and the balance has no stopping rule.
+     - medium
+     - Buffers of five sizes, chosen one at a time, and the trim on the routed extraction
+       changes one buffer's size, adds or removes one, aims at 70% of the distance, and stops
+       after six rounds or within 20 ps
+     - The trim's log (``6_1_fill.log``, messages FLW-0921 to FLW-0926)
+     - Fixed. In run t59 every group ends within 23 ps of the target at the trim's last
+       extraction.
+   * - 5
+     - A load hung on the earliest net delays the group that set the target, the target then
+       moves, and nothing bounds the loop. A load 917 um from the west driver takes its net to
+       306 fF.
+     - medium
+     - The target is the latest mean that a group reaches on its earliest allowed net, so no
+       group lies later by construction. Groups take taps on the column drivers' and feeders'
+       nets only, each move is checked for fanout and capacitance, and the trim is bounded.
+     - The ECO's count of split clock nets, sign-off's capacitance and fanout checks
+     - Fixed. Run t55 still let groups onto the west and east nets, which the ECO then split;
+       from run t56 on only column and feeder nets take groups.
+   * - 6
+     - A column driver's net with four region drivers, moved gates and two SRAM clock pins
+       reaches 11 loads and about 340 fF. A bank band's free registers and its data gate in one
+       region leave the gate 0.8 ns late.
+     - medium
+     - A feeder per column takes the north strip's and the north bank's drivers, each bank's
+       data gate has a driver of its own and its free registers join the channel, and every
+       move is checked for fanout and capacitance
+     - The ECO's count of split clock nets, sign-off's capacitance check, the project's clock
+       check (SRAM advance)
+     - Fixed. Run t56 split a column driver's net in the ECO, and run t57 added the feeders. In
+       run t59 no clock net is split and each SRAM's advance is within 0.05 ns of the plan.
+
