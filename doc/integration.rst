@@ -12,7 +12,7 @@ that holds four placements of the hardened partition ``me_engine`` and eight 512
 Its three streams face the vector-field processor on the north edge, the register port the host
 on the west edge, and the clock, reset and test ports enter from the south. The engine is routed
 to GDS and passes its whole sign-off (run e9). The top is routed to GDS on the engine's views
-(run t48, release 1.1), and it passes its whole sign-off too. Every position and figure below names the run
+(run t59, release 1.2), and it passes its whole sign-off too. Every position and figure below names the run
 that made it.
 
 ----------------
@@ -24,11 +24,11 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-assembled GDS of ``me_top``            the final GDS of run t48 with the engines and banks
+assembled GDS of ``me_top``            the final GDS of run t59 with the engines and banks
                                        merged, the file that sign-off read
 top LEF and Liberty (slow, typical,    written by ``make views-top`` from the final database of
-fast)                                  run t48, each corner in a session of its own
-top netlist and SPEF                   the final netlist of run t48, and the SPEF that its
+fast)                                  run t59, each corner in a session of its own
+top netlist and SPEF                   the final netlist of run t59, and the SPEF that its
                                        sign-off extracted at each corner
 top constraints                        one set for ``func`` and one for ``shift``
 engine abstract (LEF, Liberty at the   written by ``make views-engine`` from the routed engine
@@ -37,7 +37,7 @@ engine netlist and SPEF                the final netlist of run e9, and the SPEF
                                        sign-off extracted at each corner
 engine port budgets                    section 6.2, with the figures of each placement in 6.3
 bank map                               section 3
-north-edge pin list                    as built in run t48 (section 4)
+north-edge pin list                    as built in run t59 (section 4)
 =====================================  ==========================================================
 
 ``make handoff`` collects these files into ``build/handoff`` from what ``make signoff`` has left.
@@ -70,7 +70,7 @@ File                                 Contents
 ``manifest.csv``                     source, run, commit and sha256 of each file
 ===================================  ==========================================================
 
-Runs e9 and t48 are rebuilt by ``make signoff`` from a clean clone of the release commit
+Runs e9 and t59 are rebuilt by ``make signoff`` from a clean clone of the release commit
 (README, section 6), and ``make handoff`` checks that every source that their sign-off read is the
 checkout's commit. Both
 levels' constraints source the sign-off command's SDC helper, which defines the mean clock
@@ -85,7 +85,7 @@ The engines stand in a row along the south edge, with the two bank rows and the 
 between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
 (440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
 Estimator Specification, section 9.2). The engines are placed as listed below in the final DEF
-of run t48. Positions are the lower-left corners in um from the die's lower-left corner.
+of run t59. Positions are the lower-left corners in um from the die's lower-left corner.
 
 =============  ===========  ==================  ===========
 Instance       Master       Position (um)       Orientation
@@ -112,7 +112,7 @@ family for its reference blocks (section 3.5).
 3.1 Placement
 =============
 
-The banks are placed as listed below in the final DEF of run t48. Positions are the lower-left
+The banks are placed as listed below in the final DEF of run t59. Positions are the lower-left
 corners of the placed macros in um from the die's lower-left corner. The instance of bank b is
 ``u_xbar.g_bank[b].u_bank.u_sram.u_macro``.
 
@@ -183,7 +183,8 @@ macro's pins are connected as listed below.
 =================  ==============================================================================
 Pin                Connection
 =================  ==============================================================================
-``A_CLK``          ``clk``, from the top's clock tree, no later than the bank data register's clock
+``A_CLK``          ``clk``, from the top's clock tree, 0.80 ns ahead of the bank data registers'
+                   clock at the slow corner and 0.35 ns at the fast corner, each within 0.1 ns
 ``A_MEN``          1 for a read or a write in the cycle
 ``A_WEN``          1 for a write (a window write from the loader)
 ``A_REN``          the inverse of ``A_WEN``
@@ -211,7 +212,7 @@ data leaves the macro in cycle n+3 and is held in the bank data register in cycl
 ==============================
 
 The clock arrival at each bank's ``A_CLK`` and the arrival of its address, control and data
-signals at the slow and fast corners are generated from the sign-off of run t48 and given below.
+signals at the slow and fast corners are generated from the sign-off of run t59 and given below.
 
 .. include:: generated/bank_timing.rst
 
@@ -230,7 +231,7 @@ block b is written to slot ``b mod 8`` as 32 words, row r (0 to 15) and half h a
 4 Pins
 ------
 
-The pins of the routed top are listed below as the final DEF of run t48 gives them. The list is
+The pins of the routed top are listed below as the final DEF of run t59 gives them. The list is
 written by ``make pin-list`` (``scripts/handoff/pin_list.py``), which fails unless the north pins
 stand exactly in the order that the Barbizon-ME Interface Specification, section 1, fixes. The
 north pin check of ``make own-signoff`` reads that order from the same section.
@@ -263,7 +264,7 @@ every port in shift                             both       10 ns           10 ns
 
 ``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
 a session of its own from the final constraints without driving cells. The views in the hand-off
-are those of engine run e9, and they are the files that the top's sign-off of run t48 read. They
+are those of engine run e9, and they are the files that the top's sign-off of run t59 read. They
 are listed below.
 
 =====================  ===============================  ==============================================
@@ -335,18 +336,18 @@ Each engine input carries its own antenna diode, so the top needs none beside th
 
 The margin of every engine port against its budget in each placement is listed below, from the
 flat timing of the routed top with all four engine netlists and both levels' sign-off parasitics
-(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t48 with
-engine e9) gives setup +0.245 ns and hold +0.109 ns over the whole block.
+(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t59 with
+engine e9) gives setup +0.340 ns and hold +0.109 ns over the whole block.
 
-In run t48 every port of the four placements meets its budget, with a least margin of +0.531 ns
-(``rreq_valid`` out of ``u_engine0``), and the four engines' references lie within 0.018 ns of
-each other at the slow corner and 0.013 ns at the fast corner. The top gives the engines their
-own branch of its clock tree, with equal cells and wire lengths from one tap to every engine's
-clock pin, and it is laid out against a copy of the engine's slow view that holds every port to
-its budget (Barbizon-ME Motion Estimator Specification, sections 8.1 and 10.2). A chip that
-re-implements the engine within its full budgets can therefore use the top as it stands. In
-release 1.0 (run t43) the top's tree clocked ``u_engine2`` and ``u_engine3`` 0.21 ns before the
-other two, and nine port paths exceeded their budgets by up to 0.750 ns.
+In run t59 every port of the four placements meets its budget (the tables below give each
+margin), and the four engines' references lie within 0.022 ns of each other at the slow corner
+and 0.014 ns at the fast corner. The engines hang on their own branch of the top's clock
+distribution, with equal cells and wire lengths from one tap to every engine's clock pin, and the
+top is laid out against a copy of the engine's slow view that holds every port to its budget
+(Barbizon-ME Motion Estimator Specification, sections 8.1 and 10.2). A chip that re-implements the
+engine within its full budgets can therefore use the top as it stands. In release 1.0 (run t43)
+the top's tree clocked ``u_engine2`` and ``u_engine3`` 0.21 ns before the other two, and nine
+port paths exceeded their budgets by up to 0.750 ns.
 
 .. include:: generated/engine_budgets.rst
 
@@ -360,7 +361,8 @@ The block needs the clocks and resets listed below. Both clocks must run during 
 Signal          Requirement
 ==============  ===========================================================================
 ``clk``         118 MHz (8.474 ns), setup uncertainty 0.25 ns and hold 0.05 ns; 25 MHz in
-                shift. The block builds its own clock tree from the south pin.
+                shift. The block builds its own clock distribution from the south pin, and
+                the chip's tree must allow for its insertion delay (below).
 ``ctl_clk``     25 MHz (40 ns), asynchronous to ``clk`` in ``func``, the same uncertainties.
                 In ``shift`` it must come from the same 25 MHz source as ``clk``.
 ``rst_n``       active low, asserted asynchronously, at least 200 ns; released through a
@@ -368,6 +370,21 @@ Signal          Requirement
 ``ctl_rst_n``   active low, asserted asynchronously, at least 200 ns, released through a
                 synchronizer in ``ctl_clk``
 ==============  ===========================================================================
+
+The insertion delay of ``clk`` from the block's pin to its registers is listed below, from the
+project's clock check (``make own-signoff``) on the sign-off parasitics of top run t59 with engine
+run e9, flat across both levels in ``func``. The chip's tree must deliver ``clk`` to the pin that
+much earlier than to the registers it clocks on its own side of a path into or out of the block.
+The port delays of the north edge already count from the mean arrival at the block's registers.
+
+==================================================  ==============  ==============
+Figure                                              Slow corner     Fast corner
+==================================================  ==============  ==============
+insertion delay, mean over both levels' registers   2.789 ns        1.199 ns
+earliest and latest of the top's registers          2.660, 2.874    1.142, 1.223
+mean of each engine's registers                     2.812 to 2.835  1.209 to 1.224
+sign-off's clock latency, top's port registers      2.620 ns        1.125 ns
+==================================================  ==============  ==============
 
 Either reset can be applied alone, and the two need no order. The core reset clears the engines,
 the crossbar, the loader, the dispatcher, the merge and the core registers, and the streams stop
@@ -401,7 +418,7 @@ Chain   Clock       Path
 
 No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
 and 1,158 flops in the routed netlist of run e9, and the top's chains 2,204 or 2,205 flops on
-each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t48. The project's scan shift
+each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t59. The project's scan shift
 simulation flushes all of them with a 0011 pattern.
 
 --------
@@ -423,9 +440,9 @@ pins and its own cells. No layer lies above TopMetal2, so the chip's supply ring
 straps at their west and east ends, and it must deliver the nominal supply at both ends of every
 strap, or carry its own drop outside this budget. The top's sign-off feeds each strap at those
 two points only. Sign-off of run e9 gives the engine a drop of 0.034% (0.40 mV) at 19.4 mW on
-the workload, and sign-off of run t48 gives the top a drop of 1.03% on VDD (12.3 mV) and 0.73%
-on VSS at 175.6 mW, the engines included. The project's IR-drop split check adds the two: 1.06%
-on VDD and 0.76% on VSS, against 3%.
+the workload, and sign-off of run t59 gives the top a drop of 1.07% on VDD (12.9 mV) and 0.70%
+on VSS at 182.3 mW, the engines included. The project's IR-drop split check adds the two: 1.11%
+on VDD and 0.74% on VSS, against 3%.
 
 These power and drop figures are estimates. Sign-off finds the power at the typical corner only,
 with the kit's typical SRAM models, and the top's figures take the engines from their typical
