@@ -41,7 +41,10 @@ Seven runs led there. Each was judged from the engines' clock-pin
 arrivals after the tree, and then from sign-off's timing groups
 (``signoff run signoff/me_top.toml --only
 parasitics,slack,clocks,electrical``) and the budget tables on their
-parasitics, before any whole sign-off.
+parasitics, before any whole sign-off. The port skew in the table below
+is sign-off's ``port_skew_ns``, the worst of both modes. For runs t47
+and t48 that is the ``shift`` mode's 0.309 ns, against 0.276 ns in
+``func`` (section 6 and the table above).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -49,7 +52,7 @@ parasitics, before any whole sign-off.
    * - Run
      - Change
      - Engine references, slow (ns)
-     - Sign-off setup / hold / port skew (ns)
+     - Sign-off setup / hold / port skew, worst mode (ns)
      - Ports over budget
    * - t43
      - release 1.0
