@@ -411,7 +411,7 @@ below with their fixes and the runs that cover them.
      - The project's clock check (engines' means within 0.05 ns of each other), the port
        budget tables (``make timing-tables``) and sign-off's port skew
      - Not met in the built design. The routed trunk is far faster than the estimate (0.5 ohm/um
-       read from run t54). In run t59 the engines' registers come 0.06 ns after the top's at the
+       read from run t54). In run t59 the engines' registers come 0.07 ns after the top's at the
        slow corner, every port is within its budget, and port skew is 0.118 ns at most.
    * - 3
      - A gate that moves to the trunk lands up to 0.23 ns early at the slow corner, which alone
