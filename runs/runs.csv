@@ -120,3 +120,6 @@ t59,me_top,synthesis of the frozen RTL (20817 cells),channel halves on their own
 t59,me_top,synthesis of the frozen RTL (20817 cells),channel halves on their own drivers and SRAMs trimmed to the plan (flow),6_final,0.603,0.000,0.122,0,0 (router),829738,75.6,clock_distribution.rst
 t59,me_top,synthesis of the frozen RTL (20817 cells),sign-off timing groups only; spread 0.214 ns,signoff,0.339,0.000,0.120,0,not run,829738,n/a,clock_distribution.rst
 t60,me_top,synthesis of the frozen RTL (20817 cells),t59 with the region of t45; 15 tracks accepted at global route; sign-off timing groups only; spread 0.369 ns,signoff,0.292,0.000,0.114,15,not run,not recorded,n/a,clock_distribution.rst
+t59,me_top,synthesis of the frozen RTL (20817 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.339,0.000,0.120,0,0,829738,n/a,clock_distribution.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.2 from a clean clone of a689242 (SIGNOFF PASS at the release bars; record check passed),signoff,0.789,0.000,0.092,0,0,270041,n/a,clock_distribution.rst
+t59,me_top,synthesis of the frozen RTL (20817 cells),release run of 1.2 from a clean clone of a689242 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t59's),signoff,0.339,0.000,0.120,0,0,829738,n/a,clock_distribution.rst
