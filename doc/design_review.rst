@@ -375,10 +375,11 @@ of every reset that cuts an access.
 ------------------------------
 
 Release 1.2 replaces the top's clock tree by a distribution designed from the floorplan
-(Barbizon-ME Motion Estimator Specification, section 8.1). Before it was built, the plan (the
-floorplan facts, the levels of the distribution, the tree builder's part, the balance, the bank
-SRAMs' advance, the engines' branch and the targets) was reviewed by reading and arithmetic only,
-at both corners and in ``shift``, with the flow's clock wire estimate. The faults shown are listed
+(Barbizon-ME Motion Estimator Specification, section 8.1). The plan (the floorplan facts, the
+levels of the distribution, the tree builder's part, the balance, the bank SRAMs' advance, the
+engines' branch and the targets) was reviewed by reading and arithmetic only, at both corners and
+in ``shift``, with the flow's clock wire estimate. The review ran while the first runs of the plan
+(t49 to t53) were being made, not before them, so runs t54 to t57 carry its fixes. The faults shown are listed
 below with their fixes and the runs that cover them.
 
 .. list-table::
