@@ -702,3 +702,6 @@ include scripts/signoff/signoff.mk
 
 # Hand-off views and the generated tables of the integration notes
 include $(wildcard scripts/handoff/*.mk)
+
+# Power estimates and breakdown, and memory use
+include scripts/power/power.mk
