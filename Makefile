@@ -703,5 +703,5 @@ include scripts/signoff/signoff.mk
 # Hand-off views and the generated tables of the integration notes
 include $(wildcard scripts/handoff/*.mk)
 
-# Power estimates and breakdown, and memory use
+# Power estimates and breakdown, memory use, and the kit's full DRC deck
 include scripts/power/power.mk

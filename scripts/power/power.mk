@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # power.mk
-# Power estimates, breakdown and memory use
+# Power estimates, breakdown, memory use and the full DRC
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
@@ -53,4 +53,21 @@ power-breakdown:
 memory-use:
 	tests/memory_use/run.sh
 
-.PHONY: power-top power-breakdown memory-use
+# ------------------------------------------------------------------
+# The kit's full DRC deck
+# ------------------------------------------------------------------
+
+# The release bars leave the kit's extra rule sets out above 10,000
+# cells. These runs add them on this grade's final layouts, each level
+# with its own configuration and folder. They take hours on the top.
+full-drc: full-drc-engine full-drc-top
+
+full-drc-engine:
+	signoff run signoff/me_engine$(grade)_full_drc.toml --only drc -j $(THREADS) \
+	    --out $(BUILD)/full-drc/me_engine
+
+full-drc-top:
+	signoff run signoff/me_top$(grade)_full_drc.toml --only drc -j $(THREADS) \
+	    --out $(BUILD)/full-drc/me_top
+
+.PHONY: power-top power-breakdown memory-use full-drc full-drc-engine full-drc-top
