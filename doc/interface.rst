@@ -111,8 +111,8 @@ the core before that beat is transferred, and a row that has started keeps its l
 
 The loader holds one beat in its input register, and ``px_ready`` is high when that register
 will be empty in the next cycle or its beat can surely move on then. A reference beat moves on
-only while the reference staging ring is free and fewer than eight blocks are in flight, since a
-block shares its reference queue slot with the block eight before it. The ring is busy from a
+only while the reference staging store is free and fewer than eight blocks are in flight, since a
+block shares its reference queue slot with the block eight before it. The store is busy from a
 block's last reference beat until the block is in every engine's reference queue and its
 statistics are known (section 4.3). A strip beat moves on only while its pair's write queue of two
 beats has room and its strip slot is no longer read by an unfinished block. The pixel stream can
@@ -332,17 +332,17 @@ A reference word arrives with ``rret_ref_valid`` set, only in a cycle in which `
 register. The engine reads its reference queue in the cycle after a read's data sits in its input
 register, so reference writes and reads never meet.
 
-The top stages each block's 16 reference beats in a ring. Once the last beat is in, the ring turns
-by one beat every second cycle, so its head offers the block's 32 words in order, one a cycle,
-and starts again after word 31. Word w is row ``w div 2``, half ``w mod 2``, and goes to queue
+The top stages each block's 16 reference beats in a store, one place a beat. Once the last beat
+is in, the store offers the block's 32 words in order, one a cycle, and starts again after word
+31. Word w is row ``w div 2``, half ``w mod 2``, and goes to queue
 address ``32*slot + w``. Every engine takes the offered word in any cycle in which its return
 station carries no read data and it does not yet hold that word. An engine that has only its 8
 gap cycles per frame still sees 8 new words each frame, because the 40-cycle frame moves the
 32-word rotation on by 8, so it has the whole block within 4 frames.
 
-The reference-statistics unit reads the ring during its first four turns (128 cycles), two pixels
-of every word a turn, and forms Sr and vr about 21 cycles after the fourth turn. The ring holds
-the block until every engine holds all 32 words and the four turns are done. The block's
+The reference-statistics unit reads the store during its first four passes (128 cycles), two
+pixels of every word a pass, and forms Sr and vr about 21 cycles after the fourth pass. The store
+holds the block until every engine holds all 32 words and the four passes are done. The block's
 reference counts as written 4 cycles later, once the last word has passed the offer, return and
 engine input registers, and the dispatcher starts the block only when its reference is written,
 its statistics are known and its window strips are in the banks.
@@ -538,7 +538,7 @@ candidates ahead of their pixels            The block's first candidate waits in
                                             until the block's window and reference block are written
                                             and its statistics are known.
 pixels ahead of their candidates            The pixel stream runs ahead as far as the eight reference
-                                            slots and the staging ring allow, then ``px_ready`` falls.
+                                            slots and the staging store allow, then ``px_ready`` falls.
 equal scores in one block                   The candidate that came first in the candidate stream wins,
                                             whichever engines scored them.
 two host accesses                           Never meet, because an access starts only after the last one's

@@ -350,7 +350,7 @@ A window write to pair p takes a cycle in which the bank select serves the stati
 owner and that station holds no valid request. The loader keeps a queue of two beats for each
 pair, and reads never wait. Reference words reach an engine through its return station, in a
 cycle in which that station carries no read data, with ``rret_ref_valid`` set. They come from a
-staging ring of 16 beats that offers each of the block's 32 words to all four engines in turn,
+staging store of 16 beats that offers each of the block's 32 words to all four engines in turn,
 and each engine takes the words it still lacks in its own free return cycles (Barbizon-ME Interface
 Specification, section 4.3). The engine writes
 the word into its reference queue in the cycle after it sits in ``rret_``, and reads the queue
@@ -400,8 +400,8 @@ crossbar reads per engine       6 x 32                                        6 
 
 A row of 120 blocks brings 12 + 119 = 131 strips of 80 beats, 87.3 beats per block. Each engine
 accepts 8 reference words per frame, so one reference block takes 4 frames per engine, and with the
-four engines' free cycles 10 cycles apart the staging ring is busy for about 4 * 40 + 3 * 10 =
-190 cycles. The reference statistics are formed from the ring in its first 128 cycles, inside
+four engines' free cycles 10 cycles apart the staging store is busy for about 4 * 40 + 3 * 10 =
+190 cycles. The reference statistics are formed from the store in its first 128 cycles, inside
 that time. Every pair has 2 free cycles in each engine's gap, 32 write slots per frame.
 
 The testbench's workload run (``+test=workload``, seed 1, commit ``f1420a1``) sends 24 candidates
@@ -421,7 +421,7 @@ that scored no candidate of a block still reports it, and the merge emits result
 Which engine scores which candidate is free and never changes a result.
 
 At a block-row change the first block needs 16 + 12 * 80 = 976 beats. The loader can take them
-once its staging ring has passed on the previous block's reference, which needs that block's
+once its staging store has passed on the previous block's reference, which needs that block's
 reference slot, so the block eight before it must have left the engines. The eight reference
 slots therefore limit the loader's lead. By estimate that point lies about 8 * 240 - 220 = 1,700
 cycles before the engines need the new block, the 220 cycles being the staging time and the
@@ -927,6 +927,9 @@ every engine port in every placement comes from the same flat timing (integratio
 11 Power
 --------
 
+11.1 Grid
+=========
+
 Engines carry their grid on Metal5 and TopMetal1, with supply pins on TopMetal1. The top carries
 power on TopMetal2, joined to the engines by a macro grid, and its Metal1 rails in the channel and
 the north strip reach TopMetal2 through vertical TopMetal1 straps. The banks' Metal4 supply pins are
@@ -956,6 +959,9 @@ the strap. A rail carries about 10 uA into a strap, so two cuts serve. Each bank
 stripe pairs 2 um wide at a pitch of 60 um across its Metal4 pins, which meet TopMetal1 straps at
 both ends of the bank. The engine's metal fill stays off TopMetal2, so that the top's straps cross
 the engines and meet their TopMetal1 straps.
+
+11.2 Static IR drop
+===================
 
 No layer lies above TopMetal2, so the chip's supply ring can meet the top's straps only at their
 west and east ends. The top's sign-off therefore feeds each TopMetal2 strap at its two ends only,
@@ -995,6 +1001,108 @@ the top's power rises from 175.6 to 182.3 mW. Run t40 joined each channel rail t
 free routing tracks in the channel, and its rails' own drop took the top over its 1.5% (run
 record "Release closure", section 2), so every rail stays joined at every strap. Both supply
 nets pass the grid checks of the sign-offs of runs e9 and t59.
+
+The 133 MHz grade's top drops less than the 118 MHz grade's at a higher power (0.570% on VDD in run
+t68 against 1.073% in run t59), because the two worst points have different causes. The worst
+point of run t59 is a repair buffer in the north half of the channel (1485.0, 1236.4 um), 12.9 mV
+down. The placement repair of run t59 put 1,484 of its repair buffers (4.8 mW) on two channel rails
+there, and their current, 216 uA, leaves through one Metal1-to-TopMetal1 via stack of two cuts a
+layer, about 42 ohm, which alone takes 9.1 mV. In run t68 the long-haul repeaters spread the
+same work over the channel, the largest current through one stack is 68 uA, and those two rails
+drop 5.9 and 6.7 mV. Its worst point is then bank 3's SRAM supply pin, 6.8 mV down, whose 6.0
+mA leave over three Metal5 stripes of about 385 um to the bank's TopMetal1 straps. The same
+points compare as the power does: bank 3's pin drops 6.0 mV in run t59 and 6.8 mV in run t68,
+and the TopMetal2 strap at (1462, 1240 um) 3.3 and 3.9 mV. The two grids are the same shapes, and
+both analyses read the same 122 supply points, so neither is at fault. The drop of run t59 is a
+local figure of one via stack under a cluster of repair buffers, not a figure of the grid.
+
+11.3 Where the power goes
+=========================
+
+The power of the release 1.3 layouts is broken down below from their sign-off runs on the
+workload, at the typical corner (``make power-breakdown``). The engines take 43% of the top's
+power and the bank SRAMs 28%. Of the top's own 52.9 mW at 118 MHz, the clock tree takes 15.1 mW
+and the registers 24.7 mW. The builder's trees below the drivers carry 12.8 mW of the clock
+power, and 1,322 of their 1,603 cells are ``sg13g2_buf_16``. The reference staging ring takes
+9.3 mW: its 2,048 registers turn by one beat every second cycle of a broadcast (5.96 mW), and
+their gate's tree of 347 buffers is open in 37% of the cycles (3.29 mW). At 133 MHz the
+long-haul repeaters add 14.0 mW, of which 10.9 mW is the switching of their wires and inputs.
+
+.. include:: generated/power_t59.rst
+
+.. include:: generated/power_t68.rst
+
+The memories are used as listed below on the same workload (``make memory-use``). A bank is
+enabled only in a cycle with a read or a write, and both banks of a pair are read together.
+When a candidate's horizontal offset is a multiple of 8, the eight pixels of a read lie in one
+word, and the other bank's word is read and never used: 6.4% of all bank reads in the workload.
+The reference queue is read with every window read and written with every reference word, and
+every access is used.
+
+.. include:: generated/memory_use.rst
+
+11.4 Recovery plan
+==================
+
+The power targets of release 1.4 are a clock power of at most 10.0 mW at 118 MHz and 11.3 mW at
+133 MHz, a workload power of at most 175.0 and 202.0 mW, and a cell area no larger than release
+1.3's (829,738 and 900,922 um2). The function, the pins, the floorplan and every timing and clock
+target stay. The measures are listed below in order of their saving at 118 MHz, each derived from
+the breakdown above and the kit's Liberty.
+
+====  ===============================  ===========  =============================================
+Step  Measure                          Saving       Basis
+====  ===============================  ===========  =============================================
+1     reference staging as a store     about 9 mW   5.96 mW of registers and 3.29 mW of their
+      written once per block                        tree (run t59); a beat is written once in
+                                                    240 cycles instead of turning in 37%
+2     tree leaves sized to their       about 4 mW   1,322 of 1,603 builder cells are
+      loads                                         ``sg13g2_buf_16``; 0.077 pJ of internal
+                                                    energy a transition against 0.019 for
+                                                    ``sg13g2_buf_4``, 17.0 against 3.7 fF input
+3     unused bank words left           about 3 mW   6.4% of the bank reads; about 46 mW of read
+      unread (not taken)                            power in the eight banks
+4     long-haul repeaters sized by     up to 1.5    3.0 of their 14.0 mW is internal (run t68)
+      stretch, 133 MHz only            mW
+5     fewer delay buffers              under 0.5    76 cells, 0.77 mW (run t59)
+                                       mW
+====  ===============================  ===========  =============================================
+
+*Reference staging.* The staging ring shifts every beat in at its tail and turns by one beat every
+second cycle of a broadcast, so that its head gives each word without a wide read select. All
+2,048 registers thus load in 37% of the cycles. The store that replaces it writes each beat into
+a place of its own, through a clock gate of its own whose enable is that beat's write, and reads
+word w of the block (the broadcast's word counter) as half w mod 2 of beat w div 2. The ring's
+head gave exactly that word, since it turned once for every second word from the block's first
+word on, so every port sees the same cycles and data. The read select of 64 bits from 32 words
+adds about 15,600 um2 at synthesis, and 15 more clock gates stand in the channel.
+
+*Tree leaves.* The tree builder sizes its cells to the clock wire's estimate and chose
+``sg13g2_buf_16`` for most leaves, which drive at most eight registers each. After the builder,
+each leaf buffer takes the smallest buffer whose loads see at most 0.10 ns of slew at the slow
+corner (``CLOCK_TREE_SLEW``). Only the leaves are sized. Sizing every level at 0.10 or 0.15 ns
+took the clock power to 9.5 or 8.3 mW on the old RTL, but moved the gates' registers against
+their regions' free registers and spread the top's registers over 0.70 to 0.81 ns at global
+route, against 0.35 ns before (runs t73 and t74). Sized leaves alone kept 0.34 ns there (run
+t77). A gate whose registers come out early after the sizing takes delay buffers at its clock
+input in the balance, and the trim treats it as a group of its own. The tree's levels stay, since the fanout limit of 8 sets about 1,050 leaves for the
+top's 8,380 registers and three or four levels above them.
+
+*Unused bank words.* A bank is enabled only for a read or a write, so no enable is idle. A read
+whose word no lane takes could leave its bank disabled, but the top cannot tell such a read from
+the request: the engine would have to mark it, through a new port or a reserved address, in both
+levels' RTL, the engine's hardened layout and its return check. The saving is not needed for the
+targets of this release, so the change is not made.
+
+*Long-haul repeaters.* Most of the repeaters' power is the switching of the 500 um stretches
+they drive, which a smaller repeater does not change. Their internal power of 3.0 mW would fall by
+about half with ``sg13g2_buf_2`` throughout, at the cost of slower stretches in a grade whose
+top closes with 0.52 ns of setup slack.
+
+*Clock gating.* 81.7% of the top's registers and 80.8% of the engine's are behind a gate. The
+staging ring's gate was the only gate of a large group of registers whose enable was high while
+the registers did no work. The banks' and return stations' data gates are open in 74% and 87% of
+the cycles, when their registers take new data, and no further gate is added.
 
 ---------------------
 12 Verification plan
