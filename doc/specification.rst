@@ -1070,12 +1070,15 @@ Step  Measure                          Saving       Basis
 
 *Reference staging.* The staging ring shifts every beat in at its tail and turns by one beat every
 second cycle of a broadcast, so that its head gives each word without a wide read select. All
-2,048 registers thus load in 37% of the cycles. The store that replaces it writes each beat into
-a place of its own, through a clock gate of its own whose enable is that beat's write, and reads
-word w of the block (the broadcast's word counter) as half w mod 2 of beat w div 2. The ring's
-head gave exactly that word, since it turned once for every second word from the block's first
-word on, so every port sees the same cycles and data. The read select of 64 bits from 32 words
-adds about 15,600 um2 at synthesis, and 15 more clock gates stand in the channel.
+2,048 registers thus load in 37% of the cycles. The store that replaces it keeps the ring's one
+clock gate and its shift from the tail, but shifts only when a reference beat is written, 16
+times a block, and reads word w of the block (the broadcast's word counter) as half w mod 2 of
+beat w div 2. The ring's head gave exactly that word, since it turned once for every second word
+from the block's first word on, so every port sees the same cycles and data. The read select of
+64 bits from 32 words adds about 12,800 um2 of cells. A gate for each beat, tried first, would
+load each register once a block, but each beat's 128 registers feed all 64 slices of the read
+select, so its tree spans the whole store, and the top's registers spread over 0.40 to 0.51 ns
+(runs t84, t87 and t88).
 
 *Tree leaves.* The tree builder sizes its cells to the clock wire's estimate and chose
 ``sg13g2_buf_16`` for most leaves, which drive at most eight registers each. After the builder,
