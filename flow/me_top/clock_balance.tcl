@@ -102,19 +102,49 @@ foreach inst [concat $gates $drivers] {
 utl::info FLW 912 [format "clock balance: target %.3f ns" $target]
 
 # ------------------------------------------------------------------
+# Smaller tree buffers where a group has time to spare
+# ------------------------------------------------------------------
+
+# A driver's group that reaches the target with CLOCK_SIZING_HEADROOM
+# to spare takes smaller buffers in its tree (clock_sizing.tcl), which
+# its delay buffers then make up for. The latest groups keep the
+# builder's cells, so the target and the insertion delay stay where
+# they were: with every leaf sized, the insertion delay of the 133 MHz
+# grade rose to 2.933 ns (run t92).
+set changes [dict create]
+foreach driver $drivers {
+  set earliest_mean [lindex [earliest $driver] 0]
+  if { $target - $earliest_mean < $::env(CLOCK_SIZING_HEADROOM) } {
+    utl::info FLW 918 [format "clock sizing: %s keeps its tree, %.3f ns from the target" \
+      [$driver getName] [expr { $target - $earliest_mean }]]
+    continue
+  }
+  dict for {change count} [size_tree_below [[$driver findITerm X] getNet]] {
+    dict incr changes $change $count
+  }
+  estimate_parasitics -placement
+  if { [lindex [earliest $driver] 0] > $target + $::tolerance } {
+    utl::warn FLW 919 "clock sizing: [$driver getName] passes the target with its tree sized"
+  }
+}
+dict for {change count} $changes {
+  utl::info FLW 918 "clock sizing: $count cells $change"
+}
+
+# ------------------------------------------------------------------
 # Taps and delay buffers to the target
 # ------------------------------------------------------------------
 
 # A group takes the latest trunk net that keeps it no later than the
 # target, then buffers one at a time, each of the size that comes
 # nearest the target without passing it.
-proc balance { inst target } {
+proc balance { inst target { taps 1 } } {
   set name [$inst getName]
   set group [dict get $::registers $name]
   set head [head_of $inst]
   set home [$head getNet]
   set chosen $home
-  foreach net [dict get $::paths $name] {
+  foreach net [expr { $taps ? [dict get $::paths $name] : {} }] {
     $head disconnect
     $head connect $net
     estimate_parasitics -placement
@@ -177,6 +207,28 @@ foreach gate $gates {
     balance $gate $target
   }
 }
+# A gate whose registers come earlier than its region's free registers
+# takes delay buffers where it stands, before its driver is balanced.
+# The tree builder balances a gate against its region before the leaves
+# are sized, and the merge's gates in the north strip came out 0.3 ns
+# early at global route (run t79).
+foreach driver $drivers {
+  set output [[$driver findITerm X] getNet]
+  set region_gates [gates_below $output]
+  set free [registers_below $output [lmap gate $region_gates { $gate getName }]]
+  if { [llength $free] == 0 } {
+    continue
+  }
+  estimate_parasitics -placement
+  set free_mean [mean_arrival $free]
+  foreach gate $region_gates {
+    set registers [dict get $::registers [$gate getName]]
+    if { [llength $registers] > 0 && $free_mean - [mean_arrival $registers] > 2 * $::tolerance } {
+      balance $gate $free_mean 0
+    }
+  }
+}
+
 foreach driver $drivers {
   dict set ::registers [$driver getName] [registers_below [[$driver findITerm X] getNet]]
   balance $driver $target

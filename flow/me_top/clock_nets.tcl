@@ -66,7 +66,7 @@ proc late_arrival { iterm } {
 }
 
 # Register clock pins below a net, through tree cells and clock gates
-proc registers_below { net } {
+proc registers_below { net { skipped_gates {} } } {
   set pins {}
   set nets [list $net]
   while { [llength $nets] > 0 } {
@@ -76,6 +76,9 @@ proc registers_below { net } {
         continue
       }
       set inst [$iterm getInst]
+      if { [$inst findITerm GCLK] ne "NULL" && [lsearch -exact $skipped_gates [$inst getName]] >= 0 } {
+        continue
+      }
       if { [is_tree_cell $inst] || [$inst findITerm GCLK] ne "NULL" } {
         foreach output [$inst getITerms] {
           if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
@@ -88,6 +91,31 @@ proc registers_below { net } {
     }
   }
   return $pins
+}
+
+# Clock gates in the tree below a net, not counting gates behind gates
+proc gates_below { net } {
+  set gates {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm GCLK] ne "NULL" } {
+        lappend gates $inst
+      } elseif { [is_tree_cell $inst] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $gates
 }
 
 proc mean_arrival { iterms } {

@@ -125,10 +125,18 @@ foreach iterm [$clock_net getITerms] {
   # registers join the channel: in one region with the gate, the tree
   # put them 0.15 to 0.25 ns after the data registers (run t54)
   set group [$inst getGroup]
-  if { $group ne "NULL" && [regexp {^bank_(\d+)$} [$group getName] match bank]
-       && [$inst findITerm GCLK] ne "NULL" } {
+  set gated [$inst findITerm GCLK]
+  if { $group ne "NULL" && [regexp {^bank_(\d+)$} [$group getName] match bank] && $gated ne "NULL" } {
     set region bank$bank
     dict set region_groups $region $group
+  } elseif { $gated ne "NULL" && [$gated getNet] ne "NULL"
+             && [load_count [$gated getNet]] >= $::env(CLOCK_GATE_DRIVER_SINKS) } {
+    # A gate of many registers has a driver of its own, so that its deep
+    # tree neither sets its region's arrival nor waits for it: the
+    # staging store's 2,048 registers made the channel's region the
+    # latest and raised the insertion delay (run t100)
+    lassign [$inst getLocation] x y
+    set region gates[column_of $x $borders]
   } else {
     lassign [$inst getLocation] x y
     set column [column_of $x $borders]
@@ -215,6 +223,11 @@ dict for {region iterms} $regions {
   set feeds [expr { [string match strip* $region] || ([string match bank* $region] && $number % 2 == 0) }]
   if { $feeds } {
     set source [lindex $feeders $column]
+  } elseif { [string match gates* $region] } {
+    # A large gate's tree is the deepest of its column, so its driver
+    # takes the clock from the west or east driver, a column driver
+    # earlier, and the balance delays it to the target from there
+    set source [expr { $column < 2 ? $west : $east }]
   } else {
     set source [lindex $drivers $column]
   }
@@ -265,5 +278,9 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 utl::info FLW 904 "clock plan: trees below [llength $gated_nets] gates, then below [llength $tree_nets] drivers"
-clock_tree_synthesis -clk_nets $gated_nets {*}$::env(CLOCK_TREE_ARGS)
-clock_tree_synthesis -clk_nets $tree_nets {*}$::env(CLOCK_TREE_ARGS)
+set tree_args $::env(CLOCK_TREE_ARGS)
+if { [info exists ::env(CTS_BUF_LIST)] && $::env(CTS_BUF_LIST) ne "" } {
+  lappend tree_args -buf_list $::env(CTS_BUF_LIST)
+}
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
+clock_tree_synthesis -clk_nets $tree_nets {*}$tree_args

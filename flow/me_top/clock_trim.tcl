@@ -6,22 +6,24 @@
 # The tree is balanced at placement on estimated wires, and the routed
 # trunk nets came out up to 0.4 ns apart from those estimates (run t53).
 # On the routed database each group of the plan is timed on extracted
-# wires: the drivers of the regions, the clock gates on trunk nets and
-# the engines' branch, whose registers lie behind the insertion delay
-# of the engine's slow view. The target is the latest mean that a group
-# reaches with its delay buffers removed. Each group then takes the one
+# wires: the drivers of the regions, the clock gates on trunk nets or
+# behind delay buffers of their own, and the engines' branch, whose
+# registers lie behind the insertion delay of the engine's slow view.
+# The target is the latest mean that a group reaches with its delay
+# buffers removed. Each group then takes the one
 # change to its delay buffers (a size, one more, one fewer) whose
 # change in delay, on estimated wires, comes nearest its difference
 # from the target. The changed nets are routed again and the round
 # repeats on a new extraction.
-source [file join [file dirname [info script]] clock_nets.tcl]
-source [file join [file dirname [info script]] engine_view.tcl]
+set ::trim_dir [file dirname [info script]]
+source [file join $::trim_dir clock_nets.tcl]
+source [file join $::trim_dir engine_view.tcl]
 
 set trim_rounds $::env(CLOCK_TRIM_ROUNDS)
 set trim_tolerance 0.02
 set ::trim_gain 0.7
 set ::pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set ::trunk_pattern {^clock_column\d$}
+set ::trunk_pattern {^clock_(column|feed)\d$}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -29,10 +31,21 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 clock_wire_rc
 
+# Sign-off extracts the routed DEF as read back with the LEFs, and so
+# does the trim: extracted in the flow's own database, the trunk nets of
+# run t108 read 411 to 513 ohm where the same wires read back from the
+# DEF read 710 to 832 ohm, as sign-off's did, which left the trim's
+# groups up to 0.06 ns apart at sign-off.
 proc trim_extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  exec env EXTRACT_LEFS=[concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] \
+    EXTRACT_DEF=$def EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
+    $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    -log $::env(LOG_DIR)/$name.log [file join $::trim_dir extract_def.tcl] >@ stdout 2>@ stderr
+  file delete $def
+  read_spef $spef
 }
 
 # Delay buffers between a head and its tap, nearest first
@@ -68,15 +81,29 @@ proc on_trunk { gate } {
   }
 }
 
-# Groups as {name head sinks offset}
+# Groups as {name head sinks offset}. A gate on the trunk or behind
+# delay buffers of its own is a group, and its registers leave its
+# region's group, so that no register counts twice and a region is timed
+# on the registers that its own delay buffers move alone
 proc trim_groups { } {
   set block [ord::get_db_block]
   set groups {}
+  set gate_groups {}
+  foreach inst [$block getInsts] {
+    if { [$inst findITerm GCLK] ne "NULL" && [[$inst findITerm GCLK] getNet] ne "NULL"
+         && ([on_trunk $inst] || [llength [pads_of [$inst findITerm CLK]]] > 0) } {
+      lappend gate_groups [$inst getName]
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if { [string match "clock_region_*" $name] } {
-      lappend groups [list $name [$inst findITerm A] [registers_below [[$inst findITerm X] getNet]] 0.0]
-    } elseif { [$inst findITerm GCLK] ne "NULL" && [on_trunk $inst] } {
+      set sinks [registers_below [[$inst findITerm X] getNet] $gate_groups]
+      if { [llength $sinks] == 0 } {
+        set sinks [registers_below [[$inst findITerm X] getNet]]
+      }
+      lappend groups [list $name [$inst findITerm A] $sinks 0.0]
+    } elseif { [lsearch -exact $gate_groups $name] >= 0 } {
       lappend groups [list $name [$inst findITerm CLK] [registers_below [[$inst findITerm GCLK] getNet]] 0.0]
     } elseif { $name eq "engine_clock_root" } {
       set pins {}
@@ -135,8 +162,103 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock nets over the cells' capacitance limit on the scaled extraction,
+# as driver pins with their loads, nearest first
+proc clock_nets_over_limit { } {
+  set report $::env(REPORTS_DIR)/6_trim_capacitance.rpt
+  report_check_types -max_capacitance -violators > $report
+  set block [ord::get_db_block]
+  set over {}
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { ![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin] } {
+      continue
+    }
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        lappend loads [list [expr { abs($load_x - $x) + abs($load_y - $y) }] [pin_name $iterm]]
+      }
+    }
+    lappend over [list $inst [lmap load [lsort -real -index 0 $loads] { lindex $load 1 }]]
+  }
+  close $handle
+  return $over
+}
+
+# Each such net hands the near and the far half of its loads to a
+# repeater of their own beside the driver, so that the branch below it
+# keeps its balance, and the trim then aligns the groups again. The
+# ECO's split, which gives the far half alone a repeater, put half of a
+# beat gate's registers 0.25 ns behind the other half (run t84).
 set round 1
 trim_extract 6_trim_before
+set over [clock_nets_over_limit]
+if { [llength $over] > 0 } {
+  remove_fillers
+  global_route -start_incremental
+  set placed [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach driver $over {
+    lassign $driver inst loads
+    lassign [$inst getLocation] x y
+    set location [list [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+    set half [expr { [llength $loads] / 2 }]
+    foreach part [list [lrange $loads 0 [expr { $half - 1 }]] [lrange $loads $half end]] {
+      if { [llength $part] > 0 } {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $part -location $location \
+          -buffer_name clock_split -net_name clock_split
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if { [string match "clock_split*" [$inst getName]] } {
+      [[$inst findITerm X] getNet] setSigType CLOCK
+    }
+  }
+  detailed_placement
+  check_placement -verbose
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $placed $name]
+         && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 927 "clock trim: [llength $over] clock nets over their capacitance limit split in two"
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_trim_route_drc.rpt -verbose 1
+  filler_placement $::env(ECO_FILL_CELLS)
+  check_placement
+  global_connect
+  trim_extract 6_trim_split
+}
+
 while { 1 } {
   set groups [trim_groups]
 

@@ -87,6 +87,17 @@ export POST_DETAIL_PLACE_TCL        = $(LEVEL_DIR)/place_repair.tcl
 
 export CTS_CLUSTER_SIZE       = 8
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree builder's leaf buffers take the smallest of these sizes that
+# keeps the slew at their loads within 0.10 ns at the slow corner, in
+# every group that reaches the balance's target with the given time to
+# spare (clock_sizing.tcl). sg13g2_buf_4 leaves spread the registers
+# over 0.29 to 0.31 ns at sign-off (runs t90 and t92).
+export CLOCK_SIZING_HEADROOM   = 0.0
+export CLOCK_TREE_SIZES        = sg13g2_buf_8 sg13g2_buf_16
+export CLOCK_TREE_SLEW         = 0.10
+export CLOCK_TREE_SIZED_LEVELS = 0
+# A clock gate of at least this many registers gets a driver of its own
+export CLOCK_GATE_DRIVER_SINKS = 1024
 export PRE_CTS_TCL            = $(LEVEL_DIR)/clock_plan.tcl
 export POST_CTS_TCL           = $(LEVEL_DIR)/cts.tcl
 # Planned lead of each bank SRAM's clock over its data registers at the
@@ -125,7 +136,7 @@ export PRE_DENSITY_FILL_TCL  = $(LEVEL_DIR)/eco.tcl
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/fill_check.tcl
 export ECO_SCRIPT            = $(REPO_DIR)/flow/me_engine/eco.tcl
 # Rounds of the clock trim on the routed database before the ECO
-export CLOCK_TRIM_ROUNDS     = 6
+export CLOCK_TRIM_ROUNDS     = 8
 export ECO_WIRE_FACTOR       = 1.12
 export ECO_SETUP_MARGIN      = 0.3
 # The ECO times hold on nominal extraction, which read +0.051 ns where

@@ -63,6 +63,7 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source [file join [file dirname [info script]] clock_sizing.tcl]
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] engine_clock.tcl]
 

@@ -206,11 +206,19 @@ foreach net [$block getNets] {
   if { $kind eq "" } {
     continue
   }
+  # A scan chain's hop to another column is no bus, and the placement
+  # repair buffers it as it does every other hop. It took bank 1's read
+  # phase alone into the plan, so the banks' plans differed (run t81).
   set columns [dict create]
+  set functional_columns [dict create]
   foreach load $loads {
-    dict lappend columns [column_of [lindex [pin_location $load] 0]] $load
+    set column [column_of [lindex [pin_location $load] 0]]
+    dict lappend columns $column $load
+    if { [[$load getMTerm] getName] ne "SCD" } {
+      dict set functional_columns $column 1
+    }
   }
-  if { [dict size $columns] > 1 } {
+  if { [dict size $functional_columns] > 1 } {
     lappend buses [list $kind $net $driver $columns]
     dict incr groups "$kind $owner"
   }

@@ -1,0 +1,12 @@
+# ------------------------------------------------------------------
+# extract_def.tcl
+# Extraction of a routed DEF read back with its LEFs
+# ------------------------------------------------------------------
+
+foreach lef $::env(EXTRACT_LEFS) {
+  read_lef $lef
+}
+read_def $::env(EXTRACT_DEF)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(EXTRACT_RULES)
+write_spef $::env(EXTRACT_SPEF)
