@@ -32,6 +32,19 @@ export LONG_HAUL_TRUNK_CELL = sg13g2_buf_4
 export LONG_HAUL_END_CELL   = sg13g2_buf_2
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The tree builder balances its trees with chains of sg13g2_buf_1 and
+# sg13g2_buf_2, and one such chain in the north strip came out 0.28 ns
+# over its estimate on the routed wires (run t113)
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+# The groups within 0.1 ns of the balance's target keep the builder's
+# leaves, which keeps the insertion delay within its limit (2.843 ns with
+# every group's leaves sized, run t114)
+export CLOCK_SIZING_HEADROOM = 0.10
+
+# ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 
