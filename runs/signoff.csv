@@ -29,31 +29,31 @@ me_engine_133,timed_endpoints,16687
 me_engine_133,wire_length_um,631840
 me_top,bench_cycles_per_candidate,40
 me_top,bench_cycles_per_candidate_half_input,40.53
-me_top,cell_area_um2,829738
+me_top,cell_area_um2,833056
 me_top,core_area_um2,2.63454e+06
 me_top,die_area_um2,6.50817e+06
 me_top,excepted_endpoints,8815
 me_top,exceptions,15
-me_top,hold_slack_ns,0.120271
+me_top,hold_slack_ns,0.126728
 me_top,max_delays_ns,8.474
 me_top,period_ns,8.474
-me_top,power_mw,182.283
-me_top,setup_slack_ns,0.339142
-me_top,synth_cells,20817
+me_top,power_mw,174.419
+me_top,setup_slack_ns,0.228178
+me_top,synth_cells,22111
 me_top,timed_endpoints,54160
-me_top,wire_length_um,5.84911e+06
+me_top,wire_length_um,6.12432e+06
 me_top_133,bench_cycles_per_candidate,40
 me_top_133,bench_cycles_per_candidate_half_input,40.53
-me_top_133,cell_area_um2,900922
+me_top_133,cell_area_um2,901203
 me_top_133,core_area_um2,2.63454e+06
 me_top_133,die_area_um2,6.50817e+06
 me_top_133,excepted_endpoints,8815
 me_top_133,exceptions,15
-me_top_133,hold_slack_ns,0.120404
+me_top_133,hold_slack_ns,0.115314
 me_top_133,max_delays_ns,7.5
 me_top_133,period_ns,7.5
-me_top_133,power_mw,210.401
-me_top_133,setup_slack_ns,0.518964
-me_top_133,synth_cells,20837
+me_top_133,power_mw,200.355
+me_top_133,setup_slack_ns,0.505312
+me_top_133,synth_cells,22373
 me_top_133,timed_endpoints,54160
-me_top_133,wire_length_um,6.04699e+06
+me_top_133,wire_length_um,6.23205e+06
