@@ -14,7 +14,7 @@ on the west edge, and the clock, reset and test ports enter from the south. The 
 two speed grades with the same outline, pins, floorplan and function: ``clk`` at 118 MHz
 (8.474 ns) and at 133 MHz (7.5 ns). In the 118 MHz grade the engine is routed to GDS and passes its
 whole sign-off (run e9), and the top is routed to GDS on the engine's views and passes its whole
-sign-off too (run t59). The 133 MHz grade's engine (run e11) and top (run t68) pass theirs at
+sign-off too (run t112). The 133 MHz grade's engine (run e11) and top (run t116) pass theirs at
 7.5 ns, and section 11 gives what differs. Every position and figure below names the run that
 made it; sections 1 to 10 give the 118 MHz grade.
 
@@ -27,11 +27,11 @@ The items that the chip team and the memory team receive are listed below with t
 =====================================  ==========================================================
 Item                                   State
 =====================================  ==========================================================
-assembled GDS of ``me_top``            the final GDS of run t59 with the engines and banks
+assembled GDS of ``me_top``            the final GDS of run t112 with the engines and banks
                                        merged, the file that sign-off read
 top LEF and Liberty (slow, typical,    written by ``make views-top`` from the final database of
-fast)                                  run t59, each corner in a session of its own
-top netlist and SPEF                   the final netlist of run t59, and the SPEF that its
+fast)                                  run t112, each corner in a session of its own
+top netlist and SPEF                   the final netlist of run t112, and the SPEF that its
                                        sign-off extracted at each corner
 top constraints                        one set for ``func`` and one for ``shift``
 engine abstract (LEF, Liberty at the   written by ``make views-engine`` from the routed engine
@@ -40,7 +40,7 @@ engine netlist and SPEF                the final netlist of run e9, and the SPEF
                                        sign-off extracted at each corner
 engine port budgets                    section 6.2, with the figures of each placement in 6.3
 bank map                               section 3
-north-edge pin list                    as built in run t59 (section 4)
+north-edge pin list                    as built in run t112 (section 4)
 =====================================  ==========================================================
 
 ``make handoff`` collects these files into ``build/handoff``, and those of the 133 MHz grade into
@@ -78,7 +78,7 @@ File                                 Contents
 ``manifest.csv``                     source, run, commit and sha256 of each file
 ===================================  ==========================================================
 
-Runs e9 and t59 are rebuilt by ``make signoff`` from a clean clone of the release commit
+Runs e9 and t112 are rebuilt by ``make signoff`` from a clean clone of the release commit
 (README, section 6), and ``make handoff`` checks that every source that their sign-off read is the
 checkout's commit. Both
 levels' constraints source the sign-off command's SDC helper, which defines the mean clock
@@ -93,7 +93,7 @@ The engines stand in a row along the south edge, with the two bank rows and the 
 between them and the north strip. The crossbar channel between the bank rows is 439.86 um high
 (440 um in the other documents), because the plan's 300 um did not route (Barbizon-ME Motion
 Estimator Specification, section 9.2). The engines are placed as listed below in the final DEF
-of run t59. Positions are the lower-left corners in um from the die's lower-left corner.
+of run t112. Positions are the lower-left corners in um from the die's lower-left corner.
 
 =============  ===========  ==================  ===========
 Instance       Master       Position (um)       Orientation
@@ -120,7 +120,7 @@ family for its reference blocks (section 3.5).
 3.1 Placement
 =============
 
-The banks are placed as listed below in the final DEF of run t59. Positions are the lower-left
+The banks are placed as listed below in the final DEF of run t112. Positions are the lower-left
 corners of the placed macros in um from the die's lower-left corner. The instance of bank b is
 ``u_xbar.g_bank[b].u_bank.u_sram.u_macro``.
 
@@ -220,7 +220,7 @@ data leaves the macro in cycle n+3 and is held in the bank data register in cycl
 ==============================
 
 The clock arrival at each bank's ``A_CLK`` and the arrival of its address, control and data
-signals at the slow and fast corners are generated from the sign-off of run t59 and given below.
+signals at the slow and fast corners are generated from the sign-off of run t112 and given below.
 
 .. include:: generated/bank_timing.rst
 
@@ -239,7 +239,7 @@ block b is written to slot ``b mod 8`` as 32 words, row r (0 to 15) and half h a
 4 Pins
 ------
 
-The pins of the routed top are listed below as the final DEF of run t59 gives them. The list is
+The pins of the routed top are listed below as the final DEF of run t112 gives them. The list is
 written by ``make pin-list`` (``scripts/handoff/pin_list.py``), which fails unless the north pins
 stand exactly in the order that the Barbizon-ME Interface Specification, section 1, fixes. The
 north pin check of ``make own-signoff`` reads that order from the same section.
@@ -272,7 +272,7 @@ every port in shift                             both       10 ns           10 ns
 
 ``make views-engine`` writes the engine's views from the routed engine, each corner's Liberty in
 a session of its own from the final constraints without driving cells. The views in the hand-off
-are those of engine run e9, and they are the files that the top's sign-off of run t59 read. They
+are those of engine run e9, and they are the files that the top's sign-off of run t112 read. They
 are listed below.
 
 =====================  ===============================  ==============================================
@@ -344,12 +344,12 @@ Each engine input carries its own antenna diode, so the top needs none beside th
 
 The margin of every engine port against its budget in each placement is listed below, from the
 flat timing of the routed top with all four engine netlists and both levels' sign-off parasitics
-(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t59 with
-engine e9) gives setup +0.340 ns and hold +0.109 ns over the whole block.
+(``make timing-tables``). Flat timing across both levels (``make own-signoff``, top t112 with
+engine e9) gives setup +0.229 ns and hold +0.109 ns over the whole block.
 
-In run t59 every port of the four placements meets its budget (the tables below give each
-margin), and the four engines' references lie within 0.022 ns of each other at the slow corner
-and 0.014 ns at the fast corner. The engines hang on their own branch of the top's clock
+In run t112 every port of the four placements meets its budget (the tables below give each
+margin), and the four engines' references lie within 0.030 ns of each other at the slow corner
+and 0.021 ns at the fast corner. The engines hang on their own branch of the top's clock
 distribution, with equal cells and wire lengths from one tap to every engine's clock pin, and the
 top is laid out against a copy of the engine's slow view that holds every port to its budget
 (Barbizon-ME Motion Estimator Specification, sections 8.1 and 10.2). A chip that re-implements the
@@ -380,7 +380,7 @@ Signal          Requirement
 ==============  ===========================================================================
 
 The insertion delay of ``clk`` from the block's pin to its registers is listed below, from the
-project's clock check (``make own-signoff``) on the sign-off parasitics of top run t59 with engine
+project's clock check (``make own-signoff``) on the sign-off parasitics of top run t112 with engine
 run e9, flat across both levels in ``func``. The chip's tree must deliver ``clk`` to the pin that
 much earlier than to the registers it clocks on its own side of a path into or out of the block.
 The port delays of the north edge already count from the mean arrival at the block's registers.
@@ -388,10 +388,10 @@ The port delays of the north edge already count from the mean arrival at the blo
 ==================================================  ==============  ==============
 Figure                                              Slow corner     Fast corner
 ==================================================  ==============  ==============
-insertion delay, mean over both levels' registers   2.789 ns        1.199 ns
-earliest and latest of the top's registers          2.660, 2.874    1.142, 1.223
-mean of each engine's registers                     2.812 to 2.835  1.209 to 1.224
-sign-off's clock latency, top's port registers      2.620 ns        1.125 ns
+insertion delay, mean over both levels' registers   2.831 ns        1.251 ns
+earliest and latest of the top's registers          2.676, 2.863    1.138, 1.242
+mean of each engine's registers                     2.870 to 2.900  1.289 to 1.310
+sign-off's clock latency, top's port registers      2.643 ns        1.143 ns
 ==================================================  ==============  ==============
 
 Either reset can be applied alone, and the two need no order. The core reset clears the engines,
@@ -426,7 +426,7 @@ Chain   Clock       Path
 
 No chain mixes clocks or ends on a synchronizer's first stage. The engine's two chains hold 1,157
 and 1,158 flops in the routed netlist of run e9, and the top's chains 2,204 or 2,205 flops on
-each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t59. The project's scan shift
+each ``clk`` chain and 103 on the ``ctl_clk`` chain in run t112. The project's scan shift
 simulation flushes all of them with a 0011 pattern.
 
 --------
@@ -448,9 +448,25 @@ pins and its own cells. No layer lies above TopMetal2, so the chip's supply ring
 straps at their west and east ends, and it must deliver the nominal supply at both ends of every
 strap, or carry its own drop outside this budget. The top's sign-off feeds each strap at those
 two points only. Sign-off of run e9 gives the engine a drop of 0.034% (0.40 mV) at 19.4 mW on
-the workload, and sign-off of run t59 gives the top a drop of 1.07% on VDD (12.9 mV) and 0.70%
-on VSS at 182.3 mW, the engines included. The project's IR-drop split check adds the two: 1.11%
-on VDD and 0.74% on VSS, against 3%.
+the workload, and sign-off of run t112 gives the top a drop of 0.99% on VDD (11.9 mV) and 0.70%
+on VSS at 174.4 mW, the engines included. The project's IR-drop split check adds the two: 1.03%
+on VDD and 0.73% on VSS, against 3%.
+
+The block's power on the testbench's workload is listed below by group, from the sign-off of run
+t112 at the typical corner, in mW. The figures are estimates on the terms of the next paragraph.
+
+=========================  =====================================  ========
+Group                      Contents                               Power
+=========================  =====================================  ========
+engines                    four ``me_engine``, each at 19.4 mW    77.69
+bank SRAMs                 eight 512x64 macros                    51.69
+registers                  the top's 8,479 registers              19.94
+other logic                the top's logic and repair buffers     13.33
+clock                      the top's clock distribution and       11.76
+                           gates
+leakage                    every cell of the top                  0.01
+total                                                             174.42
+=========================  =====================================  ========
 
 These power and drop figures are estimates. Sign-off finds the power at the typical corner only,
 with the kit's typical SRAM models, and the top's figures take the engines from their typical
@@ -462,14 +478,29 @@ Liberty abstract.
 
 Both levels are signed off. The chip team should know the items below:
 
-- The top's DRC leaves out the kit's extra rule sets, as the sign-off command's release bars do
-  over 10,000 cells; sets 0 and 4 did not end within 180 minutes on the top. The main rules
-  report 196 Metal2 width and space markers inside the engines, within 9 um of their north
-  edge, which sign-off sets aside because the engines are signed off on their own.
+- The top's sign-off DRC leaves out the kit's extra rule sets, as the sign-off command's release
+  bars do over 10,000 cells. Run on their own, the extra rules find no marker in the engine of
+  either grade (runs e9 and e11). On the top they ran for over two hours without ending, and
+  their runs on the release layouts are recorded in the run record "Power recovery", section 8.
+  In run t34 the main rules reported Metal2 width and space markers inside the engines, within
+  9 um of their north edge, which sign-off sets aside because the engines are signed off on their
+  own.
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against a limit of
   40, which holds at the full rate.
-- The kit's density rules, among them the 35% global minimum, were not run in sign-off, which
-  runs them only when its configuration asks for them.
+- Density is for the chip after fill, and was not checked at either level. The block carries the
+  flow's metal fill on its metal layers and no Activ or GatPoly fill. The kit's density rules
+  that the chip must meet, with its own fill, are listed below as the kit's rule deck states them.
+
+  ===========================  =================================================================
+  Rule                         Requirement
+  ===========================  =================================================================
+  AFil.g, AFil.g1              global Activ density at least 35% and at most 55%
+  AFil.g2, AFil.g3             Activ density in each 800 um window at least 25% and at most 65%
+  GFil.g                       global GatPoly density at least 15%
+  M1.j to M5.j, M1.k to M5.k   global Metal1 to Metal5 density at least 35% and at most 60% each
+  TM1.c, TM1.d, TM2.c, TM2.d   global TopMetal1 and TopMetal2 density at least 25% and at most
+                               70% each
+  ===========================  =================================================================
 - The top's Liberty views are timed on sign-off's extraction of each corner, and the project's
   Liberty check compares their input and output arcs at the slow and fast corners with flat
   timing of the same layout, within 0.05 ns on inputs and 0.03 ns on outputs. It does not
@@ -483,8 +514,8 @@ Both levels are signed off. The chip team should know the items below:
 The 133 MHz grade is the same block with ``clk`` at 7.5 ns. Its outline, pins, bank map, engine
 placements, supply straps, scan chains, reset behaviour and ``ctl_clk`` are those of sections 2
 to 10, and its pin list as built (``north_pins.rst`` of its hand-off, from the final DEF of run
-t68) gives every pin at the position of section 4. The engine is run e11, synthesized and laid
-out for 7.5 ns on the same outline, and the top is run t68 on the engine's views, with repeaters
+t116) gives every pin at the position of section 4. The engine is run e11, synthesized and laid
+out for 7.5 ns on the same outline, and the top is run t116 on the engine's views, with repeaters
 planned on the crossbar's request and return buses (Barbizon-ME Motion Estimator
 Specification, section 13). Its hand-off folder is ``build/133/handoff``.
 
@@ -504,33 +535,33 @@ engine budget, ``rreq_valid``, ``sts_data``     6.8 ns                 6.2 ns
 ==============================================  =====================  =====================
 
 The insertion delay of ``clk`` is listed below, from the project's clock check on the sign-off
-parasitics of top run t68 with engine run e11, flat across both levels in ``func``, as in
+parasitics of top run t116 with engine run e11, flat across both levels in ``func``, as in
 section 7.
 
 ==================================================  ==============  ==============
 Figure                                              Slow corner     Fast corner
 ==================================================  ==============  ==============
-insertion delay, mean over both levels' registers   2.794 ns        1.206 ns
-earliest and latest of the top's registers          2.597, 2.831    1.110, 1.213
-mean of each engine's registers                     2.851 to 2.875  1.243 to 1.260
-sign-off's clock latency, top's port registers      2.592 ns        not read
+insertion delay, mean over both levels' registers   2.795 ns        1.210 ns
+earliest and latest of the top's registers          2.656, 2.838    1.127, 1.220
+mean of each engine's registers                     2.848 to 2.874  1.239 to 1.258
+sign-off's clock latency, top's port registers      2.596 ns        1.114 ns
 ==================================================  ==============  ==============
 
-Each bank SRAM's clock leads its data registers by 0.745 to 0.848 ns at the slow corner and 0.326
-to 0.370 ns at the fast corner, against the planned 0.80 and 0.35 ns of the 118 MHz grade, which
+Each bank SRAM's clock leads its data registers by 0.766 to 0.862 ns at the slow corner and 0.334
+to 0.367 ns at the fast corner, against the planned 0.80 and 0.35 ns of the 118 MHz grade, which
 the 133 MHz grade keeps.
 
 11.2 Banks
 ==========
 
-The banks' timing at the pins in run t68 is generated from its sign-off and given below.
+The banks' timing at the pins in run t116 is generated from its sign-off and given below.
 
 .. include:: generated/bank_timing_133.rst
 
 11.3 Engine port budgets
 ========================
 
-The engine's port budgets at 7.5 ns and their margins in each placement of run t68 are generated
+The engine's port budgets at 7.5 ns and their margins in each placement of run t116 are generated
 from the same flat timing and given below.
 
 .. include:: generated/engine_budgets_133.rst
@@ -539,7 +570,22 @@ from the same flat timing and given below.
 ==========
 
 Sign-off of run e11 gives the engine a drop of 0.041% (0.49 mV) at 22.0 mW on the workload at
-7.5 ns, and sign-off of run t68 gives the top a drop of 0.570% on VDD (6.8 mV) and 0.547% on VSS
-at 210.4 mW, the engines included, of which 18.0 mW are clock power. The project's IR-drop split
-check adds the two: 0.611% on VDD and 0.581% on VSS, against 3%. These figures are estimates on
+7.5 ns, and sign-off of run t116 gives the top a drop of 0.562% on VDD (6.7 mV) and 0.522% on VSS
+at 200.4 mW, the engines included, of which 13.2 mW are clock power. The project's IR-drop split
+check adds the two: 0.603% on VDD and 0.556% on VSS, against 3%. The power by group is listed
+below, from the sign-off of run t116 at the typical corner, in mW. These figures are estimates on
 the same terms as section 9.
+
+=========================  =====================================  ========
+Group                      Contents                               Power
+=========================  =====================================  ========
+engines                    four ``me_engine``, each at 22.0 mW    88.03
+bank SRAMs                 eight 512x64 macros                    58.04
+registers                  the top's 8,479 registers              19.86
+long-haul repeaters        4,919 repeaters of the crossbar buses  14.00
+clock                      the top's clock distribution and       13.19
+                           gates
+other logic                the top's logic and repair buffers     7.21
+leakage                    every cell of the top                  0.02
+total                                                             200.36
+=========================  =====================================  ========

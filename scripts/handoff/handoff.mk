@@ -14,9 +14,9 @@
 # sign-off run gives them on the command line. The commit is checked
 # against every source that sign-off read.
 HANDOFF_ENGINE_RUN_118 := e9
-HANDOFF_TOP_RUN_118    := t59
+HANDOFF_TOP_RUN_118    := t112
 HANDOFF_ENGINE_RUN_133 := e11
-HANDOFF_TOP_RUN_133    := t68
+HANDOFF_TOP_RUN_133    := t116
 HANDOFF_ENGINE_RUN     ?= $(HANDOFF_ENGINE_RUN_$(GRADE))
 HANDOFF_TOP_RUN        ?= $(HANDOFF_TOP_RUN_$(GRADE))
 HANDOFF_COMMIT         ?= $(shell git rev-parse --short HEAD)
