@@ -545,3 +545,105 @@ fixes. The faults shown are listed below with their fixes and the runs that cove
      - A floor of -0.375 ns and 1.9 ns on those ports in the grade's settings and constraints
      - The global-route gate and sign-off's port timing
      - Fixed from run t64 on.
+
+------------------------------
+5 Power recovery
+------------------------------
+
+Release 1.4 recovers power at the top of both grades (Barbizon-ME Motion Estimator
+Specification, sections 11.3 and 11.4). The recovery plan, that is the reference staging store,
+the sizing of the clock tree's cells, the memories' enables, the clock gating and the long-haul
+repeaters, was reviewed from the specification, the power breakdown, the changed RTL and flow
+scripts and the kit's Liberty, by reading and arithmetic only. The clock distribution was worked
+through at both corners and in ``shift``, and every memory enable at reset, at a window refill
+and where a read and a window write meet on one bank. The review ran after runs t69 to t88, so
+the runs from t90 on carry its fixes. The faults shown are listed below with their fixes and the
+runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 16 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The balance padded gates that came out early only after the drivers were balanced, and the
+       trim then timed a padded gate both as a group and inside its region's group. A region of
+       140 free registers and 140 behind a gate 0.3 ns early would set the trim's target 0.137 ns
+       later over five rounds, which would take the insertion delay to about 2.93 ns.
+     - high
+     - An early gate is padded against its region's free registers before the drivers are
+       balanced, and a gate that is a trim group leaves its region's group, so that no register
+       counts twice.
+     - The clock check of both grades (spread and insertion delay)
+     - Fixed from run t90 on. The release layouts meet the spread and the insertion delay (section 11.5 of the specification).
+   * - 2
+     - The store of the first version loads every beat from the loader's input register, whose
+       value changes with every accepted beat, window beats too, so 2,048 data pins switch at
+       0.43 of the cycles (about 1.1 mW), and its 32-to-1 read select (about 0.5 mW) was not
+       counted.
+     - medium
+     - The store shifts in at its tail on a reference beat only, so 128 data pins follow the
+       input register, and the saving is taken from the sign-off runs.
+     - Sign-off's power of both grades
+     - Fixed in the second version of the store (runs t90 on).
+   * - 3
+     - The plan's two clock steps counted the staging gate's tree twice, and gave no 133 MHz
+       figure, which the reviewer's own figures put at 11.1 to 11.35 mW against 11.3 mW.
+     - medium
+     - The specification gives each step's figure from runs that carry both steps, in both grades.
+     - Sign-off's clock power of both grades
+     - Fixed in the text, with both grades' figures from the release runs.
+   * - 4
+     - "Fewer and smaller delay cells" had no measure, and padding early gates adds delay cells
+       on ungated nets.
+     - medium
+     - The balance sizes the leaves before it pads, so each sized group needs less padding; an early gate's pads are counted in the delay-buffer tier.
+     - The delay-buffer tier of the power breakdown
+     - Open: the delay buffers do not fall, since the leaves of ``sg13g2_buf_8`` are slower and the balance pads every group to the latest one (section 11.5).
+   * - 5
+     - The builder's trees hold 1,603 cells where the fanout limit needs about 1,200, which the
+       plan's case for keeping the levels did not explain.
+     - medium
+     - Counted from the layout of run t59: 1,157 leaves and 446 cells above them, 89 of which drive
+       one load. The extra cells balance gated branches against free ones and bridge long wires.
+       The levels stay, since the clock check's spread leaves no room for unbalanced branches.
+     - The breakdown's tier table
+     - Fixed in the text.
+   * - 6
+     - A driver per large gate, which the release asks for, was missing from the plan.
+     - low
+     - A clock gate of 1,024 registers or more gets a region driver of its own, fed from the west
+       or east driver, so that the staging store's deep tree is balanced by its own delay
+       buffers and no longer makes its channel region the latest.
+     - The clock check of both grades
+     - Fixed from run t103 on, fed from the west or east driver from run t107 on.
+   * - 7
+     - The long-haul repeaters were kept at ``sg13g2_buf_4`` for the 133 MHz grade's setup slack,
+       but the long-haul stages keep 2.55 and 2.73 ns, and ``sg13g2_buf_2`` costs about 0.15 ns a
+       stretch.
+     - medium
+     - None in this release: the 133 MHz grade meets its power target without it, and the plan says so.
+     - Flat timing of the 133 MHz grade and the repeaters' group in the breakdown
+     - Not taken, stated in the specification's section 11.4.
+   * - 8
+     - The long-haul script leaves a scan chain's hop to another column to the placement repair,
+       and its comment said the hop is timed in ``shift`` only, while ``func`` times the chains
+       too.
+     - low
+     - The comment says that the placement repair buffers the hop, and cites run t81.
+     - Flat timing of the 133 MHz grade in ``func``
+     - Fixed from run t83 on.
+   * - 9
+     - Both SRAM wrappers drive ``A_REN`` with the inverse of the write, so the read enable is high
+       in every idle cycle, which the Liberty charges 0.354 pJ (512x64) and 0.310 pJ (256x64) a
+       clock: 0.057 and 0.019 mW in all.
+     - low
+     - None. The 256x64 wrapper stands in the hardened engine, and 0.08 mW does not pay for a
+       change of both levels' RTL and the engine's layout.
+     - None
+     - Open, listed in the specification's open items.

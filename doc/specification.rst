@@ -536,6 +536,11 @@ bank SRAM advance, planned within 0.1       0.759 to 0.833,  0.333 to 0.361,  0.
                                             0.80             0.35             0.105 to 0.165
 ==========================================  ===============  ===============  =================
 
+Release 1.4 sizes the tree's leaves and gives the staging store's gate a driver of its own
+(section 11.4). Its release run t112 reads a spread of 0.187 and 0.104 ns at the slow and fast
+corners, engines' means within 0.030 and 0.021 ns, an insertion delay of 2.831 and 1.251 ns, and
+a bank SRAM advance of 0.768 to 0.842 and 0.321 to 0.361 ns, by the same check.
+
 All figures are in ns. The insertion delay is limited at the slow corner only, where it was 2.838
 ns in release 1.1 (run t48). At the fast corner it is 1.199 ns against 1.184 ns in run t48,
 because the engines' branch is matched to the top at the slow corner and their registers come
@@ -894,7 +899,15 @@ t48    me_top      sign-off, extracted (e9 views), engine branch   +0.243      0
                    and budget view
 t59    me_top      sign-off, extracted (e9 views), designed clock  +0.339      0.000      +0.120
                    distribution
+t112   me_top      sign-off, extracted (e9 views), staging store   +0.228      0.000      +0.127
+                   and smaller tree leaves (release 1.4)
 =====  ==========  ==============================================  ==========  =========  ==========
+
+In release 1.4 the top's sign-off of run t112 reads a clock latency of 2.643 ns and a clock-pin
+slew of 71.1 ps at the typical corner, and a port skew of 0.072 ns in ``func`` and 0.094 ns in
+``shift``. Flat timing across both levels gives setup +0.229 ns and hold +0.109 ns with all 80
+read-path stages met, and the least margin of an engine port is 0.494 ns (``rreq_valid`` of
+``u_engine0``).
 
 The engine's worst setup path at the sign-off of run e9 lies inside the normalization
 (``u_norm.at_scale`` to ``u_norm.digit_product[40]``), and its worst hold path is the return tag's
@@ -1047,26 +1060,29 @@ every access is used.
 The power targets of release 1.4 are a clock power of at most 10.0 mW at 118 MHz and 11.3 mW at
 133 MHz, a workload power of at most 175.0 and 202.0 mW, and a cell area no larger than release
 1.3's (829,738 and 900,922 um2). The function, the pins, the floorplan and every timing and clock
-target stay. The measures are listed below in order of their saving at 118 MHz, each derived from
-the breakdown above and the kit's Liberty.
+target stay. The measures are listed below in order of their expected saving at 118 MHz, each
+derived from the breakdown above and the kit's Liberty, with the saving that the release runs
+measured.
 
-====  ===============================  ===========  =============================================
-Step  Measure                          Saving       Basis
-====  ===============================  ===========  =============================================
-1     reference staging as a store     about 9 mW   5.96 mW of registers and 3.29 mW of their
-      written once per block                        tree (run t59); a beat is written once in
-                                                    240 cycles instead of turning in 37%
-2     tree leaves sized to their       about 4 mW   1,322 of 1,603 builder cells are
-      loads                                         ``sg13g2_buf_16``; 0.077 pJ of internal
-                                                    energy a transition against 0.019 for
-                                                    ``sg13g2_buf_4``, 17.0 against 3.7 fF input
-3     unused bank words left           about 3 mW   6.4% of the bank reads; about 46 mW of read
-      unread (not taken)                            power in the eight banks
-4     long-haul repeaters sized by     up to 1.5    3.0 of their 14.0 mW is internal (run t68)
-      stretch, 133 MHz only            mW
-5     fewer delay buffers              under 0.5    76 cells, 0.77 mW (run t59)
-                                       mW
-====  ===============================  ===========  =============================================
+====  ===============================  ===========  ===========  ==================================
+Step  Measure                          Expected     Measured     Basis
+====  ===============================  ===========  ===========  ==================================
+1     reference staging as a store     about 7.5    7.7 mW       5.96 mW of registers and 3.29 mW
+      that shifts on a reference beat  mW                        of their tree (run t59); the
+      only                                                       registers load 16 times a block
+                                                                 instead of about 89
+2     tree leaves of                   about 2.5    0.5 mW       1,322 of 1,603 builder cells are
+      ``sg13g2_buf_8``                 mW                        ``sg13g2_buf_16``; 0.077 pJ of
+                                                                 internal energy a transition
+                                                                 against 0.038, and 17.0 against
+                                                                 8.6 fF of input
+3     a driver for each large clock    none         none         sets the insertion delay, not the
+      gate                                                       power
+4     unused bank words left           about 3 mW   not taken    6.4% of the bank reads; about 46
+      unread                                                     mW of read power in the banks
+5     long-haul repeaters of           up to 1.5    not taken    3.0 of their 14.0 mW is internal
+      ``sg13g2_buf_2``, 133 MHz only   mW                        (run t68)
+====  ===============================  ===========  ===========  ==================================
 
 *Reference staging.* The staging ring shifts every beat in at its tail and turns by one beat every
 second cycle of a broadcast, so that its head gives each word without a wide read select. All
@@ -1074,38 +1090,98 @@ second cycle of a broadcast, so that its head gives each word without a wide rea
 clock gate and its shift from the tail, but shifts only when a reference beat is written, 16
 times a block, and reads word w of the block (the broadcast's word counter) as half w mod 2 of
 beat w div 2. The ring's head gave exactly that word, since it turned once for every second word
-from the block's first word on, so every port sees the same cycles and data. The read select of
-64 bits from 32 words adds about 12,800 um2 of cells. A gate for each beat, tried first, would
-load each register once a block, but each beat's 128 registers feed all 64 slices of the read
-select, so its tree spans the whole store, and the top's registers spread over 0.40 to 0.51 ns
-(runs t84, t87 and t88).
+from the block's first word on, so every port sees the same cycles and data. Only the tail's 128
+data pins follow the loader's input register, whose value changes with every accepted beat. The
+read select of 64 bits from 32 words adds about 12,800 um2 of cells. A gate for each beat, tried
+first, would load each register once a block, but each beat's 128 registers feed all 64 slices of
+the read select, so each gate's tree spans the whole store, and the top's registers spread over
+0.40 to 0.51 ns (runs t84, t87 and t88).
 
-*Tree leaves.* The tree builder sizes its cells to the clock wire's estimate and chose
+*Tree leaves.* The tree builder sizes its cells to the clock wire's estimate, and chose
 ``sg13g2_buf_16`` for most leaves, which drive at most eight registers each. After the builder,
-each leaf buffer takes the smallest buffer whose loads see at most 0.10 ns of slew at the slow
-corner (``CLOCK_TREE_SLEW``). Only the leaves are sized. Sizing every level at 0.10 or 0.15 ns
-took the clock power to 9.5 or 8.3 mW on the old RTL, but moved the gates' registers against
-their regions' free registers and spread the top's registers over 0.70 to 0.81 ns at global
-route, against 0.35 ns before (runs t73 and t74). Sized leaves alone kept 0.34 ns there (run
-t77). A gate whose registers come out early after the sizing takes delay buffers at its clock
-input in the balance, and the trim treats it as a group of its own. The tree's levels stay, since the fanout limit of 8 sets about 1,050 leaves for the
-top's 8,380 registers and three or four levels above them.
+each leaf buffer takes ``sg13g2_buf_8`` where the slew at its loads stays within 0.10 ns at the
+slow corner (``clock_sizing.tcl``), and the balance's delay buffers make up the difference. Only
+the leaves are sized, and only to ``sg13g2_buf_8``. A weaker leaf turns the differences between
+its loads and wires into arrival differences that the builder did not balance and no group's
+delay buffers can take out: leaves of ``sg13g2_buf_2`` and ``sg13g2_buf_4`` reached a clock power
+of 10.0 mW at 118 MHz and 11.4 mW at 133 MHz, but spread the top's registers over 0.31 and 0.29
+ns at sign-off (runs t90 and t92), and sizing every level spread them over 0.70 to 0.81 ns at
+global route (runs t73 and t74). The tree's levels stay for the same reason. The builder's trees
+of run t59 hold 1,157 leaves, which the fanout limit of 8 sets, and 446 cells above them, of which
+89 drive a single load and balance gated branches against free ones. At 133 MHz the builder takes
+no ``sg13g2_buf_1`` or ``sg13g2_buf_2``, whose chains it uses as delays: one such chain in the north
+strip came out 0.28 ns over its estimate on the routed wires (run t113).
+
+*A driver for each large gate.* A clock gate of 1,024 registers or more, which is the staging
+store's gate alone, gets a region driver of its own, fed from the west or east driver one level
+above the column drivers. Behind its column's channel driver, the store's deep tree made that
+region the latest of all and raised the insertion delay over its limit at 133 MHz (2.942 ns, run
+t100). With its own driver, the balance delays it to the target like any other group.
+
+*Balance and trim.* A gate whose registers come earlier than its region's free registers takes
+delay buffers at its clock input before the drivers are balanced, and the trim times it as a
+group of its own, whose registers then leave their region's group. The trim splits a clock net
+over the cells' capacitance limit in two, each half with a repeater beside the driver, before its
+rounds. It times the routed DEF as read back with the LEFs, as sign-off does, since the trunk
+nets' resistance read 411 to 513 ohm in the flow's database and 710 to 832 ohm from the DEF (run
+t108), which left groups up to 0.06 ns apart at sign-off.
 
 *Unused bank words.* A bank is enabled only for a read or a write, so no enable is idle. A read
 whose word no lane takes could leave its bank disabled, but the top cannot tell such a read from
 the request: the engine would have to mark it, through a new port or a reserved address, in both
-levels' RTL, the engine's hardened layout and its return check. The saving is not needed for the
-targets of this release, so the change is not made.
+levels' RTL, the engine's hardened layout and its return check. The targets of this release do
+not need it, so the change is not made. The SRAMs' read enable pin is high in the cycles without
+an access, which the Liberty charges 0.06 mW in the banks and 0.02 mW in the reference queues
+(design review, section 5, fault 9).
 
 *Long-haul repeaters.* Most of the repeaters' power is the switching of the 500 um stretches
-they drive, which a smaller repeater does not change. Their internal power of 3.0 mW would fall by
-about half with ``sg13g2_buf_2`` throughout, at the cost of slower stretches in a grade whose
-top closes with 0.52 ns of setup slack.
+they drive, 10.9 of their 14.0 mW in run t68, which a smaller repeater does not change. Their
+internal 3.0 mW would fall by about half with ``sg13g2_buf_2``, at about 0.15 ns a stretch, which
+the long-haul stages' 2.55 and 2.73 ns of slack allow. The grade meets its power target without
+it, so this release keeps the repeaters of release 1.3.
 
 *Clock gating.* 81.7% of the top's registers and 80.8% of the engine's are behind a gate. The
 staging ring's gate was the only gate of a large group of registers whose enable was high while
 the registers did no work. The banks' and return stations' data gates are open in 74% and 87% of
 the cycles, when their registers take new data, and no further gate is added.
+
+11.5 Measured
+=============
+
+The release runs, t112 with e9 at 118 MHz and t116 with e11 at 133 MHz, are broken down below on
+the same terms as section 11.3 (``make power-breakdown``).
+
+.. include:: generated/power_t112.rst
+
+.. include:: generated/power_t116.rst
+
+The figures that the targets name are listed below against release 1.3, in mW and um2.
+
+=================================  ===========  ===========  ===========  ===========  ==========
+Figure                             t59          t112         t68          t116         Target
+                                   (118 MHz)    (118 MHz)    (133 MHz)    (133 MHz)
+=================================  ===========  ===========  ===========  ===========  ==========
+workload power, engines included   182.28       174.42       210.40       200.36       175.0,
+                                                                                       202.0
+clock power                        15.14        11.76        17.98        13.19        10.0, 11.3
+registers                          24.71        19.94        25.26        19.86        none
+staging store's registers          5.96         1.22         6.71         1.38         none
+staging store's gate tree          3.29         0.35         3.83         0.76         none
+builder's trees, store's left out  9.48         8.98         11.38        9.68         none
+delay buffers (cells, mW)          76, 0.77     80, 0.80     74, 0.97     79, 0.94     none
+cell area (flow)                   829,738      833,056      900,922      901,203      no larger
+=================================  ===========  ===========  ===========  ===========  ==========
+
+The staging store saved 7.7 mW at 118 MHz and 8.4 mW at 133 MHz, as planned. The leaves of
+``sg13g2_buf_8`` saved 0.5 and 1.7 mW where the estimate on placement parasitics promised about
+2.5, because at the slews and loads that the sign-off extraction gives the two sizes' internal
+energy differs far less than at the tables' middle point. The workload power targets are met in
+both grades. The clock power targets are missed by 1.76 and 1.89 mW, and the cell area by 3,318
+and 281 um2 (0.4% and 0.03%): the store's read select and the wiring to it add about 28,000 um2,
+which the smaller leaves give back only in part. Each miss stands in the project's open items
+with its attempts (section 12.3). The delay buffers did not become fewer, since the slower leaves
+leave each group about as far from the latest one as before.
+
 
 ---------------------
 12 Verification plan
@@ -1282,13 +1358,24 @@ run t44 on (section 9.4), and every engine port meets its budget in all four pla
 10.2). Release 1.2 designs the top's clock distribution (section 8.1), which meets every limit of
 that section in run t59. Release 1.3 adds the 133 MHz grade (section 13) and closes one more item of release 1.0: the
 top's Liberty views are timed on sign-off's extraction and checked against flat timing of the
-same layout (section 12.2).
+same layout (section 12.2). Release 1.4 recovers power (section 11), explains the two grades'
+static IR drops (section 11.2) and runs the kit's extra DRC rule sets once on every level.
 
-- The top's DRC leaves out the kit's extra rule sets, which sign-off does not run on a design of
-  over 10,000 cells, and in run t34 sets 0 and 4 did not end within 180 minutes. In run t34 its
-  main rules reported Metal2 width and space markers inside the engines, which sign-off sets
-  aside because the engines are signed off on their own. Sign-off checks no density at either
-  level (runs e9 and t59).
+- The clock power targets of release 1.4 are missed: 11.76 mW at 118 MHz against 10.0 (run
+  t112) and 13.19 mW at 133 MHz against 11.3 (run t116). So is the cell area, by 3,318 um2 at 118
+  MHz and 281 um2 at 133 MHz against release 1.3's. Each stands in ``signoff/pending`` with its
+  three attempts and its limit (section 11.5).
+- The kit's extra DRC rule sets, which sign-off leaves out on a design of over 10,000 cells, were
+  run once on each level of the release layouts by configurations of their own. The engine shows
+  no marker in either grade (runs e9 and e11, 862 rules). On the top the extra rules' deck did not
+  end in four runs of up to 3 h 4 min (two more on the release layouts were still running at this commit), and the back-end deck of that configuration reports 4,096 grid markers on the
+  Metal1 pin layer of the kit's 256x64 SRAM inside each engine, which stand in
+  ``signoff/pending``.
+- Sign-off checks no density at either level. Density is for the chip after fill, and the
+  integration notes give the kit's density rules that the chip must meet.
+- A bank read whose word no lane takes (6.4% of them) still enables its bank, and the SRAMs'
+  read enable pin is high in cycles without an access (0.08 mW, design review, section 5, fault
+  9). Neither is changed in this release (section 11.4).
 - The throughput at half the pixel input rate is 40.53 cycles per candidate against 40. The
   sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
   specification, section 2.5).
@@ -1305,12 +1392,12 @@ same layout (section 12.2).
 - The raw reset pins are not timed through the synchronizers' bypass in either mode. ``func``
   holds ``test_mode`` at 0, and the ``shift`` constraints hold both resets at 1 (design review,
   fault 15). The reset capture of section 12.2 tests the reset trees' logic but not their timing.
-- In the 133 MHz grade the core reset reaches ``u_engine3`` with 0.136 ns of its budget to spare
-  (run t68), against 0.629 ns for the least port of the 118 MHz grade. Its path from the top's
+- In the 133 MHz grade the core reset reaches ``u_engine3`` with 0.952 ns of its budget to
+  spare (run t116), against 0.136 ns in run t68. Its path from the top's
   reset synchronizer across the die has no repeaters by plan.
-- The 133 MHz top's static IR drop (0.570% on VDD, run t68) is lower than the 118 MHz top's
-  (1.073%, run t59) at a higher power, with the worst point moved to bank 3's SRAM. The cause was
-  not analysed.
+- In the 118 MHz top of run t59 the worst IR-drop point was one Metal1-to-TopMetal1 via stack
+  under a cluster of repair buffers (section 11.2). The grid has two cuts a layer in those
+  stacks, so a dense row of cells still sets the top's figure.
 
 ----------------------
 13 The 133 MHz grade
@@ -1526,7 +1613,14 @@ bank read is the top's worst path at sign-off. The least engine port margin is t
 into ``u_engine3``, whose path from the reset synchronizer crosses the die.
 
 The top's static IR drop is lower than the 118 MHz grade's at a higher power. The drop's worst
-point moved from a cell in the crossbar channel (run t59) to bank 3's SRAM (run t68); the
-cause was not analysed further.
+point moved from a cell in the crossbar channel (run t59) to bank 3's SRAM (run t68), for the
+reason that section 11.2 gives.
+
+Release 1.4 keeps engine run e11 and replaces the top by run t116 (section 11). Its sign-off
+reads setup +0.505 ns and hold +0.115 ns, flat timing +0.271 and +0.097 ns with every read stage
+met, a spread of 0.182 and 0.093 ns, engines' means within 0.026 and 0.019 ns, an insertion delay
+of 2.795 ns, a bank SRAM advance of 0.766 to 0.862 and 0.334 to 0.367 ns, a port skew of 0.104 and
+0.107 ns, a least engine port margin of 0.952 ns (``rst_n`` into ``u_engine3``), 200.4 mW with
+13.2 mW of clock power, an IR drop of 0.562% and 0.522%, and a cell area of 901,203 um2 (flow).
 
 Every figure in this specification that names neither the model nor a run is an estimate.

@@ -145,3 +145,62 @@ e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.3 from a clean 
 t59,me_top,synthesis of the frozen RTL (20817 cells),release run of 1.3 from a clean clone of 495b39b (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t59's),signoff,0.339,0.000,0.120,0,0,829738,n/a,grade_133.rst
 e11,me_engine,synthesis at 7.5 ns (12762 cells),release run of 1.3 from a clean clone of 495b39b (SIGNOFF PASS at the release bars; record check passed; final DEF identical),signoff,0.225,0.000,0.094,0,0,270799,n/a,grade_133.rst
 t68,me_top,synthesis at 7.5 ns (20849 cells),release run of 1.3 from a clean clone of 495b39b (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t68's),signoff,0.519,0.000,0.120,0,0,900922,n/a,grade_133.rst
+t69,me_top,synthesis of the frozen RTL (20817 cells),tree builder without buf_8 and buf_16 (buffer list buf_1 buf_2 buf_4),5_1_grt,0.842,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t70,me_top,synthesis of the frozen RTL (20817 cells),tree builder buffer list buf_2 buf_4 buf_8,5_1_grt,0.919,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t71,me_top,synthesis of the frozen RTL (20817 cells),tree builder slew aim 0.15 ns,5_1_grt,0.906,n/a,n/a,2,not run,n/a,n/a,power_recovery.rst
+t72,me_top,synthesis of the frozen RTL (20817 cells),tree builder skew bound 0.2 ns,5_1_grt,0.521,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t73,me_top,synthesis of the frozen RTL (20817 cells),every builder cell sized to a 0.15 ns slew,5_1_grt,1.173,n/a,n/a,1,not run,n/a,n/a,power_recovery.rst
+t74,me_top,synthesis of the frozen RTL (20817 cells),every builder cell sized to a 0.10 ns slew,5_1_grt,1.187,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t75,me_top,synthesis of the frozen RTL (20817 cells),tree builder sink cluster buffer buf_4,5_1_grt,1.029,n/a,0.100,1,not run,818577,n/a,power_recovery.rst
+t76,me_top,synthesis of the frozen RTL (20817 cells),tree builder sink cluster buffer buf_2 and tree buffer buf_8,5_1_grt,0.851,n/a,0.098,1,not run,835090,n/a,power_recovery.rst
+t77,me_top,synthesis of the frozen RTL (20817 cells),leaf buffers sized to a 0.10 ns slew,5_1_grt,1.215,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t78,me_top,synthesis of the frozen RTL (20817 cells),leaf buffers sized to a 0.15 ns slew,5_1_grt,0.952,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t79,me_top,synthesis with a gate per staged beat (22165 cells),leaf buffers sized to 0.10 ns; trim taps feeders,6_final,0.606,0.000,0.130,0,not run,832042,n/a,power_recovery.rst
+t80,me_top,synthesis of the frozen RTL (20817 cells),builder cells of the two lowest levels sized to 0.10 ns,5_1_grt,0.786,n/a,n/a,0,not run,n/a,n/a,power_recovery.rst
+t81,me_top,synthesis with a gate per staged beat (22165 cells) at 7.5 ns,133 MHz grade as t79,3_place,n/a,n/a,n/a,not run,not run,n/a,n/a,power_recovery.rst
+t82,me_top,synthesis with a gate per staged beat (22165 cells) at 7.5 ns,133 MHz grade as t79; long-haul nets by bank printed,3_place,n/a,n/a,n/a,not run,not run,n/a,n/a,power_recovery.rst
+t83,me_top,synthesis with a gate per staged beat (22165 cells) at 7.5 ns,133 MHz grade; long-haul plan leaves scan hops out,5_1_grt,0.699,n/a,0.097,1,not run,882181,n/a,power_recovery.rst
+t84,me_top,synthesis with a gate per staged beat (22165 cells),early gates padded; trim groups of padded gates,6_final,0.961,0.000,0.109,0,not run,841003,n/a,power_recovery.rst
+t85,me_top,synthesis with a gate per staged beat (22165 cells) at 7.5 ns,133 MHz grade as t84,5_1_grt,0.721,n/a,n/a,2,not run,n/a,n/a,power_recovery.rst
+t86,me_top,synthesis with a gate per staged beat (22165 cells),builder cells of the two lowest levels sized,6_final,0.933,0.000,0.109,0,not run,829542,n/a,power_recovery.rst
+t87,me_top,synthesis with a gate per staged beat (22165 cells),trim splits over-limit clock nets in two,6_final,0.977,0.000,0.109,0,not run,839572,n/a,power_recovery.rst
+t88,me_top,synthesis with a gate per staged beat (22165 cells),"as t87, two lowest levels sized",6_final,0.889,0.000,0.109,0,not run,828488,n/a,power_recovery.rst
+t89,me_top,synthesis with a gate per staged beat (22165 cells) at 7.5 ns,133 MHz grade as t87,5_1_grt,0.721,n/a,n/a,2,not run,n/a,n/a,power_recovery.rst
+t90,me_top,synthesis with the staging store (22123 cells),leaf buffers sized to 0.10 ns (buf_2 to buf_16); trim groups apart,signoff (parts),0.276,0.000,0.111,0,not run,823019,n/a,power_recovery.rst
+t91,me_top,synthesis with the staging store (22123 cells),"as t90, two lowest levels sized",5_1_grt,0.301,n/a,n/a,1,not run,n/a,n/a,power_recovery.rst
+t92,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t90,signoff (parts),0.385,0.000,0.109,0,not run,884538,n/a,power_recovery.rst
+t93,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"133 MHz grade, two lowest levels sized",signoff (parts),0.818,0.000,0.109,0,not run,875882,n/a,power_recovery.rst
+t95,me_top,synthesis with the staging store (22123 cells),leaves sized only in groups 0.2 ns before the target,5_1_grt,1.047,n/a,n/a,1,not run,n/a,n/a,power_recovery.rst
+t96,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t95,signoff (parts),0.660,0.000,0.094,0,not run,904419,n/a,power_recovery.rst
+t97,me_top,synthesis with the staging store (22123 cells),clock distribution of release 1.3,signoff (parts),0.217,0.000,0.127,0,not run,854359,n/a,power_recovery.rst
+t98,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t97,signoff (parts),0.591,0.000,0.092,0,not run,920358,n/a,power_recovery.rst
+t99,me_top,synthesis with the staging store (22123 cells),leaf buffers buf_8 or buf_16,6_final,0.777,0.000,n/a,0,not run,830730,n/a,power_recovery.rst
+t100,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t99,signoff (parts),0.774,0.000,0.115,0,not run,894526,n/a,power_recovery.rst
+t101,me_top,synthesis with the staging store (22123 cells),"as t99, two lowest levels",signoff (parts),0.119,0.000,0.116,0,not run,829404,n/a,power_recovery.rst
+t102,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t101,6_final,0.811,0.000,n/a,0,not run,886844,n/a,power_recovery.rst
+t103,me_top,synthesis with the staging store (22123 cells),"as t99; a driver of its own for a gate of 1,024 registers, from the column driver",signoff (parts),0.204,0.000,0.127,0,not run,831937,n/a,power_recovery.rst
+t104,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t103,signoff (parts),0.389,0.000,0.042,0,not run,887909,n/a,power_recovery.rst
+t105,me_top,synthesis with the store behind four gates,as t103 with four store gates of 512,signoff (parts),0.229,0.000,0.102,0,not run,827662,n/a,power_recovery.rst
+t106,me_top,synthesis with the store behind four gates at 7.5 ns,133 MHz grade as t105,signoff (parts),0.514,0.000,0.055,0,not run,895457,n/a,power_recovery.rst
+t107,me_top,synthesis with the staging store (22123 cells),"as t103, the large gate's driver from the west driver",signoff (parts),0.258,0.000,0.133,0,not run,832568,n/a,power_recovery.rst
+t108,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t107,signoff (parts),0.730,0.000,0.090,0,not run,895120,n/a,power_recovery.rst
+t109,me_top,synthesis with the staging store (22123 cells),as t107 with buf_4 leaves,5_1_grt,n/a,n/a,n/a,1,not run,n/a,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),as t107; trim times the DEF read back; 8 trim rounds,signoff (parts),0.228,0.000,0.127,0,not run,833056,n/a,power_recovery.rst
+t113,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t112,signoff (parts),0.729,0.000,0.109,0,not run,894853,n/a,power_recovery.rst
+t114,me_top,synthesis with the staging store at 7.5 ns (22385 cells),as t113; tree builder without buf_1 and buf_2,signoff (parts),0.837,0.000,0.118,0,not run,891487,n/a,power_recovery.rst
+t115,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t114; groups within 0.05 ns of the target keep their leaves,6_final,n/a,n/a,n/a,0,not run,890228,n/a,power_recovery.rst
+t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),133 MHz grade as t114; groups within 0.10 ns of the target keep their leaves,signoff (parts),0.505,0.000,0.115,0,not run,901203,n/a,power_recovery.rst
+t117,me_top,synthesis with the staging store (22123 cells),"as t112, two lowest levels sized",6_final,n/a,n/a,n/a,0,not run,833601,n/a,power_recovery.rst
+t118,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"as t116, two lowest levels sized",6_final,n/a,n/a,n/a,0,not run,895891,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),sign-off build/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.228,0.000,0.127,0,0,833056,n/a,power_recovery.rst
+t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"rebuilt from the same inputs, final DEF identical; sign-off build/133/signoff/me_top (recording run; levels failed on an engine run of the earlier RTL, every other check passed)",signoff,0.505,0.000,0.115,0,0,901203,n/a,power_recovery.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),sign-off in a second working tree for the record (SIGNOFF PASS; recording run; figures unchanged),signoff,0.789,0.000,0.092,0,0,270041,n/a,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),"sign-off in a second working tree for the record (SIGNOFF FAIL: that tree held no synthesis netlist of the 133 MHz engine, so size, equivalence and gate simulation could not run; every other check passed; figures unchanged)",signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.4 from a clean clone of 14bf3b0 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff then failed on the hand-off's run names),signoff,0.789,0.000,0.092,0,0,270041,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),release run of 1.4 from a clean clone of 14bf3b0 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t112's; make handoff then failed on the hand-off's run names),signoff,0.228,0.000,0.127,0,0,833056,n/a,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),release run of 1.4 from a clean clone of 14bf3b0 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff then failed on the hand-off's run names),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
+t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),release run of 1.4 from a clean clone of 14bf3b0 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t116's; make handoff then failed on the hand-off's run names),signoff,0.505,0.000,0.115,0,0,901203,n/a,power_recovery.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff passed),signoff,0.789,0.000,0.092,0,0,270041,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t112's; make handoff passed),signoff,0.228,0.000,0.127,0,0,833056,n/a,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff passed),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
+t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t116's; make handoff passed),signoff,0.505,0.000,0.115,0,0,901203,n/a,power_recovery.rst
