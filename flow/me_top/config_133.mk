@@ -24,11 +24,14 @@ export LAYER_PARASITICS_FILE = $(GRADE_DIR)/wire_rc.tcl
 # Repeaters of the request and return buses (long_haul.tcl): a 500 um
 # stretch of the extracted wire loads a repeater with about 0.13 pF, and
 # the trunk rows keep 60 um from the channel's edges (specification,
-# section 13.2)
+# section 13.2). Every stretch takes sg13g2_buf_2: at 0.13 pF it is about
+# 0.11 ns slower than sg13g2_buf_4 at the slow corner, and the request and
+# return stages that cross the channel kept 2.854 and 2.515 ns of slack
+# with sg13g2_buf_4 (run t116), while sg13g2_buf_4 took 5.4 um2 more each
 export LONG_HAUL_PLAN       = 1
 export LONG_HAUL_SPACING    = 500
 export LONG_HAUL_EDGE       = 60
-export LONG_HAUL_TRUNK_CELL = sg13g2_buf_4
+export LONG_HAUL_TRUNK_CELL = sg13g2_buf_2
 export LONG_HAUL_END_CELL   = sg13g2_buf_2
 
 # ------------------------------------------------------------------
