@@ -44,16 +44,16 @@ me_top,timed_endpoints,54160
 me_top,wire_length_um,6.12432e+06
 me_top_133,bench_cycles_per_candidate,40
 me_top_133,bench_cycles_per_candidate_half_input,40.53
-me_top_133,cell_area_um2,901203
+me_top_133,cell_area_um2,871464
 me_top_133,core_area_um2,2.63454e+06
 me_top_133,die_area_um2,6.50817e+06
 me_top_133,excepted_endpoints,8815
 me_top_133,exceptions,15
-me_top_133,hold_slack_ns,0.115314
+me_top_133,hold_slack_ns,0.102317
 me_top_133,max_delays_ns,7.5
 me_top_133,period_ns,7.5
-me_top_133,power_mw,200.355
-me_top_133,setup_slack_ns,0.505312
+me_top_133,power_mw,199.759
+me_top_133,setup_slack_ns,0.610618
 me_top_133,synth_cells,22373
 me_top_133,timed_endpoints,54160
-me_top_133,wire_length_um,6.23205e+06
+me_top_133,wire_length_um,6.24723e+06
