@@ -627,9 +627,11 @@ runs that cover them.
        but the long-haul stages keep 2.55 and 2.73 ns, and ``sg13g2_buf_2`` costs about 0.15 ns a
        stretch.
      - medium
-     - None in this release: the 133 MHz grade meets its power target without it, and the plan says so.
+     - Every stretch of the 133 MHz grade takes ``sg13g2_buf_2``. The grade met its power target
+       without it, but its cell area target was missed by 281 um2 (run t116), and the smaller
+       repeaters give back 21,669 um2.
      - Flat timing of the 133 MHz grade and the repeaters' group in the breakdown
-     - Not taken, stated in the specification's section 11.4.
+     - Fixed from run t120 on (specification, section 11.4).
    * - 8
      - The long-haul script leaves a scan chain's hop to another column to the placement repair,
        and its comment said the hop is timed in ``shift`` only, while ``func`` times the chains

@@ -14,7 +14,7 @@ on the west edge, and the clock, reset and test ports enter from the south. The 
 two speed grades with the same outline, pins, floorplan and function: ``clk`` at 118 MHz
 (8.474 ns) and at 133 MHz (7.5 ns). In the 118 MHz grade the engine is routed to GDS and passes its
 whole sign-off (run e9), and the top is routed to GDS on the engine's views and passes its whole
-sign-off too (run t112). The 133 MHz grade's engine (run e11) and top (run t116) pass theirs at
+sign-off too (run t112). The 133 MHz grade's engine (run e11) and top (run t120) pass theirs at
 7.5 ns, and section 11 gives what differs. Every position and figure below names the run that
 made it; sections 1 to 10 give the 118 MHz grade.
 
@@ -514,9 +514,9 @@ Both levels are signed off. The chip team should know the items below:
 The 133 MHz grade is the same block with ``clk`` at 7.5 ns. Its outline, pins, bank map, engine
 placements, supply straps, scan chains, reset behaviour and ``ctl_clk`` are those of sections 2
 to 10, and its pin list as built (``north_pins.rst`` of its hand-off, from the final DEF of run
-t116) gives every pin at the position of section 4. The engine is run e11, synthesized and laid
-out for 7.5 ns on the same outline, and the top is run t116 on the engine's views, with repeaters
-planned on the crossbar's request and return buses (Barbizon-ME Motion Estimator
+t120) gives every pin at the position of section 4. The engine is run e11, synthesized and laid
+out for 7.5 ns on the same outline, and the top is run t120 on the engine's views, with repeaters
+of ``sg13g2_buf_2`` planned on the crossbar's request and return buses (Barbizon-ME Motion Estimator
 Specification, section 13). Its hand-off folder is ``build/133/handoff``.
 
 11.1 Pins and clock
@@ -535,33 +535,33 @@ engine budget, ``rreq_valid``, ``sts_data``     6.8 ns                 6.2 ns
 ==============================================  =====================  =====================
 
 The insertion delay of ``clk`` is listed below, from the project's clock check on the sign-off
-parasitics of top run t116 with engine run e11, flat across both levels in ``func``, as in
+parasitics of top run t120 with engine run e11, flat across both levels in ``func``, as in
 section 7.
 
 ==================================================  ==============  ==============
 Figure                                              Slow corner     Fast corner
 ==================================================  ==============  ==============
-insertion delay, mean over both levels' registers   2.795 ns        1.210 ns
-earliest and latest of the top's registers          2.656, 2.838    1.127, 1.220
-mean of each engine's registers                     2.848 to 2.874  1.239 to 1.258
-sign-off's clock latency, top's port registers      2.596 ns        1.114 ns
+insertion delay, mean over both levels' registers   2.784 ns        1.198 ns
+earliest and latest of the top's registers          2.621, 2.852    1.110, 1.208
+mean of each engine's registers                     2.831 to 2.860  1.220 to 1.250
+sign-off's clock latency, top's port registers      2.591 ns        1.105 ns
 ==================================================  ==============  ==============
 
-Each bank SRAM's clock leads its data registers by 0.766 to 0.862 ns at the slow corner and 0.334
-to 0.367 ns at the fast corner, against the planned 0.80 and 0.35 ns of the 118 MHz grade, which
+Each bank SRAM's clock leads its data registers by 0.783 to 0.819 ns at the slow corner and 0.336
+to 0.348 ns at the fast corner, against the planned 0.80 and 0.35 ns of the 118 MHz grade, which
 the 133 MHz grade keeps.
 
 11.2 Banks
 ==========
 
-The banks' timing at the pins in run t116 is generated from its sign-off and given below.
+The banks' timing at the pins in run t120 is generated from its sign-off and given below.
 
 .. include:: generated/bank_timing_133.rst
 
 11.3 Engine port budgets
 ========================
 
-The engine's port budgets at 7.5 ns and their margins in each placement of run t116 are generated
+The engine's port budgets at 7.5 ns and their margins in each placement of run t120 are generated
 from the same flat timing and given below.
 
 .. include:: generated/engine_budgets_133.rst
@@ -570,10 +570,10 @@ from the same flat timing and given below.
 ==========
 
 Sign-off of run e11 gives the engine a drop of 0.041% (0.49 mV) at 22.0 mW on the workload at
-7.5 ns, and sign-off of run t116 gives the top a drop of 0.562% on VDD (6.7 mV) and 0.522% on VSS
-at 200.4 mW, the engines included, of which 13.2 mW are clock power. The project's IR-drop split
-check adds the two: 0.603% on VDD and 0.556% on VSS, against 3%. The power by group is listed
-below, from the sign-off of run t116 at the typical corner, in mW. These figures are estimates on
+7.5 ns, and sign-off of run t120 gives the top a drop of 0.561% on VDD (6.7 mV) and 0.534% on VSS
+at 199.8 mW, the engines included, of which 13.9 mW are clock power. The project's IR-drop split
+check adds the two: 0.602% on VDD and 0.568% on VSS, against 3%. The power by group is listed
+below, from the sign-off of run t120 at the typical corner, in mW. These figures are estimates on
 the same terms as section 9.
 
 =========================  =====================================  ========
@@ -581,11 +581,11 @@ Group                      Contents                               Power
 =========================  =====================================  ========
 engines                    four ``me_engine``, each at 22.0 mW    88.03
 bank SRAMs                 eight 512x64 macros                    58.04
-registers                  the top's 8,479 registers              19.86
-long-haul repeaters        4,919 repeaters of the crossbar buses  14.00
-clock                      the top's clock distribution and       13.19
+registers                  the top's 8,479 registers              19.88
+long-haul repeaters        4,919 repeaters of the crossbar buses  12.69
+clock                      the top's clock distribution and       13.85
                            gates
-other logic                the top's logic and repair buffers     7.21
+other logic                the top's logic and repair buffers     7.25
 leakage                    every cell of the top                  0.02
-total                                                             200.36
+total                                                             199.76
 =========================  =====================================  ========

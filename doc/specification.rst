@@ -1080,8 +1080,8 @@ Step  Measure                          Expected     Measured     Basis
       gate                                                       power
 4     unused bank words left           about 3 mW   not taken    6.4% of the bank reads; about 46
       unread                                                     mW of read power in the banks
-5     long-haul repeaters of           up to 1.5    not taken    3.0 of their 14.0 mW is internal
-      ``sg13g2_buf_2``, 133 MHz only   mW                        (run t68)
+5     long-haul repeaters of           up to 1.5    1.3 mW       3.0 of their 14.0 mW is internal
+      ``sg13g2_buf_2``, 133 MHz only   mW           (t120)       (run t68)
 ====  ===============================  ===========  ===========  ==================================
 
 *Reference staging.* The staging ring shifts every beat in at its tail and turns by one beat every
@@ -1136,9 +1136,13 @@ an access, which the Liberty charges 0.06 mW in the banks and 0.02 mW in the ref
 
 *Long-haul repeaters.* Most of the repeaters' power is the switching of the 500 um stretches
 they drive, 10.9 of their 14.0 mW in run t68, which a smaller repeater does not change. Their
-internal 3.0 mW would fall by about half with ``sg13g2_buf_2``, at about 0.15 ns a stretch, which
-the long-haul stages' 2.55 and 2.73 ns of slack allow. The grade meets its power target without
-it, so this release keeps the repeaters of release 1.3.
+internal 3.0 mW would fall by about half with ``sg13g2_buf_2``, at about 0.11 to 0.15 ns a
+stretch, which the long-haul stages' 2.55 and 2.73 ns of slack allow (2.854 and 2.515 ns in run
+t116). The grade meets its power target without it, but its cell area target needs it: run t116
+is 281 um2 over release 1.3's, and ``sg13g2_buf_2`` takes 5.4 um2 less than ``sg13g2_buf_4``
+for each of about 4,000 repeaters. Every stretch of the 133 MHz grade therefore takes
+``sg13g2_buf_2`` from run t120 on, which saves 1.27 mW of the repeaters' internal power and
+21,669 um2 (section 11.5).
 
 *Clock gating.* 81.7% of the top's registers and 80.8% of the engine's are behind a gate. The
 staging ring's gate was the only gate of a large group of registers whose enable was high while
@@ -1148,37 +1152,41 @@ the cycles, when their registers take new data, and no further gate is added.
 11.5 Measured
 =============
 
-The release runs, t112 with e9 at 118 MHz and t116 with e11 at 133 MHz, are broken down below on
+The release runs, t112 with e9 at 118 MHz and t120 with e11 at 133 MHz, are broken down below on
 the same terms as section 11.3 (``make power-breakdown``).
 
 .. include:: generated/power_t112.rst
 
-.. include:: generated/power_t116.rst
+.. include:: generated/power_t120.rst
 
 The figures that the targets name are listed below against release 1.3, in mW and um2.
 
 =================================  ===========  ===========  ===========  ===========  ==========
-Figure                             t59          t112         t68          t116         Target
+Figure                             t59          t112         t68          t120         Target
                                    (118 MHz)    (118 MHz)    (133 MHz)    (133 MHz)
 =================================  ===========  ===========  ===========  ===========  ==========
-workload power, engines included   182.28       174.42       210.40       200.36       175.0,
+workload power, engines included   182.28       174.42       210.40       199.76       175.0,
                                                                                        202.0
-clock power                        15.14        11.76        17.98        13.19        10.0, 11.3
-registers                          24.71        19.94        25.26        19.86        none
+clock power                        15.14        11.76        17.98        13.85        10.0, 11.3
+registers                          24.71        19.94        25.26        19.88        none
 staging store's registers          5.96         1.22         6.71         1.38         none
-staging store's gate tree          3.29         0.35         3.83         0.76         none
-builder's trees, store's left out  9.48         8.98         11.38        9.68         none
-delay buffers (cells, mW)          76, 0.77     80, 0.80     74, 0.97     79, 0.94     none
-cell area (flow)                   829,738      833,056      900,922      901,203      no larger
+staging store's gate tree          3.29         0.35         3.83         0.43         none
+builder's trees, store's left out  9.48         8.98         11.38        10.60        none
+long-haul repeaters                none         none         13.98        12.69        none
+delay buffers (cells, mW)          76, 0.77     80, 0.80     74, 0.97     84, 0.97     none
+cell area (flow)                   829,738      833,056      900,922      871,464      no larger
 =================================  ===========  ===========  ===========  ===========  ==========
 
 The staging store saved 7.7 mW at 118 MHz and 8.4 mW at 133 MHz, as planned. The leaves of
-``sg13g2_buf_8`` saved 0.5 and 1.7 mW where the estimate on placement parasitics promised about
-2.5, because at the slews and loads that the sign-off extraction gives the two sizes' internal
-energy differs far less than at the tables' middle point. The workload power targets are met in
-both grades. The clock power targets are missed by 1.76 and 1.89 mW, and the cell area by 3,318
-and 281 um2 (0.4% and 0.03%): the store's read select and the wiring to it add about 28,000 um2,
-which the smaller leaves give back only in part. Each miss stands in the project's open items
+``sg13g2_buf_8`` saved 0.5 and 1.7 mW (runs t112 and t116) where the estimate on placement
+parasitics promised about 2.5, because at the slews and loads that the sign-off extraction gives
+the two sizes' internal energy differs far less than at the tables' middle point. The long-haul
+repeaters of ``sg13g2_buf_2`` saved 1.3 mW of their internal power and 21,669 um2 at 133 MHz (run
+t120 against t116). The workload power targets are met in both grades. The clock power targets
+are missed by 1.76 and 2.55 mW (1.89 mW in run t116, whose placement gave the trees 0.66 mW less),
+and the 118 MHz grade's cell area by 3,318 um2 (0.4%): the store's read select and the wiring to
+it add about 28,000 um2, which the smaller leaves give back only in part. The 133 MHz grade's cell
+area is 29,458 um2 under release 1.3's. Each miss stands in the project's open items
 with its attempts (section 12.3). The delay buffers did not become fewer, since the slower leaves
 leave each group about as far from the latest one as before.
 
@@ -1362,14 +1370,16 @@ same layout (section 12.2). Release 1.4 recovers power (section 11), explains th
 static IR drops (section 11.2) and runs the kit's extra DRC rule sets once on every level.
 
 - The clock power targets of release 1.4 are missed: 11.76 mW at 118 MHz against 10.0 (run
-  t112) and 13.19 mW at 133 MHz against 11.3 (run t116). So is the cell area, by 3,318 um2 at 118
-  MHz and 281 um2 at 133 MHz against release 1.3's. Each stands in ``signoff/pending`` with its
-  three attempts and its limit (section 11.5).
+  t112) and 13.85 mW at 133 MHz against 11.3 (run t120; 13.19 mW in run t116). So is the 118 MHz
+  grade's cell area, by 3,318 um2 against release 1.3's. Each stands in ``signoff/pending`` with
+  its three attempts and its limit (section 11.5).
 - The kit's extra DRC rule sets, which sign-off leaves out on a design of over 10,000 cells, were
   run once on each level of the release layouts by configurations of their own. The engine shows
   no marker in either grade (runs e9 and e11, 862 rules). On the top the extra rules' deck did not
-  end in four runs of up to 3 h 4 min (two more on the release layouts were still running at this commit), and the back-end deck of that configuration reports 4,096 grid markers on the
-  Metal1 pin layer of the kit's 256x64 SRAM inside each engine, which stand in
+  end (in seven runs, the longest 3 h 4 min; the runs on the release layouts of ``f8a0ca8`` were
+  still running at this commit), and the 118 MHz top's back-end deck of that configuration
+  reports 4,096 grid markers on the Metal1 pin layer of the kit's 256x64 SRAM inside each engine,
+  which stand in
   ``signoff/pending``.
 - Sign-off checks no density at either level. Density is for the chip after fill, and the
   integration notes give the kit's density rules that the chip must meet.
@@ -1392,8 +1402,8 @@ static IR drops (section 11.2) and runs the kit's extra DRC rule sets once on ev
 - The raw reset pins are not timed through the synchronizers' bypass in either mode. ``func``
   holds ``test_mode`` at 0, and the ``shift`` constraints hold both resets at 1 (design review,
   fault 15). The reset capture of section 12.2 tests the reset trees' logic but not their timing.
-- In the 133 MHz grade the core reset reaches ``u_engine3`` with 0.952 ns of its budget to
-  spare (run t116), against 0.136 ns in run t68. Its path from the top's
+- In the 133 MHz grade the core reset reaches ``u_engine3`` with 0.667 ns of its budget to
+  spare (run t120), against 0.952 ns in run t116 and 0.136 ns in run t68. Its path from the top's
   reset synchronizer across the die has no repeaters by plan.
 - In the 118 MHz top of run t59 the worst IR-drop point was one Metal1-to-TopMetal1 via stack
   under a cluster of repair buffers (section 11.2). The grid has two cuts a layer in those
@@ -1616,11 +1626,12 @@ The top's static IR drop is lower than the 118 MHz grade's at a higher power. Th
 point moved from a cell in the crossbar channel (run t59) to bank 3's SRAM (run t68), for the
 reason that section 11.2 gives.
 
-Release 1.4 keeps engine run e11 and replaces the top by run t116 (section 11). Its sign-off
-reads setup +0.505 ns and hold +0.115 ns, flat timing +0.271 and +0.097 ns with every read stage
-met, a spread of 0.182 and 0.093 ns, engines' means within 0.026 and 0.019 ns, an insertion delay
-of 2.795 ns, a bank SRAM advance of 0.766 to 0.862 and 0.334 to 0.367 ns, a port skew of 0.104 and
-0.107 ns, a least engine port margin of 0.952 ns (``rst_n`` into ``u_engine3``), 200.4 mW with
-13.2 mW of clock power, an IR drop of 0.562% and 0.522%, and a cell area of 901,203 um2 (flow).
+Release 1.4 keeps engine run e11 and replaces the top by run t120 (section 11), whose long-haul
+repeaters are ``sg13g2_buf_2`` on every stretch (section 11.4). Its sign-off reads setup +0.611
+ns and hold +0.102 ns, flat timing +0.271 and +0.097 ns with every read stage met, a spread of
+0.231 and 0.099 ns, engines' means within 0.029 and 0.030 ns, an insertion delay of 2.784 ns, a
+bank SRAM advance of 0.783 to 0.819 and 0.336 to 0.348 ns, a port skew of 0.124 and 0.125 ns, a
+least engine port margin of 0.667 ns (``rst_n`` into ``u_engine3``), 199.8 mW with 13.9 mW of
+clock power, an IR drop of 0.561% and 0.534%, and a cell area of 871,464 um2 (flow).
 
 Every figure in this specification that names neither the model nor a run is an estimate.

@@ -1,10 +1,10 @@
 ..
    ------------------------------------------------------------------
    power_recovery.rst
-   Power recovery of release 1.4, runs t69 to t119
+   Power recovery of release 1.4, runs t69 to t120
    ------------------------------------------------------------------
 
-Power recovery (runs t69 to t119)
+Power recovery (runs t69 to t120)
 =================================
 
 1 Where the power went
@@ -158,8 +158,8 @@ store's tree out, the builder's trees take 8.98 mW in run t112 against 9.48 mW i
 change at about 2.5 mW, because at the slews and loads of the sign-off extraction the two sizes'
 internal energy differs far less than at the Liberty tables' middle point.
 
-5 The 133 MHz grade's long-haul plan (runs t81 to t83)
-------------------------------------------------------
+5 The 133 MHz grade's long-haul plan (runs t81 to t83, t120)
+-------------------------------------------------------------
 
 With the new RTL the long-haul plan stopped the placement, since bank 1 had 70 planned return nets
 and the others 69 (run t81). The net it had in excess was ``u_xbar.g_bank[1].u_bank.read_phase[1]``,
@@ -168,6 +168,45 @@ scan chains were stitched by location, bank 1's read phase also fed a chain's sc
 another column (run t82). A scan chain's hop is no bus, so the plan now counts only the loads that
 are not scan data pins when it decides whether a net spans columns, and leaves the hop to the
 placement repair like any other (run t83 on). Every bank then has 69 return nets again.
+
+The repeaters' size was then taken for the 133 MHz grade's cell area, which run t116 missed by
+281 um2. Run t116 has 3,981 repeaters of ``sg13g2_buf_4`` and 938 of ``sg13g2_buf_2`` at the
+chains' ends, 66,295 um2 in all. Each stretch is at most 500 um, about 0.13 pF of extracted wire
+with the loads of its column, where the Liberty at the slow corner gives ``sg13g2_buf_2`` 0.45 ns
+against 0.34 ns for ``sg13g2_buf_4``, within its 0.6 pF limit and the constraints' 0.3 pF. The
+request and return stages that cross the channel kept 2.854 and 2.515 ns of slack in t116's flat
+timing, and a chain has at most eight repeaters, so every stretch takes ``sg13g2_buf_2`` (run
+t120, ``config_133.mk``). The figures are listed below (sign-off, slow corner and workload), and
+the two runs' whole breakdowns are ``doc/generated/power_t116.rst`` and ``power_t120.rst``.
+
+=======================================  ==========  ==========
+Figure                                   t116        t120
+=======================================  ==========  ==========
+repeaters' area, um2                     66,295      44,625
+cell area, um2 (flow)                    901,203     871,464
+repeaters' power, mW (internal)          14.00       12.69
+                                         (3.03)      (1.76)
+top power, mW (engines included)         200.36      199.76
+clock power, mW                          13.19       13.85
+combinational power, mW                  21.22       19.94
+setup, ns (slow)                         +0.505      +0.611
+flat timing setup, hold, ns              +0.271,     +0.271,
+                                         +0.097      +0.097
+top register spread, ns (slow, fast)     0.182,      0.231,
+                                         0.093       0.099
+insertion delay, ns (slow)               2.795       2.784
+=======================================  ==========  ==========
+
+The cell area falls by 29,739 um2 (flow): by 21,669 um2 in the repeaters, 8,722 um2 in the clock
+tree and 3,516 um2 of timing repair, against 3,329 um2 more of slew repair (cells counted by name
+in the two final DEFs). The repeaters' internal power falls by 1.27 mW, as the plan estimated,
+but the clock power rises by 0.66 mW. The clock distribution's scripts and settings are those of
+run t116, and on the new placement the sizing gave 1,233 leaves of ``sg13g2_buf_8`` and kept 501
+of ``sg13g2_buf_16`` (887 and 872 in run t116). The leaves took 6.73 against 6.40 mW and the tree
+above them 4.31 against 4.04 mW. Why the tree takes more power with more of the smaller leaves
+was not traced further than these figures; the repeaters' nets carry no clock. Run t120 meets the grade's cell area
+target and keeps every held target, and its clock power misses its target as t116's does, so the
+133 MHz grade takes run t120.
 
 6 Release runs
 --------------
@@ -183,10 +222,20 @@ record checks passed and 13 of 13 own scripts passing in each grade. Its final D
 runs t112 and t116, byte for byte. ``make handoff`` then stopped, because the hand-off still
 named runs t59 and t68 and its committed pin list carried t59's DEF hash. The hand-off names and
 the generated pin lists and timing tables were updated in commit ``8423383``, and the release run
-was repeated from a clean clone of that commit: it ran ``make signoff`` at
-``THREADS=6`` in 2,183 s and gave SIGNOFF PASS at the release bars on all four levels, with the
-record checks passed and 13 of 13 own scripts passing in each grade, and ``make handoff`` built
-both folders (25 files each). Its final DEFs are again those of runs t112 and t116, byte for byte.
+was repeated from a clean clone of that commit: it ran ``make signoff`` at ``THREADS=6`` in
+2,183 s and gave SIGNOFF PASS at the release bars on all four levels, with the record checks
+passed and 13 of 13 own scripts passing in each grade, and ``make handoff`` built both folders
+(25 files each). Its final DEFs are again those of runs t112 and t116, byte for byte, and ``make
+own-bad-cases`` in the same clone gave 10 of 10 own scripts failing on their bad input.
+
+The 133 MHz grade then took the repeaters of section 5 (commit ``b547744``). Run t120's
+recording sign-off (SIGNOFF PASS, with the engine's beside it) wrote its figures, which commit
+``f8a0ca8`` holds with the hand-off's run name t120 and the run's pin list, timing tables and
+power breakdown. The release run of 1.4 is the third, from a clean clone of ``f8a0ca8`` with an
+empty home folder: ``make signoff`` at ``THREADS=6`` took 2,186 s and gave SIGNOFF PASS at the
+release bars on all four levels, with the record checks passed and 13 of 13 own scripts passing
+in each grade, and ``make handoff`` built both folders (25 files each). Its final DEFs are those
+of runs e9, t112, e11 and t120, byte for byte. ``make own-bad-cases`` in the same clone: 10 of 10 own scripts fail on their bad input.
 
 The routed top of run t112 is ``img/me_top_t112_routed.png``, drawn from its final DEF. The
 sign-off lines of the release run are listed below.
@@ -201,9 +250,9 @@ sign-off lines of the release run are listed below.
    [133] SIGNOFF PASS me_top_133: 31 passed; not applicable: frozen, rebuilt, faults
    [118] own-signoff: 13 of 13 checks passed or skipped with a reason
    [133] own-signoff: 13 of 13 checks passed or skipped with a reason
-   real 36m23.373s
+   real 36m26.509s
    PASS handoff: 25 files in build/handoff, engine e9 and top t112 in SIGNOFF PASS, listed in build/handoff/manifest.csv
-   PASS handoff: 25 files in build/133/handoff, engine e11 and top t116 in SIGNOFF PASS, listed in build/133/handoff/manifest.csv
+   PASS handoff: 25 files in build/133/handoff, engine e11 and top t120 in SIGNOFF PASS, listed in build/133/handoff/manifest.csv
 
 7 Before and after
 ------------------
@@ -212,28 +261,28 @@ The release runs are compared with release 1.3's below. Every figure is sign-off
 workload or at the slow corner, except the clock figures, which are the project's clock check's.
 
 ==================================  =========  =========  =========  =========
-Figure                              t59        t112       t68        t116
+Figure                              t59        t112       t68        t120
 ==================================  =========  =========  =========  =========
 grade, MHz                          118        118        133        133
-top power, mW (engines included)    182.28     174.42     210.40     200.36
-clock power, mW                     15.14      11.76      17.98      13.19
-cell area, um2 (flow)               829,738    833,056    900,922    901,203
-setup, ns (slow)                    +0.339     +0.228     +0.519     +0.505
-hold, ns (fast)                     +0.120     +0.127     +0.120     +0.115
+top power, mW (engines included)    182.28     174.42     210.40     199.76
+clock power, mW                     15.14      11.76      17.98      13.85
+cell area, um2 (flow)               829,738    833,056    900,922    871,464
+setup, ns (slow)                    +0.339     +0.228     +0.519     +0.611
+hold, ns (fast)                     +0.120     +0.127     +0.120     +0.102
 flat timing setup, ns               +0.340     +0.229     +0.271     +0.271
 flat timing hold, ns                +0.109     +0.109     +0.097     +0.097
-least engine port margin, ns        +0.629     +0.494     +0.136     +0.952
-spread, ns (slow, fast)             0.214,     0.187,     0.234,     0.182,
-                                    0.081      0.104      0.103      0.093
-insertion delay, ns (slow)          2.789      2.831      2.794      2.795
-port skew, ns (func, shift)         0.065,     0.072,     0.099,     0.104,
-                                    0.118      0.094      0.119      0.107
-static IR drop, VDD                 1.073%     0.992%     0.570%     0.562%
+least engine port margin, ns        +0.629     +0.494     +0.136     +0.667
+spread, ns (slow, fast)             0.214,     0.187,     0.234,     0.231,
+                                    0.081      0.104      0.103      0.099
+insertion delay, ns (slow)          2.789      2.831      2.794      2.784
+port skew, ns (func, shift)         0.065,     0.072,     0.099,     0.124,
+                                    0.118      0.094      0.119      0.125
+static IR drop, VDD                 1.073%     0.992%     0.570%     0.561%
 ==================================  =========  =========  =========  =========
 
-The workload power targets (175.0 and 202.0 mW) are met. The clock power targets (10.0 and 11.3
-mW) and the cell area targets are missed, and stand in ``signoff/pending`` (section 9). Every
-held target is met in both grades.
+The workload power targets (175.0 and 202.0 mW) are met, and so is the 133 MHz grade's cell area
+target. The clock power targets (10.0 and 11.3 mW) and the 118 MHz grade's cell area target are
+missed, and stand in ``signoff/pending`` (section 9). Every held target is met in both grades.
 
 8 The kit's full DRC deck
 -------------------------
@@ -254,16 +303,24 @@ top     t68          3 h 4 min                           stopped by hand for the
                                                          memory, not ended
 top     t112         3,046 s, ended by the memory limit  as t59
 top     t116         53 min                              stopped by hand, as t68
-top     t112, from   started at 10:23, running at        not ended at this commit
-        the release  this commit
-top     t116, from   started at 10:23, running at        not ended at this commit
-        the release  this commit
+top     t112, from   1 h 35 min, ended by the memory     not ended; killed at 12:03 while the
+        8423383      watch                               release run of f8a0ca8 signed off
+top     t116, from   23 min                              stopped by hand once run t120 replaced
+        8423383                                          that layout
+top     t120         23 min, ended by the memory watch   not ended; killed during t120's recording
+                                                         sign-off
+top     t112, from   started at 12:14, running at this   not ended at this commit
+        f8a0ca8      commit
+top     t120, from   started at 12:14, running at this   not ended at this commit
+        f8a0ca8      commit
 ======  ===========  ==================================  ==========================================
 
 The extra rules run as one flat deck (``sg13g2_maximal.drc``) in one thread, whose log the
 sign-off command does not keep, so which rule sets were still running is not known. Four of
 them ran at once with the flows of this release in the first hours, and the machine's 47 GB
-killed two of them. In the 118 MHz top's runs (t59, t112) the back-end deck of this
+killed two of them. From then on a memory watch beside the runs killed a full-DRC run whenever
+the machine's free memory fell under 4 to 6 GB, so that the flows, sign-offs and release runs
+beside it went on; a sign-off of both grades' tops at once takes about 35 GB. In the 118 MHz top's runs (t59, t112) the back-end deck of this
 configuration marks 4,096 points of the 5 nm grid rule on the Metal1 pin layer, the most that its
 report holds, all at y = 118.6 to 119.2 um inside the four engines, at the same offsets from each
 engine's SRAM origin (for example x = 1.471 um in engine 0): the pin shapes of the kit's 256x64
@@ -281,8 +338,10 @@ the merged layout of both grades, with the engines and the SRAMs in it.
 9 Not checked, and weaknesses
 -----------------------------
 
-- The clock power targets (10.0 and 11.3 mW) and the cell area targets are missed in both grades,
-  and stand in ``signoff/pending`` with their attempts (section 4).
+- The clock power targets (10.0 and 11.3 mW) are missed in both grades, and the cell area target
+  at 118 MHz, and stand in ``signoff/pending`` with their attempts (section 4). The 133 MHz
+  grade's clock power is 0.66 mW higher in its release run t120 than in run t116, with the same
+  clock scripts and settings on another placement, and the cause was not traced below the tiers.
 - The power figures are estimates at the typical corner, with the kit's typical SRAM models and
   the engines' own runs' figures. Glitch power is left out, since the activity comes from a run
   without cell delays.
@@ -291,12 +350,15 @@ the merged layout of both grades, with the engines and the SRAMs in it.
   savings at placement several times larger than sign-off found them.
 - The trim stops 0.045 to 0.066 ns from its target in every run: one pad change a round cannot
   reach a smaller step, and the last rounds change nothing.
-- The insertion delay keeps 0.007 ns of its limit at 118 MHz (2.831 ns, run t112) and 0.043 ns at
-  133 MHz (2.795 ns, run t116).
+- The insertion delay keeps 0.007 ns of its limit at 118 MHz (2.831 ns, run t112) and 0.054 ns at
+  133 MHz (2.784 ns, run t120), and the 133 MHz grade's spread 0.019 ns (0.231 ns, run t120).
 - The memory-use monitor runs in Verilator, because the simulator of the tools folder misses the
   locked testbench's pixel source at the clock edge and takes no beat. The wrapper that runs that
   simulator exits 0 on such a failed run, so its callers must read the log.
 - A bank read whose word no lane takes still enables its bank (6.4% of bank reads), and both SRAM
   wrappers keep the read enable pin high in cycles without an access (design review, section 5,
   fault 9).
-- The 133 MHz grade's long-haul repeaters stay at ``sg13g2_buf_4``; smaller ones were not tried.
+- The 133 MHz grade's long-haul repeaters are all ``sg13g2_buf_2``. A size for each stretch from
+  its own load was not tried, since every stretch is at most 500 um; ``sg13g2_buf_1`` would sit
+  at the constraints' 0.3 pF limit and was not tried. The least engine port margin of the grade
+  fell from 0.952 to 0.667 ns (the core reset into ``u_engine3``, not a long-haul net).

@@ -204,3 +204,14 @@ e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.4 from a clean 
 t112,me_top,synthesis with the staging store (22123 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t112's; make handoff passed),signoff,0.228,0.000,0.127,0,0,833056,n/a,power_recovery.rst
 e11,me_engine,synthesis at 7.5 ns (12762 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff passed),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
 t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),release run of 1.4 from a clean clone of 8423383 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t116's; make handoff passed),signoff,0.505,0.000,0.115,0,0,901203,n/a,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),as t116; long-haul repeaters sg13g2_buf_2 on every stretch,3_place,0.129,0.000,-0.542,not run,not run,774371,74.7,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),as t116; long-haul repeaters sg13g2_buf_2 on every stretch,5_1_grt,0.137,0.000,0.099,0,not run,855354,76.0,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),as t116; long-haul repeaters sg13g2_buf_2 on every stretch,6_final,0.691,0.000,0.098,0,0 (router),871464,76.3,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),sign-off build/133/signoff/me_engine in a second working tree before t120's (SIGNOFF PASS),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"sign-off build/133/signoff/me_top (every check passed but record, whose figures were t116's; own clock arrival, flat timing and IR split passed)",signoff,0.611,0.000,0.102,0,0,871464,n/a,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),sign-off build/133/signoff/me_engine beside t120 (SIGNOFF PASS; recording run; figures unchanged),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),sign-off build/133/signoff/me_top (SIGNOFF PASS; recording run),signoff,0.611,0.000,0.102,0,0,871464,n/a,power_recovery.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff passed),signoff,0.789,0.000,0.092,0,0,270041,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t112's; make handoff passed),signoff,0.228,0.000,0.127,0,0,833056,n/a,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff passed),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t120's; make handoff passed),signoff,0.611,0.000,0.102,0,0,871464,n/a,power_recovery.rst
