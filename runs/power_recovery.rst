@@ -199,14 +199,20 @@ insertion delay, ns (slow)               2.795       2.784
 
 The cell area falls by 29,739 um2 (flow): by 21,669 um2 in the repeaters, 8,722 um2 in the clock
 tree and 3,516 um2 of timing repair, against 3,329 um2 more of slew repair (cells counted by name
-in the two final DEFs). The repeaters' internal power falls by 1.27 mW, as the plan estimated,
-but the clock power rises by 0.66 mW. The clock distribution's scripts and settings are those of
-run t116, and on the new placement the sizing gave 1,233 leaves of ``sg13g2_buf_8`` and kept 501
-of ``sg13g2_buf_16`` (887 and 872 in run t116). The leaves took 6.73 against 6.40 mW and the tree
-above them 4.31 against 4.04 mW. Why the tree takes more power with more of the smaller leaves
-was not traced further than these figures; the repeaters' nets carry no clock. Run t120 meets the grade's cell area
-target and keeps every held target, and its clock power misses its target as t116's does, so the
-133 MHz grade takes run t120.
+in the two final DEFs). The repeaters' internal power falls by 1.27 mW, as the plan estimated, but
+the clock power rises by 0.66 mW. The clock distribution's scripts and settings are those of run
+t116, and on the new placement the clock tree has 1,233 cells of ``sg13g2_buf_8`` and 501 of
+``sg13g2_buf_16`` (887 and 872 in run t116). The leaves took 6.73 against 6.40 mW and the tree
+above them 4.31 against 4.04 mW; the repeaters' nets carry no clock. By cell, from the two
+sign-offs' instance power: the 380 leaves of ``sg13g2_buf_16`` that t116 kept draw 2.4 uW each
+(0.91 mW), and the 50 that t120 keeps draw 15.8 uW each (0.79 mW). The groups that keep their
+leaves are those within 0.1 ns of the balance's target, chosen by time and not by activity, and in
+t120 they are busy ones, while the leaves of ``sg13g2_buf_8`` (1,151 against 847) draw 5.1 against
+6.5 uW on average, so the leaves sized in t120 alone are the quieter ones. Above the leaves the
+builder made 62 cells of ``sg13g2_buf_8`` (1.20 mW) against 30 (0.65 mW), and 394 of
+``sg13g2_buf_16`` (2.93 mW) against 431 (3.21 mW). A sizing that ranks the groups by their activity
+was not tried. Run t120 meets the grade's cell area target and keeps every held target, and its
+clock power misses its target as t116's does, so the 133 MHz grade takes run t120.
 
 6 Release runs
 --------------
@@ -341,7 +347,8 @@ the merged layout of both grades, with the engines and the SRAMs in it.
 - The clock power targets (10.0 and 11.3 mW) are missed in both grades, and the cell area target
   at 118 MHz, and stand in ``signoff/pending`` with their attempts (section 4). The 133 MHz
   grade's clock power is 0.66 mW higher in its release run t120 than in run t116, with the same
-  clock scripts and settings on another placement, and the cause was not traced below the tiers.
+  clock scripts and settings on another placement: the groups that keep ``sg13g2_buf_16`` leaves
+  are chosen by their time to the target, and in t120 they are busy ones (section 5).
 - The power figures are estimates at the typical corner, with the kit's typical SRAM models and
   the engines' own runs' figures. Glitch power is left out, since the activity comes from a run
   without cell delays.

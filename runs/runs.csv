@@ -215,3 +215,12 @@ e9,me_engine,synthesis of 5640114 (12816 cells),release run of 1.4 from a clean 
 t112,me_top,synthesis with the staging store (22123 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t112's; make handoff passed),signoff,0.228,0.000,0.127,0,0,833056,n/a,power_recovery.rst
 e11,me_engine,synthesis at 7.5 ns (12762 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical; make handoff passed),signoff,0.225,0.000,0.094,0,0,270799,n/a,power_recovery.rst
 t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),release run of 1.4 from a clean clone of f8a0ca8 (SIGNOFF PASS at the release bars; record check passed; final DEF identical to t120's; make handoff passed),signoff,0.611,0.000,0.102,0,0,871464,n/a,power_recovery.rst
+e9,me_engine,synthesis of 5640114 (12816 cells),"signoff/me_engine_full_drc.toml --only drc (1,159 s)",drc (extra rules),n/a,n/a,n/a,n/a,"0 (862 rules)",270041,n/a,power_recovery.rst
+e11,me_engine,synthesis at 7.5 ns (12762 cells),"signoff/me_engine_133_full_drc.toml --only drc (1,169 s)",drc (extra rules),n/a,n/a,n/a,n/a,"0 (862 rules)",270799,n/a,power_recovery.rst
+t59,me_top,synthesis of the frozen RTL (20817 cells),"signoff/me_top_full_drc.toml --only drc (8,555 s; extra deck killed by the memory limit)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 4096 metal1_pin_Offgrid (report cap)",829738,n/a,power_recovery.rst
+t68,me_top,synthesis at 7.5 ns (20849 cells),"signoff/me_top_133_full_drc.toml --only drc (3 h 4 min; stopped by hand; layout without engines or SRAMs)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 116 M2.a and 116 M2.b at the engines' north edge",900922,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),"signoff/me_top_full_drc.toml --only drc (3,046 s; extra deck killed by the memory limit)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 4096 metal1_pin_Offgrid (report cap)",833056,n/a,power_recovery.rst
+t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc (53 min; stopped by hand; layout without engines or SRAMs)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 116 M2.a and 116 M2.b at the engines' north edge",901203,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),"signoff/me_top_full_drc.toml --only drc on the release layout of 8423383 (1 h 35 min; killed by the memory watch)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended",833056,n/a,power_recovery.rst
+t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc on the release layout of 8423383 (23 min; stopped by hand for t120)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended",901203,n/a,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc (23 min; killed by the memory watch)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended",871464,n/a,power_recovery.rst
