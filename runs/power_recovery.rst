@@ -315,31 +315,45 @@ top     t116, from   23 min                              stopped by hand once ru
         8423383                                          that layout
 top     t120         23 min, ended by the memory watch   not ended; killed during t120's recording
                                                          sign-off
-top     t112, from   started at 12:14, running at this   not ended at this commit
-        f8a0ca8      commit
-top     t120, from   started at 12:14, running at this   not ended at this commit
-        f8a0ca8      commit
+top     t112, from   2 h 6 min, ended when the session   not ended; back-end deck 96 M2.a and 100
+        f8a0ca8      that ran it stopped                 M2.b inside the engines
+top     t120, from   2 h 6 min, ended when the session   not ended; back-end deck 116 M2.a and 116
+        f8a0ca8      that ran it stopped                 M2.b inside the engines
+top     t112, from   started again at 14:22, running at  not ended at this commit
+        f8a0ca8      this commit
+top     t120, from   started again at 14:22, running at  not ended at this commit
+        f8a0ca8      this commit
 ======  ===========  ==================================  ==========================================
 
-The extra rules run as one flat deck (``sg13g2_maximal.drc``) in one thread, whose log the
-sign-off command does not keep, so which rule sets were still running is not known. Four of
-them ran at once with the flows of this release in the first hours, and the machine's 47 GB
-killed two of them. From then on a memory watch beside the runs killed a full-DRC run whenever
-the machine's free memory fell under 4 to 6 GB, so that the flows, sign-offs and release runs
-beside it went on; a sign-off of both grades' tops at once takes about 35 GB. In the 118 MHz top's runs (t59, t112) the back-end deck of this
-configuration marks 4,096 points of the 5 nm grid rule on the Metal1 pin layer, the most that its
-report holds, all at y = 118.6 to 119.2 um inside the four engines, at the same offsets from each
-engine's SRAM origin (for example x = 1.471 um in engine 0): the pin shapes of the kit's 256x64
-SRAM, whose origin in the engine (17.76, 3.78 um) and the engine's in the top (30.24 um) are on
-the grid. The engine's own run keeps that SRAM as a black box. They stand in
-``signoff/pending`` with that reason. These runs checked the engines' insides, since they named
-no engine run that the command took, while the release's own sign-off keeps each engine as a
-black box and sets aside the 196 Metal2 markers inside them, as before. The report's 4,096 items
-may hide other markers of the same deck. The 133 MHz top's runs t68 and t116 checked a layout
-that held no engine and no SRAM cell, so their back-end deck's 116 Metal2 width and 116 Metal2
-space markers, at y = 822.5 to 830.6 um along the engines' north edge where the top's wires end
-on the engines' pins, say nothing of the merged layout. The runs on the release layouts check
-the merged layout of both grades, with the engines and the SRAMs in it.
+The extra rules run as one flat deck (``sg13g2_maximal.drc``) in one thread, whose log the sign-off
+command does not keep, so which of its rule sets were still running is not known. The wells,
+front-end and back-end decks of the configuration ended in every run that the table lists as not
+ended, except the release-layout run of 8423383 at 133 MHz and run t120, which were stopped before
+their back-end deck ended. Four runs ran at once with the flows of this release in the first hours,
+and the machine's 47 GB killed two of them. From then on a memory watch beside the runs killed a
+full-DRC run whenever the machine's free memory fell under 4 to 6 GB, so that the flows, sign-offs
+and release runs beside it went on; a sign-off of both grades' tops at once takes about 35 GB.
+The two runs on the release layouts of f8a0ca8 ran alone at 5.5 GB each: started at 12:14, their
+extra deck from 12:20 and their other decks ended by 12:38, and the extra deck was still running
+at 14:20, when the session that ran them stopped and ended them. They were started again on the
+same layouts, with their own output folders, at 14:22.
+
+What the command checks inside an engine depends on the engine run that it is given. Where that
+run's report names the same engine GDS (runs t68 and t116, the 118 MHz run on the release layout of
+8423383, and the runs on the release layouts of f8a0ca8), the command keeps each engine as a black
+box, as the release sign-off does. The back-end deck then marks only Metal2 width and space points
+inside the engines, at y = 822.5 to 830.6 um within 13 um of their north edge where the top's wires
+meet the engines' pins: 96 of M2.a and 100 of M2.b at 118 MHz and 116 of each at 133 MHz. These are
+the markers that the release sign-off's own back-end deck gives on the same layouts and sets aside,
+since the engines pass their own sign-off. Where the report names another copy of the engine GDS
+(runs t59, t112 and t120, and the 133 MHz run on the release layout of 8423383), the command merges
+the engines with their SRAMs and checks them inside. In the 118 MHz runs the back-end deck then
+marks 4,096 points of the 5 nm grid rule on the Metal1 pin layer, the most that its report holds,
+all at y = 118.6 to 119.2 um inside the four engines, at the same offsets from each engine's SRAM
+origin (for example x = 1.471 um in engine 0): the pin shapes of the kit's 256x64 SRAM, whose
+origin in the engine (17.76, 3.78 um) and the engine's in the top (30.24 um) are on the grid. The
+engine's own run keeps that SRAM as a black box. These markers stand in ``signoff/pending`` with
+that reason, and the report's 4,096 items may hide other markers of the same deck.
 
 9 Not checked, and weaknesses
 -----------------------------
