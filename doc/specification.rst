@@ -1376,11 +1376,11 @@ static IR drops (section 11.2) and runs the kit's extra DRC rule sets once on ev
 - The kit's extra DRC rule sets, which sign-off leaves out on a design of over 10,000 cells, were
   run once on each level of the release layouts by configurations of their own. The engine shows no
   marker in either grade (runs e9 and e11, 862 rules). On the top the extra rules' deck did not end
-  (in nine runs, the longest 3 h 4 min; the two runs on the release layouts of ``f8a0ca8`` ended
-  after 2 h 6 min when the session that ran them stopped, and their repeats were running at this
-  commit). Where the engines are merged with their SRAMs, the 118 MHz top's back-end deck of that
-  configuration reports 4,096 grid markers on the Metal1 pin layer of the kit's 256x64 SRAM inside
-  each engine, which stand in ``signoff/pending``.
+  (in eleven runs, the longest 4 h 47 min on the release layouts of ``f8a0ca8``, stopped by hand at
+  the 17th of its 272 rules, Act.c, so the other 256 rules were not run on the top). Where the
+  engines are merged with their SRAMs, the 118 MHz top's back-end deck of that configuration reports
+  4,096 grid markers on the Metal1 pin layer of the kit's 256x64 SRAM inside each engine, which
+  stand in ``signoff/pending``.
 - Sign-off checks no density at either level. Density is for the chip after fill, and the
   integration notes give the kit's density rules that the chip must meet.
 - A bank read whose word no lane takes (6.4% of them) still enables its bank, and the SRAMs'

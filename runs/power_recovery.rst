@@ -319,24 +319,35 @@ top     t112, from   2 h 6 min, ended when the session   not ended; back-end dec
         f8a0ca8      that ran it stopped                 M2.b inside the engines
 top     t120, from   2 h 6 min, ended when the session   not ended; back-end deck 116 M2.a and 116
         f8a0ca8      that ran it stopped                 M2.b inside the engines
-top     t112, from   started again at 14:22, running at  not ended at this commit
-        f8a0ca8      this commit
-top     t120, from   started again at 14:22, running at  not ended at this commit
-        f8a0ca8      this commit
+top     t112, from   4 h 47 min, stopped by hand to      not ended; extra deck at rule Act.c, the
+        f8a0ca8      land this record                    17th of its 272; other decks as above
+top     t120, from   4 h 47 min, stopped by hand to      not ended; extra deck at rule Act.c, the
+        f8a0ca8      land this record                    17th of its 272; other decks as above
 ======  ===========  ==================================  ==========================================
 
 The extra rules run as one flat deck (``sg13g2_maximal.drc``) in one thread, whose log the sign-off
-command does not keep, so which of its rule sets were still running is not known. The wells,
-front-end and back-end decks of the configuration ended in every run that the table lists as not
-ended, except the release-layout run of 8423383 at 133 MHz and run t120, which were stopped before
-their back-end deck ended. Four runs ran at once with the flows of this release in the first hours,
-and the machine's 47 GB killed two of them. From then on a memory watch beside the runs killed a
-full-DRC run whenever the machine's free memory fell under 4 to 6 GB, so that the flows, sign-offs
-and release runs beside it went on; a sign-off of both grades' tops at once takes about 35 GB.
-The two runs on the release layouts of f8a0ca8 ran alone at 5.5 GB each: started at 12:14, their
-extra deck from 12:20 and their other decks ended by 12:38, and the extra deck was still running
-at 14:20, when the session that ran them stopped and ended them. They were started again on the
-same layouts, with their own output folders, at 14:22.
+command does not keep, so the rule at which it stopped is known only in the last two runs. The
+wells, front-end and back-end decks of the configuration ended in every run that the table lists as
+not ended, except the release-layout run of 8423383 at 133 MHz and run t120, which were stopped
+before their back-end deck ended. Four runs ran at once with the flows of this release in the first
+hours, and the machine's 47 GB killed two of them. From then on a memory watch beside the runs
+killed a full-DRC run whenever the machine's free memory fell under 4 to 6 GB, so that the flows,
+sign-offs and release runs beside it went on; a sign-off of both grades' tops at once takes about 35
+GB. The two runs on the release layouts of f8a0ca8 ran alone at 5.5 GB each: started at 12:14, their
+extra deck from 12:20 and their other decks ended by 12:38, and the extra deck was still running at
+14:20, when the session that ran them stopped and ended them. They were started again on the same
+layouts, with their own output folders, at 14:22, and stopped by hand at 19:09.
+
+In these last two runs the extra deck's place was read four times in each from its interpreter's
+call stack, with a debugger attached to the deck's process. At 16:56, 2 h 28 min after the deck's
+start, both runs were at line 1993 of the kit's 3,071-line deck, a derived layer before its first
+rule: N+ active that touches the abutted p-well ties (``Abut_PWell_Tie_NAct``); the 118 MHz run was
+still there at 17:26. From 18:27 (133 MHz) and 18:52 (118 MHz) to 19:09, 4 h 41 min after the deck's
+start, both were at line 2073, the rule Act.c (GatPoly enclosed by active, 0.23 um, by projection).
+So the extra deck ended 16 of its 272 rules on the top, NW.a to NW.f, PWB.a to PWB.c, NBL.a and
+NBLB.a to NBLB.d, with no report written, since the deck writes its report at its end, and did not
+reach the other 256, among them every rule from Act.c on. The same configuration ended all 862 rules
+of its decks, the extra deck's 272 among them, on the engine in under 20 minutes (runs e9 and e11).
 
 What the command checks inside an engine depends on the engine run that it is given. Where that
 run's report names the same engine GDS (runs t68 and t116, the 118 MHz run on the release layout of
@@ -363,6 +374,10 @@ that reason, and the report's 4,096 items may hide other markers of the same dec
   grade's clock power is 0.66 mW higher in its release run t120 than in run t116, with the same
   clock scripts and settings on another placement: the groups that keep ``sg13g2_buf_16`` leaves
   are chosen by their time to the target, and in t120 they are busy ones (section 5).
+- The kit's extra DRC rules did not end on the top in any run: 256 of the extra deck's 272 rules,
+  from Act.c on, were never run on the top's layout of either grade, and the deck gave no report of
+  the 16 that it ended (section 8). The 4,096 off-grid markers of the merged 118 MHz runs fill their
+  report, so other markers of that rule may be hidden.
 - The power figures are estimates at the typical corner, with the kit's typical SRAM models and
   the engines' own runs' figures. Glitch power is left out, since the activity comes from a run
   without cell delays.

@@ -226,3 +226,5 @@ t116,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me
 t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc (23 min; killed by the memory watch)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended",871464,n/a,power_recovery.rst
 t112,me_top,synthesis with the staging store (22123 cells),"signoff/me_top_full_drc.toml --only drc on the release layout of f8a0ca8 (2 h 6 min; ended when the session that ran it stopped)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 96 M2.a and 100 M2.b inside the engines",833056,n/a,power_recovery.rst
 t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc on the release layout of f8a0ca8 (2 h 6 min; ended when the session that ran it stopped)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 116 M2.a and 116 M2.b inside the engines",871464,n/a,power_recovery.rst
+t112,me_top,synthesis with the staging store (22123 cells),"signoff/me_top_full_drc.toml --only drc on the release layout of f8a0ca8, again (4 h 47 min; stopped by hand)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; extra deck at rule Act.c (17th of 272); back-end deck 96 M2.a and 100 M2.b inside the engines",833056,n/a,power_recovery.rst
+t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc on the release layout of f8a0ca8, again (4 h 47 min; stopped by hand)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; extra deck at rule Act.c (17th of 272); back-end deck 116 M2.a and 116 M2.b inside the engines",871464,n/a,power_recovery.rst
