@@ -215,8 +215,8 @@ Bits       Field
 [63:48]    block number, from 0 after the core reset, wrapping at 65,536
 =========  ===========================================================================
 
-The best candidate has the highest score, and equal scores go to the candidate that came first in
-the candidate stream.
+The best candidate is chosen by the rule of the Barbizon-ME Motion Estimator Specification,
+section 4.5, which also says which release follows which rule.
 
 3.4 Engine candidate words
 ==========================
@@ -539,8 +539,9 @@ candidates ahead of their pixels            The block's first candidate waits in
                                             and its statistics are known.
 pixels ahead of their candidates            The pixel stream runs ahead as far as the eight reference
                                             slots and the staging store allow, then ``px_ready`` falls.
-equal scores in one block                   The candidate that came first in the candidate stream wins,
-                                            whichever engines scored them.
+equal scores in one block                   The shorter vector wins, then the candidate that came first
+                                            in the candidate stream, whichever engines scored them
+                                            (release 1.5; the specification, section 4.5).
 two host accesses                           Never meet, because an access starts only after the last one's
                                             ``reg_ack`` has fallen.
 ==========================================  ====================================================================

@@ -235,11 +235,23 @@ reference without variance scores 0. Over the 2,500 random blocks of the model's
 4.5 Best candidate
 ==================
 
-The best candidate of a block has the highest score. Equal scores go to the candidate that came
-first in the candidate stream, that is, the lowest sequence number. Each engine keeps the best of
-its own candidates with its sequence number, and the merge compares the engines' bests by score
-and then by sequence number. An engine that scored no candidate of a block reports a count of 0,
-and the merge ignores its other fields.
+The best candidate of a block has the highest score. Between equal scores the shorter vector wins,
+and between equal scores and equal lengths the candidate that came first in the candidate stream,
+that is, the lower sequence number. The length is L = \|dx\| + \|dy\| of the clamped vector as the
+result words carry it. Each of dx and dy is an 8-bit two's-complement field, its absolute value is
+taken as an 8-bit unsigned number, and L is their 9-bit sum. After the clamp of section 3,
+\|dx\| is at most 88 and \|dy\| at most 32, so L lies in 0 to 120. The field value -128 never
+reaches the compare, and would count 128.
+
+Each engine keeps the best of its own candidates with its sequence number. An engine scores its
+candidates in stream order, so a later candidate replaces its best only with a higher score, or
+with an equal score and a shorter vector. The merge compares the engines' bests by score, then by
+length, then by sequence number. An engine that scored no candidate of a block reports a count of
+0, and the merge ignores its other fields.
+
+Release 1.5 and its ECO databases (section 14) follow this rule. Release 1.4 and the frozen
+databases that ``make`` still builds from the committed RTL follow the earlier rule, in which equal
+scores go to the lowest sequence number whatever the lengths.
 
 ----------------------------------
 5 Window storage and the bank map
