@@ -82,15 +82,19 @@ EQUIV_SCRIPTS := tools/eqcheck
 # Simulation
 # ------------------------------------------------------------------
 
-# run_simulation FILE_LIST,TOP,LOG: compile and run a testbench in four
-# states; the exit status is non-zero on an error or a failed assertion
+# run_simulation FILE_LIST,TOP,LOG[,PASS_LINE]: compile and run a
+# testbench in four states. The exit status is non-zero on a failed
+# compile, an error or failed assertion, a FAIL line, a run that ends
+# without $finish or runs past SIM_WALL_S seconds, and a log without a
+# line matching PASS_LINE (an extended regular expression).
 SIMULATE       := tools/simulate.sh
-run_simulation = SIM_THREADS=$(SIM_THREADS) $(SIMULATE) $(1) $(2) $(3)
 SIM_THREADS   ?= 1
+SIM_WALL_S    ?= 3600
+run_simulation = SIM_THREADS=$(SIM_THREADS) SIM_WALL_S=$(SIM_WALL_S) SIM_PASS_LINE='$(strip $(4))' \
+	$(SIMULATE) $(1) $(2) $(3)
 
 # run_xcheck MODE,WORK_DIR,SOURCES: the four-state reset check of the top,
 # on the RTL (SOURCES: another RTL folder, if any) or on the netlists
 # (SOURCES: the top's and the engine's)
-XCHECK_SIM     := poppy
-run_xcheck     = XCHECK_SIM=$(XCHECK_SIM) XCHECK_THREADS=$(SIM_THREADS) tools/xcheck.sh $(1) $(2) $(3)
-XCHECK_SCRIPTS := tools/xcheck.sh
+run_xcheck     = XCHECK_THREADS=$(SIM_THREADS) tools/xcheck.sh $(1) $(2) $(3)
+XCHECK_SCRIPTS := tools/xcheck.sh $(SIMULATE)

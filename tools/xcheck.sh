@@ -10,12 +10,9 @@ set -euo pipefail
 
 mode=${1:?rtl or netlist}
 work=${2:?work folder}
-simulator=${XCHECK_SIM:-poppy}
 threads=${XCHECK_THREADS:-1}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 bench=tests/xprop/me_xprop_tb.sv
-
-command -v "$simulator" > /dev/null || { echo "xcheck: the simulator ($simulator) is not installed" >&2; exit 1; }
 
 # ------------------------------------------------------------------
 # Sources
@@ -49,7 +46,7 @@ esac
 mkdir -p "$work"
 list=$work/files.f
 log=$work/xcheck.log
-: > "$list"
+echo "-DFUNCTIONAL" > "$list"
 for file in "${cells[@]}" "${design[@]}" "$bench"; do
   test -f "$file" || { echo "xcheck: missing $file" >&2; exit 1; }
   echo "$file" >> "$list"
@@ -62,8 +59,8 @@ done
 # Every flop and memory starts unknown. The cell models run without their
 # timing, and the kit's functional forms are taken.
 status=0
-"$simulator" sim -f "$list" --top me_xprop_tb -DFUNCTIONAL -nospecify \
-    --threads "$threads" --build-threads "$threads" > "$log" 2>&1 || status=$?
+SIM_THREADS=$threads SIM_PASS_LINE='^XCHECK PASS$' \
+    "$(dirname "$0")/simulate.sh" "$list" me_xprop_tb "$log" || status=$?
 
 grep -E '^xcheck:|Error|XCHECK' "$log" | head -25 || true
 if [ "$status" -ne 0 ] || ! grep -q '^XCHECK PASS' "$log"; then
