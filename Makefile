@@ -73,7 +73,7 @@ FORCE:
 .PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top views-top equivalence early signoff signoff-top \
 	early-engine early-top signoff-grade path-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top lock-grade check-133 route-judge-bad-case clean \
-	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case
+	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case simulate-bad-case
 
 all: synth
 
@@ -679,11 +679,43 @@ xcheck-bad-case:
 	@echo "the four-state check fails on a result valid without reset, as it must"
 
 # ------------------------------------------------------------------
+# Simulation wrapper
+# ------------------------------------------------------------------
+
+# The wrapper must pass the good testbench of the cases and fail each
+# other run for its own reason: a failed assertion, a failure reported
+# before $finish, no pass line, no end, no file list and a log that
+# cannot be written.
+SIM_CASE_DIR   := $(BUILD)/simulate-bad-case
+SIM_CASE_LIST  := $(SIM_CASE_DIR)/files.f
+SIM_CASE_PASS  := ^CASE PASS$$
+
+# sim_case TOP,PASS_LINE,REASON[,FILE_LIST,LOG]
+sim_case = ! $(call run_simulation,$(or $(4),$(SIM_CASE_LIST)),$(1),$(or $(5),$(SIM_CASE_DIR)/$(1).log),$(2)) \
+	    2> $(SIM_CASE_DIR)/$(1).verdict \
+	&& grep "$(1) FAILED: $(3)" $(SIM_CASE_DIR)/$(1).verdict
+
+simulate-bad-case: SIM_WALL_S = 2
+simulate-bad-case:
+	rm -rf $(SIM_CASE_DIR)
+	mkdir -p $(SIM_CASE_DIR)
+	echo tests/cases/simulation/simulate_cases.sv > $(SIM_CASE_LIST)
+	$(call run_simulation,$(SIM_CASE_LIST),case_pass,$(SIM_CASE_DIR)/case_pass.log,$(SIM_CASE_PASS))
+	$(call sim_case,case_assertion,$(SIM_CASE_PASS),exit 1)
+	$(call sim_case,case_reported,,CASE FAIL result mismatch)
+	$(call sim_case,case_silent,$(SIM_CASE_PASS),no line matching)
+	$(call sim_case,case_endless,$(SIM_CASE_PASS),no end within 2 s)
+	$(call sim_case,case_unlisted,$(SIM_CASE_PASS),missing file list,$(SIM_CASE_DIR)/missing.f)
+	$(call sim_case,case_unlogged,$(SIM_CASE_PASS),the log cannot be written,,$(SIM_CASE_DIR))
+	@echo "the simulation wrapper fails on a failed assertion, a reported failure, a missing pass line," \
+	    "a run without end, a missing file list and an unwritable log, as it must"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 check: lock-design-bench place-engine equivalence early floorplan-check floorplan-bad-case route-judge-bad-case \
-	xcheck xcheck-bad-case check-133
+	xcheck xcheck-bad-case simulate-bad-case check-133
 	@echo "make check: all passed"
 
 # The 133 MHz grade's lock check, and the early checks on its placed engine

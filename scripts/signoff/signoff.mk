@@ -88,7 +88,8 @@ own_scan = mkdir -p $(4) || exit 1; \
 	    $(addprefix --simulated-netlist ,$(5)) --liberty $(OWN_CELL_LIB) --test-mode $(3) --out $(4) || exit 1; \
 	yosys -q -p "read_liberty -ignore_miss_func $(OWN_CELL_LIB); write_verilog -noattr $(4)/cells.v" \
 	    > $(4)/cells.log 2>&1 || { echo "FAIL scan_shift: no cell models from $(OWN_CELL_LIB), see $(4)/cells.log"; exit 1; }; \
-	status=0; $(call run_simulation,$(4)/files.f,scan_shift_tb,$(4)/simulation.log) || status=$$?; \
+	status=0; $(call run_simulation,$(4)/files.f,scan_shift_tb,$(4)/simulation.log,^CAPTURE DONE errors 0$$) \
+	    || status=$$?; \
 	$(PYTHON) scripts/signoff/scan_shift.py judge --chains $(4)/chains.txt --resets $(4)/resets.txt \
 	    --log $(4)/simulation.log --status $$status
 
