@@ -12,12 +12,7 @@ proc fail {message} {
   exit 1
 }
 
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set out_dir [setting ARRIVAL_OUT]
 set units {top engine0 engine1 engine2 engine3 all}
@@ -140,65 +135,22 @@ if {[info exists ::env(ARRIVAL_SUMMARY)]} {
 # ------------------------------------------------------------------
 
 set corner [setting ARRIVAL_CORNER]
-set libraries [setting ARRIVAL_LIBS]
-set netlists [setting ARRIVAL_NETLISTS]
 set sdc [setting ARRIVAL_SDC]
-set spef [setting ARRIVAL_SPEF]
-set engine_spef [setting ARRIVAL_ENGINE_SPEF]
 set extra_sdc ""
 if {[info exists ::env(ARRIVAL_EXTRA_SDC)]} {
   set extra_sdc [string trim $::env(ARRIVAL_EXTRA_SDC)]
 }
-foreach path [concat $libraries $netlists [list $sdc $spef $engine_spef] $extra_sdc] {
-  if {![file isfile $path]} {
-    fail "missing input $path"
-  }
-}
-# Parasitics older than their netlist belong to an earlier layout.
-foreach {parasitics netlist} [list $spef [lindex $netlists end] $engine_spef [lindex $netlists 0]] {
-  if {[file mtime $parasitics] < [file mtime $netlist]} {
-    fail "$parasitics is older than $netlist, so it belongs to an earlier layout"
-  }
-}
+require_files [concat [list $sdc] $extra_sdc]
 
 file mkdir $out_dir
 set figures_file [file join $out_dir func_${corner}.figures]
 file delete -force $figures_file
 
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-link_design me_top
-
-source [file join [file dirname [info script]] parasitics.tcl]
-set readings [list [list $spef ""]]
-foreach engine {0 1 2 3} {
-  lappend readings [list $engine_spef u_engine$engine/]
-}
-puts "func $corner: [add_antenna_diodes $readings] antenna diodes added from the SPEFs"
-
-proc read_parasitics {} {
-  global spef engine_spef
-  read_spef_checked $spef {}
-  foreach engine {0 1 2 3} {
-    read_spef_checked $engine_spef [list -path u_engine$engine]
-  }
-}
-
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc
-if {$extra_sdc ne ""} {
-  read_sdc $extra_sdc
-}
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-read_parasitics
-puts "func $corner: every driven net annotated, [check_annotation] unconnected input ports"
+flat_load me_top "func $corner" [setting ARRIVAL_LIBS] [setting ARRIVAL_NETLISTS] [setting ARRIVAL_SPEF] \
+  [setting ARRIVAL_ENGINE_SPEF]
+flat_constraints [concat [list $sdc] $extra_sdc]
+flat_read_parasitics
+flat_check_annotation "func $corner"
 
 # ------------------------------------------------------------------
 # Register arrivals

@@ -11,12 +11,7 @@ proc fail {message} {
   exit 1
 }
 
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set level [setting SLEW_LEVEL]
 set out_dir [setting SLEW_OUT]
@@ -128,45 +123,18 @@ if {$limit eq "none"} {
 # Design and parasitics
 # ------------------------------------------------------------------
 
-set libraries [setting SLEW_LIBS]
-set netlists [setting SLEW_NETLISTS]
-set spef [setting SLEW_SPEF]
-foreach path [concat $libraries $netlists [list $spef]] {
-  if {![file isfile $path]} {
-    fail "missing input $path"
-  }
-}
-# Parasitics older than their netlist belong to an earlier layout.
-if {[file mtime $spef] < [file mtime [lindex $netlists end]]} {
-  fail "$spef is older than [lindex $netlists end], so it belongs to an earlier layout"
-}
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-link_design $level
-
 # Each level's own tree is measured in its own run, and at the top the
-# engines' parasitics only load their clock pins.
-proc read_parasitics {} {
-  global level spef
-  read_spef $spef
-  if {$level eq "me_top"} {
-    foreach engine {0 1 2 3} {
-      read_spef -path u_engine$engine [setting SLEW_ENGINE_SPEF]
-    }
-  }
+# engines' parasitics only load their clock pins. The SPEFs are read as
+# they are, without the antenna diodes and the warning check of the
+# timing scripts.
+set engine_spef ""
+if {$level eq "me_top"} {
+  set engine_spef [setting SLEW_ENGINE_SPEF]
 }
-
-read_parasitics
-set ::clock_tree_built 1
-read_sdc $sdc
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-read_parasitics
+flat_load $level "$level $mode $corner" [setting SLEW_LIBS] [setting SLEW_NETLISTS] [setting SLEW_SPEF] \
+  $engine_spef plain
+flat_constraints [list $sdc]
+flat_read_parasitics
 
 # ------------------------------------------------------------------
 # Clock tree pins

@@ -11,20 +11,7 @@ proc fail {message} {
   exit 1
 }
 
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
-
-proc require_files {files} {
-  foreach path $files {
-    if {![file isfile $path]} {
-      fail "missing input $path"
-    }
-  }
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set level [setting FLAT_LEVEL]
 set out_dir [setting FLAT_OUT]
@@ -120,26 +107,13 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
 
 set mode [setting FLAT_MODE]
 set corner [setting FLAT_CORNER]
-set libraries [setting FLAT_LIBS]
-set netlists [setting FLAT_NETLISTS]
 set sdc [setting FLAT_SDC]
-set spef [setting FLAT_SPEF]
-require_files [concat $libraries $netlists [list $sdc $spef]]
+require_files [list $sdc]
+set engine_spef ""
 if {$level eq "me_top"} {
   set engine_spef [setting FLAT_ENGINE_SPEF]
   set top_def [setting FLAT_DEF]
-  require_files [list $engine_spef $top_def]
-}
-# Parasitics older than their netlist belong to an earlier layout.
-proc require_fresh {spef netlist} {
-  if {[file mtime $spef] < [file mtime $netlist]} {
-    fail "$spef is older than $netlist, so it belongs to an earlier layout"
-  }
-}
-
-require_fresh $spef [lindex $netlists end]
-if {$level eq "me_top"} {
-  require_fresh $engine_spef [lindex $netlists 0]
+  require_files [list $top_def]
 }
 
 file mkdir $out_dir
@@ -147,60 +121,16 @@ set figures_file [file join $out_dir ${mode}_${corner}.figures]
 file delete -force $figures_file
 
 # ------------------------------------------------------------------
-# Design
+# Design, parasitics and constraints
 # ------------------------------------------------------------------
 
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-link_design $level
-
-# ------------------------------------------------------------------
-# Antenna diodes
-# ------------------------------------------------------------------
-
-source [file join [file dirname [info script]] parasitics.tcl]
-
-set readings [list [list $spef ""]]
-if {$level eq "me_top"} {
-  foreach engine {0 1 2 3} {
-    lappend readings [list $engine_spef u_engine$engine/]
-  }
-}
-puts "$level $mode $corner: [add_antenna_diodes $readings] antenna diodes added from the SPEFs"
-
-# ------------------------------------------------------------------
-# Parasitics
-# ------------------------------------------------------------------
-
-proc read_parasitics {} {
-  global level spef engine_spef
-  read_spef_checked $spef {}
-  if {$level eq "me_top"} {
-    foreach engine {0 1 2 3} {
-      read_spef_checked $engine_spef [list -path u_engine$engine]
-    }
-  }
-}
-
-read_parasitics
-
-# The port delays refer to the mean clock arrival of the built tree.
-set ::clock_tree_built 1
-read_sdc $sdc
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
+flat_load $level "$level $mode $corner" [setting FLAT_LIBS] [setting FLAT_NETLISTS] [setting FLAT_SPEF] $engine_spef
+flat_constraints [list $sdc]
 
 # Arrivals asked for by the constraints fix each net's reduced model,
 # which a later set_load does not reach, so the parasitics are read again.
-read_parasitics
-
-# An input port that drives nothing has no net to annotate.
-puts "$level $mode $corner: every driven net annotated, [check_annotation] unconnected input ports"
+flat_read_parasitics
+flat_check_annotation "$level $mode $corner"
 
 # ------------------------------------------------------------------
 # Slack

@@ -11,20 +11,7 @@ proc fail {message} {
   exit 1
 }
 
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    fail "$name is not set"
-  }
-  return [string trim $::env($name)]
-}
-
-proc require_files {files} {
-  foreach path $files {
-    if {![file isfile $path]} {
-      fail "missing input $path"
-    }
-  }
-}
+source [file join [file dirname [info script]] flat_load.tcl]
 
 set out_dir [setting LIBERTY_OUT]
 
@@ -538,22 +525,8 @@ if {[info exists ::env(LIBERTY_SUMMARY)]} {
 # ------------------------------------------------------------------
 
 set corner [setting LIBERTY_CORNER]
-set libraries [setting LIBERTY_LIBS]
-set netlists [setting LIBERTY_NETLISTS]
 set sdc [setting LIBERTY_SDC]
-set spef [setting LIBERTY_SPEF]
-set engine_spef [setting LIBERTY_ENGINE_SPEF]
-require_files [concat $libraries $netlists [list $sdc $spef $engine_spef]]
-
-# Parasitics older than their netlist belong to an earlier layout.
-proc require_fresh {spef netlist} {
-  if {[file mtime $spef] < [file mtime $netlist]} {
-    fail "$spef is older than $netlist, so it belongs to an earlier layout"
-  }
-}
-
-require_fresh $spef [lindex $netlists end]
-require_fresh $engine_spef [lindex $netlists 0]
+require_files [list $sdc]
 
 file mkdir $out_dir
 set figures_file [file join $out_dir $corner.figures]
@@ -563,31 +536,8 @@ file delete -force $figures_file
 # Design and parasitics
 # ------------------------------------------------------------------
 
-foreach library $libraries {
-  read_liberty $library
-}
-foreach netlist $netlists {
-  read_verilog $netlist
-}
-link_design me_top
-
-source [file join [file dirname [info script]] parasitics.tcl]
-
-set readings [list [list $spef ""]]
-foreach engine {0 1 2 3} {
-  lappend readings [list $engine_spef u_engine$engine/]
-}
-puts "me_top $corner: [add_antenna_diodes $readings] antenna diodes added from the SPEFs"
-
-proc read_parasitics {} {
-  global spef engine_spef
-  read_spef_checked $spef {}
-  foreach engine {0 1 2 3} {
-    read_spef_checked $engine_spef [list -path u_engine$engine]
-  }
-}
-
-read_parasitics
+flat_load me_top "me_top $corner" [setting LIBERTY_LIBS] [setting LIBERTY_NETLISTS] [setting LIBERTY_SPEF] \
+  [setting LIBERTY_ENGINE_SPEF]
 
 # ------------------------------------------------------------------
 # Constraints as the views were written
@@ -610,11 +560,7 @@ while {[gets $source_handle line] >= 0} {
 close $source_handle
 close $view_handle
 
-set ::clock_tree_built 1
-read_sdc $view_sdc
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
+flat_constraints [list $view_sdc]
 
 # ------------------------------------------------------------------
 # Ports and their clocks
@@ -681,8 +627,8 @@ foreach {port clock} $clocked_inputs {
 
 # Arrivals asked for by the constraints fix each net's reduced model,
 # which a later set_load does not reach, so the parasitics are read again.
-read_parasitics
-puts "me_top $corner: every driven net annotated, [check_annotation] unconnected input ports"
+flat_read_parasitics
+flat_check_annotation "me_top $corner"
 
 # ------------------------------------------------------------------
 # Port figures
