@@ -649,3 +649,169 @@ runs that cover them.
        change of both levels' RTL and the engine's layout.
      - None
      - Open, listed in the specification's open items.
+
+------------------------------
+6 Tie rule ECO
+------------------------------
+
+Release 1.5 changes the tie rule of the best candidate as an ECO on release 1.4's routed databases
+(Barbizon-ME Motion Estimator Specification, section 4.5, and Barbizon-ME Interface Specification,
+sections 3.3 and 3.5). The ECO was reviewed from the RTL patch, the engine's added term and its
+bindings, the merge's planner and its plans, the layout change scripts, the make targets, the
+generator of the ECO sign-off configurations, and the tie cases of the patched model and testbench,
+by reading and with small models kept outside the project. The models were a cycle model of the
+patched engine compare (120,170 blocks), a model of the two-stage merge (200,000 blocks with random
+dealing over the engines), the gate enable of the best registers in both grades' ECO engine netlists
+against the frozen enable, and the merge's synthesized added cells spliced into both grades' frozen
+top netlists. Each model was seen to fail on the old rule or on a wrong binding. The build holds no
+merge plan for the 133 MHz grade yet, so the planner was run on that grade's frozen top netlist and
+its three modules were synthesized outside the build for the simulation. No layout, design synthesis
+or sign-off was run. Figures of the layout change come from the first attempts of the stage, which
+are not yet in the run table.
+
+The cases below were worked through the ECO and held.
+
+=============================  ================================================================
+Case                           Outcome
+=============================  ================================================================
+block closes with a tied       When ``block_done`` and ``score_valid`` meet, the frozen term
+score in the engine            already opens the best registers' gate, so the score starts the
+                               next block and the tie term adds nothing. The cycle model, with
+                               a close in 15% of the cycles, gives the rule on every block, and
+                               misses 13,451 blocks without the tie term and 2,601 with a
+                               less-or-equal length compare. With one score per 40-cycle frame
+                               the meeting may never occur in the design, and no testbench run
+                               is shown to reach it.
+engine without a candidate     A count of 0 clears ``found`` before any compare, so the zero
+                               fields (score 0, length 0) never beat a found candidate of score
+                               0 at a length above 0. Two empty engines give a pair with
+                               ``found`` at 0 and zero fields. The ECO's tie select needs both
+                               candidates found.
+tie of engine 0 and engine 3   Sequence numbers are unique within a block, so the rule orders
+                               the found candidates strictly, and the pair stage followed by the
+                               final pick gives the block's best wherever it lies. The merge
+                               model and the spliced netlists agree.
+clamp limits and -128          (88, 32) and (-88, -32) are 120 long, the field value -128
+                               counts 128 and (-128, -128) counts 256, which fits 9 bits. The
+                               negation of 0x80 is 0x80, 128 as an 8-bit unsigned value, so no
+                               magnitude wraps. The RTL, the added logic, the patched model and
+                               the patched testbench use the same definition, and section 4.5
+                               of the specification gives the widths, the range and the value
+                               of \|-128\| correctly.
+equal scores and lengths       Within an engine a strictly shorter vector replaces the best, so
+                               the earlier candidate stays. Across engines the unchanged number
+                               compare decides.
+engine term at the clock gate  The gate's enable becomes ``take | !rst_n`` OR'd with
+                               ``score_valid & equal & shorter``, which is the patched
+                               ``take | !rst_n``. In the built ECO engine netlists of both
+                               grades the net at the gate's enable equals the frozen enable OR'd
+                               with the tie term on 25,600 patterns each. The term alone opens
+                               the gate in 1,726 and 1,656 of them.
+merge planner's nets           At 118 MHz the matches are the same for five seeds and already
+                               with 64 patterns. The spliced netlists of both grades give the
+                               rule at every pair and result register input on 12,800 random
+                               patterns and 12,800 directed ones (scores 0, +16384, -16384
+                               and 0x8000, fields at the clamp limits, -128, 0x7F and 0x81,
+                               counts 0 with zero fields), and the spliced nets reach no other
+                               register. The
+                               planner's own check rejects the two wrong splice sets of the
+                               118 MHz grade (109 register inputs differ).
+frozen table                   No new cell is a register or connects to a clock net. Clock nets
+                               and start cells are kept untouched and the start cells are held
+                               in place while the new cells are legalized. The only clock-tree
+                               cell touched is the best registers' clock gate, at its enable.
+                               Fillers are removed and placed again, and an earlier attempt of
+                               the engine stage passed all six kept items with 0 changes.
+                               Placement regions are dropped, and release 1.4's DEFs of both
+                               levels hold none either. Metal fill is laid again over the whole
+                               die, which the table does not keep.
+=============================  ================================================================
+
+The faults found are listed below with their fixes and what covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 16 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The top's added logic alone nearly fills the bound of 2% rerouted nets. The three merge
+       modules hold 536 cells in both grades (175, 189 and 172 at 118 MHz, 199, 174 and 163 at
+       133 MHz), each with a net of its own. The stage also reroutes in full the nets that the
+       logic reads and splices, which at 118 MHz are 146 register outputs, 6 existing compares
+       and 4 spliced nets. The first attempt at 118 MHz routed 707 nets again before any timing
+       repair and 1,059 after it, against a bound of 769, and ended 0.042 ns short of setup
+       after eight rounds.
+     - high
+     - Not settled. The change needs fewer new nets, or the miss goes to the pending list with
+       its figure and three attempts.
+     - Sign-off's rerouted-net goal of both ECO tops
+     - Open
+   * - 2
+     - The merge's added logic is synthesized for area and misses its own budget of 2.0 ns by
+       0.45 to 0.52 ns at the slow corner. The ECO's make file says that it stays near 2 ns,
+       and its target does not stop on the miss. Repair can then act only on the new cells and
+       nets, and the first attempt at 118 MHz stayed 0.015 to 0.056 ns short of setup from
+       round 5 to round 8.
+     - medium
+     - The added logic's synthesis fails when it misses its budget. Whether a build for delay
+       closes the top's setup is open.
+     - The added logic's synthesis report, and the stage's setup after each round
+     - Open
+   * - 3
+     - The 118 MHz ECO top's sign-off configuration gives the engine macro no report path, so
+       its levels check looks for the engine's run among release 1.4's sign-off runs, whose
+       GDS and RTL differ, and fails. The 133 MHz configuration has the path only because the
+       frozen 133 MHz configuration names one, which ``eco/configs.py`` rewrites.
+     - medium
+     - ``eco/configs.py`` writes the ECO engine run's report path into the engine macro of
+       both ECO tops.
+     - ``python3 eco/configs.py --check`` and the levels check of the 118 MHz ECO top
+     - Open
+   * - 4
+     - The planner's check forces each spliced net to the new rule's ideal value. It never
+       evaluates the generated modules or the reused nets (equal scores, found, take), and it
+       compares only the pair registers and result bits 0 to 31, not every load of a spliced
+       net. A reused net that agrees with its function only on the drawn patterns, or a
+       spliced net with a load elsewhere, would first show in sign-off's equivalence check,
+       after the whole layout stage.
+     - medium
+     - The check splices the synthesized added cells into the netlist, reads the reused nets,
+       compares every register input in the fan-out of the spliced nets, and adds directed
+       patterns at the clamp limits, -128 and counts of 0.
+     - Sign-off's equivalence check of both ECO tops, not yet run. The review's spliced
+       simulation of both grades found no mismatch.
+     - Open
+   * - 5
+     - Section 4.5 of the specification refers the ECO databases to a section 14, and the
+       specification ends at section 13. What the ECO changes, its frozen table, its targets
+       and its figures are not in the specification.
+     - medium
+     - The specification gets the ECO's section, and section 4.5 cites it.
+     - Reading of the specification
+     - Open
+   * - 6
+     - The layout change's own end check compares the place and cell of each start cell that
+       is still present. A removed start cell or a changed orientation passes it, and the check
+       has not been seen to fail on a bad input.
+     - low
+     - The check also compares the start's cell names and orientations with the final ones,
+       and a bad case that moves one start cell shows it failing.
+     - Sign-off's placement item of the frozen check, which judges the same
+     - Open
+   * - 7
+     - The testbench table of the specification (section 12.1) describes the committed
+       testbench only. It still lists equal scores at different vectors under
+       ``+test=scores`` without saying which rule it checks, and the patched testbench's tie
+       cases (a repeating picture, blocks without variance, the clamp limits, high
+       sequence-number bits and the engine-port blocks 13 and 14) are not given.
+     - low
+     - The table gives the patched testbench's tie cases and which build each testbench runs
+       on.
+     - Reading of the specification
+     - Open
