@@ -98,3 +98,14 @@ run_simulation = SIM_THREADS=$(SIM_THREADS) SIM_WALL_S=$(SIM_WALL_S) SIM_PASS_LI
 # (SOURCES: the top's and the engine's)
 run_xcheck     = XCHECK_THREADS=$(SIM_THREADS) tools/xcheck.sh $(1) $(2) $(3)
 XCHECK_SCRIPTS := tools/xcheck.sh $(SIMULATE)
+
+# ------------------------------------------------------------------
+# ECO logic
+# ------------------------------------------------------------------
+
+# run_eco_logic TOP,OUT_DIR,SOURCES,PERIOD: an ECO's added logic, for
+# area within PERIOD ns from input to output
+run_eco_logic = SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE_CELLS)" ECO_LOGIC_PERIOD=$(4) \
+	gatesyn tools/eco_logic.tcl $(1) $(2) $(3)
+
+ECO_LOGIC_SCRIPTS := tools/eco_logic.tcl
