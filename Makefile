@@ -738,3 +738,4 @@ include $(wildcard scripts/handoff/*.mk)
 # Power estimates and breakdown, memory use, and the kit's full DRC deck
 include scripts/power/power.mk
 include eco/eco.mk
+include eco/bench.mk
