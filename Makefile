@@ -94,7 +94,7 @@ help:
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make xcheck        four-state check that no control output of the top is unknown after reset"
 	@echo "make signoff-top  the top's whole sign-off on its routed views (build/signoff/me_top)"
-	@echo "make signoff       every level of both grades to GDS, the whole sign-off of each and the own checks"
+	@echo "make signoff       every level of both grades to GDS and its ECO, the whole sign-off of each and the own checks"
 	@echo "                   (GRADE=133 on any other target: the 133 MHz grade, in build/133)"
 	@echo "make own-signoff   the project's own sign-off scripts (scan flush, flat timing, floorplan and layout targets)"
 	@echo "make own-bad-cases each own sign-off script on its bad input, which it must fail"
@@ -585,7 +585,8 @@ signoff-top: route-top $(if $(ENGINE_SIGNED_OFF),,signoff-engine)
 
 # Every level of both grades from a clean checkout to GDS, the command's
 # whole sign-off of each at its release bars, then the project's own
-# checks. The grades run side by side, each with THREADS threads and its
+# checks, and then the same for release 1.5's ECO of each level on those
+# databases (eco/eco.mk). The grades run side by side, each with THREADS threads and its
 # lines marked with its name. Within a grade the steps run one after the
 # other, since the top's levels check and the own checks read the
 # engine's run. A release run compares its figures with runs/signoff.csv,
@@ -608,6 +609,7 @@ signoff-grade:
 	    SIGNOFF_ARGS=--release
 	$(MAKE) views-top TOP_OVERFLOW_ACCEPTED=$(SIGNOFF_OVERFLOW_ACCEPTED)
 	$(MAKE) own-signoff
+	$(MAKE) eco-signoff-grade
 
 # ------------------------------------------------------------------
 # Floorplan and scan targets
@@ -715,7 +717,7 @@ simulate-bad-case:
 # ------------------------------------------------------------------
 
 check: lock-design-bench place-engine equivalence early floorplan-check floorplan-bad-case route-judge-bad-case \
-	xcheck xcheck-bad-case simulate-bad-case check-133
+	xcheck xcheck-bad-case simulate-bad-case check-133 eco-check
 	@echo "make check: all passed"
 
 # The 133 MHz grade's lock check, and the early checks on its placed engine

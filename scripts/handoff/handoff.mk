@@ -9,24 +9,25 @@
 # Signed-off runs
 # ------------------------------------------------------------------
 
-# What make signoff leaves, for each grade. The run names are those of
-# the README's results, and the commit is the checkout's own; a new
+# What make signoff leaves, for each grade: the ECO layouts of release
+# 1.5 and their sign-off runs. The run names are those of the README's
+# results, and the commit is the checkout's own; a new
 # sign-off run gives them on the command line. The commit is checked
 # against every source that sign-off read.
-HANDOFF_ENGINE_RUN_118 := e9
-HANDOFF_TOP_RUN_118    := t112
-HANDOFF_ENGINE_RUN_133 := e11
-HANDOFF_TOP_RUN_133    := t120
+HANDOFF_ENGINE_RUN_118 := e12
+HANDOFF_TOP_RUN_118    := t121
+HANDOFF_ENGINE_RUN_133 := e13
+HANDOFF_TOP_RUN_133    := t122
 HANDOFF_ENGINE_RUN     ?= $(HANDOFF_ENGINE_RUN_$(GRADE))
 HANDOFF_TOP_RUN        ?= $(HANDOFF_TOP_RUN_$(GRADE))
 HANDOFF_COMMIT         ?= $(shell git rev-parse --short HEAD)
 HANDOFF_VIEWS_COMMIT   ?= $(HANDOFF_COMMIT)
-HANDOFF_ENGINE_SIGNOFF ?= $(BUILD)/signoff/me_engine
-HANDOFF_TOP_SIGNOFF    ?= $(BUILD)/signoff/me_top
-HANDOFF_ENGINE_LAYOUT  ?= $(ROUTE_DIR)
-HANDOFF_ENGINE_VIEWS   ?= $(ENGINE_VIEWS)
-HANDOFF_TOP_LAYOUT     ?= $(TOP_VIEWS)
-HANDOFF_TOP_VIEWS      ?= $(TOP_HANDOFF)
+HANDOFF_ENGINE_SIGNOFF ?= $(ECO_BUILD)/signoff/me_engine
+HANDOFF_TOP_SIGNOFF    ?= $(ECO_BUILD)/signoff/me_top
+HANDOFF_ENGINE_LAYOUT  ?= $(ECO_ENGINE_DIR)
+HANDOFF_ENGINE_VIEWS   ?= $(ECO_ENGINE_VIEWS)
+HANDOFF_TOP_LAYOUT     ?= $(ECO_TOP_VIEWS)
+HANDOFF_TOP_VIEWS      ?= $(ECO_TOP_HANDOFF)
 
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_WORK  := $(BUILD)/handoff-work
