@@ -75,11 +75,20 @@ ECO_PLAN_LIBERTY      := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13
 # eco_cells LEVEL: the synthesized netlists of the level's added logic
 eco_cells = $(foreach module,$(ECO_MODULES_$(1)),$(abspath $(ECO_BUILD)/logic/$(1)/$(module)/cells.v))
 
-# The logic is built against a virtual period of 2 ns from input to
-# output, a quarter of the clock's, since its inputs come from registers
-# across the block. It reaches about 2.5 ns there (eco/logic/*/wns.rpt),
-# and the layout's repair rounds close what remains.
-ECO_LOGIC_PERIOD := 2.0
+# The engine's term is built for area against a virtual period of 2 ns
+# from input to output, a quarter of the clock's. The merge's terms read
+# engine 0's head across 1.4 mm. At 118 MHz they are built for speed
+# against 1.5 ns, since built for area they left the first pick 0.08 ns
+# short of setup at sign-off. At 133 MHz the speed build left that path
+# 0.55 ns short after ten rounds, the area build 0.05 ns short at
+# sign-off, so the area build stays and its repair aims at 0.5 ns, the
+# start's worst slack at the flow's extraction (+0.497 ns).
+# eco/logic/*/wns.rpt gives what each build reached.
+ECO_LOGIC_PERIOD_me_engine := 2.0
+ECO_LOGIC_GOAL_me_engine   := area
+ECO_LOGIC_PERIOD_me_top    := $(if $(grade),2.0,1.5)
+ECO_LOGIC_GOAL_me_top      := $(if $(grade),area,speed)
+ECO_TOP_SETUP_MARGIN       := $(if $(grade),0.5,0.3)
 
 .PHONY: eco-plan
 eco-plan: $(ECO_PLAN_DIR)/plan.done
@@ -101,13 +110,13 @@ eco-logic: $(ECO_BUILD)/logic/me_engine/cells.done $(ECO_BUILD)/logic/me_top/cel
 $(ECO_BUILD)/logic/me_top/inputs.sha256: $(ECO_PLAN_DIR)/plan.done
 
 $(ECO_BUILD)/logic/%/inputs.sha256: FORCE
-	@scripts/stamp.sh $@ "$(SYNTH_VERSION)" "$(DONT_USE_CELLS)" "$(ECO_LOGIC_PERIOD)" -- \
+	@scripts/stamp.sh $@ "$(SYNTH_VERSION)" "$(DONT_USE_CELLS)" "$(ECO_LOGIC_PERIOD_$*)" "$(ECO_LOGIC_GOAL_$*)" -- \
 	    $(foreach module,$(ECO_MODULES_$*),$(ECO_SOURCE_$*)/$(module).sv) $(ECO_LOGIC_SCRIPTS)
 
 $(ECO_BUILD)/logic/%/cells.done: $(ECO_BUILD)/logic/%/inputs.sha256
 	@echo "synthesis of the ECO logic of $*"
 	@for module in $(ECO_MODULES_$*); do \
-	    $(call run_eco_logic,$$module,$(@D)/$$module,$(ECO_SOURCE_$*)/$$module.sv,$(ECO_LOGIC_PERIOD)) \
+	    $(call run_eco_logic,$$module,$(@D)/$$module,$(ECO_SOURCE_$*)/$$module.sv,$(ECO_LOGIC_PERIOD_$*),$(ECO_LOGIC_GOAL_$*)) \
 	        > $(@D)/$$module.log 2>&1 || { tail -30 $(@D)/$$module.log; exit 1; }; \
 	    test -s $(@D)/$$module/cells.v; \
 	    echo "  $$module: $$(grep -E 'cells$$' $(@D)/$$module/cells.rpt | head -1 | awk '{print $$1}') cells"; \
@@ -118,13 +127,14 @@ $(ECO_BUILD)/logic/%/cells.done: $(ECO_BUILD)/logic/%/inputs.sha256
 # Layout change on release 1.4's routed databases
 # ------------------------------------------------------------------
 
-# eco_change LEVEL,DIR,FROZEN_RESULTS,SCRIPT,PORTS,SETUP_MARGIN,HOLD_MARGIN,PLACEMENT:
+# eco_change LEVEL,DIR,FROZEN_RESULTS,SCRIPT,PORTS,SETUP_MARGIN,HOLD_MARGIN,PLACEMENT,SETUP_GUARD:
 # the change on a copy of the frozen 6_final database, then the flow's
 # final stage on it. The engine's repair margins are its flow's. The
-# top's setup margin of 0.15 ns lies below the start's worst slack at
-# that extraction (+0.291 ns), so it reaches only the change's paths,
-# and keeps what the rerouting takes back (rounds that repaired to 0 ns
-# ended at -0.02 to -0.06 ns after routing).
+# top's rounds go on until setup holds 0.15 ns at that extraction, since
+# tops that ended at +0.031 ns (118 MHz) and +0.002 ns (133 MHz) there
+# read -0.081 and -0.049 ns at sign-off's slow corner. Its repair aims
+# at about the start's worst slack there (below), and the start's own
+# paths are don't-touch.
 eco_change = rm -rf $(FLOW_WORK_$(1)) && \
 	results=$(FLOW_WORK_$(1))/results/ihp-sg13g2/$(patsubst %_eco,%,$(1))/base && \
 	mkdir -p $$results && \
@@ -133,8 +143,8 @@ eco_change = rm -rf $(FLOW_WORK_$(1)) && \
 	cp $(3)/6_final.sdc $$results/6_0_start.sdc && \
 	$(call flow_make,$(1)) RUN_SCRIPT=$(CURDIR)/$(4) RUN_LOG_NAME_STEM=6_0_change \
 	    ECO_START=6_0_start ECO_CELLS="$(call eco_cells,$(patsubst %_eco,%,$(1)))" \
-	    ECO_PORTS=$(abspath $(5)) ECO_CHANGE_SETUP_MARGIN=$(6) ECO_CHANGE_HOLD_MARGIN=$(7) ECO_CHANGE_PLACEMENT=$(8) \
-	    ECO_CHANGE_ROUNDS=8 ECO_CHANGE_ANTENNA_ROUNDS=5 ECO_CHANGE_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    ECO_PORTS=$(abspath $(5)) ECO_CHANGE_SETUP_MARGIN=$(6) ECO_CHANGE_HOLD_MARGIN=$(7) ECO_CHANGE_PLACEMENT=$(8) ECO_CHANGE_SETUP_GUARD=$(9) \
+	    ECO_CHANGE_ROUNDS=10 ECO_CHANGE_LIMIT_MARGIN=15 ECO_CHANGE_ANTENNA_ROUNDS=5 ECO_CHANGE_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	    run > $(2)/change.log 2>&1 || { tail -40 $(2)/change.log; exit 1; }; \
 	grep -h "FLW-09[67][0-9]" $(2)/change.log | sed 's/^/  /'; \
 	$(call flow_make,$(1)) -o $$results/1_2_yosys.v -o $$results/1_2_yosys.sdc \
@@ -160,7 +170,7 @@ $(ECO_ENGINE_DIR)/inputs.sha256: FORCE $(ROUTE_DIR)/final.done $(ECO_BUILD)/logi
 
 $(ECO_ENGINE_DIR)/final.done: $(ECO_ENGINE_DIR)/inputs.sha256
 	@echo "me_engine: ECO on release 1.4's routed database"
-	@$(call eco_change,me_engine_eco,$(@D),$(ROUTE_RESULTS),flow/eco/engine_change.tcl,$(ECO_PORTS_me_engine),0.05,0.05,together)
+	@$(call eco_change,me_engine_eco,$(@D),$(ROUTE_RESULTS),flow/eco/engine_change.tcl,$(ECO_PORTS_me_engine),0.05,0.05,together,0.0)
 	@cp $(ECO_ENGINE_RESULTS)/6_final.def $(@D)/me_engine.def
 	@cp $(ECO_ENGINE_RESULTS)/6_final.v $(@D)/me_engine.v
 	@cp $(ECO_ENGINE_RESULTS)/6_final.gds $(@D)/me_engine.gds
@@ -213,7 +223,7 @@ $(ECO_TOP_DIR)/final.done: $(ECO_TOP_DIR)/inputs.sha256
 	@mkdir -p $(dir $(ECO_TOP_BUDGET_VIEW))
 	@BUDGET_SDC=$(call sdc,me_engine,func) BUDGET_LIB_IN=$(ECO_ENGINE_VIEWS)/me_engine_slow.lib \
 	    BUDGET_LIB_OUT=$(ECO_TOP_BUDGET_VIEW) tclsh flow/me_top/budget_view.tcl | sed 's/^/  /'
-	@$(call eco_change,me_top_eco,$(@D),$(TOP_RESULTS),flow/eco/top_change.tcl,$(ECO_PORTS_me_top),0.15,0.1,together)
+	@$(call eco_change,me_top_eco,$(@D),$(TOP_RESULTS),flow/eco/top_change.tcl,$(ECO_PORTS_me_top),$(ECO_TOP_SETUP_MARGIN),0.1,together,0.15)
 	@mkdir -p $(ECO_TOP_VIEWS)
 	@LAYOUT_DB=$(ECO_TOP_RESULTS)/6_final.odb LAYOUT_DEF=$(ECO_TOP_VIEWS)/me_top.def.tmp \
 	    $(call run_layout_script,flow/me_top/handoff.tcl,$(@D)/handoff.log) > /dev/null

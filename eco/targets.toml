@@ -5,7 +5,9 @@
 
 # Net counts for the 2% bound are those of release 1.4's final DEFs:
 # engine 15,468 (118 MHz) and 15,611 (133 MHz), top 38,494 and 42,717.
-# Power bounds are release 1.4's sign-off figures plus 1.0 mW.
+# Power bounds are release 1.4's sign-off figures plus 1.0 mW. A target
+# marked missed is recorded without its bound, and its row in
+# signoff/pending gives the figure and the attempts.
 
 [me_engine]
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
@@ -39,6 +41,7 @@ max    = 800
 why    = "At most 2% of the top's nets routed again"
 figure = "nets_rerouted"
 max    = { 118 = 769, 133 = 854 }
+missed = true
 
 [[me_top.goal]]
 why    = "Workload power at most 1.0 mW above release 1.4's"

@@ -27,9 +27,10 @@ proc eco_extract { name } {
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
-# A round fails on negative slack, or on more slew, capacitance or fanout
-# misses than the start had at this extraction (the top's wires scaled
-# to sign-off's slow corner show a few that sign-off does not)
+# A round fails on setup slack under ECO_CHANGE_SETUP_GUARD, on negative
+# hold slack, or on more slew, capacitance or fanout misses than the
+# start had at this extraction (the top's wires scaled to sign-off's
+# slow corner show a few that sign-off does not)
 proc eco_figures { label } {
   set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
   set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
@@ -40,7 +41,7 @@ proc eco_figures { label } {
   }
   utl::info FLW 971 [format "eco change %s: setup %.3f ns, hold %.3f ns,\
     %d slew, capacitance and fanout misses" $label $setup $hold $misses]
-  return [expr { $setup < 0 || $hold < 0 || $misses > $::start_misses }]
+  return [expr { $setup < $::env(ECO_CHANGE_SETUP_GUARD) || $hold < 0 || $misses > $::start_misses }]
 }
 
 proc eco_timing_reports { stem } {
@@ -431,7 +432,12 @@ proc eco_legalize { } {
   detailed_placement
   check_placement -verbose
 }
+
+# Legalizing spreads a group from one point in no order of its
+# connections, so the new cells then move to shorten their own wires
 eco_legalize
+improve_placement
+check_placement -verbose
 
 # ------------------------------------------------------------------
 # Repair, route and fill in rounds
@@ -453,19 +459,24 @@ proc eco_touched_nets { } {
   return $touched
 }
 
-# The first round repairs only slew, capacitance and fanout, since the
-# new wires are not yet drawn and their estimates run far short of the
+# Slew and capacitance are repaired with ECO_CHANGE_LIMIT_MARGIN percent
+# in hand, since the top times its wires at 1.12 times their extracted
+# capacitance. The first round repairs only these limits, since the new
+# wires are not yet drawn and their estimates run far short of the
 # routed ones. Later rounds repair timing on the extracted wires. The
 # repair's last steps, which may touch the clock tree, are left out.
 proc eco_round { round } {
-  repair_design
+  repair_design -cap_margin $::env(ECO_CHANGE_LIMIT_MARGIN) -slew_margin $::env(ECO_CHANGE_LIMIT_MARGIN)
   if { $round > 1 } {
     repair_timing -setup -setup_margin $::env(ECO_CHANGE_SETUP_MARGIN) -skip_last_gasp
     repair_timing -hold -hold_margin $::env(ECO_CHANGE_HOLD_MARGIN)
   }
   eco_legalize
 
-  # Wires of every net that a new cell touches are drawn again
+  # Wires of every net that a new cell touches are drawn again. Routing
+  # only the nets whose wires the repair took out stalled 0.1 to 0.2 ns
+  # short of setup at the top, since the repair's estimates of those
+  # nets ran ahead of their routes.
   set touched [eco_touched_nets]
   foreach net [dict values $touched] {
     set wire [$net getWire]
