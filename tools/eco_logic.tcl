@@ -4,8 +4,8 @@
 # ------------------------------------------------------------------
 #
 # gatesyn tools/eco_logic.tcl TOP OUT_DIR SOURCE..
-# Built for area, since the cells count against the ECO's limit, within
-# ECO_LOGIC_PERIOD from input to output.
+# Built for ECO_LOGIC_GOAL (area or speed) against ECO_LOGIC_PERIOD from
+# input to output.
 
 lassign $argv top out_dir
 set sources [lrange $argv 2 end]
@@ -30,7 +30,7 @@ puts $sdc "set_input_delay 0 -clock virtual \[all_inputs\]"
 puts $sdc "set_output_delay 0 -clock virtual \[all_outputs\]"
 close $sdc
 read_sdc $out_dir/virtual.sdc
-synthesize -goal area -effort high -provable
+synthesize -goal $::env(ECO_LOGIC_GOAL) -effort high -provable
 report_wns > $out_dir/wns.rpt
 
 report_cell_usage -flat > $out_dir/cells.rpt

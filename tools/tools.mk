@@ -103,9 +103,9 @@ XCHECK_SCRIPTS := tools/xcheck.sh $(SIMULATE)
 # ECO logic
 # ------------------------------------------------------------------
 
-# run_eco_logic TOP,OUT_DIR,SOURCES,PERIOD: an ECO's added logic, for
-# area within PERIOD ns from input to output
-run_eco_logic = SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE_CELLS)" ECO_LOGIC_PERIOD=$(4) \
+# run_eco_logic TOP,OUT_DIR,SOURCES,PERIOD,GOAL: an ECO's added logic,
+# built for GOAL (area or speed) against PERIOD ns from input to output
+run_eco_logic = SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE="$(DONT_USE_CELLS)" ECO_LOGIC_PERIOD=$(4) ECO_LOGIC_GOAL=$(5) \
 	gatesyn tools/eco_logic.tcl $(1) $(2) $(3)
 
 ECO_LOGIC_SCRIPTS := tools/eco_logic.tcl
