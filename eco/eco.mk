@@ -252,7 +252,8 @@ eco-own-signoff:
 	$(MAKE) --no-print-directory own-signoff OWN_DIR=$(ECO_BUILD)/signoff/own \
 	    OWN_ENGINE_NETLIST=$(ECO_ENGINE_DIR)/me_engine.v OWN_ENGINE_LEF=$(ECO_ENGINE_VIEWS)/me_engine.lef \
 	    OWN_ENGINE_RESULTS=$(ECO_ENGINE_RESULTS) OWN_TOP_DIR=$(ECO_TOP_VIEWS) \
-	    OWN_ENGINE_SIGNOFF=$(ECO_BUILD)/signoff/me_engine OWN_TOP_SIGNOFF=$(ECO_BUILD)/signoff/me_top
+	    OWN_ENGINE_SIGNOFF=$(ECO_BUILD)/signoff/me_engine OWN_TOP_SIGNOFF=$(ECO_BUILD)/signoff/me_top \
+	    LIBERTY_TOP_VIEWS=$(ECO_TOP_HANDOFF)
 
 # After the frozen levels of the grade: the ECO engine, then the ECO top,
 # whose levels check reads the engine's run, then the own checks

@@ -27,6 +27,37 @@ proc eco_extract { name } {
   read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
+# Slew and capacitance limits also hold in shift mode, where scan_en
+# switches; its tree is constant under the functional constraints, so
+# the limits are counted and repaired with scan_en left free.
+proc eco_scan_free { script } {
+  unset_case_analysis [get_ports scan_en]
+  set result [uplevel 1 $script]
+  set_case_analysis 0 [get_ports scan_en]
+  return $result
+}
+
+# Nets over a limit at this extraction, as driver pins
+proc eco_limit_nets { } {
+  set report $::env(REPORTS_DIR)/6_eco_change_limits.rpt
+  eco_scan_free { report_check_types -max_slew -max_capacitance -violators > $report }
+  set nets [dict create]
+  set handle [open $report]
+  while { [gets $handle line] >= 0 } {
+    if { [regexp {^(\S+)/(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name pin] } {
+      set inst [$::block findInst $name]
+      if { $inst ne "NULL" && [$inst findITerm $pin] ne "NULL" } {
+        set net [[$inst findITerm $pin] getNet]
+        if { $net ne "NULL" } {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+  close $handle
+  return $nets
+}
+
 # A round fails on setup slack under ECO_CHANGE_SETUP_GUARD, on negative
 # hold slack, or on more slew, capacitance or fanout misses than the
 # start had at this extraction (the top's wires scaled to sign-off's
@@ -34,8 +65,8 @@ proc eco_extract { name } {
 proc eco_figures { label } {
   set setup [expr { [sta::worst_slack_cmd max] * 1e9 }]
   set hold [expr { [sta::worst_slack_cmd min] * 1e9 }]
-  set misses [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-    + [sta::max_fanout_violation_count] }]
+  set misses [eco_scan_free { expr { [sta::max_slew_violation_count] \
+    + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] } }]
   if { ![info exists ::start_misses] } {
     set ::start_misses $misses
   }
@@ -52,6 +83,7 @@ proc eco_timing_reports { stem } {
 eco_extract 6_eco_change_before
 eco_figures before
 eco_timing_reports 6_eco_change_before
+set start_limit_nets [eco_limit_nets]
 
 # ------------------------------------------------------------------
 # Start database
@@ -466,7 +498,17 @@ proc eco_touched_nets { } {
 # routed ones. Later rounds repair timing on the extracted wires. The
 # repair's last steps, which may touch the clock tree, are left out.
 proc eco_round { round } {
-  repair_design -cap_margin $::env(ECO_CHANGE_LIMIT_MARGIN) -slew_margin $::env(ECO_CHANGE_LIMIT_MARGIN)
+  # A start net that the rerouting pushed over a limit may be repaired
+  if { $round > 1 } {
+    dict for {name net} [eco_limit_nets] {
+      if { ![dict exists $::start_limit_nets $name] && [$net isDoNotTouch] } {
+        $net setDoNotTouch 0
+        utl::info FLW 956 "eco change: start net $name over a limit after routing, repaired"
+      }
+    }
+  }
+  eco_scan_free { repair_design -cap_margin $::env(ECO_CHANGE_LIMIT_MARGIN) \
+    -slew_margin $::env(ECO_CHANGE_LIMIT_MARGIN) }
   if { $round > 1 } {
     repair_timing -setup -setup_margin $::env(ECO_CHANGE_SETUP_MARGIN) -skip_last_gasp
     repair_timing -hold -hold_margin $::env(ECO_CHANGE_HOLD_MARGIN)
