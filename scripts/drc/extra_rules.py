@@ -100,8 +100,14 @@ def main():
             status = process.wait(timeout=args.limit_hours * 3600)
             timed_out = False
         except subprocess.TimeoutExpired:
+            # KLayout's batch mode can sit out a SIGTERM inside a long
+            # operation, so it gets a minute before it is killed
             os.killpg(process.pid, signal.SIGTERM)
-            process.wait()
+            try:
+                process.wait(timeout=60)
+            except subprocess.TimeoutExpired:
+                os.killpg(process.pid, signal.SIGKILL)
+                process.wait()
             status = None
             timed_out = True
     seconds = time.time() - start
