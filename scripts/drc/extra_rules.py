@@ -120,7 +120,8 @@ def main():
 
     lines = [f"layout: {args.gds}", f"top cell: {args.top}", f"deck: {DECK}",
              f"mode: deep, {args.threads} threads", f"time: {seconds:.0f} s",
-             f"rules in the deck: {len(rules)}", f"rules reached: {len(reached)}"]
+             f"rules in the deck: {len(set(rules))}",
+             f"rules reached: {len({name for name, _ in reached})}"]
     failed = False
     if timed_out:
         lines.append(f"NOT ENDED: stopped at the limit of {args.limit_hours} h")
@@ -140,8 +141,11 @@ def main():
             except (ET.ParseError, ValueError) as error:
                 lines.append(f"FAILED: the report cannot be read: {error}")
                 failed = True
-    if counts is not None and len(reached) != len(rules):
-        lines.append(f"FAILED: {len(reached)} rules reported of {len(rules)} in the deck")
+    # A rule inside a loop reports once for each pass
+    missing = sorted(set(rules) - {name for name, _ in reached})
+    if counts is not None and missing:
+        lines.append(f"FAILED: {len(missing)} of the deck's {len(set(rules))} rules reported nothing,"
+                     f" first {missing[0]}")
         failed = True
     if counts is not None:
         markers = sum(counts.values())
