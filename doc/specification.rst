@@ -1243,8 +1243,9 @@ Run                     Stimulus, pass condition and result
                         of a row and in steady state with the loader at full lead.
 ``+test=scores``        C = R, C = R + 20, C = 2R + 3 and C = 255 - R (expects -16384), zero
                         variance in candidate and reference, out-of-range candidates that clamp,
-                        equal scores at different vectors for the tie rule, and low-contrast blocks
-                        whose variance product sweeps every normalization shift.
+                        equal scores at different vectors for release 1.4's tie rule, and
+                        low-contrast blocks whose variance product sweeps every normalization
+                        shift.
 ``+test=stalls``        Random gaps on ``px_valid`` and ``cand_valid`` and random low ``res_ready``.
                         No result is lost, repeated or reordered, and every result matches.
 ``+test=core_reset``    ``rst_n`` alone in mid-traffic, and in each ``clk`` cycle of an open register
@@ -1285,6 +1286,62 @@ whole testbench at once, so the streams of ``me_top`` stay idle in that run whil
 check's assertion is off. The run passes on the frozen RTL from flops at 0, from all ones and from
 random start states 1 to 6 (commit ``e549c6d``), and on the synthesized and routed netlists of
 both levels in the sign-offs of runs e9 and t59.
+
+Release 1.5's testbench is the committed one with the patch ``eco/tb.patch``, applied in the
+patched copy of section 14.1. It keeps the twelve runs and checks every result against the rule
+of section 4.5. ``+test=scores`` expects the new winners of its existing tie blocks and adds the
+tie cases listed below. ``+test=engine_ports`` adds blocks 13 and 14 at the spare engine, whose
+candidates all score 0. In block 13 a shorter vector replaces the engine's best and an equal
+length keeps it, and block 14 starts afresh, although its first candidate is longer than block
+13's best.
+
+==========================  ========================================================================
+Tie case                    Blocks
+==========================  ========================================================================
+equal scores above 0        a picture that repeats every 8 pixels, so that vectors equal modulo 8
+                            score alike, and a reference copied from the winner's window with noise
+no variance                 a flat reference, so that every candidate scores 0, with lengths
+                            falling, rising and equal along the stream and the shortest vector not
+                            first
+equal lengths               settled by the sequence number, from the first and the fourth candidate
+range limits                vectors at the clamp limits, negative components, and words of 127 and
+                            -128 that clamp
+empty engines               blocks of one to three candidates, whose empty engines report zero
+                            fields that never win
+random ties                 flat blocks of random short vectors and range limits, and of random
+                            vectors within 2 of one length
+sequence-number bits        two equally short vectors numbered 2^k - 1 and 2^k or 2^k + 2, for k
+                            of 4 to 8, moved one engine on from block to block so that each compare
+                            of the merge decides in turn
+==========================  ========================================================================
+
+Each testbench runs on the builds listed below.
+
+=========================  ==========================================================================
+Testbench                  Runs on
+=========================  ==========================================================================
+committed (``tb/``)        the committed RTL (``tb/run.sh``, CI), and the synthesized and routed
+                           netlists of release 1.4 in the frozen configurations' sign-offs (runs
+                           e9, t112, e11 and t120)
+patched                    the patched RTL, and the synthesized and routed ECO netlists in the ECO
+(``build/eco/src/tb``)     configurations' sign-offs (runs e12, t121, e13 and t122)
+patched, on release 1.4's  a copy with the committed RTL (``make eco-bench-frozen``, in CI), where
+RTL                        it must fail
+=========================  ==========================================================================
+
+All twelve runs of the patched testbench pass on the patched RTL, and in the ECO sign-offs of
+runs e12, t121, e13 and t122 also on the synthesized and routed netlists from three random start
+states and from all ones. On release 1.4's RTL ``+test=scores`` fails at block 5, whose winner
+comes out as (17, -5) where (-3, 2) is expected, ``+test=random`` at block 10 and
+``+test=engine_ports`` at block 13, and the other nine pass
+(``build/eco/bench-frozen/eco-bench-frozen.log``). ``make eco-bench-frozen-bad-case`` shows that
+target failing on the patched RTL, where every run passes. The sequence-number cases stop at bit
+8, since each higher bit would need blocks of 517 to 32,773 candidates. On the patched sources the
+ECO sign-offs measure 100% of 1,324 lines and 520 branches at the top and of 575 lines and 216
+branches at the engine. They catch 29 of 30 mutants and 18 of 20 control mutants at the top and 27
+of 30 and 19 of 20 at the engine. The survivors are faults that release 1.4's sign-off also left,
+listed with their reasons in ``signoff/pending``, and none lies in the tie logic. The patched
+model's tests pass 33 of 33 (``python3 -m unittest discover -s build/eco/src/model``).
 
 The register port has its own testbench (``tests/reg_port/run.sh``), which starts from a random
 state of every flop, sweeps each reset and both together, at 200 ns, over every ``clk`` cycle of
@@ -1380,6 +1437,8 @@ that section in run t59. Release 1.3 adds the 133 MHz grade (section 13) and clo
 top's Liberty views are timed on sign-off's extraction and checked against flat timing of the
 same layout (section 12.2). Release 1.4 recovers power (section 11), explains the two grades'
 static IR drops (section 11.2) and runs the kit's extra DRC rule sets once on every level.
+Release 1.5 changes the tie rule as an ECO on release 1.4's layouts (section 14), and its own
+items are the last three below.
 
 - The clock power targets of release 1.4 are missed: 11.76 mW at 118 MHz against 10.0 (run
   t112) and 13.85 mW at 133 MHz against 11.3 (run t120; 13.19 mW in run t116). So is the 118 MHz
@@ -1420,6 +1479,22 @@ static IR drops (section 11.2) and runs the kit's extra DRC rule sets once on ev
 - In the 118 MHz top of run t59 the worst IR-drop point was one Metal1-to-TopMetal1 via stack
   under a cluster of repair buffers (section 11.2). The grid has two cuts a layer in those
   stacks, so a dense row of cells still sets the top's figure.
+- Release 1.5's ECO routes more nets again at the top than its bound of 2% of the level's nets:
+  1,118 against 769 in run t121 and 1,327 against 854 in run t122. The added logic, with the
+  registers and compares that it reads, comes to about 800 nets on its own, and the router also
+  draws again existing nets near the change (section 14.6). The miss stands in ``signoff/pending``
+  with its figures and the attempts made, and the ECO configurations of the tops record the figure
+  without a bound. The engines stay within theirs.
+- The rtl check of the ECO engine leaves 14 points unproved at 118 MHz (run e12) and 15 at 133
+  MHz (run e13) that release 1.4's sign-off proved, the best registers' ``best_dx`` and
+  ``best_dy`` and at 133 MHz one bit of ``u_lanes.pixel_sum``. They rest on the check's random
+  cycles, and the equiv check proves every point of the ECO netlists against the synthesized
+  patched RTL. The row in ``signoff/pending`` gives the three builds of the added logic
+  that were tried. The tops leave the same 8 points as release 1.4.
+- A block that closes in the same cycle as a tied score is reached by no test. There the
+  engine's old term already opens the best registers' gate, so the tie term adds nothing, which
+  the design review shows on a cycle model of the patched compare (Barbizon-ME Design Review,
+  section 6). With one score per frame of 40 cycles the case may never occur in the design.
 
 ----------------------
 13 The 133 MHz grade
@@ -1645,5 +1720,205 @@ ns and hold +0.102 ns, flat timing +0.271 and +0.097 ns with every read stage me
 bank SRAM advance of 0.783 to 0.819 and 0.336 to 0.348 ns, a port skew of 0.124 and 0.125 ns, a
 least engine port margin of 0.667 ns (``rst_n`` into ``u_engine3``), 199.8 mW with 13.9 mW of
 clock power, an IR drop of 0.561% and 0.534%, and a cell area of 871,464 um2 (flow).
+
+--------------------------------
+14 Release 1.5: the tie rule ECO
+--------------------------------
+
+Release 1.5 changes the tie rule of section 4.5 late, as an engineering change order on the
+routed databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, testbench, model,
+constraints and flow stay those of release 1.4, so that ``make`` still builds those databases
+byte for byte. The ECO is made on them in both grades, the engine first and then the top on the
+ECO engine's views and GDS. Its layouts are engine run e12 and top run t121 at 118 MHz, and engine
+run e13 and top run t122 at 133 MHz.
+
+14.1 Sources
+============
+
+The RTL, model and testbench changes are patches in ``eco/``, which ``make eco-sources`` applies to
+a copy of ``rtl/``, ``tb/`` and ``model/`` in ``build/eco/src``. The RTL patch adds
+``vector_length`` to the package (section 4.5), a tie term to the engine's ``take``, and the
+length to the merge's ``pick``. The ECO's design descriptions (``designs/*_eco.json``) name the
+patched copy, and synthesis of the patched RTL gives the netlist against which sign-off's
+equivalence check proves each ECO netlist.
+
+14.2 Engine
+===========
+
+The engine's best registers load through one clock gate, ``u_best.u_gate_best``, whose enable is
+``take`` or the reset. The ECO puts an OR (``sg13g2_or2_2``) in front of that gate's enable, whose
+other input is ``score_valid`` and an equal score and a shorter vector, read from the output
+registers of the normalization (``u_norm.score``), the read sequencer (``retired_dx``,
+``retired_dy``) and the best registers. Since ``take`` already holds in the cycle a block closes
+and for a block's first score, the OR changes only an equal score in mid-block. The added logic
+(``eco/logic/me_eco_engine.sv``) is synthesized on its own for area against a virtual period of
+2 ns, which it meets with 176 cells. Its OR is a cell of its own, so that the old enable passes a
+single gate. The change binds 67 port bits of the added logic and splices one pin.
+
+14.3 Merge
+==========
+
+The merge picks in two stages (section 4.5), and each pick's choice is spread over the frozen
+netlist's logic in front of the pair registers and the result register. ``eco/plan_merge.py``
+finds the nets that carry each pick's choice by simulating that logic, 64 patterns at a time and
+1,024 in all, against the old rule: a net that always equals the later engine's win, or a pair's
+two loads (the win or the loss ANDed with the merge's take). It also finds nets that already hold
+an equal score, a found engine or the merge's take, which the added logic then reads in place of
+the registers. It then forces the chosen nets to the new rule and simulates again, and takes the
+first choice under which every input of the pair and result registers follows the new rule. At
+118 MHz the first two choices were rejected, with 109 register inputs differing, and the third
+was taken. The two grades' netlists were shaped differently by synthesis, so each grade has a
+plan of its own, which the table below gives.
+
+====================  ===================================  ===================================
+Pick                  118 MHz (t112)                       133 MHz (t120)
+====================  ===================================  ===================================
+engines 0 and 1       both pair loads (inverted)           both pair loads (three nets)
+engines 2 and 3       the win                              the win
+final                 the win (inverted)                   the win
+compares read         5 equal scores or found engines,     6 equal scores or found engines,
+                      and the take                         and the take
+added logic built     for speed at 1.5 ns                  for area at 2.0 ns
+cells of each pick    201, 225 and 194                     188, 161 and 156
+====================  ===================================  ===================================
+
+Each pick's added logic is a module of its own. A multiplexer cell at its output passes the old
+choice unless the scores are equal, both engines found a candidate and the lengths differ, in
+which case the shorter vector wins. The first pick reads engine 0's result across about 1.4 mm.
+At 118 MHz its modules are built for speed, since built for area they left the first pick 0.08 ns
+short of setup at sign-off. At 133 MHz the speed build left that path 0.55 ns short after ten
+rounds, so the area build stays. Neither build meets its virtual period (worst slack -0.70 to
+-0.76 ns at 1.5 ns and -0.43 to -0.56 ns at 2.0 ns), which only steers synthesis. The paths
+through the added logic are repaired by the layout change and timed at sign-off.
+
+14.4 Layout change
+==================
+
+``flow/eco/eco_change.tcl`` runs on a copy of the frozen ``6_final`` database of each level and
+grade. It finds every object by name or by the plan, adds the cells and nets of the change, and
+places each module's cells together where the old driver of the net it splices stands, so that
+they sit beside the logic they join. A register that the logic reads is taken from the buffered
+copy of its output nearest that place. The top's placement regions, which only guided the
+frozen placement and which the final DEF leaves out, are removed, metal fill is taken out until
+the end, and filler cells make way. Every start cell is fixed and don't-touch, and repair may
+buffer and size only the cells and nets of the change. The legalizer spreads each group from one
+point in no order of its connections, so the new cells are then moved to shorten their own wires.
+
+Rounds of repair, incremental global routing, detailed routing of every net that a new cell
+touches, antenna repair and extraction follow until setup, hold and the slew, capacitance and
+fanout limits are met at the flow's extraction, with the top's wires at sign-off's slow-corner
+scale of 1.12. Slew and capacitance are repaired with 15% in hand, and they are counted and
+repaired with ``scan_en`` left free, because ``shift`` times them too and the functional
+constraints hold the scan-enable tree constant. A start net that the rerouting pushes over a
+limit may then be repaired as well. The first round repairs only these limits, since the
+estimates of unrouted wires ran far short of the routed ones. The top's setup repair aims at
+0.3 ns at 118 MHz and 0.5 ns at 133 MHz, about the frozen top's worst slack at that extraction
+(+0.291 and +0.497 ns), so that it reaches only the change's paths. The rounds go on until setup
+holds 0.15 ns there, because tops that ended at +0.031 and +0.002 ns read -0.081 and -0.049 ns at
+sign-off's slow corner. Fillers and metal fill are then laid again, and the script checks that
+every start cell is still present, in its place, orientation and size. The flow's final stage
+writes the DEF, netlist and merged GDS, and the engine's LEF abstract must equal release 1.4's.
+
+The engine closes in one round in both grades and the top in two. The rounds of each level are
+listed below from its change log, with setup and hold at the flow's extraction. Runs e12 and t121
+were laid out before the limits were counted with ``scan_en`` free, and e13 and t122 after it. In
+run t122 two start nets over a limit after routing were repaired.
+
+=========  ================  ===========  =======  ===================  ====================
+Run        Cells of the      Cells added  Rounds   Nets routed in the   Setup, hold
+           change            in all                last round
+=========  ================  ===========  =======  ===================  ====================
+e12        176               181          1        247                  +0.814, +0.088 ns
+t121       620               638          2        794                  +0.338, +0.138 ns
+e13        176               179          1        245                  +0.253, +0.094 ns
+t122       505               686          2        830                  +0.395, +0.088 ns
+=========  ================  ===========  =======  ===================  ====================
+
+14.5 Sign-off and targets
+=========================
+
+Each level and grade has an ECO sign-off configuration (``signoff/*_eco.toml``), generated by
+``eco/configs.py`` from the frozen one with the ECO's netlists, layouts and engine views. Its
+``[frozen]`` table starts from release 1.4's final DEF of that level and keeps the ports, pins, pin
+order, outline, clock tree and placement. Its goals bound the cells added (400 in the engine, 800
+at the top), the nets routed again (2% of the level's nets) and the workload power (release 1.4's
+plus 1.0 mW). The ECO adds no register, so the scan chains and clock trees stay as they are. The
+top's bound on rerouted nets is marked missed in ``eco/targets.toml``, so its configurations record
+the figure without judging it (section 12.3). The equiv check proves each ECO netlist against the
+synthesized patched RTL, and the rtl check against the patched RTL.
+
+14.6 Measured
+=============
+
+The figures below come from the sign-off runs of the four ECO configurations in recording mode,
+one for each of runs e12, t121, e13 and t122. Release 1.4's figures are those of its release run
+(e9, t112, e11 and t120). The run record "Tie rule ECO" gives the change, the attempts at the top
+and the reports behind these figures.
+
+=============================  ===================  ========================  ========================
+Figure                         Target               118 MHz (e12, t121)       133 MHz (e13, t122)
+=============================  ===================  ========================  ========================
+engine sign-off                SIGNOFF PASS         PASS, 30 checks passed    PASS, 30 checks passed
+engine cells added             at most 400          181                       179
+engine nets rerouted           at most 2% of the    278 of 309                284 of 312
+                               level's nets
+engine setup, hold             0 ns or more         +0.787, +0.092 ns         +0.223, +0.095 ns
+                                                    (e9: +0.789, +0.092)      (e11: +0.225, +0.094)
+engine power                   release 1.4's plus   19.43 mW (e9: 19.42)      22.02 mW (e11: 22.01)
+                               1.0 mW
+engine LEF abstract            equal to release     equal to e9's             equal to e11's
+                               1.4's
+top sign-off                   SIGNOFF PASS         PASS, 31 checks passed    PASS, 31 checks passed
+top cells added                at most 800          638                       686
+top nets rerouted              at most 2% of the    1,118 against 769,        1,327 against 854,
+                               level's nets         missed
+top setup, hold                0 ns or more         +0.162, +0.127 ns         +0.410, +0.101 ns
+                                                    (t112: +0.228, +0.127)    (t120: +0.611, +0.102)
+top power, engines included    release 1.4's plus   174.48 mW (t112:          199.85 mW (t120:
+                               1.0 mW               174.42)                   199.76)
+kept by the frozen check       ports, pins, pin     0 changes at every        0 changes at every
+                               order, outline,      level                     level
+                               clock tree,
+                               placement
+cells removed, resized,        none                 0, 0, 0                   0, 0, 0
+moved
+equiv points not proved        0                    0 at both levels          0 at both levels
+rtl points not proved          none that release    engine 131 (e9: 130),     engine 132 (e11: 135),
+                               1.4 proved           14 new; top 8, as in      15 new; top 8, as in
+                                                    t112                      t120
+=============================  ===================  ========================  ========================
+
+The engine's LEF abstract is compared byte for byte by ``make eco-views-engine``. The sign-off
+runs record their figures in ``runs/signoff.csv`` without the release bars, which the release run
+of 1.5 applies. At 118 MHz the top's worst setup path is a start path that the ECO does not
+change, the crossbar phase register's fan-out to the bank selects (``u_xbar.phase[1]`` to
+``u_xbar.read_select[0]``). The net ``_14510_`` at the output of one of its ``sg13g2_nand2_1``
+cells was drawn again without a new connection and carries 106.0 fF against 96.6 fF in run t112,
+which costs the path 0.107 ns and leaves it +0.162 ns. At 133 MHz the top's worst setup path runs
+through the first pick's added logic, from the head of engine 0's result queue
+(``u_merge.g_engine[0].u_fifo.head_data[62]``) to ``u_merge.pair_best[14]``, with +0.410 ns,
+where release 1.4's worst path kept +0.611 ns. The top's workload power rises by 0.06 mW at 118
+MHz and 0.09 mW at 133 MHz. The testbench, coverage and mutant figures of the patched sources are
+given in section 12.1.
+
+The rerouted nets of each level are split below by a comparison of release 1.4's final DEF with
+the ECO's, where a clock net is one that the DEF marks as such. The comparison's totals lie within
+10 nets of sign-off's figures, which the table above gives.
+
+=====  ==========  ===========================  ===============================  ===========
+Run    New nets    Existing nets with a new     Existing nets redrawn without    Clock nets
+                   connection                   a new connection                 among them
+=====  ==========  ===========================  ===============================  ===========
+e12    181         66                           30                               3
+t121   638         156                          333                              10
+e13    179         66                           38                               5
+t122   686         144                          507                              21
+=====  ==========  ===========================  ===============================  ===========
+
+The rtl points of the engine that release 1.4 proved and the ECO leaves to the check's random
+cycles (64 runs of 20,000 cycles, without a difference) are the best registers' ``best_dx``
+(8 bits) and ``best_dy`` (6 bits), and at 133 MHz also ``u_lanes.pixel_sum[10]``. The ECO
+proves 13 points at 118 MHz and 18 at 133 MHz that release 1.4 left open. The equiv check proves
+every output and register of every ECO netlist against the synthesized patched RTL.
 
 Every figure in this specification that names neither the model nor a run is an estimate.
