@@ -16,7 +16,11 @@ two speed grades with the same outline, pins, floorplan and function: ``clk`` at
 whole sign-off (run e9), and the top is routed to GDS on the engine's views and passes its whole
 sign-off too (run t112). The 133 MHz grade's engine (run e11) and top (run t120) pass theirs at
 7.5 ns, and section 11 gives what differs. Every position and figure below names the run that
-made it; sections 1 to 10 give the 118 MHz grade.
+made it; sections 1 to 10 give the 118 MHz grade. Release 1.5 changes the rule that picks a
+block's result between equal scores, as an engineering change order on those layouts: engine run
+e12 and top run t121 at 118 MHz, and engine run e13 and top run t122 at 133 MHz. The figures of
+sections 1 to 11 are release 1.4's unless section 12 says otherwise, and section 12 gives what
+changed for the chip.
 
 ----------------
 1 Hand-off items
@@ -590,3 +594,78 @@ other logic                the top's logic and repair buffers     7.25
 leakage                    every cell of the top                  0.02
 total                                                             199.76
 =========================  =====================================  ========
+
+---------------
+12 Release 1.5
+---------------
+
+Release 1.5 changes one rule of the function late, as an engineering change order on the routed
+layouts of release 1.4 in both grades (Barbizon-ME Motion Estimator Specification, section 14).
+The block keeps its outline, pins, floorplan, bank map, scan chains, clock distribution and
+constraints. The ECO adds logic cells to each engine and to the top's result merge, and no
+register.
+
+12.1 Result rule
+================
+
+Between equal scores the shorter vector now wins, measured as \|dx\| + \|dy\| of the clamped
+vector, and between equal scores and equal lengths the candidate that came first in the candidate
+stream (Barbizon-ME Motion Estimator Specification, section 4.5). Release 1.4 gave equal scores to
+the first candidate whatever its length. The rule holds in each engine's compare and in the merge
+across the four engines. The result word keeps its fields and the throughput stays at 40 cycles
+per candidate, and a block whose highest score is not shared returns the same result as before.
+The change shows most in a block without variance, where every candidate scores 0. Release 1.5
+returns the shortest vector sent there, and release 1.4 the first.
+
+12.2 Pins and abstracts
+=======================
+
+The pin list as built from the final DEFs of runs t121 and t122 gives every pin of release 1.4
+(sections 4 and 11) at the same position, on the same layer and at the same size. It differs from
+release 1.4's list only in the run and the file that it names, and ``make handoff`` compares it
+with the committed list. The engine's LEF abstract of runs e12 and e13 equals that of runs e9 and
+e11 byte for byte (``make eco-views-engine`` compares them), so the engine placements of section 2
+and the top's view of the engine are unchanged.
+
+The top's LEF of run t121 keeps the outline, pins, layers and obstructions of run t112. Its
+antenna areas differ on 17 pins of ``res_data``, whose wires inside the block the ECO drew again,
+so the chip's antenna check must read the new LEF. The top's LEF of run t122 was not compared with
+that of run t120.
+
+12.3 New views
+==============
+
+Every view of both levels other than the engine's LEF and the constraints is new, as listed below.
+
+=========================================  =============================  =============================
+View                                       118 MHz                        133 MHz
+=========================================  =============================  =============================
+top GDS, engines and banks merged          final GDS of run t121          final GDS of run t122
+top netlist                                final netlist of run t121      final netlist of run t122
+top SPEF at the three corners              sign-off extraction of t121    sign-off extraction of t122
+top LEF and Liberty (slow, typical, fast)  written from run t121          written from run t122
+engine netlist                             final netlist of run e12       final netlist of run e13
+engine SPEF at the three corners           sign-off extraction of e12     sign-off extraction of e13
+engine Liberty (slow, typical, fast)       written from run e12           written from run e13
+engine LEF                                 equal to run e9's              equal to run e11's
+constraints of ``func`` and ``shift``      unchanged                      unchanged
+=========================================  =============================  =============================
+
+``make handoff`` now builds ``build/handoff`` and ``build/133/handoff`` from the ECO layouts and
+their sign-off runs, and ``manifest.csv`` names runs e12 and t121, or e13 and t122, for each file.
+The bank timing and engine port tables of sections 3.4, 6.3, 11.2 and 11.3 were generated from
+release 1.4's runs (t112 with e9, t120 with e11) and have not been generated again from the ECO
+layouts, so the hand-off folders carry release 1.4's tables.
+
+The figures that the chip sees change as listed below, from the sign-off runs of the ECO
+configurations.
+
+================================  ========================  ========================
+Figure                            118 MHz                   133 MHz
+================================  ========================  ========================
+top setup, hold (sign-off)        +0.162, +0.127 ns         +0.410, +0.101 ns
+                                  (t112: +0.228, +0.127)    (t120: +0.611, +0.102)
+engine setup, hold (sign-off)     +0.787, +0.092 ns         +0.223, +0.095 ns
+                                  (e9: +0.789, +0.092)      (e11: +0.225, +0.094)
+workload power, engines included  174.48 mW (t112: 174.42)  199.85 mW (t120: 199.76)
+================================  ========================  ========================
