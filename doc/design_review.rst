@@ -727,7 +727,9 @@ frozen table                   No new cell is a register or connects to a clock 
                                die, which the table does not keep.
 =============================  ================================================================
 
-The faults found are listed below with their fixes and what covers them.
+The faults found are listed below with their fixes and what covers them. The status of each is
+its state at release 1.5, after the sign-off runs of the ECO layouts (engine runs e12 and e13,
+top runs t121 and t122).
 
 .. list-table::
    :header-rows: 1
@@ -748,10 +750,12 @@ The faults found are listed below with their fixes and what covers them.
        repair and 1,059 after it, against a bound of 769, and ended 0.042 ns short of setup
        after eight rounds.
      - high
-     - Not settled. The change needs fewer new nets, or the miss goes to the pending list with
-       its figure and three attempts.
-     - Sign-off's rerouted-net goal of both ECO tops
-     - Open
+     - None within the bound. Six ways of making the change were tried at the top, and the miss
+       stands in ``signoff/pending`` with its figures and attempts. The tops' configurations
+       record the figure without a bound.
+     - Sign-off's rerouted-net figure of both ECO tops
+     - Missed: 1,118 nets against 769 (run t121) and 1,327 against 854 (run t122). The engines
+       stay within theirs (278 and 284 against 309 and 312).
    * - 2
      - The merge's added logic is synthesized for area and misses its own budget of 2.0 ns by
        0.45 to 0.52 ns at the slow corner. The ECO's make file says that it stays near 2 ns,
@@ -759,10 +763,15 @@ The faults found are listed below with their fixes and what covers them.
        nets, and the first attempt at 118 MHz stayed 0.015 to 0.056 ns short of setup from
        round 5 to round 8.
      - medium
-     - The added logic's synthesis fails when it misses its budget. Whether a build for delay
-       closes the top's setup is open.
-     - The added logic's synthesis report, and the stage's setup after each round
-     - Open
+     - The ECO's make file now says that the engine's term is built for area against 2 ns, that
+       the merge's terms are built for speed against 1.5 ns at 118 MHz and for area against
+       2 ns at 133 MHz, and why, and it names the report that gives what each build reached
+       (``wns.rpt`` of each module under ``build/eco/logic``). The synthesis does not stop on a
+       miss, since the period only steers it and the layout change repairs the real paths.
+     - ``wns.rpt`` of each build (-0.70 to -0.76 ns at 1.5 ns, -0.43 to -0.56 ns at 2 ns), and
+       sign-off's slack check of runs t121 and t122
+     - Fixed in the text. The tops meet setup at sign-off, by +0.162 ns (t121) and +0.410 ns
+       (t122).
    * - 3
      - The 118 MHz ECO top's sign-off configuration gives the engine macro no report path, so
        its levels check looks for the engine's run among release 1.4's sign-off runs, whose
@@ -772,7 +781,9 @@ The faults found are listed below with their fixes and what covers them.
      - ``eco/configs.py`` writes the ECO engine run's report path into the engine macro of
        both ECO tops.
      - ``python3 eco/configs.py --check`` and the levels check of the 118 MHz ECO top
-     - Open
+     - Fixed. ``eco/configs.py`` writes the ECO engine's report path into the configurations
+       of both ECO tops (``signoff/me_top_eco.toml``, ``signoff/me_top_133_eco.toml``), and the
+       levels checks of runs t121 and t122 pass on the reports of runs e12 and e13.
    * - 4
      - The planner's check forces each spliced net to the new rule's ideal value. It never
        evaluates the generated modules or the reused nets (equal scores, found, take), and it
@@ -784,9 +795,10 @@ The faults found are listed below with their fixes and what covers them.
      - The check splices the synthesized added cells into the netlist, reads the reused nets,
        compares every register input in the fan-out of the spliced nets, and adds directed
        patterns at the clamp limits, -128 and counts of 0.
-     - Sign-off's equivalence check of both ECO tops, not yet run. The review's spliced
-       simulation of both grades found no mismatch.
-     - Open
+     - Sign-off's equivalence check of both ECO tops, which proves every output and register of
+       runs t121 and t122 against the synthesized patched RTL (run record "Tie rule ECO")
+     - Open. The planner's own check is unchanged, so a wrong splice would still show only in
+       sign-off, after the layout change.
    * - 5
      - Section 4.5 of the specification refers the ECO databases to a section 14, and the
        specification ends at section 13. What the ECO changes, its frozen table, its targets
@@ -794,7 +806,7 @@ The faults found are listed below with their fixes and what covers them.
      - medium
      - The specification gets the ECO's section, and section 4.5 cites it.
      - Reading of the specification
-     - Open
+     - Fixed by section 14 of the specification.
    * - 6
      - The layout change's own end check compares the place and cell of each start cell that
        is still present. A removed start cell or a changed orientation passes it, and the check
@@ -803,7 +815,9 @@ The faults found are listed below with their fixes and what covers them.
      - The check also compares the start's cell names and orientations with the final ones,
        and a bad case that moves one start cell shows it failing.
      - Sign-off's placement item of the frozen check, which judges the same
-     - Open
+     - Fixed in ``flow/eco/eco_change.tcl``, whose end check now also counts missing start cells
+       and compares orientations. No bad case was run for it, so it has not been seen to fail.
+       The frozen check keeps the placement with 0 changes in all four ECO runs.
    * - 7
      - The testbench table of the specification (section 12.1) describes the committed
        testbench only. It still lists equal scores at different vectors under
@@ -814,4 +828,4 @@ The faults found are listed below with their fixes and what covers them.
      - The table gives the patched testbench's tie cases and which build each testbench runs
        on.
      - Reading of the specification
-     - Open
+     - Fixed in section 12.1 of the specification.
