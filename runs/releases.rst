@@ -1,10 +1,10 @@
 ..
    ------------------------------------------------------------------
    releases.rst
-   Releases of Barbizon-ME, 1.0 to 1.4
+   Releases of Barbizon-ME, 1.0 to 1.5
    ------------------------------------------------------------------
 
-Releases (1.0 to 1.4)
+Releases (1.0 to 1.5)
 =====================
 
 1 Releases
@@ -17,6 +17,10 @@ time that ``make signoff`` took in the release run.
 =======  ===========  ===========  ===========  ====================================================
 Release  Commit       Runs         Time         State
 =======  ===========  ===========  ===========  ====================================================
+1.5      section 2.2  e12, t121,   section 2.2  the tie rule as an ECO on release 1.4's layouts;
+                      e13, t122                 SIGNOFF PASS on the four ECO levels in their
+                                                sign-off runs (section 2.2); the tops'
+                                                rerouted-net target missed (``signoff/pending``)
 1.4      ``f8a0ca8``  e9, t112,    2,186 s      SIGNOFF PASS at the release bars on all four levels
                       e11, t120                 of both grades, every own script passed on both,
                                                 ``make handoff`` passed for both; 174.4 and 199.8
@@ -41,7 +45,7 @@ Release  Commit       Runs         Time         State
 =======  ===========  ===========  ===========  ====================================================
 
 From release 1.3 on, ``make signoff`` builds both grades side by side at ``THREADS=6`` each.
-Release 1.4 was run three times (section 2.2), in 2,135 s, 2,183 s and 2,186 s. A clean clone of
+Release 1.4 was run three times (section 3.2), in 2,135 s, 2,183 s and 2,186 s. A clean clone of
 commit ``be39f44``, after release 1.0, was run as a new user would run it and took 3,886 s; it
 rebuilt the same figures and the top's final DEF byte for byte. The sign-off command's own checks
 take most of each run.
@@ -49,12 +53,100 @@ take most of each run.
 The RTL was frozen at commit ``5a1ec36``, and CI runs the coverage checks from commit ``a4a0b46``
 on. A later change to the RTL needs a reason from a sign-off report, a review or a failing test,
 and that reason is recorded in the run records with the change. Releases 1.1 to 1.3 keep the RTL
-of release 1.0, and release 1.4 changes one module (section 2.1).
+of release 1.0, and release 1.4 changes one module (section 3.1). Release 1.5 keeps the committed
+RTL of release 1.4 and changes it only by a patch on a copy (section 2.1).
 
-2 Release 1.4
+2 Release 1.5
 -------------
 
 2.1 Changes
+~~~~~~~~~~~
+
+Release 1.5 changes the tie rule of the best candidate. Between equal scores the shorter vector
+now wins, and between equal lengths the candidate that came first in the stream (Barbizon-ME
+Motion Estimator Specification, section 4.5). The change is made late, as an engineering change
+order on release 1.4's routed databases of both levels in both grades, and the committed RTL,
+testbench, model, constraints and flow scripts stay those of release 1.4, so that ``make`` still
+rebuilds runs e9, t112, e11 and t120. The RTL, model and testbench changes are patches in
+``eco/``, applied to a copy. The layout change adds the new logic to each frozen database and
+draws again only the nets that it touches, and each ECO level has a sign-off configuration of its
+own with a ``[frozen]`` table and the ECO's targets (Barbizon-ME Motion Estimator Specification,
+section 14). The engine's LEF abstract and the pins of the top are those of release 1.4.
+
+The release also shortens the README to under 10,000 characters and moves the release history
+here. It marks the top's extra-rule DRC rows in ``signoff/pending`` as a case that the sign-off
+command cannot serve, with a stand-in run by KLayout in deep mode. The simulation wrapper now
+fails a run that the simulator passes after a failure, and the own timing scripts source one
+loading preamble (``scripts/signoff/flat_load.tcl``).
+
+2.2 Release run
+~~~~~~~~~~~~~~~
+
+``make signoff`` builds and signs off release 1.4's frozen levels, and then the ECO of each level
+of each grade, the engine first and the top on the ECO engine's views, with the own scripts on the
+ECO layouts. ``make handoff`` packs the ECO layouts of both grades.
+
+The release run of 1.5 has not been made at this commit.
+
+The ECO layouts are engine run e12 and top run t121 at 118 MHz, and engine run e13 and top run
+t122 at 133 MHz. Their figures below come from sign-off runs of the four ECO configurations in
+recording mode, made before the release run, which record their figures in the table of sign-off
+figures without the release bars. Runs e12 and t121 were laid out before the layout change counted
+slew and capacitance with ``scan_en`` free (Barbizon-ME Motion Estimator Specification, section
+14.4), and e13 and t122 after it. The release run, from a clean clone, lays out all four again
+with the committed scripts.
+
+2.3 Figures
+~~~~~~~~~~~
+
+The ECO's targets and the figures of both grades are listed below. The Barbizon-ME Motion
+Estimator Specification, section 14.6, gives the whole table with release 1.4's figures beside
+them.
+
+=============================  =======================  =======================  =======================
+Figure                         Target                   118 MHz                  133 MHz
+=============================  =======================  =======================  =======================
+sign-off, engine and top       SIGNOFF PASS             PASS (e12, t121)         PASS (e13, t122)
+cells added, engine and top    at most 400 and 800      181 and 638              179 and 686
+nets rerouted, engine          2% of the level's nets   278 against 309          284 against 312
+nets rerouted, top             2% of the level's nets   1,118 against 769,       1,327 against 854,
+                                                        missed                   missed
+top setup, hold                0 ns or more             +0.162, +0.127 ns        +0.410, +0.101 ns
+top power, engines included    release 1.4's plus       174.48 mW                199.85 mW
+                               1.0 mW
+frozen check                   0 changes                0 changes                0 changes
+equiv points not proved        0                        0                        0
+rtl points, newly unproved     none                     14 in the engine         15 in the engine
+engine LEF, top pins           release 1.4's            equal                    equal
+testbench on release 1.4's     fails                    3 of 12 runs fail        the same RTL run
+RTL
+coverage, mutants (top,        90%, 85% and 70%         100%, 29 of 30 and 18    100%, 29 of 30 and 18
+patched sources)                                        of 20                    of 20
+=============================  =======================  =======================  =======================
+
+2.4 Open at release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The items open at release 1.4 (section 3.6) stay open. The Barbizon-ME Motion Estimator
+Specification, section 12.3, gives release 1.5's items in full, and the items below are added:
+
+- the tops' rerouted nets, 1,118 against 769 and 1,327 against 854, each in ``signoff/pending``
+  with its attempts
+- the engine's rtl check, which leaves 14 and 15 points to its random cycles that release 1.4's
+  sign-off proved (``signoff/pending``)
+- a block that closes in the same cycle as a tied score, which no test reaches (Barbizon-ME
+  Design Review, section 6)
+- the merge planner's own check, which still simulates only its ideal splices, and the layout
+  change's end check of the start cells, which has not been seen to fail on a bad input
+  (Barbizon-ME Design Review, section 6, faults 4 and 6)
+- the bank timing and engine port tables of the integration notes, which are still those of
+  release 1.4's layouts, and the 133 MHz top's LEF, which was not compared with release 1.4's
+- the own scripts on the ECO layouts and ``make handoff``, whose results the release run gives
+
+3 Release 1.4
+-------------
+
+3.1 Changes
 ~~~~~~~~~~~
 
 Release 1.4 recovers power at the top. The reference staging store loads its registers 16 times a
@@ -68,7 +160,7 @@ It also changes the top's clock tree scripts and the 133 MHz grade's long-haul s
 size. It keeps the engines' layouts of release 1.3 (runs e9 and e11), the constraints, the
 floorplan and the pins.
 
-2.2 Release run
+3.2 Release run
 ~~~~~~~~~~~~~~~
 
 The release run of 1.4 is one ``make signoff`` from a clean clone of commit ``f8a0ca8``. It
@@ -91,12 +183,12 @@ and the recorded sign-off figures, which the release run matched in its record c
 table of sign-off figures. The top's power at 118 MHz includes 11.8 mW of
 clock power, against 15.1 mW in run t59 and 8.5 mW in run t48.
 
-2.3 Figures at 118 MHz
+3.3 Figures at 118 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The targets are the specification's and the locked limits'. Runs e9, t112, e11 and t120 are the
 release run's, signed off by the sign-off command on extracted wires, which gives every figure in
-sections 2.3 and 2.4 that names them unless it says "flow". The testbench figures come from the
+sections 3.3 and 3.4 that names them unless it says "flow". The testbench figures come from the
 bench runs of those sign-offs. The 118 MHz grade's targets and results are listed below.
 
 ========================  ============================  =================================  ================
@@ -160,10 +252,10 @@ top cell area             no larger than 829,738 um2    833,056 um2 (flow), miss
 engine DRC and LVS        clean, no waiver              clean; the kit's extra rules       e9
                                                         clean in a run of their own
 top DRC and LVS           clean, no waiver              clean, the kit's extra DRC rules   t112
-                                                        left out (section 2.6)
+                                                        left out (section 3.6)
 ========================  ============================  =================================  ================
 
-2.4 Figures at 133 MHz
+3.4 Figures at 133 MHz
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The 133 MHz grade's targets, those of its locked limits (``me_engine_133`` and ``me_top_133``)
@@ -217,7 +309,7 @@ power 199.8 against 174.4 mW and its clock power 13.9 against 11.8 mW. The run r
 grade" gives where the time went at 7.5 ns in release 1.2's layouts, the runs that built the
 grade and their before-and-after tables.
 
-2.5 Closed in release 1.4
+3.5 Closed in release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The items below were closed in release 1.4:
@@ -231,10 +323,10 @@ The items below were closed in release 1.4:
 - the two grades' static IR drops explained: release 1.3's 118 MHz figure was one via stack under
   a cluster of repair buffers, and the grids and analyses are the same (Barbizon-ME Motion
   Estimator Specification, section 11.2)
-- the kit's extra DRC rule sets, run once on each level of the release layouts (section 2.6 for
+- the kit's extra DRC rule sets, run once on each level of the release layouts (section 3.6 for
   the top)
 
-2.6 Open at release 1.4
+3.6 Open at release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The items below were open at release 1.4. The Barbizon-ME Motion Estimator Specification, section
@@ -277,7 +369,7 @@ The items below were open at release 1.4. The Barbizon-ME Motion Estimator Speci
 - the top's mutant survivors 0 and 6 are registers never reset that no port shows, since each is
   loaded before it is read (``signoff/pending``); survivor 35 of release 1.3 is no longer drawn
 
-3 Release 1.3
+4 Release 1.3
 -------------
 
 Release 1.3 keeps the RTL, the testbench, the 118 MHz grade's constraints and layouts (its final
@@ -293,7 +385,7 @@ recorded in the run record "133 MHz grade", section 5. The items below were clos
 - the check of the top's Liberty views against flat timing of the same layout, at the slow and
   fast corners, with the views now timed on sign-off's extraction (open since release 1.0)
 
-4 Release 1.2
+5 Release 1.2
 -------------
 
 Release 1.2 keeps the RTL, the testbench (locked from this release on), the engine, its
@@ -309,7 +401,7 @@ items below were closed in release 1.2:
 - no clock net over its capacitance limit, so the ECO splits none (Barbizon-ME Design Review,
   fault 16 closed)
 
-5 Release 1.1
+6 Release 1.1
 -------------
 
 Release 1.1 kept the RTL, the engine's constraints, its port budgets and its views of release
@@ -324,7 +416,7 @@ clock branch and port budgets", section 6. The items below were closed in releas
 - the top's hold margin, +0.115 ns at sign-off and +0.109 ns in flat timing, against +0.025 ns and
   +0.009 ns in release 1.0
 
-6 Release 1.0
+7 Release 1.0
 -------------
 
 Release 1.0 is the first release run, from commit ``d452095`` in 1,687 s, recorded in the run
