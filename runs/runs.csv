@@ -228,3 +228,22 @@ t112,me_top,synthesis with the staging store (22123 cells),"signoff/me_top_full_
 t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc on the release layout of f8a0ca8 (2 h 6 min; ended when the session that ran it stopped)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; back-end deck 116 M2.a and 116 M2.b inside the engines",871464,n/a,power_recovery.rst
 t112,me_top,synthesis with the staging store (22123 cells),"signoff/me_top_full_drc.toml --only drc on the release layout of f8a0ca8, again (4 h 47 min; stopped by hand)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; extra deck at rule Act.c (17th of 272); back-end deck 96 M2.a and 100 M2.b inside the engines",833056,n/a,power_recovery.rst
 t120,me_top,synthesis with the staging store at 7.5 ns (22385 cells),"signoff/me_top_133_full_drc.toml --only drc on the release layout of f8a0ca8, again (4 h 47 min; stopped by hand)",drc (extra rules),n/a,n/a,n/a,n/a,"not ended; extra deck at rule Act.c (17th of 272); back-end deck 116 M2.a and 116 M2.b inside the engines",871464,n/a,power_recovery.rst
+e12,me_engine,e9's routed netlist with the tie rule ECO (181 cells added),"ECO stage on e9's routed database: the tie term spliced at the best registers' clock gate; 1 round, 247 nets routed again",eco,0.814,n/a,0.088,n/a,0 (router),n/a,n/a,eco_tie_rule.rst
+e12,me_engine,e9's routed netlist with the tie rule ECO (181 cells added),"sign-off build/eco/signoff/me_engine (SIGNOFF PASS; recording run, not at the release bars; 278 nets rerouted against 309)",signoff,0.787,0.000,0.092,0,0,271937,n/a,eco_tie_rule.rst
+e13,me_engine,e11's routed netlist with the tie rule ECO (179 cells added),"ECO stage on e11's routed database; 1 round, 245 nets routed again",eco,0.253,n/a,0.094,n/a,0 (router),n/a,n/a,eco_tie_rule.rst
+e13,me_engine,e11's routed netlist with the tie rule ECO (179 cells added),"sign-off build/133/eco/signoff/me_engine, twice with the same figures, the second on views written again (SIGNOFF PASS; recording runs, not at the release bars; 284 nets rerouted against 312)",signoff,0.223,0.000,0.095,0,0,272686,n/a,eco_tie_rule.rst
+t121a,me_top,t112's routed netlist with the tie rule ECO: multiplexers at every changed register input (681 cells),repair on estimates added 139 and 972 buffers; extraction refused the layout,eco,n/a,n/a,n/a,n/a,3502 shorts (router),n/a,n/a,eco_tie_rule.rst
+t121b,me_top,t112's routed netlist with the tie rule ECO: splices at the choice nets found by simulation (442 cells),"all new cells at one point; the frozen placement regions kept them out and legalizing moved 478 cells up to 409 um; 3 rounds, 1,384 nets routed",eco,-1.213,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t121c,me_top,"t112's routed netlist with the tie rule ECO: one group per pick, a multiplexer cell at each output (478 cells)","placement regions removed; 3 rounds, about 570 buffers, 1,221 nets routed",eco,-0.168,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t121d,me_top,t112's routed netlist with the tie rule ECO,"the layout tool's own edit steps: changed cells placed, their nets routed, routed-timing repair (stopped as too far from its target)",eco,-2.3,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t121e,me_top,t112's routed netlist with the tie rule ECO: groups at the spliced drivers,"register inputs from the nearest buffered copy; 5 to 8 rounds; +0.031 ns at the flow's extraction, -0.081 ns at sign-off's slow corner (6 endpoints)",eco,-0.081,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t122a,me_top,t120's routed netlist with the tie rule ECO: groups at the spliced drivers (898 cells added),"as t121e, 3 rounds; +0.002 ns at the flow's extraction, -0.049 ns at sign-off's slow corner (6 endpoints)",eco,-0.049,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t122b,me_top,"t120's routed netlist with the tie rule ECO, the merge's logic built for speed",as t122a; stalled after ten rounds,eco,-0.55,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t122c,me_top,t120's routed netlist with the tie rule ECO,as t122a with setup repair without buffers; stalled,eco,-1.9,n/a,n/a,n/a,n/a,n/a,n/a,eco_tie_rule.rst
+t122d,me_top,t120's routed netlist with the tie rule ECO (683 cells added),"final method before limits were repaired with scan_en free; 2 rounds, 1,313 nets rerouted; recording sign-off stopped after electrical failed shift-mode capacitance (rebuffer14637/Y 335.2 fF against 300)",eco,0.412,n/a,0.092,n/a,0 (router),n/a,n/a,eco_tie_rule.rst
+t121,me_top,t112's routed netlist with the tie rule ECO (638 cells added),"ECO stage on t112's routed database with e12's views: new cells moved after legalizing, slew and capacitance repaired with 15% in hand, 2 rounds (793 and 794 nets routed again)",eco,0.338,n/a,0.138,n/a,0 (router),n/a,n/a,eco_tie_rule.rst
+t121,me_top,t112's routed netlist with the tie rule ECO (638 cells added),"sign-off build/eco/signoff/me_top (SIGNOFF PASS; recording run, not at the release bars; 1,118 nets rerouted against 769)",signoff,0.162,0.000,0.127,0,0,839637,n/a,eco_tie_rule.rst
+t122,me_top,t120's routed netlist with the tie rule ECO (686 cells added),"ECO stage on t120's routed database with e13's views: as t121, limits repaired with scan_en free, 2 start nets repaired, 2 rounds (700 and 830 nets routed again)",eco,0.395,n/a,0.088,n/a,0 (router),n/a,n/a,eco_tie_rule.rst
+t122,me_top,t120's routed netlist with the tie rule ECO (686 cells added),"sign-off build/133/eco/signoff/me_top (SIGNOFF FAIL: drc, lvs and levels, since the engine's views were written again after e13's sign-off; recording run; 1,327 nets rerouted against 854)",signoff,0.410,0.000,0.101,0,4096 metal1_pin_Offgrid (engines merged),880053,n/a,eco_tie_rule.rst
+t122,me_top,t120's routed netlist with the tie rule ECO (686 cells added),"sign-off build/133/eco/signoff/me_top after e13's second sign-off (SIGNOFF PASS; recording run, not at the release bars; 1,327 nets rerouted against 854)",signoff,0.410,0.000,0.101,0,0,880053,n/a,eco_tie_rule.rst
+t112,me_top,synthesis with the staging store (22123 cells),"scripts/drc/extra_rules.py: the kit's extra deck in deep mode at 4 threads on the merged GDS, 4 h limit (14,615 s; stopped at its limit)","drc (extra rules, stand-in)",n/a,n/a,n/a,n/a,not ended; 0 of 272 rules reported,833056,n/a,eco_tie_rule.rst
