@@ -44,13 +44,21 @@ def read_report(folder, level):
     return report
 
 
-# A file that sign-off read must be the one it read
+# A file that sign-off read must be the one it read. An ECO's sign-off
+# also reads the frozen start under the same name, so where the path
+# itself is not listed, any input of that name may match.
 def check_signed(source, report, folder):
-    listed = {Path(name).name: digest for name, digest in report["inputs"].items()}
+    inputs = report["inputs"]
     name = Path(source).name
-    if name not in listed:
+    same_name = {listed: digest for listed, digest in inputs.items() if Path(listed).name == name}
+    if not same_name:
         return False
-    if sha256(source) != listed[name]:
+    digest = sha256(source)
+    if str(source) in inputs:
+        matches = inputs[str(source)] == digest
+    else:
+        matches = digest in same_name.values()
+    if not matches:
         fail(f"{source} differs from the {name} that sign-off {folder} read")
     return True
 
