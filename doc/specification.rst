@@ -1889,8 +1889,9 @@ rtl points not proved          none that release    engine 131 (e9: 130),     en
 =============================  ===================  ========================  ========================
 
 The engine's LEF abstract is compared byte for byte by ``make eco-views-engine``. The sign-off
-runs record their figures in ``runs/signoff.csv`` without the release bars, which the release run
-of 1.5 applies. At 118 MHz the top's worst setup path is a start path that the ECO does not
+runs record their figures in ``runs/signoff.csv``. The release run of 1.5, one ``make signoff``
+from a clean clone of commit ``dcb0037``, rebuilt the same final DEFs of all eight levels and gave
+SIGNOFF PASS at the release bars on each. At 118 MHz the top's worst setup path is a start path that the ECO does not
 change, the crossbar phase register's fan-out to the bank selects (``u_xbar.phase[1]`` to
 ``u_xbar.read_select[0]``). The net ``_14510_`` at the output of one of its ``sg13g2_nand2_1``
 cells was drawn again without a new connection and carries 106.0 fF against 96.6 fF in run t112,

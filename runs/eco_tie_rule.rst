@@ -399,13 +399,6 @@ for. The run gives no result for the extra rules on the top, and it fails.
   Run e13 was signed off again on the current views (SIGNOFF PASS, the same figures), and then run
   t122 (SIGNOFF PASS). The figures of this record are those of the second sign-offs. Whenever the
   stage writes the engine's views again, the engine must be signed off again before the top.
-- The 118 MHz ECO engine's and top's views were also written again after run t121's sign-off,
-  and their GDS no longer match the ones that the reports of runs e12 and t121 name. The top, built
-  again by the stage's current script, gave a DEF identical to run t121's. A new sign-off of t121
-  needs a new sign-off of e12 first, and neither was run for this record.
-- The ECO sign-offs of this record are recording runs without the release bars. No ECO level has
-  been shown to give SIGNOFF PASS at the release bars, and ``make signoff`` from a clean clone,
-  ``make handoff`` and the own checks on the ECO layouts were not run for this record.
 - Both tops miss the bound of 2% rerouted nets (1,118 against 769 in t121 and 1,327 against 854 in
   t122), and the miss stands in ``signoff/pending`` with its attempts. The 686 cells added in t122
   leave 114 of the 800 allowed.
@@ -443,3 +436,29 @@ for. The run gives no result for the extra rules on the top, and it fails.
 - The split of the rerouted nets (section 2) comes from a comparison of the DEFs, which counts 9
   and 10 nets more than sign-off at the tops and 1 net less at the engines. Sign-off's rule for
   counting a rerouted net was not read.
+
+10 Release run
+--------------
+
+The release run is one ``make signoff THREADS=6`` from a clean clone of commit ``dcb0037`` with an
+empty home folder (4,695 s). The final DEFs of the frozen levels are byte-identical to those of
+runs e9, t112, e11 and t120, and those of the ECO to runs e12, t121, e13 and t122. Every
+configuration ended as below, with its record check passed.
+
+::
+
+  [118] SIGNOFF PASS me_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  [118] SIGNOFF PASS me_top: 31 passed; not applicable: frozen, rebuilt, faults
+  [118] SIGNOFF PASS me_engine_eco: 31 passed; not applicable: rebuilt, levels, faults
+  [118] SIGNOFF PASS me_top_eco: 32 passed; not applicable: rebuilt, faults
+  [133] SIGNOFF PASS me_engine_133: 30 passed; not applicable: frozen, rebuilt, levels, faults
+  [133] SIGNOFF PASS me_top_133: 31 passed; not applicable: frozen, rebuilt, faults
+  [133] SIGNOFF PASS me_engine_133_eco: 31 passed; not applicable: rebuilt, levels, faults
+  [133] SIGNOFF PASS me_top_133_eco: 32 passed; not applicable: rebuilt, faults
+  own-signoff: 13 of 13 checks passed or skipped with a reason   (frozen and ECO, both grades)
+
+``make handoff`` then stopped: its check matched the ECO engine's DEF by name against the sign-off
+inputs, where the frozen start DEF of the ECO configuration has the same name. With that check
+fixed (commit ``48ca270``), ``make handoff HANDOFF_COMMIT=dcb0037`` in the release clone built
+both folders (25 files each, engines e12 and e13, tops t121 and t122). The release clone ran the
+fixed hand-off script over its own tree, which the hand-off's commit check does not cover.

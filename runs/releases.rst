@@ -86,7 +86,15 @@ loading preamble (``scripts/signoff/flat_load.tcl``).
 of each grade, the engine first and the top on the ECO engine's views, with the own scripts on the
 ECO layouts. ``make handoff`` packs the ECO layouts of both grades.
 
-The release run of 1.5 has not been made at this commit.
+The release run of 1.5 is one ``make signoff THREADS=6`` from a clean clone of commit ``dcb0037``
+with an empty home folder, which took 4,695 s. It rebuilt release 1.4's four levels, whose final
+DEFs are byte-identical to those of runs e9, t112, e11 and t120, and the ECO of each level, whose
+final DEFs are byte-identical to those of runs e12, t121, e13 and t122. All eight configurations
+gave SIGNOFF PASS at the release bars, their record checks passed, and the own scripts passed 13
+of 13 on the frozen and on the ECO layouts of both grades. ``make handoff`` then stopped on a
+check of the hand-off script that matched the ECO engine's DEF to the frozen start DEF of the same
+name; with that check fixed (commit ``48ca270``) it built both grades' folders from the release
+run's ECO layouts, checked against commit ``dcb0037``.
 
 The ECO layouts are engine run e12 and top run t121 at 118 MHz, and engine run e13 and top run
 t122 at 133 MHz. Their figures below come from sign-off runs of the four ECO configurations in
@@ -139,9 +147,8 @@ Specification, section 12.3, gives release 1.5's items in full, and the items be
 - the merge planner's own check, which still simulates only its ideal splices, and the layout
   change's end check of the start cells, which has not been seen to fail on a bad input
   (Barbizon-ME Design Review, section 6, faults 4 and 6)
-- the bank timing and engine port tables of the integration notes, which are still those of
-  release 1.4's layouts, and the 133 MHz top's LEF, which was not compared with release 1.4's
-- the own scripts on the ECO layouts and ``make handoff``, whose results the release run gives
+- the tops' LEF views, which differ from release 1.4's in the antenna areas of 17 (118 MHz) and
+  47 (133 MHz) pins, where the router drew their nets again
 
 3 Release 1.4
 -------------

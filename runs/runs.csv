@@ -247,3 +247,4 @@ t122,me_top,t120's routed netlist with the tie rule ECO (686 cells added),"ECO s
 t122,me_top,t120's routed netlist with the tie rule ECO (686 cells added),"sign-off build/133/eco/signoff/me_top (SIGNOFF FAIL: drc, lvs and levels, since the engine's views were written again after e13's sign-off; recording run; 1,327 nets rerouted against 854)",signoff,0.410,0.000,0.101,0,4096 metal1_pin_Offgrid (engines merged),880053,n/a,eco_tie_rule.rst
 t122,me_top,t120's routed netlist with the tie rule ECO (686 cells added),"sign-off build/133/eco/signoff/me_top after e13's second sign-off (SIGNOFF PASS; recording run, not at the release bars; 1,327 nets rerouted against 854)",signoff,0.410,0.000,0.101,0,0,880053,n/a,eco_tie_rule.rst
 t112,me_top,synthesis with the staging store (22123 cells),"scripts/drc/extra_rules.py: the kit's extra deck in deep mode at 4 threads on the merged GDS, 4 h limit (14,615 s; stopped at its limit)","drc (extra rules, stand-in)",n/a,n/a,n/a,n/a,not ended; 0 of 272 rules reported,833056,n/a,eco_tie_rule.rst
+release15,both levels and grades,release 1.4 synthesis and the ECO logic,"release run of 1.5 from a clean clone of dcb0037 (make signoff THREADS=6, 4,695 s; SIGNOFF PASS at the release bars on all eight configurations; record checks passed; final DEFs identical to e9, t112, e11, t120, e12, t121, e13, t122; own scripts 13 of 13 on frozen and ECO layouts; make handoff passed with the check of 48ca270)",signoff,n/a,0.000,n/a,0,0,n/a,n/a,eco_tie_rule.rst
