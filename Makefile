@@ -73,7 +73,7 @@ FORCE:
 .PHONY: FORCE all help synth check bench place-engine route-engine views-engine place-top grt-top route-top views-top equivalence early signoff signoff-top \
 	early-engine early-top signoff-grade path-top floorplan-check floorplan-check-top floorplan-bad-case lock-design-bench \
 	lock-design-bench-engine lock-design-bench-top lock-grade check-133 route-judge-bad-case clean \
-	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case simulate-bad-case
+	xcheck xcheck-rtl xcheck-netlist xcheck-bad-case simulate-bad-case half-rate half-rate-ci half-rate-bad-case
 
 all: synth
 
@@ -93,6 +93,7 @@ help:
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make xcheck        four-state check that no control output of the top is unknown after reset"
+	@echo "make half-rate     the workload run of seeds 1 to 1000, each held to the half-rate figure"
 	@echo "make signoff-top  the top's whole sign-off on its routed views (build/signoff/me_top)"
 	@echo "make signoff       every level of both grades to GDS and its ECO, the whole sign-off of each and the own checks"
 	@echo "                   (GRADE=133 on any other target: the 133 MHz grade, in build/133)"
@@ -713,11 +714,34 @@ simulate-bad-case:
 	    "a run without end, a missing file list and an unwritable log, as it must"
 
 # ------------------------------------------------------------------
+# Half input rate over many seeds
+# ------------------------------------------------------------------
+
+# The workload run of seeds 1 to HALF_RATE_SEEDS, each of which the bench
+# fails above the specification's half-rate figure. CI runs the first 40
+# seeds and the bad case, whose lower limit some of the first eight miss.
+HALF_RATE_SEEDS ?= 1000
+HALF_RATE_BUILD := $(BUILD)/half-rate
+half_rate        = TB_BUILD=$(HALF_RATE_BUILD) JOBS=$(THREADS) HALF_RATE_SEEDS=$(1) tb/half_rate.sh
+
+half-rate:
+	$(call half_rate,$(HALF_RATE_SEEDS))
+
+half-rate-ci:
+	$(call half_rate,40)
+
+half-rate-bad-case: half-rate-ci
+	! HALF_RATE_LIMIT=40.53 HALF_RATE_LOGS=$(HALF_RATE_BUILD)/bad_case $(call half_rate,8) \
+	    > $(HALF_RATE_BUILD)/bad_case.log 2>&1
+	grep -q "over the limit of 40.53$$" $(HALF_RATE_BUILD)/bad_case.log
+	@echo "the half-rate check fails at a limit of 40.53, as it must"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 
 check: lock-design-bench place-engine equivalence early floorplan-check floorplan-bad-case route-judge-bad-case \
-	xcheck xcheck-bad-case simulate-bad-case check-133 eco-check
+	xcheck xcheck-bad-case simulate-bad-case half-rate-bad-case check-133 eco-check
 	@echo "make check: all passed"
 
 # The 133 MHz grade's lock check, and the early checks on its placed engine
