@@ -78,7 +78,7 @@ same cycle.
 While the core is in reset, ``px_ready``, ``cand_ready`` and ``res_valid`` are low. They are
 cleared as soon as ``rst_n`` falls, because the core's reset synchronizer asserts at once. The
 core leaves reset at the second ``clk`` edge after ``rst_n`` rises, and ``px_ready`` and
-``cand_ready`` can rise at the third.
+``cand_ready`` rise at the third.
 
 2.2 Candidate stream
 ====================
@@ -92,8 +92,9 @@ register will be empty in the next cycle, or when its candidate will surely leav
 then. The first candidate of a block is therefore taken as soon as the register is free, before
 the block's window and reference block are written, and waits there. The next one waits with
 ``cand_ready`` low until the dispatcher has sent the block's header to the engines and an engine
-has a free queue entry. ``cand_ready`` is also low in the cycle in which a CONTROL clear reaches
-the core (section 4.4). CANDIDATES_IN counts the candidates transferred on the pins.
+has a free queue entry. A candidate in the input register waits one cycle more while a CONTROL
+clear goes to the engines (section 4.4), with ``cand_ready`` low in that cycle. CANDIDATES_IN
+counts the candidates transferred on the pins.
 
 2.3 Pixel stream
 ================
@@ -386,10 +387,10 @@ An access on ``ctl_clk`` runs in four steps:
    may start.
 
 ``reg_ack`` and ``reg_rdata`` are driven from flops. ``reg_rdata`` is 0 with the acknowledge of a
-write, whatever the address, and holds its value between accesses. The latency is counted in
-``ctl_clk`` edges, the edge that samples ``reg_req`` high being the first, as listed below. The
-core answer delay d is the number of ``clk`` cycles from ``core_req`` to ``core_done`` (section
-5.2), which is 5 in ``me_top``.
+write, whatever the address, holds its value between accesses, and the control reset clears it
+to 0. The latency is counted in ``ctl_clk`` edges, the edge that samples ``reg_req`` high being the
+first, as listed below. The core answer delay d is the number of ``clk`` cycles from ``core_req``
+to ``core_done`` (section 5.2), which is 5 in ``me_top``.
 
 =========================  ===================================================  ==============
 Access                     Edge that raises ``reg_ack``                         In ``me_top``
@@ -411,8 +412,9 @@ domain. The steps of a core access are listed below.
 
 1. The control side starts the access only when the core is running and the handshake is idle,
    that is when its synchronized copy of its own request toggle equals the synchronized
-   acknowledge toggle. In that cycle it loads the held write flag, address and data.
-2. One cycle later a single flop flips the request toggle.
+   acknowledge toggle. It loads the held write flag, address and data at the edge that starts the
+   access, which is the first edge that samples ``reg_req`` unless the access waits (section 8.1).
+2. At the next edge a single flop flips the request toggle.
 3. The core side sees the change through its synchronizer, pulses ``core_req`` for one cycle and
    loads ``core_we``, ``core_addr`` and ``core_wdata`` from the held fields at the same edge. They
    stay stable until the next request.
@@ -480,7 +482,8 @@ Address                      Name               Domain  Access  Reset         De
 0x0018                       BLOCKS_DONE        core    RO      0             results sent, 32 bits, wrapping
 0x001C                       CANDIDATES_IN      core    RO      0             candidates accepted, 32 bits, wrapping
 0x0100 + 0x40*e + 4*k        ENGINE_STATUS      core    RO      0             engine e (0 to 3) status word k (0 to 15), bits
-                                                                              [15:0] as ``sts_data`` with ``sts_sel`` = k
+                                                                              [15:0] as ``sts_data`` with ``sts_sel`` = k,
+                                                                              bits [31:16] read 0
 ===========================  =================  ======  ======  ============  ====================================================
 
 The STATUS bits are listed below.
@@ -495,10 +498,11 @@ Bit    Name            Access  Reset  Description
 
 A read of BLOCKS_PER_ROW returns the value written, 0 included. Writes to read-only registers and
 bits are ignored. The core reset sets the core registers to their reset values, and the control
-reset clears STATUS.ABORT. STATUS is read at the edge that samples the request. CORE_IN_RESET
-becomes 1 within three ``ctl_clk`` edges after ``rst_n`` falls and 0 four edges after ``rst_n``
-rises. A write to a core register takes effect in the ``clk`` cycle after ``core_req``, before
-``reg_ack`` rises.
+reset clears STATUS.ABORT. STATUS is read at the edge that samples the request. CORE_IN_RESET is
+set at the second ``ctl_clk`` edge after ``rst_n`` falls and cleared at the fourth after it rises
+(one edge later where a synchronizer resolves late), and a STATUS read returns it as it was before
+the edge that samples the request. A write to a core register takes effect in the ``clk`` cycle
+after ``core_req``, before ``reg_ack`` rises.
 
 -----------------------
 7 Requests that meet
@@ -531,8 +535,9 @@ BLOCKS_PER_ROW written while blocks are     The new value takes effect for the f
 in flight                                   block's first pixel beat is transferred after the write has
                                             reached the core. The current row keeps its length.
 CONTROL clear and candidate words           The clear word goes to every engine in the cycle after the
-                                            write reaches the core, ahead of any other word, and
-                                            ``cand_ready`` is low in that cycle.
+                                            write reaches the core, ahead of any other word, and a
+                                            candidate in the dispatcher's input register waits in that
+                                            cycle with ``cand_ready`` low.
 candidates ahead of their pixels            The block's first candidate waits in the dispatcher's input
                                             register, and the next ones wait with ``cand_ready`` low,
                                             until the block's window and reference block are written
@@ -579,15 +584,16 @@ the first cycle after either reset ends waits for these points and then complete
 
 The host treats ``ctl_rst_n`` as its own reset. It must lower ``reg_req`` while ``ctl_rst_n`` is
 low, because a request still high after the reset is taken as a new access. It starts a cut
-access again afterwards if it still needs it.
+access again afterwards if it still needs it. After a control reset that cut a BLOCKS_PER_ROW
+write, the host reads BLOCKS_PER_ROW before it sends the first beat of the next block row.
 
 8.2 Transfers cut by a reset
 ============================
 
 A register access is open from the edge that samples ``reg_req`` until ``reg_ack`` rises. The
-outcomes of a reset that meets an access are listed below, and they hold for a reset that starts
-in any cycle of the access. The core has taken an access at the ``clk`` edge that samples
-``core_done``.
+outcomes of a reset that meets an access are listed below, and they hold for a reset that starts in
+any cycle of the access. Each edge count is one edge later where a synchronizer resolves late. The
+core has taken an access at the ``clk`` edge that samples ``core_done``.
 
 ===============================================  =========================================================
 Case                                             Outcome
@@ -595,13 +601,14 @@ Case                                             Outcome
 ``rst_n`` falls before the core has taken the    The control side completes the access with ``reg_ack``,
 access                                           read data 0 and STATUS.ABORT set.
 ``rst_n`` falls after the core has taken the     Either outcome may occur. The access is acknowledged
-access                                           normally with correct read data, within about three
-                                                 ``ctl_clk`` cycles of the reset, before the control side
-                                                 sees the reset, or it completes as in the row above.
-access raised while ``rst_n`` is low             An access raised within about two ``ctl_clk`` cycles after
-                                                 ``rst_n`` falls is started and then completes as in the
-                                                 first row. One raised later waits and completes normally
-                                                 after the core leaves reset, and STATUS.ABORT is unchanged.
+access                                           normally with correct read data, by the third
+                                                 ``ctl_clk`` edge after ``rst_n`` falls, before the control
+                                                 side sees the reset, or it completes as in the row above.
+access raised while ``rst_n`` is low             An access whose request is first sampled at the first or
+                                                 second ``ctl_clk`` edge after ``rst_n`` falls is started
+                                                 and then completes as in the first row. One first sampled
+                                                 later waits and completes normally after the core leaves
+                                                 reset, and STATUS.ABORT is unchanged.
 ``ctl_rst_n`` while an access is open            ``reg_ack`` stays low and the host sees no completion. A
                                                  write whose request toggle has flipped finishes whole in
                                                  the core, once, with the held address and data, even

@@ -123,7 +123,7 @@ reason = "the flow swaps every flop for a scan flop and stitches the two chains 
 # ------------------------------------------------------------------
 
 # Supply enters the engine only where the top's TopMetal2 straps cross
-# its TopMetal1 straps: the top's VDD straps (16 um wide, 60 um pitch)
+# its TopMetal1 straps: the top's VDD straps (10 um wide, 60 um pitch)
 # are centred 10 um + 60 um * k above the engine's south edge and its
 # VSS straps 30 um higher, over the engine's TopMetal1 straps at 49.2 um pitch
 # (VDD from x = 37.32 um, VSS from x = 12.72 um).
