@@ -67,10 +67,11 @@ and every one passes.
      - medium
      - The loader stages a whole reference block of 16 beats. The stream order per block is
        fixed as reference beats, then strips.
-     - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change
+     - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change, and
+       ``make half-rate`` over seeds 1 to 1,000
      - Open. Full rate gives 40.00 cycles per candidate, within the limit of 40. Half rate gives
-       40.53, over it, because the eight reference slots limit the loader's lead at a block-row
-       change. Both figures are unchanged in the sign-off of run e6.
+       40.41 to 40.70, over it, because the eight reference slots limit the loader's lead at a
+       block-row change, and the testbench fails a run above 40.70.
    * - 5
      - In shift mode the reset synchronizer flops sit in the chains. A 0 shifted into a second
        stage clears every flop of its domain, the chains included.

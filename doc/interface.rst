@@ -144,7 +144,8 @@ reordered at any of these rates.
 
 The rates below were measured with the workload run of the testbench (``+test=workload
 +px_rate=P +seed=S``) at commit ``856bdb7``, and a repeat of 293 of these runs at commit
-``5640114`` gave the same cycle counts. The plusarg sets, in whole percent, the chance that
+``5640114`` gave the same cycle counts. The 50% row comes from seeds 1 to 1,000 at commit
+``ac0412c``. The plusarg sets, in whole percent, the chance that
 ``px_valid`` rises in a cycle in which no beat is waiting. The draws are random and independent
 from cycle to cycle, taken from the seed, and the rate holds for the whole run. Each run measures
 two windows of 24 candidates per block at ``BLOCKS_PER_ROW`` 120 (blocks 4 to 128 and 134 to
@@ -166,14 +167,15 @@ first window above 40, so its second window is not measured.
 72%              1 to 96        57                     40.06
 71%              1 to 96        48                     40.06
 70%              1 to 32        6                      40.06
-50%              1 to 3         0                      40.54
+50%              1 to 1,000     0                      40.70 (seeds 527 and 594)
 ===============  =============  =====================  ==================================
 
 Every miss from 70% to 76% is exactly one frame of 40 cycles within the window (40.05 in the
-first window, 40.06 in the second). A pattern with ``px_valid`` spread regularly over the cycles
-was not measured. The figure of 40.53 at 50% in the Barbizon-ME Motion Estimator Specification,
-section 7.3, comes from the second part of the run without the plusarg, which drops to 50% after
-the first part has drained.
+first window, 40.06 in the second). At 50% the first window lost 7 to 13 frames. A pattern with
+``px_valid`` spread regularly over the cycles was not measured. The half-rate figure of the
+Barbizon-ME Motion Estimator Specification, section 7.3 (at most 40.70), comes from the run
+without the plusarg, which sends its last 120 blocks at 50% after the results of the first 130
+have left.
 
 ----------------
 3 Word formats

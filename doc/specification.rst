@@ -442,12 +442,17 @@ estimate would let the loader keep up at any input rate above about 58% (976 / 1
 workload run measures the threshold at 77%, because the beats of a random input pattern arrive
 unevenly (interface specification, section 2.5).
 
-At 50% input rate (1,952 cycles) the engines wait at each row change. The estimate was about
-250 cycles, 0.9% over a 120-block row. The workload run measures more: its second part, with
-``px_valid`` high in half the cycles, prints ``FIGURE cycles_per_candidate_half_input 40.53``
-(2,736 candidates in 27,720 cycles between the results of blocks 134 and 248), 1.3% over the
-limit of 40, and the sign-offs of runs e9 and t48 measure the same 40.53. The half-rate case is
-open.
+At 50% input rate (1,952 cycles) the engines wait at each row change, for a whole number of
+frames that depends on the pattern of beats. The estimate was about 250 cycles, 0.9% over a
+120-block row, and the workload run measures more. The run sends 130 blocks at full rate, waits
+until all their results have left, and then sends 120 blocks at 50%. Over seeds 1 to 1,000
+(``make half-rate``) the 2,736 candidates between the results of blocks 134 and 248 took 27,640
+to 27,840 cycles, that is 40.41 to 40.70 cycles per candidate and engine, the 7 to 12 frames
+being lost at block 240, the first of a row. The half-rate figure is the highest of these, 40.70,
+1.8% over the limit of 40, and the testbench fails a run whose
+``FIGURE cycles_per_candidate_half_input`` is above it. The figure is statistical. A pattern
+beyond those seeds can lose one more frame, as the same run at 50% from its start did in its
+first window (blocks 4 to 128) with seeds 527 and 594. The half-rate case is open.
 
 ------------------------------
 8 Clocks, resets and modes
@@ -1223,14 +1228,15 @@ top's synthesized and routed netlists in the same way. Every one of these runs p
 ======================  ============================================================================
 Run                     Stimulus, pass condition and result
 ======================  ============================================================================
-``+test=workload``      24 candidates per block at ``BLOCKS_PER_ROW`` 120, across a block-row
-                        change, at ``px_valid`` 100% and then 50%, and then at full rate until every
-                        engine has counted over 2^14 returns from each bank. Every result matches
-                        the model, and each engine's return count from each bank equals the reads
-                        of the candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at
-                        100%, fails above the frame of 40 cycles, and prints
-                        ``FIGURE cycles_per_candidate_half_input 40.53`` at 50% (section 7.3). The
-                        run gives the activity for power.
+``+test=workload``      24 candidates per block at ``BLOCKS_PER_ROW`` 120, 130 blocks at
+                        ``px_valid`` 100% and, once their results have left, 120 at 50%, each part
+                        across a block-row change, and then full rate until every engine has
+                        counted over 2^14 returns from each bank. Every result matches the model,
+                        and each engine's return count from each bank equals the reads of the
+                        candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at 100%
+                        and fails above the frame of 40 cycles, and it prints
+                        ``FIGURE cycles_per_candidate_half_input`` at 50% and fails above 40.70
+                        (40.53 with seed 1, section 7.3). The run gives the activity for power.
 ``+test=latency``       Window words that hold their own bank number and address, and mostly
                         unaligned columns, so that each read needs both banks of its pair. The
                         status words read through the register port show returns from every bank
@@ -1457,9 +1463,9 @@ items are the last three below.
 - A bank read whose word no lane takes (6.4% of them) still enables its bank, and the SRAMs'
   read enable pin is high in cycles without an access (0.08 mW, design review, section 5, fault
   9). Neither is changed in this release (section 11.4).
-- The throughput at half the pixel input rate is 40.53 cycles per candidate against 40. The
-  sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
-  specification, section 2.5).
+- The throughput at half the pixel input rate is at most 40.70 cycles per candidate against 40,
+  the highest of seeds 1 to 1,000 (section 7.3). The sustained figure of 40 needs ``px_valid``
+  high in at least 77% of cycles (interface specification, section 2.5).
 - From a random RTL start state (``RANDOM_START`` in ``tb/run.sh``) the engine's synchronized
   reset can start low, and its input then never falls, so the simulator's asynchronous clear
   does not act on it. The engine's return-check assertion then samples that reset at the first
@@ -1726,9 +1732,9 @@ clock power, an IR drop of 0.561% and 0.534%, and a cell area of 871,464 um2 (fl
 --------------------------------
 
 Release 1.5 changes the tie rule of section 4.5 late, as an engineering change order on the
-routed databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, testbench, model,
-constraints and flow stay those of release 1.4, so that ``make`` still builds those databases
-byte for byte. The ECO is made on them in both grades, the engine first and then the top on the
+routed databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, model,
+constraints and flow stay those of release 1.4, and so does the testbench apart from its
+half-rate limit (section 7.3), so that ``make`` still builds those databases byte for byte. The ECO is made on them in both grades, the engine first and then the top on the
 ECO engine's views and GDS. Its layouts are engine run e12 and top run t121 at 118 MHz, and engine
 run e13 and top run t122 at 133 MHz.
 
