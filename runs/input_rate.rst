@@ -122,11 +122,12 @@ defined run, ECO RTL (ac0412c)         1 to 1,000      the same in every seed   
 ``+px_rate=50``, blocks 4 to 128       1 to 1,000      30,040 to 30,280            40.38 to 40.70
 =====================================  ==============  ==========================  ===============
 
-The figure of 40.70 went into the Barbizon-ME Motion Estimator Specification, section 7.3, and
-the testbench's limit. CI runs seeds 1 to 40 (their highest is also 40.70, seeds 31 and 32) and
-the bad case, the same script with a limit of 40.53, which seeds 2, 3, 5 and 6 of the first
-eight fail with ``BENCH FAIL workload: 40.64 cycles per candidate at half input rate, over the
-limit of 40.53``.
+The figure of 40.70 went into the Barbizon-ME Motion Estimator Specification, section 7.3, and the
+testbench's limit. In the release run from a clean clone of commit ``35e6bed`` the sign-off bench
+of every configuration printed 40.53 (seed 1) and passed. CI runs seeds 1 to 40 (their highest is
+also 40.70, seeds 31 and 32) and the bad case, the same script with a limit of 40.53, which seeds
+2, 3, 5 and 6 of the first eight fail with ``BENCH FAIL workload: 40.64 cycles per candidate at
+half input rate, over the limit of 40.53``.
 
 The figure is statistical. With ``+px_rate=50`` from the start of the run, the first window lost
 13 frames with seeds 527 and 594, one more than the defined run's worst, so a seed beyond 1,000
