@@ -442,17 +442,17 @@ estimate would let the loader keep up at any input rate above about 58% (976 / 1
 workload run measures the threshold at 77%, because the beats of a random input pattern arrive
 unevenly (interface specification, section 2.5).
 
-At 50% input rate (1,952 cycles) the engines wait at each row change, for a whole number of
-frames that depends on the pattern of beats. The estimate was about 250 cycles, 0.9% over a
-120-block row, and the workload run measures more. The run sends 130 blocks at full rate, waits
-until all their results have left, and then sends 120 blocks at 50%. Over seeds 1 to 1,000
-(``make half-rate``) the 2,736 candidates between the results of blocks 134 and 248 took 27,640
-to 27,840 cycles, that is 40.41 to 40.70 cycles per candidate and engine, the 7 to 12 frames
-being lost at block 240, the first of a row. The half-rate figure is the highest of these, 40.70,
-1.8% over the limit of 40, and the testbench fails a run whose
-``FIGURE cycles_per_candidate_half_input`` is above it. The figure is statistical. A pattern
-beyond those seeds can lose one more frame, as the same run at 50% from its start did in its
-first window (blocks 4 to 128) with seeds 527 and 594. The half-rate case is open.
+At 50% input rate (1,952 cycles) the engines wait at each row change, for a whole number of frames
+that depends on the pattern of beats. The estimate was about 250 cycles, 0.9% over a 120-block row,
+and the workload run measures more. The run sends 130 blocks at full rate, waits until all their
+results have left, and then sends 120 blocks at 50%. Over seeds 1 to 1,000 (``make half-rate``) the
+2,736 candidates between the results of blocks 134 and 248 took 27,640 to 27,840 cycles, that is
+40.41 to 40.70 cycles per candidate and engine, the 7 to 12 frames being lost at block 240, the
+first of a row. The half-rate figure is the highest of these, 40.70, 1.8% over the limit of 40, and
+the testbench fails a run whose ``FIGURE cycles_per_candidate_half_input`` is above it. The figure
+is statistical. A pattern beyond those seeds can lose one more frame, as the same run at 50% from
+its start did in its first window (blocks 4 to 128) with seeds 527 and 594. The half-rate case is
+open.
 
 ------------------------------
 8 Clocks, resets and modes
@@ -1731,12 +1731,12 @@ clock power, an IR drop of 0.561% and 0.534%, and a cell area of 871,464 um2 (fl
 14 Release 1.5: the tie rule ECO
 --------------------------------
 
-Release 1.5 changes the tie rule of section 4.5 late, as an engineering change order on the
-routed databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, model,
-constraints and flow stay those of release 1.4, and so does the testbench apart from its
-half-rate limit (section 7.3), so that ``make`` still builds those databases byte for byte. The ECO is made on them in both grades, the engine first and then the top on the
-ECO engine's views and GDS. Its layouts are engine run e12 and top run t121 at 118 MHz, and engine
-run e13 and top run t122 at 133 MHz.
+Release 1.5 changes the tie rule of section 4.5 late, as an engineering change order on the routed
+databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, model, constraints and
+flow stay those of release 1.4, and so does the testbench apart from its half-rate limit (section
+7.3), so that ``make`` still builds those databases byte for byte. The ECO is made on them in both
+grades, the engine first and then the top on the ECO engine's views and GDS. Its layouts are engine
+run e12 and top run t121 at 118 MHz, and engine run e13 and top run t122 at 133 MHz.
 
 14.1 Sources
 ============
