@@ -717,9 +717,9 @@ simulate-bad-case:
 # Half input rate over many seeds
 # ------------------------------------------------------------------
 
-# The workload run of seeds 1 to HALF_RATE_SEEDS, each of which the bench
-# fails above the specification's half-rate figure. CI runs the first 40
-# seeds and the bad case, whose lower limit some of the first eight miss.
+# The workload run of seeds 1 to HALF_RATE_SEEDS, each held to the
+# specification's half-rate figure. CI runs the first 40 seeds and the bad
+# case, whose lower limit some of the first eight miss.
 HALF_RATE_SEEDS ?= 1000
 HALF_RATE_BUILD := $(BUILD)/half-rate
 half_rate        = TB_BUILD=$(HALF_RATE_BUILD) JOBS=$(THREADS) HALF_RATE_SEEDS=$(1) tb/half_rate.sh

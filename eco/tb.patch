@@ -99,7 +99,7 @@ diff -ruN a/tb/me_tb_pkg.sv b/tb/me_tb_pkg.sv
 diff -ruN a/tb/me_top_tb.sv b/tb/me_top_tb.sv
 --- a/tb/me_top_tb.sv
 +++ b/tb/me_top_tb.sv
-@@ -1028,6 +1028,130 @@
+@@ -1014,6 +1014,130 @@
      $display("scores: the model's arithmetic matches %0d seeds and %0d scores of the reference model", seeds, scores);
    endtask
  
@@ -230,7 +230,7 @@ diff -ruN a/tb/me_top_tb.sv b/tb/me_top_tb.sv
    task automatic test_scores();
      int limit;
      check_arithmetic();
-@@ -1084,14 +1208,19 @@
+@@ -1070,14 +1194,19 @@
            check_model(0, 0, 0);
          end
          5: begin
@@ -254,7 +254,7 @@ diff -ruN a/tb/me_top_tb.sv b/tb/me_top_tb.sv
            model.add_random_candidates(5);
            model.add_candidate(0, 32);
            model.add_random_candidates(3);
-@@ -1099,7 +1228,7 @@
+@@ -1085,7 +1214,7 @@
            model.add_candidate(0, -32);
            model.add_candidate(0, 32);
            model.close_block(REFERENCE_GIVEN);
@@ -263,7 +263,7 @@ diff -ruN a/tb/me_top_tb.sv b/tb/me_top_tb.sv
          end
          7: begin
            model.add_random_candidates(10);
-@@ -1117,19 +1246,23 @@
+@@ -1103,19 +1232,23 @@
            check_model(-SCORE_ONE, 0, -32);
          end
          9: begin
@@ -290,7 +290,7 @@ diff -ruN a/tb/me_top_tb.sv b/tb/me_top_tb.sv
          end
          11: begin
            model.add_candidate(0, 0);
-@@ -1161,6 +1294,8 @@
+@@ -1147,6 +1280,8 @@
        model.close_block(REFERENCE_GIVEN);
      end
      finish_segment(20000, "low contrast scores");
@@ -299,7 +299,7 @@ diff -ruN a/tb/me_top_tb.sv b/tb/me_top_tb.sv
    endtask
  
    // ------------------------------------------------------------------
-@@ -1976,6 +2111,33 @@
+@@ -1962,6 +2097,33 @@
      for (int bank = 0; bank < BANKS; bank++)
        returns[bank] += me_pkg::READS_PER_CAND / 4;
      check_port_status("engine_ports clean", returns, mismatches);

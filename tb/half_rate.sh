@@ -10,7 +10,9 @@ cd "$(dirname "$0")/.."
 build=${TB_BUILD:-build/tb}
 seeds=${HALF_RATE_SEEDS:-1000}
 jobs=${JOBS:-4}
-limit=${HALF_RATE_LIMIT:-}
+# The highest figure of seeds 1 to 1,000, since the engines wait at a row
+# change for a number of frames that depends on the pattern of beats
+limit=${HALF_RATE_LIMIT:-40.70}
 logs=${HALF_RATE_LOGS:-$build/half_rate}
 binary=$build/obj/me_top_tb
 
@@ -32,15 +34,15 @@ fi
 # ------------------------------------------------------------------
 rm -rf "$logs"
 mkdir -p "$logs"
-extra=${limit:+"+half_input_limit=$limit"}
-echo "half_rate.sh: seeds 1 to $seeds, $jobs at a time${limit:+, limit $limit}"
+echo "half_rate.sh: seeds 1 to $seeds, $jobs at a time, limit $limit"
 seq 1 "$seeds" | xargs -P "$jobs" -I SEED sh -c \
-  '"$1" +test=workload +seed=SEED +period_ns=8.474 $2 > "$3/SEED.log" 2>&1' run "$binary" "$extra" "$logs" || true
+  '"$1" +test=workload +seed=SEED +period_ns=8.474 > "$2/SEED.log" 2>&1' run "$binary" "$logs" || true
 
 # ------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------
-# Every seed must print its half-rate figure and end with BENCH PASS.
+# Every seed must print its half-rate figure, within the limit as printed,
+# and end with BENCH PASS.
 failures=0
 : > "$logs/figures.txt"
 for seed in $(seq 1 "$seeds"); do
@@ -58,6 +60,9 @@ for seed in $(seq 1 "$seeds"); do
     failures=$((failures + 1))
   elif [ "$last" != "BENCH PASS" ] || grep -q -E 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     echo "seed $seed: $(grep -m 1 'BENCH FAIL' "$log" || echo 'no BENCH PASS')"
+    failures=$((failures + 1))
+  elif awk -v figure="$figure" -v limit="$limit" 'BEGIN { exit !(figure + 0 > limit + 0) }'; then
+    echo "seed $seed: $figure cycles per candidate at half input rate, over the limit of $limit"
     failures=$((failures + 1))
   fi
   if [ -n "$figure" ] && [ -n "$cycles" ]; then
