@@ -71,7 +71,7 @@ and every one passes.
        ``make half-rate`` over seeds 1 to 1,000
      - Open. Full rate gives 40.00 cycles per candidate, within the limit of 40. Half rate gives
        40.41 to 40.70, over it, because the eight reference slots limit the loader's lead at a
-       block-row change, and the testbench fails a run above 40.70.
+       block-row change, and ``make half-rate`` fails a seed above 40.70.
    * - 5
      - In shift mode the reset synchronizer flops sit in the chains. A 0 shifted into a second
        stage clears every flop of its domain, the chains included.

@@ -142,16 +142,15 @@ million beats per second at 118 MHz. Below that rate the engines can wait at the
 row, for one frame of 40 cycles at 70% to 76% and longer at lower rates. No result is lost or
 reordered at any of these rates.
 
-The rates below were measured with the workload run of the testbench (``+test=workload
-+px_rate=P +seed=S``) at commit ``856bdb7``, and a repeat of 293 of these runs at commit
-``5640114`` gave the same cycle counts. The 50% row comes from seeds 1 to 1,000 at commit
-``ac0412c``. The plusarg sets, in whole percent, the chance that
-``px_valid`` rises in a cycle in which no beat is waiting. The draws are random and independent
-from cycle to cycle, taken from the seed, and the rate holds for the whole run. Each run measures
-two windows of 24 candidates per block at ``BLOCKS_PER_ROW`` 120 (blocks 4 to 128 and 134 to
-248), each across one block-row change. A seed counts as meeting 40.00 only when both windows
-take exactly 40 cycles per candidate and engine (29,760 and 27,360 cycles). A run stops after a
-first window above 40, so its second window is not measured.
+The rates below were measured with the workload run of the testbench (``+test=workload +px_rate=P
++seed=S``) at commit ``856bdb7``, and a repeat of 293 of these runs at commit ``5640114`` gave the
+same cycle counts. The 50% row comes from seeds 1 to 1,000 at commit ``501980a``. The plusarg sets,
+in whole percent, the chance that ``px_valid`` rises in a cycle in which no beat is waiting. The
+draws are random and independent from cycle to cycle, taken from the seed, and the rate holds for
+the whole run. Each run measures two windows of 24 candidates per block at ``BLOCKS_PER_ROW`` 120
+(blocks 4 to 128 and 134 to 248), each across one block-row change. A seed counts as meeting 40.00
+only when both windows take exactly 40 cycles per candidate and engine (29,760 and 27,360 cycles).
+A run stops after a first window above 40, so its second window is not measured.
 
 ===============  =============  =====================  ==================================
 ``px_valid``     Seeds          Seeds at 40.00         Highest cycles per candidate

@@ -449,7 +449,7 @@ results have left, and then sends 120 blocks at 50%. Over seeds 1 to 1,000 (``ma
 2,736 candidates between the results of blocks 134 and 248 took 27,640 to 27,840 cycles, that is
 40.41 to 40.70 cycles per candidate and engine, the 7 to 12 frames being lost at block 240, the
 first of a row. The half-rate figure is the highest of these, 40.70, 1.8% over the limit of 40, and
-the testbench fails a run whose ``FIGURE cycles_per_candidate_half_input`` is above it. The figure
+``make half-rate`` fails a seed whose ``FIGURE cycles_per_candidate_half_input`` is above it. The figure
 is statistical. A pattern beyond those seeds can lose one more frame, as the same run at 50% from
 its start did in its first window (blocks 4 to 128) with seeds 527 and 594. The half-rate case is
 open.
@@ -1235,8 +1235,9 @@ Run                     Stimulus, pass condition and result
                         and each engine's return count from each bank equals the reads of the
                         candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at 100%
                         and fails above the frame of 40 cycles, and it prints
-                        ``FIGURE cycles_per_candidate_half_input`` at 50% and fails above 40.70
-                        (40.53 with seed 1, section 7.3). The run gives the activity for power.
+                        ``FIGURE cycles_per_candidate_half_input`` at 50% (40.53 with seed 1),
+                        which ``make half-rate`` holds to 40.70 over seeds 1 to 1,000 (section
+                        7.3). The run gives the activity for power.
 ``+test=latency``       Window words that hold their own bank number and address, and mostly
                         unaligned columns, so that each read needs both banks of its pair. The
                         status words read through the register port show returns from every bank
@@ -1451,13 +1452,14 @@ items are the last three below.
   grade's cell area, by 3,318 um2 against release 1.3's. Each stands in ``signoff/pending`` with
   its three attempts and its limit (section 11.5).
 - The kit's extra DRC rule sets, which sign-off leaves out on a design of over 10,000 cells, were
-  run once on each level of the release layouts by configurations of their own. The engine shows no
-  marker in either grade (runs e9 and e11, 862 rules). On the top the extra rules' deck did not end
-  (in eleven runs, the longest 4 h 47 min on the release layouts of ``f8a0ca8``, stopped by hand at
-  the 17th of its 272 rules, Act.c, so the other 256 rules were not run on the top). Where the
-  engines are merged with their SRAMs, the 118 MHz top's back-end deck of that configuration reports
-  4,096 grid markers on the Metal1 pin layer of the kit's 256x64 SRAM inside each engine, which
-  stand in ``signoff/pending``.
+  run on each level of the release layouts by configurations of their own. The engine shows no
+  marker in either grade (runs e9 and e11, 862 rules). On the top the extra rules did not end in
+  any run. As one flat deck they ran for up to 4 h 47 min (release layouts of ``f8a0ca8``) and were
+  stopped by hand at the 17th of their 272 rules, Act.c. Split into six decks by the sign-off
+  command's version 1.6d, 91 rules ended with no marker on the 118 MHz top and 181 did not end in
+  101 minutes. Where the engines are merged with their SRAMs, the 118 MHz top's back-end deck of
+  that configuration reports 4,096 grid markers on the Metal1 pin layer of the kit's 256x64 SRAM
+  inside each engine, which stand in ``signoff/pending``.
 - Sign-off checks no density at either level. Density is for the chip after fill, and the
   integration notes give the kit's density rules that the chip must meet.
 - A bank read whose word no lane takes (6.4% of them) still enables its bank, and the SRAMs'
@@ -1732,11 +1734,11 @@ clock power, an IR drop of 0.561% and 0.534%, and a cell area of 871,464 um2 (fl
 --------------------------------
 
 Release 1.5 changes the tie rule of section 4.5 late, as an engineering change order on the routed
-databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, model, constraints and
-flow stay those of release 1.4, and so does the testbench apart from its half-rate limit (section
-7.3), so that ``make`` still builds those databases byte for byte. The ECO is made on them in both
-grades, the engine first and then the top on the ECO engine's views and GDS. Its layouts are engine
-run e12 and top run t121 at 118 MHz, and engine run e13 and top run t122 at 133 MHz.
+databases of release 1.4 (runs e9, t112, e11 and t120). The committed RTL, testbench, model,
+constraints and flow stay those of release 1.4, so that ``make`` still builds those databases byte
+for byte. The ECO is made on them in both grades, the engine first and then the top on the ECO
+engine's views and GDS. Its layouts are engine run e12 and top run t121 at 118 MHz, and engine run
+e13 and top run t122 at 133 MHz.
 
 14.1 Sources
 ============

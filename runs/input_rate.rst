@@ -90,12 +90,15 @@ The documents gave 40.53 cycles per candidate at half input rate, the figure of 
 seeds 1 to 1,000 the half-rate window (blocks 134 to 248) took up to 27,840 cycles (40.70) and was
 over seed 1's 27,720 in 515 of them, so the stated figure did not hold. The run is the workload run
 without a rate plusarg: 130 blocks at full rate, a wait until all their results have left, then 120
-blocks at 50%. The testbench of commit ``ac0412c`` fails it above 40.70, and ``make half-rate``
-runs seeds 1 to 1,000 (10 minutes at 10 threads), each to its own ``BENCH PASS``.
+blocks at 50%. ``make half-rate`` (``tb/half_rate.sh``) runs it for seeds 1 to 1,000, each to its
+own ``BENCH PASS``, and fails every seed whose printed figure is above 40.70. The testbench stays
+equal to its locked copy, so the limit is the script's. Commit ``ac0412c`` first put the limit into
+the testbench itself, and commit ``01fdd21`` moved it to the script. The lines below are from
+``make half-rate THREADS=5`` at ``01fdd21`` (about 20 minutes at 5 threads beside a CI run).
 
 ::
 
-  half_rate.sh: seeds 1 to 1000, 10 at a time
+  half_rate.sh: seeds 1 to 1000, 5 at a time, limit 40.70
   half-rate window (blocks 134 to 248): seeds, cycles, cycles per candidate
        19   27640  40.41
       148   27680  40.47
@@ -107,29 +110,31 @@ runs seeds 1 to 1,000 (10 minutes at 10 threads), each to its own ``BENCH PASS``
   half_rate.sh: 0 of 1000 seeds failed
 
 The same 1,000 seeds were first run with ``+verbose`` on the testbench of commit ``501980a``,
-without the limit, which gave the same window cycles in every seed. In every seed each result
-interval from block 135 to block 248 is 240 cycles except the one before block 240, the first of a
-row, which takes 520 to 720 cycles, so all 7 to 12 lost frames fall at the row change. The window
-figures are listed below with the run that made each. The ECO row ran the patched RTL and testbench
-of ``make eco-sources``, built by their own ``tb/run.sh``, and every seed passed there too.
+which gave the same window cycles in every seed, as did the testbench of ``ac0412c``. In every seed
+each result interval from block 135 to block 248 is 240 cycles except the one before block 240, the
+first of a row, which takes 520 to 720 cycles, so all 7 to 12 lost frames fall at the row change.
+The window figures are listed below with the run that made each. The ECO row ran the patched RTL
+and testbench of ``make eco-sources`` at ``ac0412c``, built by their own ``tb/run.sh``, and every
+seed passed there.
 
 =====================================  ==============  ==========================  ===============
 Run                                    Seeds           Cycles                      Cycles per
                                                                                    candidate
 =====================================  ==============  ==========================  ===============
-defined run, frozen RTL (ac0412c)      1 to 1,000      27,640 to 27,840            40.41 to 40.70
+defined run, frozen RTL (01fdd21)      1 to 1,000      27,640 to 27,840            40.41 to 40.70
 defined run, ECO RTL (ac0412c)         1 to 1,000      the same in every seed      40.41 to 40.70
 ``+px_rate=50``, blocks 4 to 128       1 to 1,000      30,040 to 30,280            40.38 to 40.70
+(501980a and ac0412c)
 =====================================  ==============  ==========================  ===============
 
 The figure of 40.70 went into the Barbizon-ME Motion Estimator Specification, section 7.3, and the
-testbench's limit. In the release run from a clean clone of commit ``35e6bed`` the sign-off bench
-of every configuration printed 40.53 (seed 1) and passed. CI runs seeds 1 to 40 (their highest is
-also 40.70, seeds 31 and 32) and the bad case, the same script with a limit of 40.53, which seeds
-2, 3, 5 and 6 of the first eight fail with ``BENCH FAIL workload: 40.64 cycles per candidate at
-half input rate, over the limit of 40.53``.
+script's limit. In the release run from a clean clone of commit ``35e6bed`` the sign-off bench of
+every configuration printed 40.53 (seed 1) and passed. CI runs seeds 1 to 40 (their highest is also
+40.70, seeds 31 and 32) and the bad case, the same script with a limit of 40.53, which seeds 2, 3, 5
+and 6 of the first eight fail (``seed 2: 40.64 cycles per candidate at half input rate, over the
+limit of 40.53``).
 
 The figure is statistical. With ``+px_rate=50`` from the start of the run, the first window lost
 13 frames with seeds 527 and 594, one more than the defined run's worst, so a seed beyond 1,000
-can exceed 40.70 and fail the testbench. No regular or bursty pattern was run. The RTL was not
+can exceed 40.70 and fail ``make half-rate``. No regular or bursty pattern was run. The RTL was not
 changed, so the half-rate case stays open.

@@ -323,6 +323,11 @@ top     t112, from   4 h 47 min, stopped by hand to      not ended; extra deck a
         f8a0ca8      land this record                    17th of its 272; other decks as above
 top     t120, from   4 h 47 min, stopped by hand to      not ended; extra deck at rule Act.c, the
         f8a0ca8      land this record                    17th of its 272; other decks as above
+top     t112, from   32 min, ended by the memory watch   not ended; killed while the release run of
+        35e6bed                                          35e6bed signed off
+top     t112, from   1 h 48 min, stopped by hand to      not ended; four of six extra decks (91
+        35e6bed      land this record                    rules) ended with no marker, two (181
+                                                         rules) did not; back-end deck as f8a0ca8
 ======  ===========  ==================================  ==========================================
 
 The extra rules run as one flat deck (``sg13g2_maximal.drc``) in one thread, whose log the sign-off
@@ -349,6 +354,18 @@ NBLB.a to NBLB.d, with no report written, since the deck writes its report at it
 reach the other 256, among them every rule from Act.c on. The same configuration ended all 862 rules
 of its decks, the extra deck's 272 among them, on the engine in under 20 minutes (runs e9 and e11).
 
+Version 1.6d of the sign-off command splits the extra rules into six decks, each run flat in one
+thread, side by side, and keeps the log of each. The last two runs above used it on the frozen
+118 MHz top that the release run from a clean clone of ``35e6bed`` had rebuilt, with the engines
+kept as black boxes. The first, started beside that release run's sign-off, was killed by the
+memory watch after 32 minutes. The second ran alone with ``-j 6`` from 10:58. Its wells, front-end
+and back-end decks ended by 11:40, the back-end deck with the same 96 M2.a and 100 M2.b markers
+inside the engines, and four extra decks ended with no marker: LU.a in 1,370 s, LU.d in 1,020 s,
+LU.d1 in 967 s and the 88 rules from M1.c in 632 s. The deck of the other 179 rules (AFil.a to
+LBE.f, NW.a to NBLB.d and Act.c among them) and the deck of LU.c and LU.c1 ran from 11:06 and had
+not ended at 12:47, 1 h 41 min later, when they were stopped by hand. So 91 of the 272 extra rules
+have now run on the top, with no marker, and 181 have not.
+
 What the command checks inside an engine depends on the engine run that it is given. Where that
 run's report names the same engine GDS (runs t68 and t116, the 118 MHz run on the release layout of
 8423383, and the runs on the release layouts of f8a0ca8), the command keeps each engine as a black
@@ -374,9 +391,9 @@ that reason, and the report's 4,096 items may hide other markers of the same dec
   grade's clock power is 0.66 mW higher in its release run t120 than in run t116, with the same
   clock scripts and settings on another placement: the groups that keep ``sg13g2_buf_16`` leaves
   are chosen by their time to the target, and in t120 they are busy ones (section 5).
-- The kit's extra DRC rules did not end on the top in any run: 256 of the extra deck's 272 rules,
-  from Act.c on, were never run on the top's layout of either grade, and the deck gave no report of
-  the 16 that it ended (section 8). The 4,096 off-grid markers of the merged 118 MHz runs fill their
+- The kit's extra DRC rules did not end on the top in any run: 181 of their 272 rules, among them
+  Act.c and the latch-up rules LU.c and LU.c1, were never run to their end on the top's layout of
+  either grade, and the 91 that ended with no marker ran only on the 118 MHz top (section 8). The 4,096 off-grid markers of the merged 118 MHz runs fill their
   report, so other markers of that rule may be hidden.
 - The power figures are estimates at the typical corner, with the kit's typical SRAM models and
   the engines' own runs' figures. Glitch power is left out, since the activity comes from a run

@@ -96,15 +96,17 @@ check of the hand-off script that matched the ECO engine's DEF to the frozen sta
 name; with that check fixed (commit ``48ca270``) it built both grades' folders from the release
 run's ECO layouts, checked against commit ``dcb0037``.
 
-A second ``make signoff THREADS=6`` ran from a clean clone of commit ``35e6bed``, whose testbench
-fails a half-rate figure above 40.70 (Barbizon-ME Motion Estimator Specification, section 7.3),
-with an empty home folder. It took 6,929 s, with a DRC of the top's extra rules beside it for
-32 minutes. All eight configurations gave SIGNOFF PASS at the release bars, with the lock check
-not applicable because that clone has no locked limits beside it (29 checks on each frozen
-engine, 30 on each frozen top and ECO engine, 31 on each ECO top), and the own scripts passed 13
-of 13 on the frozen and on the ECO layouts of both grades. Every bench printed 40.53 at half
-input rate (seed 1), and the ECO levels' setup and hold, rerouted nets and IR drop equal those of
-section 2.3. Its DEFs were not compared with earlier runs, and ``make handoff`` was not run.
+A second ``make signoff THREADS=6`` ran from a clean clone of commit ``35e6bed``, with an empty
+home folder. That commit's testbench failed a half-rate figure above 40.70 (Barbizon-ME Motion
+Estimator Specification, section 7.3), a check that commit ``01fdd21`` moved to ``tb/half_rate.sh``
+so that the testbench stays equal to its locked copy. It took 6,929 s, with a DRC of the top's
+extra rules beside it for 32 minutes. All eight configurations gave SIGNOFF PASS at the release
+bars, with the lock check not applicable because that clone has no locked limits beside it (29
+checks on each frozen engine, 30 on each frozen top and ECO engine, 31 on each ECO top), and the
+own scripts passed 13 of 13 on the frozen and on the ECO layouts of both grades. Every bench
+printed 40.53 at half input rate (seed 1), and the ECO levels' setup and hold, rerouted nets and IR
+drop equal those of section 2.3. Its DEFs were not compared with earlier runs, and ``make handoff``
+was not run.
 
 The ECO layouts are engine run e12 and top run t121 at 118 MHz, and engine run e13 and top run
 t122 at 133 MHz. Their figures below come from sign-off runs of the four ECO configurations in
