@@ -93,7 +93,7 @@ help:
 	@echo "make early         sign-off's early constraint checks on every level"
 	@echo "make floorplan-check  floorplan and scan targets of the placed engine and the flow settings"
 	@echo "make xcheck        four-state check that no control output of the top is unknown after reset"
-	@echo "make half-rate     the workload run of seeds 1 to 1000, each held to the half-rate figure"
+	@echo "make half-rate     the workload run of seeds 1 to 10000, each held to the half-rate figure"
 	@echo "make signoff-top  the top's whole sign-off on its routed views (build/signoff/me_top)"
 	@echo "make signoff       every level of both grades to GDS and its ECO, the whole sign-off of each and the own checks"
 	@echo "                   (GRADE=133 on any other target: the 133 MHz grade, in build/133)"
@@ -718,23 +718,27 @@ simulate-bad-case:
 # ------------------------------------------------------------------
 
 # The workload run of seeds 1 to HALF_RATE_SEEDS, each held to the
-# specification's half-rate figure. CI runs the first 40 seeds and the bad
-# case, whose lower limit some of the first eight miss.
-HALF_RATE_SEEDS ?= 1000
+# specification's half-rate figure. CI runs the first 40 seeds and the
+# lowest seed that reaches the figure, and the bad case, which holds that
+# seed to one frame less.
+HALF_RATE_SEEDS ?= 10000
+HALF_RATE_WORST := 6938
 HALF_RATE_BUILD := $(BUILD)/half-rate
-half_rate        = TB_BUILD=$(HALF_RATE_BUILD) JOBS=$(THREADS) HALF_RATE_SEEDS=$(1) tb/half_rate.sh
+half_rate        = TB_BUILD=$(HALF_RATE_BUILD) JOBS=$(THREADS) HALF_RATE_FIRST=$(1) HALF_RATE_LAST=$(2) \
+                   tb/half_rate.sh
 
 half-rate:
-	$(call half_rate,$(HALF_RATE_SEEDS))
+	$(call half_rate,1,$(HALF_RATE_SEEDS))
 
 half-rate-ci:
-	$(call half_rate,40)
+	$(call half_rate,1,40)
+	HALF_RATE_LOGS=$(HALF_RATE_BUILD)/worst $(call half_rate,$(HALF_RATE_WORST),$(HALF_RATE_WORST))
 
 half-rate-bad-case: half-rate-ci
-	! HALF_RATE_LIMIT=40.53 HALF_RATE_LOGS=$(HALF_RATE_BUILD)/bad_case $(call half_rate,8) \
-	    > $(HALF_RATE_BUILD)/bad_case.log 2>&1
-	grep -q "over the limit of 40.53$$" $(HALF_RATE_BUILD)/bad_case.log
-	@echo "the half-rate check fails at a limit of 40.53, as it must"
+	! HALF_RATE_LIMIT=40.76 HALF_RATE_LOGS=$(HALF_RATE_BUILD)/bad_case \
+	    $(call half_rate,$(HALF_RATE_WORST),$(HALF_RATE_WORST)) > $(HALF_RATE_BUILD)/bad_case.log 2>&1
+	grep -q "over the limit of 40.76$$" $(HALF_RATE_BUILD)/bad_case.log
+	@echo "the half-rate check fails at a limit of 40.76 on seed $(HALF_RATE_WORST), as it must"
 
 # ------------------------------------------------------------------
 # Continuous integration
