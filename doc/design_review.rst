@@ -68,10 +68,11 @@ and every one passes.
      - The loader stages a whole reference block of 16 beats. The stream order per block is
        fixed as reference beats, then strips.
      - ``+test=workload`` at ``px_valid`` 100% and 50% across a block-row change, and
-       ``make half-rate`` over seeds 1 to 1,000
+       ``make half-rate`` over seeds 1 to 10,000
      - Open. Full rate gives 40.00 cycles per candidate, within the limit of 40. Half rate gives
-       40.41 to 40.70, over it, because the eight reference slots limit the loader's lead at a
-       block-row change, and ``make half-rate`` fails a seed above 40.70.
+       40.35 to 40.82 over seeds 1 to 10,000, over it, because the eight reference slots limit
+       the loader's lead at a block-row change, and other patterns can lose more frames.
+       ``make half-rate`` fails a seed of the set above 40.82.
    * - 5
      - In shift mode the reset synchronizer flops sit in the chains. A 0 shifted into a second
        stage clears every flop of its domain, the chains included.

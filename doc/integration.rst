@@ -490,9 +490,10 @@ Both levels are signed off. The chip team should know the items below:
   layouts are recorded in the run record "Power recovery", section 8. In run t34 the main rules reported Metal2 width and space markers
   inside the engines, within 9 um of their north edge, which sign-off sets aside because the engines
   are signed off on their own.
-- The throughput at half the pixel input rate is at most 40.70 cycles per candidate, the highest
-  of 1,000 random input patterns, against a limit of 40, which holds at 77% input rate and above
-  (interface specification, section 2.5).
+- The throughput at half the pixel input rate is 40.35 to 40.82 cycles per candidate against a
+  limit of 40 over seeds 1 to 10,000 of the workload run, and other random patterns can lose more
+  frames at a block-row change. The limit holds at 77% input rate and above (interface
+  specification, section 2.5).
 - Density is for the chip after fill, and was not checked at either level. The block carries the
   flow's metal fill on its metal layers and no Activ or GatPoly fill. The kit's density rules
   that the chip must meet, with its own fill, are listed below as the kit's rule deck states them.

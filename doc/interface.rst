@@ -172,9 +172,11 @@ A run stops after a first window above 40, so its second window is not measured.
 Every miss from 70% to 76% is exactly one frame of 40 cycles within the window (40.05 in the
 first window, 40.06 in the second). At 50% the first window lost 7 to 13 frames. A pattern with
 ``px_valid`` spread regularly over the cycles was not measured. The half-rate figure of the
-Barbizon-ME Motion Estimator Specification, section 7.3 (at most 40.70), comes from the run
-without the plusarg, which sends its last 120 blocks at 50% after the results of the first 130
-have left.
+Barbizon-ME Motion Estimator Specification, section 7.3, comes from the run without the plusarg,
+which sends its last 120 blocks at 50% after the results of the first 130 have left. It is the
+spread over that run's seeds 1 to 10,000, 40.35 to 40.82 cycles per candidate, and not a bound,
+because the gaps of a random pattern have no upper limit. Other patterns can lose more frames, and
+the worst seen is 40.82 (seed 6938).
 
 ----------------
 3 Word formats

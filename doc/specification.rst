@@ -443,16 +443,16 @@ workload run measures the threshold at 77%, because the beats of a random input 
 unevenly (interface specification, section 2.5).
 
 At 50% input rate (1,952 cycles) the engines wait at each row change, for a whole number of frames
-that depends on the pattern of beats. The estimate was about 250 cycles, 0.9% over a 120-block row,
-and the workload run measures more. The run sends 130 blocks at full rate, waits until all their
-results have left, and then sends 120 blocks at 50%. Over seeds 1 to 1,000 (``make half-rate``) the
-2,736 candidates between the results of blocks 134 and 248 took 27,640 to 27,840 cycles, that is
-40.41 to 40.70 cycles per candidate and engine, the 7 to 12 frames being lost at block 240, the
-first of a row. The half-rate figure is the highest of these, 40.70, 1.8% over the limit of 40, and
-``make half-rate`` fails a seed whose ``FIGURE cycles_per_candidate_half_input`` is above it. The figure
-is statistical. A pattern beyond those seeds can lose one more frame, as the same run at 50% from
-its start did in its first window (blocks 4 to 128) with seeds 527 and 594. The half-rate case is
-open.
+that depends on the gaps between beats. By estimate the wait is about 250 cycles, 0.9% over a
+120-block row. Because the gaps of a random input have no upper limit, no bound holds for it, and
+the half-rate figure is the spread measured over a named set of seeds. The workload run sends 130
+blocks at full rate, waits until all their results have left, and then sends 120 blocks at 50%. Over
+its seeds 1 to 10,000 (``make half-rate``) the 2,736 candidates between the results of blocks 134
+and 248 took 27,600 to 27,920 cycles, that is 40.35 to 40.82 cycles per candidate and engine. The 6
+to 14 lost frames fall before the result of block 240, the first of a row, except one frame of seed
+8511, which falls before that of block 241. Other patterns can lose more frames. The worst seen is
+40.82, with seed 6938, and ``make half-rate`` fails a seed of the set whose
+``FIGURE cycles_per_candidate_half_input`` is above it. The half-rate case is open.
 
 ------------------------------
 8 Clocks, resets and modes
@@ -1236,8 +1236,8 @@ Run                     Stimulus, pass condition and result
                         candidates taken. It prints ``FIGURE cycles_per_candidate 40.00`` at 100%
                         and fails above the frame of 40 cycles, and it prints
                         ``FIGURE cycles_per_candidate_half_input`` at 50% (40.53 with seed 1),
-                        which ``make half-rate`` holds to 40.70 over seeds 1 to 1,000 (section
-                        7.3). The run gives the activity for power.
+                        which ``make half-rate`` holds to 40.82 over seeds 1 to 10,000
+                        (section 7.3). The run gives the activity for power.
 ``+test=latency``       Window words that hold their own bank number and address, and mostly
                         unaligned columns, so that each read needs both banks of its pair. The
                         status words read through the register port show returns from every bank
@@ -1465,9 +1465,10 @@ items are the last three below.
 - A bank read whose word no lane takes (6.4% of them) still enables its bank, and the SRAMs'
   read enable pin is high in cycles without an access (0.08 mW, design review, section 5, fault
   9). Neither is changed in this release (section 11.4).
-- The throughput at half the pixel input rate is at most 40.70 cycles per candidate against 40,
-  the highest of seeds 1 to 1,000 (section 7.3). The sustained figure of 40 needs ``px_valid``
-  high in at least 77% of cycles (interface specification, section 2.5).
+- The throughput at half the pixel input rate is 40.35 to 40.82 cycles per candidate against 40
+  over seeds 1 to 10,000 of the workload run, and other patterns can lose more frames (section
+  7.3). The sustained figure of 40 needs ``px_valid`` high in at least 77% of cycles (interface
+  specification, section 2.5).
 - From a random RTL start state (``RANDOM_START`` in ``tb/run.sh``) the engine's synchronized
   reset can start low, and its input then never falls, so the simulator's asynchronous clear
   does not act on it. The engine's return-check assertion then samples that reset at the first

@@ -138,3 +138,66 @@ The figure is statistical. With ``+px_rate=50`` from the start of the run, the f
 13 frames with seeds 527 and 594, one more than the defined run's worst, so a seed beyond 1,000
 can exceed 40.70 and fail ``make half-rate``. No regular or bursty pattern was run. The RTL was not
 changed, so the half-rate case stays open.
+
+5. Half-rate spread over 10,000 seeds
+=====================================
+
+The documents gave the half-rate throughput as at most 40.70 cycles per candidate, the highest of
+seeds 1 to 1,000. Seed 1628 of the same run takes 27,880 cycles for blocks 134 to 248 (40.76, 13
+frames), so that bound did not hold, and no larger set of seeds can give one, because the gaps
+of a random pattern of beats have no upper limit. The documents now state the spread over a named
+set of seeds, seeds 1 to 10,000 of the workload run without a rate plusarg, with the sentence that
+other patterns can lose more frames, and ``make half-rate`` holds that set to its highest figure.
+
+``tb/half_rate.sh`` takes a first and a last seed (``HALF_RATE_FIRST``, ``HALF_RATE_LAST``;
+``make half-rate HALF_RATE_SEEDS=N`` runs seeds 1 to N), runs every seed with ``+verbose`` and
+lists each result interval from block 135 to block 248 that is not 240 cycles. A seed whose log
+lacks the results of blocks 134 to 248 fails, which was seen on a log with block 200's result line
+cut out by hand. The lines below are from ``make half-rate THREADS=13`` at commit ``9c60cea``
+(3,173 s, beside a DRC run of two threads).
+
+::
+
+  half_rate.sh: seeds 1 to 10000, 13 at a time, limit 40.82
+  half-rate window (blocks 134 to 248): seeds, cycles, cycles per candidate
+        8   27600  40.35
+      185   27640  40.41
+     1400   27680  40.47
+     3393   27720  40.53
+     3382   27760  40.58
+     1370   27800  40.64
+      244   27840  40.70
+       17   27880  40.76
+        1   27920  40.82
+  highest: 40.82 (27920 cycles), seeds 6938
+  result intervals other than 240 cycles in the window: seeds, block
+    10000     240
+        1     241
+  half_rate.sh: 0 of 10000 seeds failed
+
+The window figures are listed below with the run that made each.
+
+=====================================  ==============  ==========================  ===============
+Run                                    Seeds           Cycles                      Cycles per
+                                                                                   candidate
+=====================================  ==============  ==========================  ===============
+defined run, script of ``01fdd21``     1 to 10,000     27,600 to 27,920            40.35 to 40.82
+defined run, ``make half-rate`` at     1 to 10,000     the same in every seed      40.35 to 40.82
+``9c60cea`` (``+verbose``)
+=====================================  ==============  ==========================  ===============
+
+The first row ran the script of ``01fdd21`` with a limit of 99 and 13 jobs, without ``+verbose``,
+and its counts by cycles were those above. In the second, the interval before the result of block
+240 took 480 to 800 cycles (6 to 14 frames), and in every seed the frames lost in the listed
+intervals add up to the window's cycles over 27,360. Every frame fell before block 240 except in
+seed 8511, whose interval before block 240 took 640 cycles and the one before block 241 took 280,
+one frame of its ten.
+
+CI now runs seeds 1 to 40 and seed 6938 at the limit of 40.82, and the bad case holds seed 6938 to
+40.76, one frame less, which it fails (``seed 6938: 40.82 cycles per candidate at half input rate,
+over the limit of 40.76``). The earlier bad case, a limit of 40.53 on seeds 1 to 8, was dropped.
+
+The spread is not a bound, and a seed beyond 10,000 or another pattern of the same kind can lose
+a fifteenth frame. No regular or bursty pattern was run, and the ``+px_rate=50`` runs from the
+start of the run were not repeated beyond seed 1,000. The RTL was not changed, so the half-rate
+case stays open.
