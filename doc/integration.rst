@@ -484,9 +484,10 @@ Both levels are signed off. The chip team should know the items below:
 
 - The top's sign-off DRC leaves out the kit's extra rule sets, as the sign-off command's release
   bars do over 10,000 cells. Run on their own, the extra rules find no marker in the engine of
-  either grade (runs e9 and e11). On the 118 MHz top 91 of their 272 rules ended with no marker,
-  and the other 181, Act.c and the latch-up rules LU.c and LU.c1 among them, did not end in any
-  run, so they are left to the chip's own DRC with the kit's full deck; their runs on the release
+  either grade (runs e9 and e11) or on the frozen 133 MHz top (run t120). On the 118 MHz top 91 of
+  their 272 rules ended with no marker, and the other 181, Act.c and the latch-up rules LU.c and
+  LU.c1 among them, did not end in any run. None was run on the ECO tops of either grade, so the
+  extra rules are left to the chip's own DRC with the kit's full deck. Their runs on the release
   layouts are recorded in the run record "Power recovery", section 8. In run t34 the main rules reported Metal2 width and space markers
   inside the engines, within 9 um of their north edge, which sign-off sets aside because the engines
   are signed off on their own.

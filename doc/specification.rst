@@ -1453,13 +1453,16 @@ items are the last three below.
   its three attempts and its limit (section 11.5).
 - The kit's extra DRC rule sets, which sign-off leaves out on a design of over 10,000 cells, were
   run on each level of the release layouts by configurations of their own. The engine shows no
-  marker in either grade (runs e9 and e11, 862 rules). On the top the extra rules did not end in
-  any run. As one flat deck they ran for up to 4 h 47 min (release layouts of ``f8a0ca8``) and were
-  stopped by hand at the 17th of their 272 rules, Act.c. Split into six decks by the sign-off
-  command's version 1.6d, 91 rules ended with no marker on the 118 MHz top and 181 did not end in
-  101 minutes. Where the engines are merged with their SRAMs, the 118 MHz top's back-end deck of
-  that configuration reports 4,096 grid markers on the Metal1 pin layer of the kit's 256x64 SRAM
-  inside each engine, which stand in ``signoff/pending``.
+  marker in either grade (runs e9 and e11, 862 rules). On the frozen 133 MHz top (the layout of
+  run t120) all 272 extra rules ended with no marker, in the six decks of the sign-off command's
+  version 1.6d, and its drc check passed in 10,430 s. On the 118 MHz top the extra rules did not
+  end in any run. As one flat deck they ran for up to 4 h 47 min (release layouts of ``f8a0ca8``)
+  and were stopped by hand at the 17th of their 272 rules, Act.c, and in the six decks 91 rules
+  ended with no marker and 181 were stopped after 101 minutes. No run of the extra rules is
+  recorded on the ECO tops of this release (runs t121 and t122). Where the engines are merged with
+  their SRAMs, the 118 MHz top's back-end deck of that configuration reports 4,096 grid markers on
+  the Metal1 pin layer of the kit's 256x64 SRAM inside each engine, which stand in
+  ``signoff/pending``.
 - Sign-off checks no density at either level. Density is for the chip after fill, and the
   integration notes give the kit's density rules that the chip must meet.
 - A bank read whose word no lane takes (6.4% of them) still enables its bank, and the SRAMs'

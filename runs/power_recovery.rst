@@ -328,6 +328,10 @@ top     t112, from   32 min, ended by the memory watch   not ended; killed while
 top     t112, from   1 h 48 min, stopped by hand to      not ended; four of six extra decks (91
         35e6bed      land this record                    rules) ended with no marker, two (181
                                                          rules) did not; back-end deck as f8a0ca8
+top     t120, from   26 min, stopped by hand             not ended; one flat extra deck at ``-j 2``,
+        35e6bed                                          started again at ``-j 6``
+top     t120, from   10,430 s                            ended: drc passed, every extra deck with
+        35e6bed                                          no marker; back-end deck as f8a0ca8
 ======  ===========  ==================================  ==========================================
 
 The extra rules run as one flat deck (``sg13g2_maximal.drc``) in one thread, whose log the sign-off
@@ -366,6 +370,30 @@ LBE.f, NW.a to NBLB.d and Act.c among them) and the deck of LU.c and LU.c1 ran f
 not ended at 12:47, 1 h 41 min later, when they were stopped by hand. So 91 of the 272 extra rules
 have now run on the top, with no marker, and 181 have not.
 
+The same version was then run on the frozen 133 MHz top of that release run (the layout of run
+t120), again with the engines kept as black boxes. A first start with ``-j 2`` ran the extra rules
+as one flat deck, with one log, and was stopped after 26 minutes to start again with ``-j 6``, at
+which the command splits them into six. The second ran from 16:25, beside a CI run for its first
+minutes, and ended at 19:19 after 10,430 s with the drc check passed. Its wells, front-end and
+back-end decks ended in 404, 333 and 327 s, the back-end deck with the same 116 M2.a and 116 M2.b
+markers inside the engines as before, which the command sets aside. Every extra deck ended with no
+marker: the 88 rules from M1.c in 463 s, LU.d1 in 657 s, LU.d in 669 s, LU.a in 976 s, the other
+179 rules (AFil.a to LBE.f) in 8,660 s, and LU.c and LU.c1 in 10,074 s. The lines below are from
+the command's output and the last deck's log.
+
+::
+
+  PASS  drc          3 of 3 items passed, 10430 s
+          note: black boxes, not checked inside: me_engine (passed in build/133/signoff/me_engine/report.json)
+          note: nothing fails under the pending row me_top_133_full_drc:drc:deck in signoff 1.6d: remove the row if its fault is mended
+  Rule LU.c: 0 error(s)
+  Rule LU.c1: 0 error(s)
+  Number of DRC errors for maximum rule set: 0
+
+The 133 MHz top's pending row was then removed. The 118 MHz top was not run again, since its decks
+would take about three hours, so its 181 rules stay open there. The table lists no run of the extra
+rules on the ECO tops of release 1.5 (runs t121 and t122).
+
 What the command checks inside an engine depends on the engine run that it is given. Where that
 run's report names the same engine GDS (runs t68 and t116, the 118 MHz run on the release layout of
 8423383, and the runs on the release layouts of f8a0ca8), the command keeps each engine as a black
@@ -391,10 +419,11 @@ that reason, and the report's 4,096 items may hide other markers of the same dec
   grade's clock power is 0.66 mW higher in its release run t120 than in run t116, with the same
   clock scripts and settings on another placement: the groups that keep ``sg13g2_buf_16`` leaves
   are chosen by their time to the target, and in t120 they are busy ones (section 5).
-- The kit's extra DRC rules did not end on the top in any run: 181 of their 272 rules, among them
-  Act.c and the latch-up rules LU.c and LU.c1, were never run to their end on the top's layout of
-  either grade, and the 91 that ended with no marker ran only on the 118 MHz top (section 8). The 4,096 off-grid markers of the merged 118 MHz runs fill their
-  report, so other markers of that rule may be hidden.
+- The kit's extra DRC rules did not end on the 118 MHz top in any run: 181 of their 272 rules,
+  among them Act.c and the latch-up rules LU.c and LU.c1, never ran to their end there, and the 91
+  that did found no marker. On the frozen 133 MHz top all 272 ended with no marker (section 8).
+  Neither grade's ECO top was run with them. The 4,096 off-grid markers of the merged 118 MHz runs
+  fill their report, so other markers of that rule may be hidden.
 - The power figures are estimates at the typical corner, with the kit's typical SRAM models and
   the engines' own runs' figures. Glitch power is left out, since the activity comes from a run
   without cell delays.
